@@ -93,3 +93,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_accept_permille"    # accesses accepted per 1000 clk_half cycles of offered load
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 376.056 x 97.200 um, 52% at floorplan
+max = 36553
