@@ -10,3 +10,8 @@ if {[info exists cts_max_skew]} {
 if {[info exists route_time_limit]} {
     set detailed_route_options [list -droute_time_limit $route_time_limit]
 }
+
+# ECO
+# The router's repair rebuilds clock tree branches for small misses unless
+# told to move no cells, which a routed layout cannot afford.
+set eco_repair_options {-skip_cell_moves}
