@@ -20,7 +20,7 @@ define layout_stage
 	$(STAGE) $(2) $(LAYOUT) $(1) > $(BUILD)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(3).log; exit 1; }
 endef
 
-.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case ci clean-flow
+.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case ci clean-flow
 
 all: place
 
@@ -41,6 +41,7 @@ FORCE:
 
 
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Protocol models, outside CI
 model:
@@ -98,26 +99,52 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(call stamped,flow/route.tcl $(CORNER_SCRIPTS) $(LAYOUT_TOOL_FILES))
 	$(call layout_stage,flow/route.tcl,FROM_STAGE=5_1_grt CLOCK_TREE_BUILT=1,5_route)
 
+# ECO ON THE ROUTED LAYOUT
+# Hold is repaired on extracted wires in each mode in turn, shift first, and
+# the func round gives the final database. Each round reads the parasitics
+# of a session that only extracts.
+ECO_SCRIPTS = flow/eco.tcl flow/extract.tcl flow/load_corners.tcl flow/settings.tcl flow/checks.tcl flow/cell_mix.tcl
+extract = $(call layout_stage,flow/extract.tcl,FROM_STAGE=$(1) SDC=$(2) SPEF_OUT=$(BUILD)/$(1).$(3).spef TITLE=$(1)_$(3) SLACK_BOUND=$(ECO_REPORT_BOUND),$(1)_extract_$(3))
+ECO_REPORT_BOUND = 10
+
+eco: $(BUILD)/6_eco.odb
+$(BUILD)/6_1_eco_shift.odb: $(BUILD)/5_route.odb $(call stamped,$(ECO_SCRIPTS) $(LAYOUT_TOOL_FILES))
+	$(call extract,5_route,$(SDC_SHIFT),shift)
+	$(call layout_stage,flow/eco.tcl,FROM_STAGE=5_route TO_STAGE=6_1_eco_shift MODE=shift SDC=$(SDC_SHIFT) SPEF_IN=$(BUILD)/5_route.shift.spef,6_1_eco_shift)
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_1_eco_shift.odb
+	$(call extract,6_1_eco_shift,$(SDC_FUNC),func)
+	$(call layout_stage,flow/eco.tcl,FROM_STAGE=6_1_eco_shift TO_STAGE=6_eco MODE=func SDC=$(SDC_FUNC) SPEF_IN=$(BUILD)/6_1_eco_shift.func.spef,6_eco)
+	$(call extract,6_eco,$(SDC_FUNC),func)
+	$(call extract,6_eco,$(SDC_SHIFT),shift)
+	cp $(BUILD)/6_eco.def $(BUILD)/final.def
+	grep -h "^SLACK " $(BUILD)/6_eco_extract_func.log $(BUILD)/6_eco_extract_shift.log
+
 # GDS AND PICTURE
 # The memories have no layout in the platform, so they stay empty cells.
-gds: $(BUILD)/final.gds $(BUILD)/final.png
-$(BUILD)/final.gds: $(BUILD)/5_route.odb $(call stamped,flow/gds.py $(LAYOUT_TOOL_FILES))
+gds: $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/clock.png
+$(BUILD)/final.gds: $(BUILD)/6_eco.odb $(call stamped,flow/gds.py $(LAYOUT_TOOL_FILES))
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --top dmu --allow-empty 'fake(ram|regfile).*' \
 		--output $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
-$(BUILD)/final.png: $(BUILD)/5_route.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
-	DEF=$(BUILD)/final.def IMAGE=$@ RESOLUTION=0.4 HIDDEN_LAYERS='M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8' $(DRAW) flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
+$(BUILD)/final.png: $(BUILD)/6_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
+	DEF=$(BUILD)/final.def IMAGE=$@ VIEW=layout RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/final_picture.log; exit 1; }
+
+$(BUILD)/clock.png: $(BUILD)/6_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
+	DEF=$(BUILD)/final.def IMAGE=$@ VIEW=clock RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(BUILD)/clock_picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/clock_picture.log; exit 1; }
 
 # SIGN-OFF
 # From a clean checkout this builds the level from synthesis to GDS, then runs
 # every check of the configuration.
 # The project's own checks run on the routed database with the sign-off's
 # extracted fast-corner parasitics, also when the command itself fails.
-signoff: gds
+signoff: gds handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory own-checks STAGE_DB=$(BUILD)/5_route.odb \
-		SPEF=build/signoff/dmu/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory own-checks STAGE_DB=$(BUILD)/6_eco.odb SPEF_DIR=build/signoff/dmu/parasitics \
+		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
 	exit $$status
 
 grid-drop: $(BUILD)/3_3_place.odb flow/grid_drop.tcl

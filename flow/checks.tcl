@@ -103,3 +103,13 @@ proc check_constraints {} {
     }
     puts "check_constraints: no unconstrained endpoint, unclocked register, loop or bad generated clock"
 }
+
+# Sign-off judges slew and load on every net, also on scan_en and
+# scan_mode, which the constraints of each mode hold constant, so that the
+# repair sees no slew on them. Their case is lifted while the limits are
+# repaired.
+proc repair_design_all_nets {scan_value} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design
+    set_case_analysis $scan_value [get_ports {scan_en scan_mode}]
+}

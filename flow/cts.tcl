@@ -31,6 +31,55 @@ foreach name $root_cells {
     $inst setPlacementStatus PLACED
     incr x [[$inst getMaster] getWidth]
 }
+
+# DIVIDER PATH
+# Placement repair left a buffer and three small inverters between the
+# divider's QN and the clk_half buffer, 115 ps at SS, and the weak divider
+# flop and buffer added 60 ps more, so clk_half missed its insertion limit.
+# The flop and buffer become strong SLVT cells and one inverter of our own
+# takes QN to the buffer. The old chain keeps only the phase output's data
+# loads.
+set divider [$block findInst u_reset.u_divider.phase_q\$_DFF_P_]
+set divider_buffer [$block findInst u_reset.u_divider.u_clk_div_buf]
+$divider swapMaster [[ord::get_db] findMaster $divider_flop]
+$divider_buffer swapMaster [[ord::get_db] findMaster $divider_clock_buffer]
+set inversions 0
+set chain {}
+set pin [$divider_buffer findITerm A]
+while {1} {
+    set driver [[[$pin getNet] getFirstOutput] getInst]
+    if {$driver eq $divider} break
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} { error "cts: $master [$driver getName] between the divider and its buffer" }
+    if {[string match INV* $master]} { incr inversions }
+    lappend chain $driver
+    set pin [$driver findITerm A]
+}
+if {[[[[$pin getNet] getFirstOutput] getMTerm] getName] ne "QN" || $inversions % 2 != 1} {
+    error "cts: the clk_half buffer does not see QN through an odd number of inverters"
+}
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $divider_clock_inverter] u_reset.divider_clock_inv]
+set inverter_net [odb::dbNet_create $block u_reset.divider_clock_n]
+[$inverter findITerm A] connect [[$divider findITerm QN] getNet]
+[$inverter findITerm Y] connect $inverter_net
+set buffer_input [$divider_buffer findITerm A]
+$buffer_input disconnect
+$buffer_input connect $inverter_net
+
+# Cells of the old chain that now drive nothing come out.
+foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} break
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "cts: divider path rebuilt with $divider_clock_inverter, $inversions inversions before"
+foreach inst [list $inverter $divider_buffer] {
+    $inst setLocation $x $root_y
+    $inst setPlacementStatus PLACED
+    incr x [[$inst getMaster] getWidth]
+}
+global_connect
 detailed_placement
 
 # MEMORY CLOCK PINS
@@ -148,7 +197,7 @@ puts [format "cts: divider clocked from %s at %.1f ps, wanted %.1f ps" [$best ge
 set root_driver [[$best getFirstOutput] getInst]
 set box [$root_driver getBBox]
 set x [$box xMax]
-foreach name {u_reset.u_divider.phase_q$_DFF_P_ u_reset.u_divider.u_clk_div_buf} {
+foreach name {u_reset.u_divider.phase_q$_DFF_P_ u_reset.divider_clock_inv u_reset.u_divider.u_clk_div_buf} {
     set inst [$block findInst $name]
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus PLACED
@@ -204,6 +253,7 @@ foreach net $path_nets {
     }
     set_dont_touch [get_nets [$net getName]]
 }
+set_dont_touch [get_cells {u_reset.u_divider.phase_q$_DFF_P_ u_reset.divider_clock_inv u_reset.u_divider.u_clk_div_buf}]
 estimate_parasitics -placement
 
 # FORWARDED CLOCK
@@ -214,6 +264,7 @@ estimate_parasitics -placement
 set half_mux [$block findInst u_reset.u_half_mux.u_mux]
 set divider_net [[[$block findInst u_reset.u_divider.u_clk_div_buf] findITerm Y] getNet]
 set forward_buffer [$block findInst u_reset.u_half_out_buf]
+$forward_buffer swapMaster [[ord::get_db] findMaster $forward_clock_buffer]
 set forward_mux [odb::dbInst_create $block [$half_mux getMaster] u_reset.u_half_out_mux]
 foreach pin {A2 B1 B2} {
     [$forward_mux findITerm $pin] connect [[$half_mux findITerm $pin] getNet]

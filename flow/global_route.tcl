@@ -32,7 +32,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 write_timing_reports $out/5_1_grt_before
 global_route -start_incremental
-repair_design
+repair_design_all_nets 0
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
 detailed_placement

@@ -56,8 +56,15 @@ pin_group bottom {tx0_valid tx0_sof tx0_data*} [expr {$end - $gap}] -1
 set end [pin_group bottom {clk_rx1 rx1_valid rx1_sof rx1_data*} [expr {[eb_edge clk_rx1 right] + $macro_halo + $gap}] 1]
 pin_group bottom {tx1_valid tx1_sof tx1_data*} [expr {$end + $gap}] 1
 
+# scan_clk enters between the two links' elastic buffers, the shortest way
+# to the root muxes, which lie between 80 and 210 um along the strip.
+set scan_clock_x [expr {([eb_edge clk_rx0 right] + [eb_edge clk_rx1 left]) / 2}]
+place_pin -pin_name scan_clk -layer $pin_layer_vertical \
+    -location [list [format %.3f [expr {round($scan_clock_x / 0.048) * 0.048 + 0.012}]] [expr {$pin_depth / 2}]] \
+    -pin_size [list $pin_width $pin_depth]
+
 # SHORT EDGES
-set_io_pin_constraint -pin_names [port_names {clk_ring ring_in_valid ring_in_data* rst_core_n rst_rx0_n rst_rx1_n rst_ring_n scan_clk scan_mode scan_en scan_in*}] \
+set_io_pin_constraint -pin_names [port_names {clk_ring ring_in_valid ring_in_data* rst_core_n rst_rx0_n rst_rx1_n rst_ring_n scan_mode scan_en scan_in*}] \
     -region left:*
 set_io_pin_constraint -pin_names [port_names {ring_out_valid ring_out_data* scan_out*}] -region right:*
 

@@ -4,7 +4,7 @@ set out $::env(STAGE_DIR)
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets 0
 
 # SETUP
 estimate_parasitics -placement

@@ -13,8 +13,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 # Plain fillers only, since decap cells placed after routing can break
 # spacing to the wires. Each flavor has its own, since a gap takes the
 # implant of the cells beside it. Every gap is filled and the taps stay.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supplies
@@ -24,7 +23,6 @@ check_supplies
 write_db $out/5_route.odb
 write_def $out/5_route.def
 write_verilog $out/5_route.v
-file copy -force $out/5_route.def $out/final.def
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

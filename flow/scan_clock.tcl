@@ -10,6 +10,52 @@ set block [ord::get_db_block]
 # scan_clk input of each early mux brings every domain to the latest one.
 # Functional mode never selects that input, so its timing is unchanged.
 set_wire_rc -clock -layer M5
+
+# SCAN CLOCK SOURCE
+# Placement saw scan_clk as a plain input in func and buffered it with
+# small cells, 330 ps at SS from the pin to the root muxes. Those cells come
+# out, and one strong buffer beside the pin drives every root mux's scan
+# input.
+set port_net [[$block findBTerm scan_clk] getNet]
+set mux_pins {}
+set old_cells {}
+set frontier [list [list $port_net 0]]
+while {[llength $frontier]} {
+    set frontier [lassign $frontier item]
+    lassign $item net inversions
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            lappend old_cells $inst
+            lappend frontier [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
+        } elseif {[string match AO22* $master] && [[$iterm getMTerm] getName] eq "B1" && $inversions % 2 == 0} {
+            lappend mux_pins $iterm
+        } else {
+            error "scan clock: scan_clk reaches [$inst getName]/[[$iterm getMTerm] getName] ($master, $inversions inversions)"
+        }
+    }
+}
+foreach iterm $mux_pins { $iterm disconnect }
+foreach inst $old_cells {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set source_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_source_buffer] scan_clock_source]
+set source_net [odb::dbNet_create $block scan_clock_source]
+$source_net setSigType CLOCK
+[$source_buffer findITerm A] connect $port_net
+[$source_buffer findITerm Y] connect $source_net
+foreach iterm $mux_pins { $iterm connect $source_net }
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set row_height [expr {round(0.270 * [$block getDbUnitsPerMicron])}]
+$source_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + $row_height}]
+$source_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+puts "scan clock: [llength $old_cells] cells between scan_clk and [llength $mux_pins] root mux inputs replaced by $scan_clock_source_buffer"
 estimate_parasitics -placement
 
 # DOMAINS
@@ -120,7 +166,11 @@ dict for {domain pins} $domain_pins {
         estimate_parasitics -placement
         set lag [dict get [lags $reference $domain] $domain]
         set now [tcl::mathfunc::max {*}[lmap corner {slow fast} { expr {abs([dict get $lag $corner])} }]]
-        if {$now >= $worst} {
+        # A stage that takes the domain past the reference at the slow corner,
+        # less its lead, adds to the insertion delay that must stay under
+        # the limit.
+        set lead [expr {[dict exists $scan_clock_lead $domain] ? [dict get $scan_clock_lead $domain] : 0}]
+        if {$now >= $worst || [dict get $lag slow] < $lead - $scan_clock_tolerance} {
             unchain $buffer
             estimate_parasitics -placement
             break
@@ -130,6 +180,8 @@ dict for {domain pins} $domain_pins {
     }
     if {[llength $chain]} { set_dont_touch $chain }
 }
+set_dont_touch [get_cells scan_clock_source]
+set_dont_touch [get_nets [list scan_clock_source [$port_net getName]]]
 
 set lags [lags $reference]
 dict for {domain pins} $domain_pins {

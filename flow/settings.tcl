@@ -68,6 +68,10 @@ set cts_max_skew 50
 set cts_max_slew 60
 set cts_cluster_size 24
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
+set divider_flop SDFHx4_ASAP7_75t_SL
+set divider_clock_inverter INVx3_ASAP7_75t_SL
+set divider_clock_buffer BUFx12f_ASAP7_75t_SL
+set forward_clock_buffer BUFx16f_ASAP7_75t_SL          ;# drives clk_half_out
 set cts_setup_margin 10
 set cts_hold_margin 15
 
@@ -78,7 +82,21 @@ set route_hold_margin 10
 set route_time_limit 3600                ;# seconds of detailed routing before it stops with markers left
 set pin_keepout_inside 0.300            ;# M5 blockage over the memory pin edges, in um
 set pin_keepout_outside 0.200
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# Hold margins on extracted wires. The flow read shift hold at the rx inputs
+# up to 6.3 ps better than sign-off, which times the ports from its own
+# budgets, and func hold within 0.4 ps (run r14).
+set eco_hold_margin {shift 12 func 5}
 set scan_clock_buffer BUFx4f_ASAP7_75t_SL
+set scan_clock_source_buffer BUFx16f_ASAP7_75t_SL
 set scan_clock_tolerance 10             ;# ps, shift latency of a domain under the latest one
 set scan_clock_max_stages 40
+# The receive trees came out 40 to 55 ps later against clk_core after routing
+# than at this stage, with their buffer memories' write clocks 40 ps behind
+# their registers, and reached 372 ps in shift (run r16). Their chains stop
+# 40 ps short of the clk_core tree.
+set scan_clock_lead {rx0 40 rx1 40}
 set scan_hold_margin 20

@@ -19,7 +19,8 @@ PIN_SIDES = [
     ("tx0_*", "south"), ("rx0_*", "south"), ("clk_rx0", "south"),
     ("tx1_*", "south"), ("rx1_*", "south"), ("clk_rx1", "south"),
     ("ring_in_*", "west"), ("clk_ring", "west"), ("rst_*", "west"),
-    ("scan_in*", "west"), ("scan_clk", "west"), ("scan_en", "west"), ("scan_mode", "west"),
+    ("scan_clk", "south"),
+    ("scan_in*", "west"), ("scan_en", "west"), ("scan_mode", "west"),
     ("ring_out_*", "east"), ("scan_out*", "east"),
 ]
 

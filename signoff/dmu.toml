@@ -12,6 +12,22 @@ synth = "$layout/synth/dmu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# HAND-OFF VIEWS
+# The committed abstract, timing models and constraints equal those that
+# make handoff writes from this layout.
+
+[[rebuilt]]
+committed = "views/dmu.lef"
+built = "$layout/handoff/dmu.lef"
+
+[[rebuilt]]
+committed = "views/dmu_*.lib"
+built = "$layout/handoff/dmu_*.lib"
+
+[[rebuilt]]
+committed = "views/dmu_*.sdc"
+built = "$layout/handoff/dmu_*.sdc"
+
 # MODES
 
 [[mode]]
