@@ -1,3 +1,4 @@
+set_thread_count 4
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -7,13 +8,108 @@ foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)
-# Cells and macros only unless told otherwise: the supply straps would hide
-# them.
-set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
-if {[info exists ::env(HIDDEN_LAYERS)]} { set hidden $::env(HIDDEN_LAYERS) }
-set options {}
-foreach layer $hidden {
-    lappend options -display_option [list Layers/$layer false]
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "layout"}]
+if {$view ni {layout clock}} { error "picture: VIEW is layout or clock, not $view" }
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+
+# MACRO LABELS
+# A memory is named by its place in the hierarchy, one level a line, without
+# the wrapper's own instance and the levels that every memory of its kind
+# shares.
+proc label_macros {} {
+    global resolution
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set line [expr {9 * $resolution}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set words {}
+        foreach word [split [$inst getName] .] {
+            if {$word in {u_core u_macro u_data u_rx_link u_buffer}} continue
+            lappend words [regsub {^[ug]_} [string map {\\ {}} $word] {}]
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + $line * ([llength $words] - 1) / 2.0}]
+        foreach word $words {
+            add_label -position [list $x $y] -color "#d03000" -size 6 $word
+            set y [expr {$y - $line}]
+        }
+    }
 }
-set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2}]
-save_image -resolution $resolution {*}$options $::env(IMAGE)
+
+# CLK_CORE TREE
+# Nets and cells from the clk_core pin through buffers, inverters, the root
+# mux and clock gates, up to the register and memory clock pins. The divider
+# flop ends the walk, so the clk_half tree stays out. A net that feeds tree
+# cells is a trunk net, and one that feeds only clock pins is a leaf net.
+proc core_tree {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm clk_core] getNet]]
+    set trunk {}
+    set leaves {}
+    set cells {}
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set feeds_tree 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|AO22|ICG)} [[$inst getMaster] getName]]} continue
+            set feeds_tree 1
+            lappend cells [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+        if {$feeds_tree} { lappend trunk [$net getName] } else { lappend leaves [$net getName] }
+    }
+    list $trunk $leaves [lsort -unique $cells]
+}
+
+# DRAWING
+# The GUI runs offscreen for the drawing. Memories are filled by their
+# blockages on M4, which carries no supply wires.
+proc draw {} {
+    global view resolution
+    gui::set_display_controls "*" visible true
+    foreach group {Heat\ Maps/* Layers/* Nets/* Tracks/* Instances/Physical/* Misc/*} {
+        gui::set_display_controls $group visible false
+    }
+    gui::set_display_controls "Misc/Labels" visible true
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Layers/M4" visible true
+    gui::set_display_controls "Layers/M4" color "#d8c06cff"
+    label_macros
+
+    if {$view eq "layout"} {
+        # LAYOUT
+        # The straps on M5 and M6 are drawn faintly over the cells.
+        gui::set_display_controls "Nets/Power" visible true
+        gui::set_display_controls "Nets/Ground" visible true
+        gui::set_display_controls "Layers/M5" visible true
+        gui::set_display_controls "Layers/M6" visible true
+        gui::set_display_controls "Layers/M5" color "#ff66cc38"
+        gui::set_display_controls "Layers/M6" color "#66ccff38"
+    } else {
+        # CLOCK
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        lassign [core_tree] trunk leaves cells
+        foreach net $leaves { gui::highlight_net $net 5 }
+        foreach net $trunk { gui::highlight_net $net 1 }
+        foreach cell $cells { gui::highlight_inst $cell 4 }
+        puts "picture: clk_core tree of [llength $trunk] trunk nets, [llength $leaves] leaf nets and [llength $cells] cells"
+    }
+
+    gui::fit
+    save_image -resolution $resolution $::env(IMAGE)
+}
+
+# An image that can't be written is only a warning of the GUI, and an error
+# inside it does not end the run, so the file is looked for afterwards.
+file delete -force $::env(IMAGE)
+gui::show draw false
+if {![file isfile $::env(IMAGE)]} { error "picture: no image written to $::env(IMAGE)" }

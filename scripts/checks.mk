@@ -90,13 +90,15 @@ check-scan-case: scan-netlist
 
 # CLOCK TREES
 # One timing session for each corner and mode, since a session with several
-# corners mixes their generated-clock latencies.
+# corners mixes their generated-clock latencies. Each corner reads its own
+# extraction from SPEF_DIR, so a single SPEF is refused here.
 define clock_runs
 	$(stage_present)
+	test -z "$(SPEF)" -o -n "$(SPEF_DIR)" || { echo "clock check: SPEF is one corner's, give SPEF_DIR with SS.spef, TT.spef and FF.spef"; exit 1; }
 	mkdir -p $(1)
 	for corner in SS TT FF; do \
 		for mode in func shift; do \
-			$(TIMING) CASE_TCL=$(2) CORNER=$$corner MODE=$$mode SDC=constraints/dmu_$$mode.sdc \
+			$(TIMING) SPEF_DIR=$(SPEF_DIR) CASE_TCL=$(2) CORNER=$$corner MODE=$$mode SDC=constraints/dmu_$$mode.sdc \
 				$(CHECK_LAYOUT) scripts/clock_tree.tcl > $(1)/$${mode}_$$corner.log 2>&1 \
 				|| { tail -20 $(1)/$${mode}_$$corner.log; exit 1; }; \
 		done; \
@@ -107,13 +109,21 @@ check-clocks:
 	$(call clock_runs,$(CHECKS)/clocks,)
 	python3 scripts/check_clocks.py --sdc constraints/dmu_func.sdc constraints/dmu_shift.sdc $(CHECKS)/clocks/*.log
 
-# Twelve buffers ahead of one ring register's clock pin.
+# Twelve buffers ahead of one ring register's clock pin, which delay it by
+# 150 ps (FF) to 290 ps (SS) in func and in the ring's shift tree. Then the
+# same register clocked straight from the scan_clk pin, in no shift tree.
 check-clocks-case:
 	$(call clock_runs,$(CHECKS)/clocks_case,tests/cases/checks/clock_detour.tcl)
 	! python3 scripts/check_clocks.py --sdc constraints/dmu_func.sdc constraints/dmu_shift.sdc \
 		$(CHECKS)/clocks_case/*.log > $(CHECKS)/clocks_case/check.log
 	grep "clk_ring\|CLOCKS FAIL" $(CHECKS)/clocks_case/check.log
-	grep -q 'clk_ring: skew .* latest at u_ring.aligned_q' $(CHECKS)/clocks_case/check.log
+	grep -q 'func .* clk_ring: skew .* latest at u_ring.aligned_q' $(CHECKS)/clocks_case/check.log
+	grep -q 'shift .* clk_ring: skew .* latest at u_ring.aligned_q' $(CHECKS)/clocks_case/check.log
+	$(call clock_runs,$(CHECKS)/clocks_untreed_case,tests/cases/checks/clock_without_tree.tcl)
+	! python3 scripts/check_clocks.py --sdc constraints/dmu_func.sdc constraints/dmu_shift.sdc \
+		$(CHECKS)/clocks_untreed_case/*.log > $(CHECKS)/clocks_untreed_case/check.log
+	grep "in no tree\|CLOCKS FAIL" $(CHECKS)/clocks_untreed_case/check.log
+	grep -q 'shift SS: clock pins in no tree: 1 (u_ring.aligned_q' $(CHECKS)/clocks_untreed_case/check.log
 
 # CELL CENSUS
 census:
@@ -151,12 +161,14 @@ check-slvt-case:
 	grep -q "SLVT FAIL" $(CHECKS)/cells_case/slvt_check.log
 
 # HOLD-FIX TABLE
-# Fast corner. Core to half and macro pins are read in func, scan stitches in shift.
+# Fast corner. Core to half and macro pins are read in func, scan stitches in
+# shift. SIGNOFF_TIMING may name sign-off's sta.tsv of shift at FF, whose
+# hold slacks are then printed beside the watched stitches.
 define hold_runs
 	$(stage_present)
 	mkdir -p $(1)
 	for mode in func shift; do \
-		$(TIMING) CASE_TCL=$(2) CORNER=FF MODE=$$mode SDC=constraints/dmu_$$mode.sdc \
+		$(TIMING) SPEF_DIR=$(SPEF_DIR) CASE_TCL=$(2) CORNER=FF MODE=$$mode SDC=constraints/dmu_$$mode.sdc \
 			$(CHECK_LAYOUT) scripts/hold_table.tcl > $(1)/$$mode.log 2>&1 \
 			|| { tail -20 $(1)/$$mode.log; exit 1; }; \
 	done
@@ -164,12 +176,20 @@ endef
 
 hold-table: census
 	$(call hold_runs,$(CHECKS)/hold,)
-	python3 scripts/hold_table.py --census $(CHECKS)/census.txt $(CHECKS)/hold/func.log $(CHECKS)/hold/shift.log
+	python3 scripts/hold_table.py --census $(CHECKS)/census.txt $(if $(SIGNOFF_TIMING),--signoff-tsv $(SIGNOFF_TIMING)) \
+		$(CHECKS)/hold/func.log $(CHECKS)/hold/shift.log
 
 # 24 buffers delay the capture clock of a clk_half register fed from clk_core.
+# Then every lockup latch is made transparent while its clock is high, so
+# that the stitch out of it meets the next domain on the same edge.
 hold-table-case: census
 	$(call hold_runs,$(CHECKS)/hold_case,tests/cases/checks/hold_capture_late.tcl)
 	! python3 scripts/hold_table.py --census $(CHECKS)/census.txt $(CHECKS)/hold_case/func.log $(CHECKS)/hold_case/shift.log \
 		> $(CHECKS)/hold_case/check.log
 	cat $(CHECKS)/hold_case/check.log
 	grep -q "core to half: worst FF hold slack .* at u_req_port.ready_q" $(CHECKS)/hold_case/check.log
+	$(call hold_runs,$(CHECKS)/hold_latch_case,tests/cases/checks/lockup_latch_high.tcl)
+	! python3 scripts/hold_table.py --census $(CHECKS)/census.txt $(CHECKS)/hold_latch_case/func.log \
+		$(CHECKS)/hold_latch_case/shift.log > $(CHECKS)/hold_latch_case/check.log
+	grep "out of latch\|scan stitches\|HOLD TABLE" $(CHECKS)/hold_latch_case/check.log
+	grep -q "out of latch scan_lockup_.*/Q to .*/SI: -" $(CHECKS)/hold_latch_case/check.log

@@ -42,6 +42,15 @@ proc report_class {class paths} {
         $class $endpoints $violations $worst [dict size $cells] $area $worst_pin]
 }
 
+# One line for each path, so that single stitches can be read beside
+# another timer's report.
+proc report_stitches {kind paths} {
+    foreach path $paths {
+        puts [format "STITCH %s %s from %s slack %.1f" $kind [get_full_name [get_property $path endpoint]] \
+            [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    }
+}
+
 set options {-path_delay min -group_path_count 1000000 -endpoint_path_count 1}
 
 if {$mode eq "func"} {
@@ -63,7 +72,18 @@ if {$mode eq "func"} {
     report_class macro_pins [find_timing_paths {*}$options -to $macro_pins]
 } else {
     # SCAN STITCHES
-    # A stitch ends at a scan flop's SI or at the D of a lockup latch.
-    set stitch_pins [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D]]
+    # A stitch ends at a scan flop's SI or at the D of a lockup latch. A
+    # lockup latch (DLLx1, transparent while its clock is low) runs on the
+    # launching domain's clock and closes on its rising edge, so the stitch
+    # into it is a same-edge hold check. The stitch out of it launches on the
+    # falling edge, half a period after the next domain's capturing edge.
+    set stitch_pins [concat [get_pins -quiet */SI] [all_registers -level_sensitive -data_pins]]
     report_class scan_stitches [find_timing_paths {*}$options -to $stitch_pins]
+
+    # WATCHED STITCHES
+    # The chain heads take the scan_in budget, which counts from the mean
+    # register arrival, and the lockup latches join two trees.
+    report_stitches head [find_timing_paths {*}$options -from [get_ports scan_in*]]
+    report_stitches latch_in [find_timing_paths {*}$options -to [all_registers -level_sensitive -data_pins]]
+    report_stitches latch_out [find_timing_paths {*}$options -from [all_registers -level_sensitive -output_pins]]
 }
