@@ -4,8 +4,8 @@ dmu design review
 
 The plan of the unit was reviewed for faults that a concrete case can show,
 before any design work, and then fixed. Findings R1 to R14 come from that
-review. S1 to S3 come from a second review of the changes that R1 to R14
-brought. Every serious finding is covered by a testbench run or a model check.
+review, and S1 to S3 from a second review of the changes that R1 to R14
+brought. Each serious finding is covered by a testbench run or a model check.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
 
@@ -30,9 +30,10 @@ message model and the pipeline model.
        synchronized reset ends, which fixes the release edges. The clk_core
        and clk_half logic stay in reset for three clk_half edges after the
        second pulse. Port valids and ready are gated by the synchronized reset.
-     - Four-state run from all X. ``test=reset_core``: minimum-length core
-       reset while ``lp_rsp_valid`` is high and ``lp_rsp_ready`` low, then an
-       access in the first cycle after. ``test=reset_all``.
+     - The four-state run from all X. ``test=reset_core`` with a
+       minimum-length core reset while ``lp_rsp_valid`` is high and
+       ``lp_rsp_ready`` low, then an access in the first cycle after.
+       ``test=reset_all``.
    * - R2
      - After a core reset tags restart at 0 with generation 0 while answers
        from before the reset are still on the links. A late answer for old tag
@@ -42,25 +43,25 @@ message model and the pipeline model.
      - A drain window of 2048 clk_core cycles after a core reset, with
        ``lp_req_ready`` low and every received flit dropped. The integration
        notes bound the remote's response time below it.
-     - ``test=reset_core``: slow remote, 200 reads outstanding, minimum core
-       reset, then new reads checked word by word. ``make model``: message
+     - ``test=reset_core`` with 200 reads outstanding at a slow remote, a
+       minimum core reset, and new reads checked word by word. The message
        model with a core reset and messages in flight.
    * - R3
      - READ(A), then WRITE(A) held behind it, with ``lp_rsp_ready`` low so
        that the read stays the oldest unretired tag. A timer on that tag
        re-sends the read after the write has run, the duplicate answer passes
-       every check and the written value is returned. A failed access at the
+       each check and the written value is returned. A failed access at the
        head would be sent as well.
      - serious
      - An access is outstanding from its send to its first answer, and the
        timer runs only on the oldest outstanding tag. Answers to done tags are
        dropped before any effect. Release and free happen on the first answer
-       only. Done, held and failed accesses are never re-sent.
-     - ``test=replay``: READ(A), WRITE(A), ``lp_rsp_ready`` low for twice the
-       timeout, read data, final memory and exactly one flit per access
-       checked. ``test=errors``: failed access at the head, no flit.
-       ``make model``: message model with done bits and a stalled response
-       port.
+       only. Done, held and failed accesses are not re-sent.
+     - ``test=replay`` sends READ(A) and WRITE(A) with ``lp_rsp_ready`` low
+       for twice the timeout, and checks the read data, the final memory and
+       one flit per access. ``test=errors`` puts a failed access at the head
+       and checks that it sends no flit. The message model with done bits and
+       a stalled response port.
    * - R4
      - A link or core reset clears one Gray pointer of an elastic buffer while
        the other side keeps its own. The pointer jumps several codes across the
@@ -69,8 +70,8 @@ message model and the pipeline model.
      - The buffer reset is synchronized into both clocks. The core side stops
        reading, both pointers clear while it is held, and the write side is
        released only after the read side is seen released.
-     - ``test=reset_rx``: ``rst_rx0_n`` at each phase step against clk_core
-       with 0, 1, 32 and 63 flits buffered. ``test=reset_all``.
+     - ``test=reset_rx`` with ``rst_rx0_n`` at each phase step against
+       clk_core and 0, 1, 32 or 63 flits buffered. ``test=reset_all``, and
        ``test=ppm_fast`` and ``test=ppm_slow`` for the buffer under drift.
    * - R5
      - A read is a whole flit and a write two. With one link per range, writes
@@ -80,30 +81,31 @@ message model and the pipeline model.
        takes the link with fewer queued flits, a write's two flits stay
        together, and re-sends use the stored link. The specification states
        that full rate for any mix needs both links.
-     - ``test=rates``: writes only and half writes on a two-link range at
-       1000, and on a one-link range with the lower figure recorded.
+     - ``test=rates`` with writes only and with half writes at 1000 permille
+       on a two-link range, and on a one-link range with the lower figure
+       recorded.
    * - R6
      - An access that fails the route or cycle check passes through the
        scoreboard. It can be linked behind a real access and sent on release,
        or fill a bank with entries that never free and stall the port for good.
      - serious
      - Failed accesses neither match nor allocate. They are done at allocation
-       and never sent.
-     - ``test=errors``: stale-cycle write behind a real write to the same
-       address, and eight route misses into one bank followed by valid traffic.
-       ``make model``: pipeline model with one failed access.
+       and are not sent.
+     - ``test=errors`` with a stale-cycle write behind a real write to the
+       same address, and route misses filling one bank followed by valid
+       traffic. The pipeline model with one failed access.
    * - R7
      - The successor write lags the bank's tail update by the wire stages. An
        answer for T in between finds no successor and no entry with tail T, so
-       the held access is never sent and the cycle never advances.
+       the held access is not sent and the cycle does not advance.
      - serious
      - The bank alone decides free or release from its tail. The successor
        write and the release each take one register stage to the table, and
        an entry answered in the cycle of a hit no longer matches, so a release
        always reads the table after the write.
-     - ``make model``: pipeline model with the floorplan's wire stages.
-       ``test=order``: a same-address hit 0, 1 and 2 cycles before the
-       predecessor's ROB write.
+     - The pipeline model with the floorplan's wire stages. ``test=order``
+       with a same-address hit 0, 1 and 2 cycles before the predecessor's ROB
+       write.
    * - R8
      - The ``lp_*`` budgets were counted from clk_half at its registers while
        the router is clocked by ``clk_half_out``. Taken at the divider,
@@ -123,7 +125,7 @@ message model and the pipeline model.
      - moderate
      - The budget runs to the last word of the header flit.
      - A bench assertion from the accepting edge to the second header word,
-       failing above 10 cycles, active in every run and measured in
+       failing above 10 cycles, active in all runs and measured in
        ``test=workload``.
    * - R10
      - Successor sends that all fall in one OST bank (64 in 64 cycles, besides
@@ -132,8 +134,8 @@ message model and the pipeline model.
      - moderate
      - Fixed bank priority (allocate, retire, send), and a pending-send bit
        per tag served in the bank's free cycles.
-     - ``test=rates``: that pattern at 1000 permille, each successor sent
-       exactly once.
+     - ``test=rates`` with that pattern at 1000 permille and each successor
+       sent once.
    * - R11
      - Sign-off adds the specification's macro power to each macro's own
        Liberty power (about 67 mW), so the macros count about 123 mW, not
@@ -149,8 +151,9 @@ message model and the pipeline model.
      - moderate
      - A TAKEN flag in the command byte. A unit that cannot take a frame
        passes it on, and the ring master repeats it.
-     - ``test=ring``: back-to-back writes at full ring rate, every register
-       read back. ``test=reset_core``: ring writes during a core reset.
+     - ``test=ring`` with back-to-back writes at full ring rate and each
+       register read back. ``test=reset_core`` with ring writes during a core
+       reset.
    * - R13
      - With one access per address on the wire, a read and a write to one
        address at a 900 ns round trip hold the oldest tag for two round trips,
@@ -159,19 +162,23 @@ message model and the pipeline model.
      - No change to the rule, because the remote may execute different
        addresses out of order and the rule keeps re-sends from repeating
        anything. The specification counts held accesses in flight and derives
-       the round trip for same-address pairs: 512 ns from the tags, and 128 ns
-       from the scoreboard at ``SB_ENTRIES`` = 8, which binds first.
-     - ``test=workload``: adjacent same-address pairs within that round trip
-       at 1000 permille, and a run beyond it recorded with its figure.
+       the round trip for same-address pairs, 512 ns from the tags and 128 ns
+       from the scoreboard at ``SB_ENTRIES`` = 8 (96 ns at the chosen 6),
+       which binds first.
+     - ``test=workload`` with adjacent same-address pairs within that round
+       trip at 1000 permille, and a run beyond it recorded with its figure.
    * - R14
      - The sign-off limit of 100,000 cells lets synthesis hold 150,000.
      - serious as reported
-     - No change. The limit is a ceiling at twice the estimate, because
-       synthesis settings alone move the count by half. The planned 50,000 is
+     - No change to the limit. It is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The planned size is
        tracked by the placed-cell figure and ``SB_ENTRIES``, and the outline
-       fixed at RTL freeze bounds the area.
-     - Run record of the first synthesis: cell count against 50,000, with
-       ``SB_ENTRIES``.
+       fixed at RTL freeze bounds the area. The estimate of 50,000 was later
+       corrected in the specification to the netlist, 80,349 synthesized and
+       96,510 placed cells (r12).
+     - Run record r01, with the cell count for each ``SB_ENTRIES``, and the
+       specification's table of cells by unit from
+       ``scripts/unit_census.py``.
    * - S1
      - A timeout shorter than the real round trip re-sends WRITE(A) on link 0
        while the original is still live. The original's answer arrives, the
@@ -179,11 +186,11 @@ message model and the pipeline model.
        first write reaches the remote after it, so memory keeps the older
        data.
      - serious
-     - The timer never uses less than TIMEOUT_MIN = 2048 clk_core cycles,
-       above the longest send-to-answer time of 1,562, so a re-send never
-       overlaps a live copy.
-     - ``test=replay``: remote at the response bound, TIMEOUT written below
-       the minimum. ``make model``: message model.
+     - The timer uses no less than TIMEOUT_MIN = 2048 clk_core cycles, above
+       the longest send-to-answer time of 1,562, so a re-send does not overlap
+       a live copy.
+     - ``test=replay`` with the remote at its response bound and TIMEOUT
+       written below the minimum. The message model.
    * - S2
      - With a one-bit generation, a late duplicate answer meets its tag index
        again two wraps later (1,024 allocations, about 2 us at full rate) with
@@ -192,13 +199,14 @@ message model and the pipeline model.
      - An 8-bit generation from the tag wrap counter. A duplicate would now
        have to outlive 256 wraps (131,072 allocations, about 262 us at full
        rate).
-     - ``test=replay``: the tags wrap while a late duplicate is in flight.
+     - ``test=replay``, in which the tags wrap while a late duplicate is in
+       flight.
    * - S3
      - A unit that cannot take an addressed frame passed it on unchanged, with
        hop 0, so the next unit took it and a write meant for one unit landed
        in its neighbour.
      - serious
-     - Every unit decrements the hop, always. A refused frame leaves with hop
+     - Each unit decrements the hop, always. A refused frame leaves with hop
        255 and TAKEN clear, so no unit further on takes it.
-     - ``test=ring``: the frame that leaves after a refusal has hop 255 and
-       TAKEN clear, checked by the bench's model of the next unit.
+     - ``test=ring``, in which the bench's model of the next unit checks
+       that the frame leaving after a refusal has hop 255 and TAKEN clear.

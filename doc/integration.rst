@@ -5,8 +5,8 @@ dmu integration notes
 The unit is a hard block, a 4:1 strip with a core of about 324 x 81 um (fixed
 from the first synthesis), placed between the router and the PHY column. The
 chip carries four of them, one per pair of links, chained on the
-configuration ring. Formats, codes and budgets are those of the *dmu specification*, and port
-behaviour is in *dmu ports and registers*.
+configuration ring. Formats, codes and budgets are those of the *dmu
+specification*, and port behaviour is in *dmu ports and registers*.
 
 Edges
 =====
@@ -23,7 +23,7 @@ east   17      ``ring_out_*``, ``scan_out``
 =====  ======  ==============================================================
 
 Signals use M1 to M7 inside the block. Supplies are fed at block pins on M9.
-The block is timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and every
+The block is timed with each input driven by a ``BUFx4_ASAP7_75t_R`` and each
 output loaded with 4 fF.
 
 Clocks
@@ -41,7 +41,7 @@ clk_ring      50 MHz              one clock for the whole ring          during r
 scan_clk      100 MHz             tester, shift mode only               in shift
 ============  ==================  ====================================  =======================
 
-clk_rx0 and clk_rx1 are asynchronous to each other and to every other clock,
+clk_rx0 and clk_rx1 are asynchronous to each other and to all other clocks,
 as is clk_ring. clk_half (500 MHz) is made inside the block from clk_core and
 is not an input.
 
@@ -94,13 +94,13 @@ Reset           Minimum low time                                  Notes
 ``rst_ring_n``  4 clk_ring cycles                                 ring stage only
 ==============  ================================================  ==========================
 
-At power-up all four are asserted together, with every clock running. If a
+At power-up all four are asserted together, with all clocks running. If a
 PHY has no recovered clock yet, its ``rst_rxN_n`` is held low until that clock
 has run for the minimum time. The resets may be released in any order. We
 suggest releasing ``rst_ring_n`` first, so that the ring master can program
-the unit as soon as its core leaves reset. Release ``rst_core_n`` no earlier than ``rst_ring_n`` has been low for its
-minimum time, so that no ring state from before the ring reset can reach the
-register file.
+the unit as soon as its core leaves reset. ``rst_core_n`` must not be released
+before ``rst_ring_n`` has been low for its minimum time, so that no ring state
+from before the ring reset can reach the register file.
 
 After ``rst_core_n`` rises the unit drains its links for 2048 clk_core cycles,
 during which ``lp_req_ready`` stays low. Registers can be written during that
@@ -111,7 +111,7 @@ router holds accesses to the unit until the master has finished.
 Remote response time
 ====================
 
-The remote chip must answer every READ and every WRITE with one RESPONSE flit,
+The remote chip must answer each READ and each WRITE with one RESPONSE flit,
 on either link, within 1,500 ns of the last word of the access's header flit
 leaving the TX pins, its own queues included. The bound is measured to the
 last word of the RESPONSE at the RX pins. Two fixed times of the unit rest on
@@ -194,11 +194,11 @@ Scan
 
 The block has 8 balanced scan chains, ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east. In shift mode ``scan_mode`` and ``scan_en`` are
-both high and every domain is clocked by scan_clk at 100 MHz. In functional
+both high and all domains are clocked by scan_clk at 100 MHz. In functional
 mode both are held low. ``scan_en`` is buffered inside the block. Chains are
 about 1,875 flops at the estimated 15,000 flops, which the stitched layout
 fixes. Shift is the only scan mode that the block is timed in. After shift the
-unit must be reset in every domain before functional use.
+unit must be reset in all domains before functional use.
 
 Power
 =====
@@ -212,7 +212,7 @@ standard cells                     open         routed run, workload activity
 =================================  ===========  ==============================
 
 The block's grid is sized for about 125 mW of macros plus its standard cells,
-and keeps its own static drop within 3% of the supply on each rail (18.9 mV at
+and keeps its static drop within 3% of the supply on each rail (18.9 mV at
 0.63 V). The chip's grid drop to the block's M9 pins adds to that, so the chip
 must budget the block's share within its own limit. The standard-cell figure
 follows from the first routed run with the workload's activity, and figures

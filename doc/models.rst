@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The ordering and replay rules of the unit are checked with two Murphi models in ``model/``, run by ``model/run.sh`` (the target of ``make model``) with rumur. The script translates each model, compiles the verifier with ``cc -O2 -mcx16`` and runs it on 4 threads, with all output in ``build/model/``. Every configuration must finish within 5 minutes. The main configurations must pass. Each counterexample configuration changes one or two constants and must fail with the property named in the script, so a counterexample that disappears, or a failure of another kind, fails the run. A missing rumur or compiler also fails it.
+The ordering and replay rules of the unit are checked with two Murphi models in ``model/``, which ``model/run.sh`` (the target of ``make model``) runs with rumur. The script translates each model, compiles the verifier with ``cc -O2 -mcx16`` and runs it on 4 threads, with all output in ``build/model/``. A configuration must finish within 5 minutes. The main configurations must pass. Each counterexample configuration changes one or two constants and must fail with the property named in the script, so a counterexample that disappears, or a failure of another kind, fails the run. A missing rumur or compiler also fails it.
 
 Message model
 -------------
@@ -37,14 +37,14 @@ The link is a bag of messages in each direction. It can lose a message (a CRC fa
 
 The tag and generation together form a sequence number. In the model it has 4 values against 3 accesses, so a stale copy can live for the whole run without meeting its own tag and generation again. In the design it has 2^17 values, and one access per clk_half cycle needs 262 us to wrap it. A copy lives at most for the TX queue wait, the remote's 1,500 ns bound and the receive latency, which together stay under TIMEOUT_MIN (2048 clk_core cycles), so the same argument holds with a wide margin. Three faults and three re-sends allow a lost re-send after a lost first copy and a duplicate on top.
 
-The checks are:
+The model checks the following properties.
 
-- ownership: no two different accesses to one address have a request on the link at the same time,
-- data: each read returns the value of the latest write before it in acceptance order, and when the run is over and the link empty the memory holds the last write,
-- order: accesses retire in acceptance order,
-- no unexpected message: a response whose tag and generation match a tag in flight must belong to that access, and may find it only sent or done,
-- the release of a successor finds a held access,
-- liveness: from every reachable state all accepted accesses can still retire, and rumur's deadlock check.
+- Ownership. No two different accesses to one address have a request on the link at the same time.
+- Data. Each read returns the value of the latest write before it in acceptance order, and once the run is over and the link is empty the memory holds the last write.
+- Order. Accesses retire in acceptance order.
+- No unexpected message. A response whose tag and generation match a tag in flight belongs to that access, and finds it only sent or done.
+- The release of a successor finds a held access.
+- Liveness. From each reachable state all accepted accesses can still retire, and rumur's deadlock check passes.
 
 Pipeline model
 --------------
@@ -67,32 +67,31 @@ Pipeline model
    * - bank release to the successor table
      - 1
 
-The only stalls are the plan's: no free tag, and no match with no free entry, in which case the access stays in the broadcast register and tries again in the next cycle. The checks are that a held access is sent exactly once and eventually, that every first response gives exactly one free or release, that the release finds a held successor, that a failed access is never sent, that a tag is not reused before its free or release, one sent access per address, one entry per address, liveness of retirement and the deadlock check.
+The only stalls are those of the specification, a full tag pool and a bank with no match and no free entry. A stalled access stays in the broadcast register and tries again in the next cycle. The model checks that a held access is sent once and eventually, that each first response gives one free or release, that the release finds a held successor, that a failed access is not sent, and that a tag is not reused before its free or release. It also checks one sent access and one entry per address, liveness of retirement and deadlock.
 
 What the models leave out
 -------------------------
 
-- The message model does not follow the scoreboard banks, entry limits, OST port conflicts or cycle timing. The pipeline model covers those for one bank.
-- The pipeline model has no link faults, timeouts or duplicate responses, and a response for a tag that is not outstanding is never offered to it. The drop rules ahead of the ROB are covered by the message model.
+- The message model does not follow the scoreboard banks, entry limits, OST port conflicts or cycle timing. The pipeline model covers them for one bank.
+- The pipeline model has no link faults, timeouts or duplicate responses, and a response for a tag that is not outstanding is not offered to it. The drop rules ahead of the ROB are covered by the message model.
 - Other banks are left out. A returning tag whose access went to another bank finds no entry here and would release, so the pipeline model places every access in its one bank.
 - A write's header and data flits are one message. The loss of either loses the write.
 - Design cycles, CLOSE and the advance, the route table, link choice, the elastic buffers and the configuration ring are not modelled.
-- Sizes are cut as the tables show. The figures of the sequence number argument above, and the one-cycle loop, carry them to the full design.
+- Sizes are cut as the tables show. The sequence-number argument above and the one-cycle loop carry the results to the full design.
 
 Decisions for the specification
 -------------------------------
 
-The models had to fix the following, which the specification adopts:
+Writing the models fixed these rules, which the specification adopts.
 
 1. The effective timeout is the larger of TIMEOUT and TIMEOUT_MIN, and TIMEOUT_MIN (2048 clk_core cycles) is above the longest send-to-answer time. A re-send therefore never leaves while an earlier copy can still run at the remote.
-2. The timer runs only on the oldest tag that is not done, and only while it is outstanding. Held, pending, done and failed accesses are never re-sent.
-3. A response whose tag and generation match an outstanding tag is the first response and takes effect. One that matches a done tag is a duplicate and is dropped. Every other response is dropped as well. A held or never-sent access can never be answered.
+2. The timer runs only on the oldest tag that is not done, and only while it is outstanding. Held, pending, done and failed accesses are not re-sent.
+3. A response whose tag and generation match an outstanding tag is the first response and takes effect. One that matches a done tag is a duplicate and is dropped. All other responses are dropped as well. A held or unsent access cannot be answered.
 4. Responses may be duplicated by the link with any delay. A request that the link delivers twice must reach the remote back to back with its original, so that nothing to that address runs between the copies. A request copy delivered after the first answer overtakes the successor exactly as in case 1, so the integration notes must exclude it.
-5. At a core reset every access in flight is abandoned: it gives no response, and each of them may or may not have been executed by the remote. After the drain window, reads return the memory as the abandoned accesses left it. The drain window (DRAIN_CYCLES, 2048 clk_core cycles) is longer than any message can live on the link.
-6. A failed access is done at allocation, gives no returning-tag broadcast and is never linked or sent.
-7. When an access meets an entry in the same cycle as that entry's tail T returns, either of two rules keeps the order, and the model checks both. In the first (the model as written) the hit wins: the tail moves to the new tag, the entry is not freed, and the new access is released as T's successor. In the second, which the RTL builds, the answered entry no longer matches: it is freed, and the new access allocates another entry (or waits a cycle for one) and is sent at once. T is already done, so the two never share the wire. The configuration ``pipeline_answered_excluded`` checks the second rule. It still compares the returning tag one cycle after the ROB write, where the RTL compares in the cycle of the write, so the model covers the rule and not the RTL's exact stage.
-
-8. The release from the bank and the successor write reach the successor table through the same number of register stages (one each). A successor write and a release for the same tag that arrive in one cycle are taken write first, so the release sees the new link.
+5. At a core reset each access in flight is abandoned. It gives no response, and it may or may not have been executed by the remote. After the drain window, reads return the memory as the abandoned accesses left it. The drain window (DRAIN_CYCLES, 2048 clk_core cycles) is longer than any message can live on the link.
+6. A failed access is done at allocation, gives no returning-tag broadcast and is not linked or sent.
+7. When an access meets an entry in the same cycle as that entry's tail T returns, either of two rules keeps the order, and the model checks both. Under the first, which is the model as written, the hit wins. The tail moves to the new tag, the entry is not freed, and the new access is released as T's successor. Under the second, which the RTL builds, the answered entry no longer matches. It is freed, and the new access allocates another entry (or waits a cycle for one) and is sent at once. T is already done, so the two do not share the wire. The configuration ``pipeline_answered_excluded`` checks the second rule. It compares the returning tag one cycle after the ROB write, where the RTL compares in the cycle of the write, so the model covers the rule and not the RTL's stage.
+8. The release from the bank and the successor write reach the successor table through one register stage each. The model takes a successor write and a release for the same tag that arrive in one cycle write first, so the release sees the new link. In the RTL the two cannot arrive in one cycle, as the specification's scoreboard section derives, and an assertion checks that each release finds its successor written.
 9. The bank decides free or release in the cycle after the ROB write. A tag can be reallocated at the earliest two cycles after its ROB write (retired in the next cycle, allocated in the one after), so its decision is always made before it is reused. A longer return path must keep that order.
 
 Runs
@@ -169,11 +168,11 @@ State counts of a failing run depend on where the first error is found and chang
 Counterexamples and bench cases
 -------------------------------
 
-Each counterexample is a case that the testbench must contain, with the design's rule in place:
+Each counterexample is a case that the testbench must contain, with the design's rule in place.
 
-- **Case 1, re-sent write overtaken by its successor.** Two writes to A. The first is re-sent while its first copy is still live, the first copy is answered, the second write is released and runs, and then the re-sent copy runs, so A ends with the first value. Bench: TIMEOUT programmed below TIMEOUT_MIN, a remote that answers at the 1,500 ns bound, W(A) then W(A). Check exactly one flit per access and that A holds the second value.
-- **R2, late response after a core reset.** A read is outstanding at a core reset, its response arrives after the drain window would have ended early, and it is taken by the new access with the same tag and generation. Bench: slow remote with reads outstanding, core reset at minimum length, responses delivered during the drain window, new reads checked word by word and the drops counted in STAT_DROP.
-- **Case 2, late duplicate after the tags wrap.** A duplicated response for a tag arrives after that tag has been retired and reused. Bench: wrap the tags while a duplicate of an old response is held back, deliver it during the new tag's flight, and check that it is dropped and counted.
-- **Lost request.** Without re-sends a lost request never retires. Bench: drop one request flit on the link and check one re-send after the timeout and an in-order retire.
-- **R7 successor race.** With the successor write one stage behind the release, an access that hits the entry of tag T in the same cycle as T's returning tag reaches the bank finds no successor at the table, and the held access is never sent. Bench: a same-address access reaching the bank 2 cycles before, 1 cycle before, in the cycle of, and 1 cycle after the predecessor's ROB write (the last meets the returning tag in the bank). Check that the held access is sent exactly once and retires.
-- **Return compared before the hit.** If the bank compared the returning tag with the tail from before the same cycle's hit, and still let the hit match the answered entry, it would free the entry and lose the held access, and the run deadlocks. Excluding the answered entry from the match, as the RTL does, closes it. The last case of the R7 bench list covers it.
+- **Case 1, re-sent write overtaken by its successor.** Two writes go to A. The first is re-sent while its first copy is still live, the first copy is answered, the second write is released and runs, and then the re-sent copy runs, so A ends with the first value. The bench programs TIMEOUT below TIMEOUT_MIN, answers at the 1,500 ns bound and sends W(A) then W(A). It checks one flit per access and that A holds the second value.
+- **R2, late response after a core reset.** A read is outstanding at a core reset, its response arrives after a drain window that ended too early, and the new access with the same tag and generation takes it. The bench keeps reads outstanding at a slow remote, resets the core for the minimum time, delivers responses during the drain window, checks the new reads word by word and counts the drops in STAT_DROP.
+- **Case 2, late duplicate after the tags wrap.** A duplicated response arrives after its tag has been retired and reused. The bench wraps the tags while it holds back a duplicate of an old response, delivers it during the new tag's flight, and checks that it is dropped and counted.
+- **Lost request.** Without re-sends a lost request does not retire. The bench drops one request flit on the link and checks one re-send after the timeout and an in-order retire.
+- **R7 successor race.** With the successor write one stage behind the release, an access that hits the entry of tag T in the cycle in which T's returning tag reaches the bank finds no successor at the table, and the held access is not sent. The bench lets a same-address access reach the bank 2 cycles before, 1 cycle before, in the cycle of and 1 cycle after the predecessor's ROB write, the last of which meets the returning tag in the bank. It checks that the held access is sent once and retires.
+- **Return compared before the hit.** If the bank compared the returning tag with the tail from before the same cycle's hit, and still let the hit match the answered entry, it would free the entry and lose the held access, and the run would deadlock. Excluding the answered entry from the match, as the RTL does, closes the case. The last case of the R7 list covers it.

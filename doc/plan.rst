@@ -7,7 +7,9 @@ reads and writes from the chip's router to the chip that owns the memory, over
 two serial links, and returns read data to the router in request order. The
 interconnect chip carries four of these units, one per pair of links. The block
 is one flat level in ASAP7, closed at 1.0 GHz at the slow corner (SS, 0.63 V,
-100 C), with about 50,000 placed cells and 16 SRAM macros.
+100 C), with 16 SRAM macros. The planned size is about 80,350 synthesized and
+96,500 placed cells, corrected from the first estimate of 50,000 under *Area
+and outline*.
 
 Design
 ======
@@ -75,7 +77,8 @@ Port                                              Dir  Width       Clock       E
 ``clk_ring``                                      in   1           50 MHz      west
 ``rst_core_n``, ``rst_rx0_n``, ``rst_rx1_n``      in   1 each      none        west
 ``rst_ring_n``                                    in   1           none        west
-``scan_clk``, ``scan_mode``, ``scan_en``          in   1 each      scan_clk    west
+``scan_clk``                                      in   1           100 MHz     south, middle
+``scan_mode``, ``scan_en``                        in   1 each      scan_clk    west
 ``scan_in``                                       in   8           scan_clk    west
 ``scan_out``                                      out  8           scan_clk    east
 ================================================  ===  ==========  ==========  ==================
@@ -125,7 +128,7 @@ the current design cycle. The cycle cannot change while an access waits in
 the queue, because nothing is accepted behind a CLOSE until the advance.
 
 A failed access takes a tag, neither matches nor allocates in the scoreboard, is
-done at allocation, is never sent, and retires in tag order with its status.
+done at allocation, is not sent, and retires in tag order with its status.
 
 Response status
 ===============
@@ -155,8 +158,8 @@ The current design cycle is 0 after a core reset.
   advance. The advance happens once every tagged access accepted before the
   CLOSE is done (its response written to the ROB, or failed at allocation).
   The core keeps a count of issued accesses not yet answered, which failed
-  accesses never enter, and advances when it is 0 with the CLOSE pending.
-  ``lp_adv_valid`` is then high for exactly one clk_half cycle with
+  accesses do not enter, and advances when it is 0 with the CLOSE pending.
+  ``lp_adv_valid`` is then high for one clk_half cycle with
   ``lp_adv_cycle`` equal to the closed number, and the current cycle becomes
   that number plus 1, modulo 256. ``lp_req_ready`` rises no earlier than the
   edge that raises ``lp_adv_valid``.
@@ -186,7 +189,7 @@ links      Link used
 
 The link is chosen at allocation and stored in OST word A. For ``2'b11`` the
 level of a link is its TX queue count (``queued``, 0 to 8 flits, the flit on
-the pins not included) plus the accesses waiting in the core's own queue for
+the pins not included) plus the accesses waiting in the core-side queue for
 that link, and link 1 is taken only when its level is lower. Successor sends
 and re-sends use the stored link. A write's header and data flits go to the
 same link, and no other flit goes between them on that link.
@@ -196,8 +199,9 @@ Request queue
 
 Every accepted request, a CLOSE included, uses one of ``REQ_CREDITS`` = 8
 credits of the request port. On clk_core it enters the core's request queue
-(8 slots), or goes straight to the head register when the queue is empty. The head register holds the access whose address is broadcast to the
-scoreboard banks. A credit returns when an access enters the head register, so
+(8 slots), or goes straight to the head register when the queue is empty. The
+head register holds the access whose address is broadcast to the scoreboard
+banks. A credit returns when an access enters the head register, so
 the head is one slot beyond the 8 that the credits cover. ``lp_req_ready``
 falls when no credit is left.
 
@@ -209,7 +213,8 @@ any of these holds:
 * either link's core-side queue (4 accesses) holds more than 2 accesses.
 
 A failed access needs only a free tag. A CLOSE leaves the head when no other
-CLOSE is pending. A waiting access is never dropped.
+CLOSE is pending. A waiting access is not dropped, and it holds back every
+access behind it, whatever their banks.
 
 Scoreboard
 ==========
@@ -242,16 +247,16 @@ every bank in the cycle in which its data is written to the ROB, from the
 register that also feeds the ROB write. A failed access broadcasts nothing.
 The bank whose entry has tail T frees that entry at the ROB write edge. The
 banks' free flags are registered, and in the next cycle, when no bank freed an
-entry, the successor of T is released: the successor table is read and the
+entry, the successor of T is released. The successor table is read and the
 successor's pending-send bit is set. The bank alone decides between freeing and
-releasing, and an assertion checks that every release finds a valid successor.
+releasing, and an assertion checks that each release finds a valid successor.
 
 An entry whose tail is answered in a cycle no longer matches in that cycle. A
 new access to the same address that reaches the bank in that cycle does not
 hit. It allocates another entry and is sent, or waits one cycle in the head
 register when no other entry is free, since the answered entry is free only
-from the next cycle. T is done at that edge, so the new access never shares the
-wire with T, and the rule of one access per address on the wire holds.
+from the next cycle. T is done at that edge, so the new access does not share
+the wire with T, and the rule of one access per address on the wire holds.
 
 Match and allocate for one access, and the update that the next access sees,
 close in one clk_core cycle inside the bank. Accesses leaving the request
@@ -312,8 +317,8 @@ retire leave free in that cycle. Only one send is in the read stage or the send
 slot at a time, so at most one send starts in 3 clk_core cycles. A send reads
 words A and B together, and is dropped when its tag is done, or answered in the
 same cycle. On a link, the send slot and new accesses take turns when both
-wait. A burst of sends to one bank delays the sends and never acceptance, and
-no send is lost.
+wait. A burst of sends to one bank delays the sends but not acceptance, and no
+send is lost.
 
 An outstanding bit per tag is set when the access moves from the issue
 register toward its link, or enters the send slot, and is cleared when the
@@ -322,8 +327,8 @@ access is done.
 Flits and link words
 ====================
 
-A flit is 128 bits: flit[127:32] is the payload p[95:0] (p[95] = flit[127])
-and flit[31:0] is the CRC-32 of the payload.
+A flit is 128 bits. Bits 127 to 32 hold the payload p[95:0] (p[95] =
+flit[127]), and bits 31 to 0 hold the CRC-32 of the payload.
 
 ============================  ===========  =============================================
 Field                         Payload      Notes
@@ -416,13 +421,12 @@ Reorder buffer
 The ROB holds 64-bit data in four ``fakeregfile_128x64`` (tag[8:7] selects the
 macro) and a done bit and 2-bit status per tag in flops. It retires in tag
 order once the oldest tag is done. The done bit of the head is looked up one
-cycle ahead, with that cycle's ROB writes bypassed. Every retire reads OST word
-A at the second bank priority, including that of a successful WRITE, which
-returns nothing. Retired responses wait in
-a 2-entry return queue, which allows 2 retires in 3 clk_core cycles, more than
-``lp_rsp`` takes. A READ retires as a response, with
-requester from OST word A. A successful WRITE retires silently. A failed
-access retires as a response with its status.
+cycle ahead, with that cycle's ROB writes bypassed. Each retire reads OST word
+A at the second bank priority, that of a successful WRITE included, although it
+returns nothing. Retired responses wait in a 2-entry return queue, which allows
+2 retires in 3 clk_core cycles, more than ``lp_rsp`` takes. A READ retires as a
+response, with the requester from OST word A. A successful WRITE retires
+silently. A failed access retires as a response with its status.
 
 Replay
 ======
@@ -439,8 +443,9 @@ tag and at every send of that tag, so it measures from the later of the last
 send and the cycle in which the tag became the watched one. A timeout is never
 early, and can be late by the scan's walk. When the count reaches the timeout,
 the tag's pending-send bit is set, the access is sent again from the OST on its
-stored link, and STAT_RESEND counts one. Done, held and failed accesses are
-never sent again.
+stored link, and STAT_RESEND counts one. An answer that arrives before the
+re-send has been handed to its link cancels the re-send, and the expiry still
+counts. Done, held and failed accesses are not sent again.
 
 TIMEOUT_MIN is above the longest time from a send to its answer, so a re-send
 never overlaps a live copy of the same access.
@@ -481,7 +486,8 @@ bits 1:0  0 NOP, 1 WRITE, 2 READ (request), 3 FETCH (collect the read result)
 ========  ==================================================================
 
 Idle bytes (valid low) pass as valid 0, data 0. A unit finds frame starts by
-counting bytes from the first valid byte after an idle byte. After a ring
+counting bytes from the first valid byte after an idle byte, 7 at a time, so
+frames can follow each other with no idle byte between them. After a ring
 reset, a unit counts nothing and forwards only idle bytes until it has seen
 ``ring_in_valid`` low once.
 
@@ -500,12 +506,13 @@ it is passed on as it is.
 * READ, under the same conditions: the unit sets TAKEN and stages the read. The
   core returns the 32-bit value through the same handshake into a read-result
   register on clk_ring and sets its result-valid flag. A later READ replaces an
-  unfetched result.
+  unfetched result. It clears the flag when its frame has arrived, so a
+  FETCH before its value returns is refused. A WRITE leaves the flag as it is.
 * FETCH, addressed, TAKEN clear and result valid: the unit replaces bytes 3
   to 6 by the result, sets TAKEN and clears result valid.
 * Any other frame passes with only the hop decremented. An addressed frame that
   the unit could not take leaves with hop 255 and TAKEN clear, so no unit
-  further on takes it. The ring master repeats every frame that returns with
+  further on takes it. The ring master repeats each frame that returns with
   TAKEN clear, returns cut short, or does not return.
 
 Register map
@@ -527,7 +534,7 @@ Address           Name               Access  Contents
 0x81              CYCLE              RO      bits 7:0 design cycle, bits 25:16 tags in flight
 0x82              STAT_CRC_ERR       RC      flits that failed the CRC
 0x83              STAT_DROP          RC      responses dropped for drain, type, tag or gen
-0x84              STAT_RESEND        RC      timeouts that caused a re-send
+0x84              STAT_RESEND        RC      expiries of the replay timer
 0x85              STAT_OVERFLOW      RC      flits lost to a full elastic buffer
 0x86              STAT_CLOSE_DROP    RC      CLOSE requests with a wrong cycle number
 ================  =================  ======  =====================================
@@ -563,7 +570,7 @@ what the RTL needs:
 
 * Core: 3 clk_core cycles, enough for the synchronizer to see the level. The
   divider's second pulse and the stretch run after the synchronized reset ends,
-  and the elastic buffers' reset completes by its own handshake.
+  and the elastic buffers' reset completes by its handshake.
 * Link: 4 cycles of the slower clock, for the clk_rxN synchronizer and the
   register that passes the request to clk_core. The rest is the buffer's own
   handshake.
@@ -587,7 +594,7 @@ cannot (its stretch counter is only known once the reset has been seen).
 
 Let edge A be the clk_core edge at which the synchronized reset ends, 2 or 3
 edges after ``rst_core_n`` rises. The second pulse comes at edge A+2 and fixes
-the release edges: the first clk_half edge after it is A+3. The stretch
+the release edges, since the first clk_half edge after it is A+3. The stretch
 (``RESET_STRETCH`` = 7 clk_core cycles) keeps the clk_core and clk_half logic
 in reset for the clk_half edges A+3, A+5 and A+7, and both resets release on
 the clk_half edge A+9. The low phase of clk_half at the second pulse can last
@@ -682,9 +689,9 @@ Round trip at full rate
 Let T be the round trip of a sent access, from its tag allocation to its ROB
 write. The remote's own time is T less about 16 clk_core cycles (4 from
 allocation to the last header word, 1 for the response's second word, 11 on the
-receive path). Accesses arrive at one per 2 ns. A held access is released when its
-predecessor is done and is done one round trip later, so for a pair of adjacent
-accesses to one address the second is done about 2T after allocation.
+receive path). Accesses arrive at one per 2 ns. A held access is released when
+its predecessor is done and is done one round trip later, so for a pair of
+adjacent accesses to one address the second is done about 2T after allocation.
 
 *Tags.* Averaged over the stream, a fraction f of second members gives
 T (1 + f) / (2 ns) accesses in flight, which stays below 512 up to
@@ -821,11 +828,18 @@ clk_half        2.000 ns    divider, at the root   420 ps      80 ps   60 ps
 clk_half_out    2.000 ns    clk_half leaf, north   420 ps      n/a     60 ps
 clk_rx0, 1      0.9999 ns   pins, south            350 ps      80 ps   30 ps
 clk_ring        20 ns       pin, west              350 ps      80 ps   600 ps
-scan_clk        10 ns       pin, west              350 ps      80 ps   300 ps
+scan_clk        10 ns       pin, south middle      350 ps      80 ps   300 ps
 ==============  ==========  =====================  ==========  ======  ============
 
 Insertion is measured from the clock's pin, for clk_half and clk_half_out from
-the clk_core pin. Setup uncertainty is 3% of the period and hold uncertainty
+the clk_core pin. The divider flop is the source of clk_half and is clocked
+near the clk_core root on purpose, so its clock pin belongs to the clk_half
+clock path and is not a clk_core skew sink. The memory clock pins are sinks of
+their domains. In shift every functional tree behind its root mux is a skew
+domain of its own, with insertion counted from the scan_clk pin, 350 ps to
+each tree and 420 ps to the clk_half tree. The scan_clk pin stands in the
+middle of the south edge, between the two links' buffer memories, which is
+the shortest way to the five root muxes. Setup uncertainty is 3% of the period and hold uncertainty
 10 ps. Timing uses 5% OCV at SS, TT and FF. clk_rx0 and clk_rx1 are
 1.0 GHz with 100 ppm and are timed at the fast end.
 
@@ -860,7 +874,7 @@ clk_core and clk_half                  synchronous, timed both ways in one clk_c
 Every clk_core signal that a clk_half register samples comes from a copy that
 is loaded only on the clk_core edge between two clk_half edges. It is then
 settled a full clk_core period before the clk_half edge, in simulation as in
-silicon, so every path between the two clocks is a single-cycle path of 1 ns
+silicon, so each path between the two clocks is a single-cycle path of 1 ns
 and none needs a multicycle exception.
 
 Area and outline
@@ -887,11 +901,73 @@ The first synthesis replaced the estimate. With ``SB_ENTRIES`` = 6 it gives
 its scan twin adds 1,361 um2, and the macros add 4,949 um2, so 17,883 um2 is
 placed. At 52% and 4:1 that fixes the core at 371.736 x 92.880 um (344 rows of
 0.27 um, 34,527 um2) inside a die of 376.056 x 97.200 um. Macros take 14.3% of
-the core. The cell count is 1.6 times the planned 50,000, because the
-successor table, scoreboard, per-tag state of the reorder buffer and the route
-registers are flops (about 10,000 of the 18,662), and no accepted value of
-``SB_ENTRIES`` moves it by more than 5%. The hold-cell cap of 10% of
-standard-cell area is about 1,290 um2. The outline is frozen at RTL freeze.
+the core. The hold-cell cap of 10% of standard-cell area is about 1,290 um2.
+The outline is frozen at RTL freeze.
+
+Planned size
+------------
+
+The estimate counted 15,000 flops and 35,000 other cells. The netlist of run
+r12 has 18,668 flops and 61,681 other cells. Most of the difference lies in the units
+that keep 512 entries in flops. The successor table and the ROB's per-tag
+state hold 7,693 flops, and the selects and searches over their entries take
+another 27,396 cells. We therefore correct the planned size to the netlist that
+the layout is built from, which is 80,349 synthesized cells with 18,668 flops
+at ``SB_ENTRIES`` = 6, and 96,510 placed cells in run r12. Nothing is added to
+reach it and no function is cut. At ``SB_ENTRIES`` = 8 the first synthesis had
+4.7% more cells, and at 12 it had 12.5% more (r01).
+
+The table by unit comes from a synthesis that keeps the border of each unit.
+Logic is then not optimized across units, so its total is 748 cells (0.9%)
+above the flat netlist, while the flops match it one for one. Wrappers count
+in the unit that holds them. The 16 macros (8 in the OST, 4 in the ROB and 2 in
+each receive link) are not counted as cells.
+
+========================  =========  ========
+Unit                      Cells      Flops
+========================  =========  ========
+``dmu_successor``         22,408     5,307
+``dmu_rob``               12,681     2,386
+``dmu_scoreboard``        10,858     2,293
+``dmu_tx_link`` (x2)      7,405      1,818
+``dmu_rx_link`` (x2)      5,794      1,388
+``dmu_link_out`` (x2)     5,510      1,438
+``dmu_issue``             5,098      1,382
+``dmu_config``            4,701      1,610
+``dmu_route``             1,646      25
+``dmu_rsp_port``          1,466      398
+``dmu_req_port``          1,234      401
+``dmu_replay``            1,183      61
+``dmu_ring``              383        96
+``dmu_ost``               343        4
+``dmu_core``, own logic   193        13
+``dmu_cycle``             119        30
+``dmu_reset`` and top     75         18
+total                     81,097     18,668
+========================  =========  ========
+
+The layout swaps each flop for its scan twin, which changes area but not the
+count, and adds the cells below. Of the synthesized cells, 1,879 are removed
+or rebuilt by timing repair, which adds 2,106 rebuilt cells.
+
+===========================================  =========  ==========
+Placed cells in run r12                      Cells      Area
+===========================================  =========  ==========
+synthesized cells kept                       78,470     12,738 um2
+logic rebuilt by timing repair               2,106      205 um2
+repair buffers (timing, slew, load)          6,329      512 um2
+hold buffers                                 7,432      569 um2
+clock tree, root mux copies, macro clocks    1,120      169 um2
+port buffers                                 515        38 um2
+tie cells at unused macro pins               526        23 um2
+scan lockup latches (8), scan-out buffers    12         2 um2
+total placed                                 96,510     14,256 um2
+===========================================  =========  ==========
+
+The 3,458 tap cells (101 um2) are placed as well but do not count as placed
+cells. Both tables are generated by ``scripts/unit_census.py``, the first from
+the netlist synthesized with the unit borders kept and the second from the
+instance census of the routed r12 database.
 
 Floorplan
 =========
@@ -920,10 +996,10 @@ with halos and channels.
 Edge         Pins    Contents
 ===========  ======  ===================================================
 north        215     ``lp_*``, ``clk_core``, ``clk_half_out``
-south        266     ``tx0_*``, ``rx0_*``, ``clk_rx0`` west half,
-                     link 1 east half
-west         25      ``ring_in_*``, ``clk_ring``, resets, ``scan_in``,
-                     ``scan_en``, ``scan_mode``, ``scan_clk``
+south        267     ``tx0_*``, ``rx0_*``, ``clk_rx0`` west half,
+                     link 1 east half, ``scan_clk`` in the middle
+west         24      ``ring_in_*``, ``clk_ring``, resets, ``scan_in``,
+                     ``scan_en``, ``scan_mode``
 east         17      ``ring_out_*``, ``scan_out``
 ===========  ======  ===================================================
 
@@ -948,9 +1024,9 @@ estimates.
 Scan
 ====
 
-There are 8 chains, balanced, ordered by domain, with a lockup latch wherever a
-chain changes domain, and none ends on a synchronizer's first stage. At 15,000
-flops a chain is about 1,875 flops, which shifts in 18.75 us at 100 MHz.
+There are 8 chains, balanced and ordered by domain, with a lockup latch where a
+chain changes domain, and none ends on a synchronizer's first stage. The 18,668
+flops give chains of about 2,334 flops, which shift in 23.3 us at 100 MHz.
 
 Model checks
 ============
@@ -962,10 +1038,11 @@ reset with messages in flight. The pipeline model steps the scoreboard,
 successor table, pending sends and ROB cycle by cycle at 2 entries and 4 tags,
 with the floorplan's wire stages between bank and table and one failed access.
 
-When a hit meets its entry's returning tag in one cycle, the pipeline model
-lets the hit win and releases the new access as the successor. The RTL frees
-the entry and lets the access allocate another, as the scoreboard section
-states. Both keep one access per address on the wire, and the committed
-pipeline model checks only the first rule. The model also places the bank's
-compare one cycle after the ROB write, where the RTL compares in the cycle of
-the ROB write.
+When a hit meets its entry's returning tag in one cycle, the pipeline model as
+written lets the hit win and releases the new access as the successor. The RTL
+frees the entry and lets the access allocate another, as the scoreboard section
+states. Both rules keep one access per address on the wire, and the model
+checks both, the second in its configuration ``pipeline_answered_excluded``.
+The model places the bank's compare one cycle after the ROB write, where the
+RTL compares in the cycle of the ROB write, so it covers the rule and not the
+RTL's stage.

@@ -14,6 +14,9 @@ module dmu_ref_model;
   int tag_count = 0;
   int owner [int];                         // by sequence number {gen, tag}
   int last_by_key [logic [42:0]];
+  int last_by_word [logic [36:0]];
+  int word_prev [int];                     // earlier access to the same addr[39:3], whatever its chip
+  int retire_from = 0;                     // first access of the epoch not yet retired
   int unsent = 0;                          // accepted, not failed, not yet fully sent
   realtime last_disturb = -1.0e9;
   bit reset_window = 0;
@@ -46,6 +49,7 @@ module dmu_ref_model;
   int header_worst = 0;
   int advance_checked = 0;
   real advance_worst = 0.0;
+  int tie_checked = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -201,6 +205,9 @@ module dmu_ref_model;
       if (last_by_key.exists(a.key))
         a.prev = last_by_key[a.key];
       last_by_key[a.key] = s;
+      if (last_by_word.exists(a.addr[39:3]))
+        word_prev[s] = last_by_word[a.addr[39:3]];
+      last_by_word[a.addr[39:3]] = s;
       old = mem_read(a.key);
       if (a.status == STATUS_REMOTE_ERROR)
         a.rsp_data = a.op == OP_READ ? error_data(a.key) : 64'd0;
@@ -338,8 +345,10 @@ module dmu_ref_model;
     if (!a.links[link])
       fail($sformatf("tag %0d sent on link %0d, route names links %b", tag, link, a.links));
 
-    if (a.prev >= 0) begin
-      p = a.prev;
+    // The scoreboard matches on addr[39:3] alone, so a route change between two
+    // accesses to one word does not release the second early.
+    if (word_prev.exists(s)) begin
+      p = word_prev[s];
       if (acc[p].answered < 0.0 && acc[p].maybe_answered < 0.0)
         fail($sformatf("tag %0d sent while tag %0d to the same address is still on the wire", tag, acc[p].tag));
     end
@@ -347,6 +356,11 @@ module dmu_ref_model;
     if (a.sends == 0) begin
       a.link = link;
       unsent--;
+      if (a.quiet && a.links == 2'b11) begin
+        tie_checked++;
+        if (link != 0)
+          fail($sformatf("tag %0d left on link %0d with both links idle, a tie takes link 0", tag, link));
+      end
       if (a.quiet) begin
         latency = $rtoi((header_time - a.accept_time) / period + 0.5) - 1;
         header_checked++;
@@ -426,6 +440,9 @@ module dmu_ref_model;
     tag_count = 0;
     owner.delete();
     last_by_key.delete();
+    last_by_word.delete();
+    word_prev.delete();
+    retire_from = acc.size();
     expected_responses.delete();
     expected_advances.delete();
     current_cycle = 8'd0;
@@ -435,18 +452,21 @@ module dmu_ref_model;
     reset_registers();
   endfunction
 
+  // CYCLE counts each tagged access from the oldest one not yet retired. A successful
+  // WRITE retires silently once it is answered and all accesses before it have retired.
   function automatic int in_flight();
-    int count;
-    count = 0;
-    for (int s = cycle_first; s < acc.size(); s++)
-      if (acc[s].epoch == epoch && !acc[s].retired && acc[s].responds)
-        count++;
-    return count;
+    while (retire_from < acc.size()
+           && (acc[retire_from].retired || (!acc[retire_from].responds && acc[retire_from].answered >= 0.0))) begin
+      acc[retire_from].retired = 1;
+      retire_from++;
+    end
+    return acc.size() - retire_from;
   endfunction
 
   // FINAL CHECKS
   function automatic void final_check();
     int unsent_count;
+    $display("link choice checked on %0d accesses to idle two-link routes", tie_checked);
     if (expected_responses.size() != 0)
       fail($sformatf("%0d responses never returned, first tag %0d", expected_responses.size(),
                      acc[expected_responses[0]].tag));
