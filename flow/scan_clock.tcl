@@ -44,7 +44,7 @@ foreach inst $old_cells {
     odb::dbNet_destroy $output
 }
 set source_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_source_buffer] scan_clock_source]
-set source_net [odb::dbNet_create $block scan_clock_source]
+set source_net [odb::dbNet_create $block scan_clock_source_net]
 $source_net setSigType CLOCK
 [$source_buffer findITerm A] connect $port_net
 [$source_buffer findITerm Y] connect $source_net
@@ -181,7 +181,7 @@ dict for {domain pins} $domain_pins {
     if {[llength $chain]} { set_dont_touch $chain }
 }
 set_dont_touch [get_cells scan_clock_source]
-set_dont_touch [get_nets [list scan_clock_source [$port_net getName]]]
+set_dont_touch [get_nets [list scan_clock_source_net [$port_net getName]]]
 
 set lags [lags $reference]
 dict for {domain pins} $domain_pins {
