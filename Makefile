@@ -145,6 +145,8 @@ signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE_DB=$(BUILD)/6_eco.odb SPEF_DIR=build/signoff/dmu/parasitics \
 		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
+	$(MAKE) --no-print-directory check-correlation SIGNOFF_DIR=build/signoff/dmu \
+		ECO_LOGS="$(BUILD)/6_eco_extract_func.log $(BUILD)/6_eco_extract_shift.log" || status=1; \
 	exit $$status
 
 grid-drop: $(BUILD)/3_3_place.odb flow/grid_drop.tcl

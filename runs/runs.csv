@@ -11,3 +11,8 @@ r09_forwarded_clock,partial sign-off,+55.5 (sign-off),0 (sign-off),-10.5 (sign-o
 r10_forwarded_clock,partial sign-off (slack passes),+44.5 (sign-off),0 (sign-off),+4.2 (sign-off),84 gcells (global route),0,19285,r09_forwarded_clock.rst
 r11_rebuild_current_rtl,partial sign-off (slack and electrical fail),+12.9 (sign-off),0 (sign-off),-126.0 (sign-off shift SS),not read,0,19203,r11_rebuild_current_rtl.rst
 r12_one_command_rebuild,partial sign-off (shift hold fails),+39.9 (sign-off),0 (sign-off),-15.6 (sign-off shift FF),not read,0,19182,r12_one_command_rebuild.rst
+r13_clock_sources,detailed route (flow figures only),+10.5 (flow extracted),0 (flow extracted),-8.8 (flow clk_half_out window),not read,0,not read,r13_clock_sources_and_eco.rst
+r14_routed_eco,partial sign-off (electrical fails),+46.2 (sign-off),0 (sign-off),+5.5 (sign-off shift FF),not read,0,not read,r13_clock_sources_and_eco.rst
+r16_eco_margins,partial sign-off (electrical fails),+26.2 (sign-off),0 (sign-off),+4.0 (sign-off shift FF),not read,0,not read,r13_clock_sources_and_eco.rst
+r17_scan_enable_slew,partial sign-off (3 slew pins),+39.0 (sign-off),0 (sign-off),+4.2 (sign-off),not read,0,not read,r13_clock_sources_and_eco.rst
+r20_whole_signoff,whole sign-off (only two stale pending rows fail),+36.2 (sign-off),0 (sign-off),+15.1 (sign-off func FF),not read,0,14322.5,r13_clock_sources_and_eco.rst

@@ -1,10 +1,20 @@
 name,figure,value
-dmu,cell_area_um2,14254.2
+dmu,bench_accept_permille,1000
+dmu,bench_accept_permille_beyond,296
+dmu,bench_accept_permille_onebank,1000
+dmu,bench_accept_permille_onelink,500
+dmu,bench_accept_permille_ppm,1000
+dmu,bench_accept_permille_twolink_writes,1000
+dmu,cell_area_um2,14322.5
 dmu,core_area_um2,34526.8
 dmu,die_area_um2,36552.6
-dmu,hold_slack_ns,-0.125986
+dmu,excepted_endpoints,254
+dmu,exceptions,16
+dmu,hold_slack_ns,0.015086
+dmu,max_delays_ns,1.9999
 dmu,period_ns,1
-dmu,power_mw,156.839
-dmu,setup_slack_ns,0.012895
+dmu,power_mw,156.921
+dmu,setup_slack_ns,0.036152
 dmu,synth_cells,80349
-dmu,wire_length_um,734738
+dmu,timed_endpoints,77708
+dmu,wire_length_um,745883

@@ -26,7 +26,7 @@ endef
 
 .PHONY: own-checks own-check-cases check-four-state check-four-state-case check-scan check-scan-case \
 	check-clocks check-clocks-case check-hold-area check-hold-area-case check-slvt check-slvt-case \
-	hold-table hold-table-case scan-netlist census
+	hold-table hold-table-case scan-netlist census check-correlation check-correlation-case
 
 own-checks:
 	@failed=""; \
@@ -37,7 +37,7 @@ own-checks:
 	echo "OWN CHECKS PASS on $(STAGE_DB)"
 
 own-check-cases: check-four-state-case check-scan-case check-clocks-case check-hold-area-case \
-	check-slvt-case hold-table-case
+	check-slvt-case hold-table-case check-correlation-case
 	@echo "OWN CHECK CASES: every check failed on its bad input"
 
 # FOUR-STATE RESET RUN
@@ -193,3 +193,22 @@ hold-table-case: census
 		$(CHECKS)/hold_latch_case/shift.log > $(CHECKS)/hold_latch_case/check.log
 	grep "out of latch\|scan stitches\|HOLD TABLE" $(CHECKS)/hold_latch_case/check.log
 	grep -q "out of latch scan_lockup_.*/Q to .*/SI: -" $(CHECKS)/hold_latch_case/check.log
+
+# SLACK CORRELATION
+# The flow's extracted slack of the final layout against sign-off's, per mode
+# and corner. Each mode's ECO hold margin must cover the largest step by
+# which the flow reads more hold slack than sign-off.
+ECO_LOGS ?= build/flow/6_eco_extract_func.log build/flow/6_eco_extract_shift.log
+SIGNOFF_DIR ?= build/signoff/dmu
+ECO_MARGINS = $(shell sed -n 's/^set eco_hold_margin {shift \([0-9.]*\) func \([0-9.]*\)}.*/func=\2 shift=\1/p' flow/settings.tcl)
+
+check-correlation:
+	test -n "$(ECO_MARGINS)" || { echo "correlation: no ECO hold margins in flow/settings.tcl"; exit 1; }
+	python3 scripts/slack_correlation.py --flow $(ECO_LOGS) --signoff $(SIGNOFF_DIR) --margin $(ECO_MARGINS)
+
+# A flow log that reads 15 ps more shift hold at FF than sign-off.
+check-correlation-case:
+	! python3 scripts/slack_correlation.py --flow tests/cases/checks/correlation/flow.log \
+		--signoff tests/cases/checks/correlation/signoff --margin $(ECO_MARGINS) > $(CHECKS)/correlation_case.log
+	grep -q "shift: 3 hold endpoints compared, the flow reads at most 15.0 ps" $(CHECKS)/correlation_case.log
+	grep "CORRELATION FAIL" $(CHECKS)/correlation_case.log

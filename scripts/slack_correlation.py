@@ -59,8 +59,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", nargs="+", required=True, help="logs of the flow's extraction sessions")
     parser.add_argument("--signoff", required=True, help="sign-off output folder")
-    parser.add_argument("--margin", type=float, required=True, help="the flow's hold margin in ps")
+    parser.add_argument("--margin", nargs="+", required=True, help="the flow's hold margin per mode, as func=5 shift=12 (ps)")
     args = parser.parse_args()
+
+    margins = {}
+    for item in args.margin:
+        mode, _, value = item.partition("=")
+        if mode not in MODES or not value:
+            sys.exit(f"unparsed margin: {item}")
+        margins[mode] = float(value)
+    if set(margins) != set(MODES):
+        sys.exit("a hold margin is needed for each mode")
 
     flow_worst, flow_ends = read_flow(args.flow)
     signoff_worst, signoff_ends = read_signoff(args.signoff)
@@ -80,8 +89,8 @@ def main():
     # than sign-off. The hold margin must cover the largest such step.
     print()
     print(f"{'mode':6} {'corner':6} {'endpoint':60} {'flow ps':>9} {'sign-off ps':>12}")
-    optimism = 0.0
-    compared = 0
+    optimism = dict.fromkeys(MODES, 0.0)
+    compared = dict.fromkeys(MODES, 0)
     for key, pins in sorted(flow_ends.items()):
         if key[2] != "hold":
             continue
@@ -89,16 +98,23 @@ def main():
             signoff = signoff_ends.get(key, {}).get(pin)
             if signoff is None:
                 continue
-            compared += 1
-            optimism = max(optimism, flow - signoff)
+            compared[key[0]] += 1
+            optimism[key[0]] = max(optimism[key[0]], flow - signoff)
             print(f"{key[0]:6} {key[1]:6} {pin[:60]:60} {flow:9.1f} {signoff:12.1f}")
-    if compared == 0:
-        sys.exit("CORRELATION FAIL: no hold endpoint of the flow is in sign-off's lists")
-    print(f"\n{compared} hold endpoints compared, the flow reads at most {optimism:.1f} ps more than sign-off")
-    if optimism > args.margin:
-        print(f"CORRELATION FAIL: the hold margin of {args.margin:.1f} ps does not cover {optimism:.1f} ps")
+    print()
+    failed = False
+    for mode in MODES:
+        if compared[mode] == 0:
+            print(f"{mode}: no hold endpoint of the flow is in sign-off's lists")
+            failed = True
+            continue
+        print(f"{mode}: {compared[mode]} hold endpoints compared, the flow reads at most "
+              f"{optimism[mode]:.1f} ps more than sign-off, against a margin of {margins[mode]:.1f} ps")
+        failed |= optimism[mode] > margins[mode]
+    if failed:
+        print("CORRELATION FAIL: a hold margin does not cover the flow's optimism")
         sys.exit(1)
-    print(f"CORRELATION PASS: the hold margin of {args.margin:.1f} ps covers the largest step")
+    print("CORRELATION PASS: each mode's hold margin covers the largest step")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # DATABASE
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 read_db $::env(STAGE_DB)

@@ -1,8 +1,9 @@
 include = "signoff/dmu.limits.toml"
 design = "design.json"
-# The shift-mode constraint audit of 80,000 cells ran past the default time-out
-# while the other checks shared the machine, and finished in 30 minutes alone.
-patience = 6
+# An older netlist's shift-mode constraint audit ran past the default time-out
+# while the other checks shared the machine. On the r20 layout the whole run
+# took 31 minutes at six jobs, the func audit 12.7 and the shift audit 10.5.
+patience = 2
 
 [vars]
 layout = "build/flow"                 # the flow's build folder
