@@ -1,186 +1,99 @@
-=======================
+=====================
 dmu integration notes
-=======================
+=====================
 
-The unit is a hard block, a 4:1 strip with a core of about 324 x 81 um (fixed
-from the first synthesis), placed between the router and the PHY column. The
-chip carries four of them, one per pair of links, chained on the
-configuration ring. Formats, codes and budgets are those of the *dmu
-specification*, and port behaviour is in *dmu ports and registers*.
+The ``dmu`` is a hard block of 376.056 x 97.200 um that sits in the strip
+between the router (north) and the PHY column (south). The chip carries four
+of them, one per pair of links, side by side from west to east and chained on
+the configuration ring. Formats, codes and latencies are those of the *dmu
+specification*, and port behaviour is given in *dmu ports and registers*.
+Figures are from the r20 layout unless another run is named beside them.
 
-Edges
-=====
+Placement and edges
+===================
 
-=====  ======  ==============================================================
-Edge   Pins    Ports
-=====  ======  ==============================================================
-north  215     ``lp_*``, ``clk_core`` (middle), ``clk_half_out``
-south  266     link 0 (``tx0_*``, ``rx0_*``, ``clk_rx0``) in the west half,
-               link 1 in the east half, each RX beside its TX
-west   25      ``ring_in_*``, ``clk_ring``, the four resets, ``scan_in``,
-               ``scan_en``, ``scan_mode``, ``scan_clk``
-east   17      ``ring_out_*``, ``scan_out``
-=====  ======  ==============================================================
+All four units are placed in the same orientation (N), so that the
+``ring_out`` pins of one unit face the ``ring_in`` pins of the next. The origin
+is the die's lower left corner. Every signal pin is 0.024 um wide, and the
+pins of a group sit on a 0.192 um pitch. The table lists the groups along each
+edge in order, west to east on the long edges and south to north on the short
+ones.
 
-Signals use M1 to M7 inside the block. Supplies are fed at block pins on M9.
-The block is timed with each input driven by a ``BUFx4_ASAP7_75t_R`` and each
-output loaded with 4 fF.
+=====  =====  =====  ========================================================
+Edge   Layer  Pins   Groups in order (position in um)
+=====  =====  =====  ========================================================
+north  M5     215    ``lp_req_valid``, ``lp_req_ready``, ``lp_req_data[127:0]``
+                     (162.2 to 187.0), ``clk_core`` (188.0), ``clk_half_out``
+                     (189.1), ``lp_rsp_valid``, ``lp_rsp_ready``,
+                     ``lp_rsp_status[1:0]``, ``lp_rsp_requester[5:0]``,
+                     ``lp_rsp_data[63:0]``, ``lp_adv_valid``,
+                     ``lp_adv_cycle[7:0]`` (to 205.0)
+south  M5     267    ``tx0_valid``, ``tx0_sof``, ``tx0_data[63:0]`` (94.4 to
+                     106.9), ``clk_rx0`` (108.1), ``rx0_valid``, ``rx0_sof``,
+                     ``rx0_data[63:0]`` (to 120.7), ``scan_clk`` (188.0),
+                     ``clk_rx1`` (255.3), ``rx1_valid``, ``rx1_sof``,
+                     ``rx1_data[63:0]`` (to 268.0), ``tx1_valid``,
+                     ``tx1_sof``, ``tx1_data[63:0]`` (269.1 to 281.6)
+west   M4     24     ``scan_in[7:3]`` (0.7 to 1.5), ``rst_rx1_n``,
+                     ``rst_rx0_n`` (12.1, 12.8), ``scan_mode`` (28.8),
+                     ``clk_ring``, ``rst_core_n``, ``rst_ring_n`` (45.9 to
+                     46.2), ``ring_in_valid`` (47.0), ``ring_in_data`` (48.9
+                     to 50.3), ``scan_en`` (77.7), ``scan_in[2:0]`` (95.4 to
+                     96.3)
+east   M4     17     ``ring_out_data`` and ``ring_out_valid`` (46.2 to 47.8),
+                     ``scan_out[7:0]`` (91.9 to 94.8)
+=====  =====  =====  ========================================================
 
-Clocks
-======
+Buses on the long edges run from their highest bit at the west end down to
+bit 0. The ring and scan bits on the short edges follow the placement of
+their registers and are not in bit order, so the chip connects them by name.
 
-============  ==================  ====================================  =======================
-Clock         Frequency           Source                                Must run
-============  ==================  ====================================  =======================
-clk_core      1.0 GHz             the PHY word clock                    always, resets included
-clk_rx0       1.0 GHz, 100 ppm    recovered by the PHY on link 0        during link 0 and core
-                                                                        resets
-clk_rx1       1.0 GHz, 100 ppm    recovered by the PHY on link 1        during link 1 and core
-                                                                        resets
-clk_ring      50 MHz              one clock for the whole ring          during ring resets
-scan_clk      100 MHz             tester, shift mode only               in shift
-============  ==================  ====================================  =======================
+The short edges must not abut. Placed edge to edge, ``ring_out_data[7]`` of
+one unit would touch ``rst_ring_n`` of the next, and ``ring_out_data[1]``
+would touch ``ring_in_valid``. A routing channel is left between neighbours
+for the nine ring nets and for the chip's nets to the next unit's west edge
+(``clk_ring``, the resets and scan).
 
-clk_rx0 and clk_rx1 are asynchronous to each other and to all other clocks,
-as is clk_ring. clk_half (500 MHz) is made inside the block from clk_core and
-is not an input.
+Nothing is routed across the block, whose abstract is obstructed on every
+metal layer (see *Views* below). Signals inside use M1 to M7.
 
-Port timing
-===========
-
-====================  =========  =======================================================
-Ports                 Clock      Budget at the block pins
-====================  =========  =======================================================
-``lp_*`` inputs       clk_half   arrive 0.0 to 1.0 ns after ``clk_half_out`` rises
-``lp_*`` outputs      clk_half   valid within 1.0 ns of ``clk_half_out`` rising,
-                                 held until its next rising edge
-``tx*`` outputs       clk_core   valid within 0.65 ns of clk_core rising at its pin,
-                                 held until its next rising edge
-``rx*`` inputs        clk_rxN    change 350 ps after clk_rxN rises at its pin
-``ring_*``            clk_ring   9 ns of each 20 ns period outside the block
-``scan_*``            scan_clk   4 ns of each 10 ns period outside the block
-resets                none       asynchronous, bounded delay to the synchronizers
-====================  =========  =======================================================
-
-The forwarded clock
--------------------
-
-``clk_half_out`` is clk_half taken from a leaf of the clk_half tree balanced to
-the local-port registers, so its edge at the pin stands for the edge at those
-registers within the block's 80 ps skew. The router clocks its side of the
-local port from ``clk_half_out``, so its own clock insertion from that pin
-counts within the 1.0 ns it has on each path. The clock reaches the pin about
-420 ps after clk_core at the clk_core pin.
-
-``clk_half_out`` keeps toggling through a core reset. When the reset ends,
-2 or 3 clk_core cycles after ``rst_core_n`` rises, the divider's phase is set
-and one period may last 3 ns, with a low phase of 2 ns. No short pulse occurs.
-At power-up it is 0 until the fifth clk_core edge and toggles from there. In
-shift mode it follows scan_clk.
-
-Resets
-======
-
-All resets are active low and asynchronous, and each is synchronized inside
-the block. Each must be held low for at least its minimum time with its clocks
-running.
-
-==============  ================================================  ==========================
-Reset           Minimum low time                                  Notes
-==============  ================================================  ==========================
-``rst_core_n``  16 clk_core cycles                                also resets both elastic
-                                                                  buffers and the registers
-``rst_rxN_n``   16 cycles of the slower of clk_rxN and clk_core   link N's elastic buffer
-``rst_ring_n``  4 clk_ring cycles                                 ring stage only
-==============  ================================================  ==========================
-
-At power-up all four are asserted together, with all clocks running. If a
-PHY has no recovered clock yet, its ``rst_rxN_n`` is held low until that clock
-has run for the minimum time. The resets may be released in any order. We
-suggest releasing ``rst_ring_n`` first, so that the ring master can program
-the unit as soon as its core leaves reset. ``rst_core_n`` must not be released
-before ``rst_ring_n`` has been low for its minimum time, so that no ring state
-from before the ring reset can reach the register file.
-
-After ``rst_core_n`` rises the unit drains its links for 2048 clk_core cycles,
-during which ``lp_req_ready`` stays low. Registers can be written during that
-window. All routes are invalid after a core reset, and writing all 16 entries
-takes 80 ring frames, at least 11 us at one frame per 7 clk_ring cycles, so the
-router holds accesses to the unit until the master has finished.
-
-Remote response time
-====================
-
-The remote chip must answer each READ and each WRITE with one RESPONSE flit,
-on either link, within 1,500 ns of the last word of the access's header flit
-leaving the TX pins, its own queues included. The bound is measured to the
-last word of the RESPONSE at the RX pins. Two fixed times of the unit rest on
-it.
-
-=====================================  =========  ============================  ======
-Fixed time                             Length     What it must exceed           Margin
-=====================================  =========  ============================  ======
-TIMEOUT_MIN, the shortest timeout      2,048 ns   send to answer, 1,562 ns      486 ns
-drain window after a core reset        2,048 ns   last answer after the reset   557 ns
-=====================================  =========  ============================  ======
-
-With a remote that answers later, a re-sent write can reach the remote after
-the next access to the same address, sent on the other link, and after a core
-reset an old answer can be taken for a new access. A larger TIMEOUT does not
-lengthen the drain window, so the bound applies whatever TIMEOUT holds.
-
-The remote may execute accesses to different addresses in any order, since the
-unit never has two accesses to one word on the links at once. It must also:
-
-* accept a re-sent access, which repeats the original flits exactly, and answer
-  it again,
-* if its link can deliver a request twice, execute the copy back to back with
-  the original, with nothing to the same address between them, and never
-  after answering it, since a later copy could overtake the next access to
-  that address,
-* drop a flit with a bad CRC without answering, since the unit re-sends after
-  its timeout,
-* treat a flit cut short, or a WRITE header without its WDATA, as not received,
-  because a core reset can stop a link in the middle of either.
-
-Accesses in flight at a core reset get no response, and each of them may or
-may not have run at the remote. The design that issued them must not count on
-either outcome.
-
-Programming routes
+Configuration ring
 ==================
 
-Routes and TIMEOUT are written over the ring. A route entry is five registers
-written one at a time, so an access looked up between two of those writes would
-see a mix of old and new fields. A route must therefore be changed only while
-no access to its range is in flight:
+The master drives ``ring_in`` of the westmost unit, ``ring_out`` of each unit
+drives ``ring_in`` of the next across the channel, and the master reads
+``ring_out`` of the eastmost unit. Every unit delays the bytes by one clk_ring
+cycle and decrements the hop byte. Hop k addresses unit k, counting the first
+unit after the master as unit 0, and a frame returns to the master with its
+hop reduced by 4 (modulo 256).
 
-#. Hold the router's accesses to the range, and wait until the unit has none in
-   flight (CYCLE bits 25:16 read 0, or the range has had no access since the
-   last advance).
-#. Write ROUTE_CTRL with valid clear, then the base and limit registers.
-#. Write ROUTE_CTRL with valid set, the links and the chip.
-#. Release the router's accesses.
+Each end of a hop keeps 9 ns of the 20 ns clk_ring period outside the block,
+counted from the clk_ring edge at the registers' mean arrival. Inside, the
+block uses well under 1 ns, as the table shows. Times are counted from the
+clk_ring edge at the unit's own ``clk_ring`` pin, with 5% OCV, and the last
+two columns are derived from the port slacks.
 
-Overlapping ranges are allowed, and the lowest index wins. A range that is
-reachable on both links (links = 3) is needed for full rate with writes.
+======  ===========================  ===========================  ==========================
+Corner  ``ring_out`` after the edge  ``ring_in`` valid no later   ``ring_in`` changes no
+                                     than                         earlier than
+======  ===========================  ===========================  ==========================
+SS      518 to 761 ps                18,979 ps                    64 ps
+TT      375 to 555 ps                19,133 ps                    63 ps
+FF      292 to 433 ps                19,219 ps                    62 ps
+======  ===========================  ===========================  ==========================
 
-Ring chaining
-=============
-
-The four units are chained west to east, ``ring_out`` of one unit to
-``ring_in`` of the next, with the master feeding the first unit and reading the
-last. Every unit adds one clk_ring cycle. Hop count k addresses the unit k
-places after the master, and a frame returns to the master with its hop
-reduced by the number of units.
+A hop from unit A to unit B therefore closes while the clk_ring edge at B's
+pin lags the edge at A's pin by less than 230 ps plus the channel wire's
+delay (FF, the binding corner), and leads it by less than about 18 ns. The
+chip should balance ``clk_ring`` to the four units well inside that.
 
 The master keeps these rules:
 
 * A frame that returns with TAKEN clear, returns cut short, or does not return
   is sent again.
-* A register read is a READ frame to the unit, then FETCH frames until one
-  returns with TAKEN set. A FETCH that does not return may have taken the
-  result, so the master repeats the read from its READ frame.
+* A register read is a READ frame, then FETCH frames until one returns with
+  TAKEN set. A FETCH that does not return may have taken the result, so the
+  read is repeated from its READ frame.
 * After a ring reset of any unit, the master sends at least one idle byte
   before its next frame.
 * After a core reset of a unit, the master rewrites that unit's routes and
@@ -189,31 +102,359 @@ The master keeps these rules:
 Register writes are idempotent, so a write that was taken and then lost
 further round the ring can be repeated without harm.
 
+Clocks
+======
+
+=============  ================  =========================================
+Clock          Frequency         Source
+=============  ================  =========================================
+``clk_core``   1.0 GHz           the PHY word clock, north pin
+``clk_half``   500 MHz           divided from clk_core inside the block
+``clk_rx0``    1.0 GHz, 100 ppm  recovered by the PHY of link 0
+``clk_rx1``    1.0 GHz, 100 ppm  recovered by the PHY of link 1
+``clk_ring``   50 MHz            one clock for the whole ring
+``scan_clk``   100 MHz           tester, shift mode only
+=============  ================  =========================================
+
+clk_rx0, clk_rx1 and clk_ring are asynchronous to each other and to
+clk_core. The clocks of a domain must run while its reset is held, and each
+receive clock must toggle for the whole minimum time of its link reset and of
+a core reset.
+
+Insertion delay
+---------------
+
+For balancing at the chip level, the table gives each tree's clock arrival at
+its registers and memory clock pins, earliest to latest with the mean in
+parentheses, in ps from the clock's pin. clk_half counts from the
+``clk_core`` pin through the divider. The figures are from the block's own
+clock check on the final r20 layout with sign-off's extraction, without OCV
+derates.
+
+============  ==================  ==================  ==================
+Clock (r20)   SS                  TT                  FF
+============  ==================  ==================  ==================
+clk_core      231 to 262 (244)    175 to 203 (187)    146 to 173 (157)
+clk_half      231 to 237 (236)    170 to 175 (174)    136 to 142 (141)
+clk_rx0       82 to 129 (90)      62 to 97 (67)       51 to 81 (54)
+clk_rx1       96 to 112 (105)     73 to 86 (79)       61 to 73 (66)
+clk_ring      138 to 151 (150)    107 to 115 (115)    91 to 97 (96)
+============  ==================  ==================  ==================
+
+In shift every domain is clocked from ``scan_clk`` through its root mux, and
+each tree is balanced on its own. The arrivals below count from the
+``scan_clk`` pin. Across the trees scan_clk spreads from 112 to 284 ps at SS,
+and lockup latches cover the offsets where a chain changes tree.
+
+=====================  ==================  ==================  ==================
+scan_clk tree (r20)    SS                  TT                  FF
+=====================  ==================  ==================  ==================
+clk_core tree          253 to 284 (266)    194 to 222 (205)    162 to 189 (174)
+clk_half tree          271 to 276 (273)    203 to 208 (205)    167 to 172 (169)
+clk_rx0 tree           112 to 159 (120)    90 to 125 (95)      77 to 106 (80)
+clk_rx1 tree           235 to 245 (241)    176 to 184 (181)    146 to 152 (148)
+clk_ring tree          247 to 259 (258)    195 to 203 (202)    168 to 174 (173)
+=====================  ==================  ==================  ==================
+
+The forwarded clock
+-------------------
+
+``clk_half_out`` is clk_half taken from a leaf of the clk_half tree, balanced
+to the registers of the local port. The router clocks its side of the port
+from it, and every ``lp_*`` budget counts from the ``clk_half_out`` edge at
+its pin (*dmu specification*, section *Clocks*). The router's own clock
+insertion from that pin therefore counts within its budgets.
+
+The constraints hold both edges of ``clk_half_out`` at the pin within 80 ps
+of the clk_half registers' mean arrival, less clk_half's uncertainty (60 ps
+setup, 10 ps hold). The edge thus leaves between 70 ps before and 20 ps after
+that mean. On r20 the window is met with 11.0 ps to spare on the late side
+and 52.5 ps on the early side at SS (15.0 and 59.0 ps at FF).
+
+=======  ======================  ======================
+Corner   ``clk_half_out`` rises  clk_half registers
+         after ``clk_core``      (mean)
+=======  ======================  ======================
+SS       218 to 229 ps           236 ps
+TT       161 to 169 ps           174 ps
+FF       131 to 137 ps           141 ps
+=======  ======================  ======================
+
+Both columns are without OCV derates (r20). ``clk_half_out`` keeps toggling
+through a core reset. When the reset ends, the divider's phase is set once,
+so one period may last 3 ns with a low phase of 2 ns, and no short pulse
+occurs (*dmu specification*, section *Core reset*). In shift it follows
+scan_clk.
+
+Port budgets
+============
+
+An input delay is the time after the clock edge at which the chip's data
+arrives at the pin, and an output delay is the time that the chip takes
+outside the block before the next edge. The ``lp_*`` and ``rx*`` delays count
+from the clock edge at the block's pin. The others count from the clock edge
+at the mean arrival of the registers behind the port, which lies about the
+mean insertion of the table above after the edge at the clock pin. Every
+input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded
+with 4 fF. A weaker driver or a heavier load takes from the chip's share.
+
+The slack columns give the worst port of each group on r20 at SS and FF,
+setup then hold, measured with sign-off's extraction and 5% OCV.
+
+==================  ============  =============  ============  =============  ==============
+Ports (func)        Clock         Kind           Max / min     Slack SS (ps)  Slack FF (ps)
+==================  ============  =============  ============  =============  ==============
+``lp_*`` inputs     clk_half_out  input delay    1000 / 0 ps   511 / 76       722 / 27
+``lp_*`` outputs    clk_half_out  output delay   1000 / 0 ps   560 / 117      753 / 50
+``tx*``             clk_core      output delay   350 / 0 ps    269 / 86       454 / 38
+``rx*``             clk_rxN       input delay    350 / 350 ps  577 / 264      613 / 289
+``ring_in_*``       clk_ring      input delay    9 / 0 ns      9,833 / 82     10,125 / 31
+``ring_out_*``      clk_ring      output delay   9 / 0 ns      9,793 / 363    10,065 / 189
+``scan_in``         clk_core      input delay    400 / 0 ps    270 / 71       393 / 21
+``scan_out``        clk_core      output delay   400 / 0 ps    132 / 147      334 / 72
+``rst_*``           none          maximum delay  1 ns inside   807            903
+==================  ============  =============  ============  =============  ==============
+
+The router thus has 1.0 ns on each local-port path, the PHY takes the TX
+words 350 ps before the next clk_core edge, and the PHY changes the RX words
+350 ps after each rising edge of its receive clock. The scan chains also run
+from and to the scan ports in func, where they carry nothing, and are timed
+there only so that every endpoint keeps a constraint. The resets are
+asynchronous, and the block bounds each to 1 ns from its pin to the
+synchronizer.
+
+In func, ``scan_mode`` and ``scan_en`` are held low. In shift both are held
+high and every port, functional ports and ``clk_half_out`` included, takes
+40% of the scan_clk period, 4 ns of 10 ns outside the block, counted from
+scan_clk at the registers' mean arrival. On r20 the shift setup slack is above
+5.1 ns on every port, and the worst hold slack is 31.8 ps at SS and 14.4 ps at
+FF (``rx1_*``).
+
+Constraints files
+-----------------
+
+=============================  ============================================================
+File                           Use
+=============================  ============================================================
+``constraints/dmu_func.sdc``   the block's own flow and sign-off in func. It sources
+                               ``constraints/dmu_common.sdc`` and the sign-off tool's SDC
+                               procedures, which place each budget at the register nearest
+                               the mean clock arrival once the tree is built
+``constraints/dmu_shift.sdc``  the same for shift
+``views/dmu_func.sdc``         written out whole from the routed layout, with the
+                               reference registers named. It needs no other file and
+                               serves flat timing of the block's netlist with its SPEF
+``views/dmu_shift.sdc``        the same for shift
+=============================  ============================================================
+
+The views' SDC files name registers of the layout that they were written from,
+so they are used only with the netlist and SPEF of the same hand-off.
+
+Views
+=====
+
+The hand-off contains ``views/dmu.lef`` and a timing model for each corner
+(``views/dmu_SS.lib``, ``dmu_TT.lib``, ``dmu_FF.lib``). The abstract gives the
+outline, the signal pins of the edge table and the M9 supply pins, and it is
+obstructed on M1 to M9 over the whole die, so the chip reaches the supply pins
+from above.
+
+The models cover the functional mode, and shift is timed flat with
+``views/dmu_shift.sdc``. Units are ps and fF. ``clk_core``, ``clk_rx0``,
+``clk_rx1`` and ``clk_ring`` are clock pins. ``clk_half_out`` is marked as a
+clock as well, with an arc from ``clk_core`` that follows the slew at
+``clk_core`` and the load on ``clk_half_out``.
+
+At the chip level the model needs these additions:
+
+* ``clk_half_out`` is created as a generated clock on the instance's
+  ``clk_half_out`` pin, dividing the instance's ``clk_core`` pin by 2.
+* The model's ``lp_*`` arcs relate to ``clk_core``, so paths between
+  ``clk_half_out`` and ``clk_core`` take 2 clk_core periods. The multicycles
+  are setup 2 and hold 1 with ``-end`` from ``clk_half_out`` to ``clk_core``,
+  and setup 2 and hold 1 with ``-start`` from ``clk_core`` to
+  ``clk_half_out``.
+* The registers behind the ``lp_*`` ports are on clk_half, so the paths from
+  ``clk_half_out`` to ``clk_core`` take clk_half's uncertainty, 60 ps for
+  setup and 10 ps for hold.
+* The dmu cell is derated with ``-cell_delay`` only, never ``-cell_check``.
+  The model's input checks already carry the block's 5% OCV, and its output
+  arcs carry none.
+* The arcs at ``rst_*`` count from a clock pin and do not stand for the
+  block's bound, so the four resets are treated as asynchronous.
+
+For an instance ``u_dmu0`` on the chip's clock ``clk_core``, each instance
+with a forwarded clock of its own name:
+
+.. code-block:: tcl
+
+   create_generated_clock -name dmu0_half_out -source [get_pins u_dmu0/clk_core] -divide_by 2 [get_pins u_dmu0/clk_half_out]
+   set_multicycle_path 2 -setup -end -from [get_clocks dmu0_half_out] -to [get_clocks clk_core]
+   set_multicycle_path 1 -hold -end -from [get_clocks dmu0_half_out] -to [get_clocks clk_core]
+   set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to [get_clocks dmu0_half_out]
+   set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to [get_clocks dmu0_half_out]
+   set_clock_uncertainty -setup 60 -from [get_clocks dmu0_half_out] -to [get_clocks clk_core]
+   set_clock_uncertainty -hold 10 -from [get_clocks dmu0_half_out] -to [get_clocks clk_core]
+
+On the r12 layout the model's port slacks matched the flat layout within
+1.4 ps at SS and 0.6 ps at FF, against a tolerance of 5 ps. The ``lp_*``
+ports read 55.6 ps (SS) and 26.2 ps (FF) pessimistic in the model, because it
+cannot see the clock path that ``clk_half_out`` shares with the registers.
+
+Resets
+======
+
+All four resets are active low and asynchronous at the pins, and each is
+synchronized inside the block. A reset is held low for at least its minimum
+time with its clocks running. While a domain is in reset its ports accept
+nothing (*dmu specification*, section *Resets*).
+
+==============  ===============================  ==================================  ==================================
+Reset           Minimum low time                 Router sees                         PHYs see
+==============  ===============================  ==================================  ==================================
+``rst_core_n``  16 clk_core cycles               ``lp_req_ready``, ``lp_rsp_valid``  ``txN_valid`` and ``txN_sof`` low,
+                                                 and ``lp_adv_valid`` low, waiting   a flit in progress may be cut.
+                                                 responses lost, then the drain      Received words are dropped
+                                                 window with ``lp_req_ready`` low
+``rst_rxN_n``   16 cycles of the slower of       nothing                             link N's received words and
+                clk_rxN and clk_core                                                 buffered flits are lost
+``rst_ring_n``  4 clk_ring cycles                nothing                             nothing
+==============  ===============================  ==================================  ==================================
+
+During a ring reset the unit sends idle bytes on ``ring_out``, so frames
+passing through it are lost. Routes, TIMEOUT and the counters survive link and
+ring resets. The full effect of each reset alone is listed in *dmu ports and
+registers*, section *Resets*.
+
+At power-up all four resets are asserted together with all clocks running.
+If a PHY has no recovered clock yet, its ``rst_rxN_n`` is held low until that
+clock has run for the minimum time. The resets may then be released in any
+order, except that ``rst_core_n`` must not be released before ``rst_ring_n``
+has been low for its minimum time, so that no ring state from before the ring
+reset can reach the register file (*dmu specification*, section *Ring
+reset*). We release ``rst_ring_n``
+first, so that the master can program the unit as soon as its core leaves
+reset.
+
+After ``rst_core_n`` rises, the unit drains its links for 2048 clk_core
+cycles. ``lp_req_ready`` first rises at the 2,061st clk_core edge after the
+release, or the 2,062nd when the synchronizer takes a third edge. All routes
+are invalid after a core reset, and registers can be written over the ring
+during the drain. Writing all 16 entries takes 80 frames, at least 11 us at
+one frame per 7 clk_ring cycles, so the router holds its accesses to the
+unit until the master has finished.
+
+After scan shift, every domain is reset before functional use.
+
+Remote answer time
+==================
+
+The remote chip must answer each READ and each WRITE with one RESPONSE flit,
+on either link, within 1,500 ns of the last word of the access's header flit
+leaving the TX pins, its own queues included. The bound is measured to the
+last word of the RESPONSE at the RX pins. Two fixed times of the unit rest
+on it, both in clk_core cycles.
+
+=================================  ===========  ===========================================  ======
+Fixed time                         Length       What it must outlast                         Margin
+=================================  ===========  ===========================================  ======
+TIMEOUT_MIN, the shortest timeout  2048         the longest send to answer, 1,562            486
+drain window after a core reset    2048         the last answer to an access sent before     557
+                                                the reset, 1,518 after ``rst_core_n``
+                                                falls, where the drain ends 2,075 or more
+                                                after the fall
+=================================  ===========  ===========================================  ======
+
+The send-to-answer time adds the TX queue wait (up to 50 cycles) and the
+receive path (12 cycles) to the 1,500 ns (*dmu specification*, sections
+*Replay* and *Core reset*). A larger TIMEOUT lengthens neither the bound nor
+the drain window, so the bound applies whatever TIMEOUT holds.
+
+The bound is a hard integration requirement. Beyond it the block is outside
+its specification, and these failures are known:
+
+* A response that arrives at or after the tag's timeout can meet its re-send.
+  If the replay timer expires in the same clk_core cycle as the answer's ROB
+  write, a stale pending-send bit can remain, and the old access is sent
+  again after its tag has retired. Within the bound every answer arrives
+  before TIMEOUT_MIN, so the two cannot meet.
+* A re-sent write can reach the remote after the next access to the same
+  address, sent on the other link.
+* After a core reset, an answer from before the reset can be taken for a new
+  access.
+
+The remote may execute accesses to different addresses in any order, because
+the unit never has two accesses to one word on the links at once. It must
+also:
+
+* accept a re-sent access, which repeats the original flits exactly, and
+  answer it again,
+* if its link can deliver a request twice, execute the copy back to back with
+  the original, with nothing to the same address between them, and never
+  after answering it,
+* drop a flit with a bad CRC without answering, since the unit re-sends after
+  its timeout,
+* treat a flit cut short, or a WRITE header without its WDATA, as not
+  received, because a core reset can stop a link in the middle of either.
+
+Accesses in flight at a core reset get no response, and each of them may or
+may not have run at the remote. The design that issued them must not count on
+either outcome.
+
+Programming routes
+==================
+
+A route entry is five registers written one at a time, so an access looked up
+between two of those writes would see a mix of old and new fields. A route is
+therefore changed only while no access to its range is in flight:
+
+#. Hold the router's accesses to the range, and wait until the unit has none
+   in flight (CYCLE bits 25:16 read 0, or the range has had no access since
+   the last advance).
+#. Write ROUTE_CTRL with valid clear, then the base and limit registers.
+#. Write ROUTE_CTRL with valid set, the links and the chip.
+#. Release the router's accesses.
+
+A range reachable on both links (links = 3) is needed for full rate with
+writes.
+
+Power and IR drop
+=================
+
+The block has one supply, VDD, with its return VSS. Both are pins on M9, 23
+straps each, 1.6 um wide and running from y = 2.151 to 95.049 um. The VDD
+straps start at x = 5.96 um and the VSS straps at x = 3.36 um, each on a pitch
+of 16.2 um. The chip reaches them from above, and it must connect every strap,
+since sign-off's drop holds every strap at the supply.
+
+Power comes from the testbench's workload run at TT, mode func. The memories
+have typical views only, and the specification adds 4 mW per single-port and
+3 mW per 1R1W macro to their Liberty power, so the figures are estimates. The
+static drop is analysed at 0.70 V.
+
+===============================  ============  ==================================
+Figure (r20)                     Value         Note
+===============================  ============  ==================================
+total power                      156.9 mW      both rails carry 224 mA at 0.70 V
+memories                         122.8 mW      including the 56 mW added
+standard cells                   34.1 mW       clock 9.2, registers 20.6,
+                                               logic 4.4 mW
+leakage, included above          2.2 mW
+VDD drop                         2.39 %        16.8 mV, at a receive buffer
+                                               macro of link 0
+VSS drop                         2.20 %        15.4 mV, at the same macro
+left for the chip's grid, VDD    0.61 %        4.2 mV
+left for the chip's grid, VSS    0.80 %        5.6 mV
+===============================  ============  ==================================
+
+The drops of the levels add. The block takes its share of the 3% per rail at
+its own pins, and the chip's grid drop up to those pins must stay within what
+is left.
+
 Scan
 ====
 
-The block has 8 balanced scan chains, ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east. In shift mode ``scan_mode`` and ``scan_en`` are
-both high and all domains are clocked by scan_clk at 100 MHz. In functional
-mode both are held low. ``scan_en`` is buffered inside the block. Chains are
-about 1,875 flops at the estimated 15,000 flops, which the stitched layout
-fixes. Shift is the only scan mode that the block is timed in. After shift the
-unit must be reset in all domains before functional use.
-
-Power
-=====
-
-=================================  ===========  ==============================
-Item                               Per unit     Basis
-=================================  ===========  ==============================
-macros, Liberty power at 1 GHz     about 67 mW  sign-off's reading
-macros, added per macro            56 mW        4 mW single-port, 3 mW 1R1W
-standard cells                     open         routed run, workload activity
-=================================  ===========  ==============================
-
-The block's grid is sized for about 125 mW of macros plus its standard cells,
-and keeps its static drop within 3% of the supply on each rail (18.9 mV at
-0.63 V). The chip's grid drop to the block's M9 pins adds to that, so the chip
-must budget the block's share within its own limit. The standard-cell figure
-follows from the first routed run with the workload's activity, and figures
-that rest on the macros' typical-only views are estimates.
+The block has 8 chains, from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge, of about 2,330 flops each. In shift,
+``scan_mode`` and ``scan_en`` are high and every domain runs on scan_clk at
+100 MHz. Shift is the only scan mode that the block is timed in.
