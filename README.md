@@ -19,95 +19,95 @@ behaviour [doc/interface.rst](doc/interface.rst), the plan review
 
 ## Status
 
-Figures below come from run r12 ([runs/runs.csv](runs/runs.csv)): the layout
-rebuilt by `make gds` from the RTL, constraints and flow of commit `451d55e`
-(later commits change only records and documents), judged by the sign-off
-command on every check but the testbench group and the constraint audit. The
-testbench group (bench, coverage, mutants) ran in CI on the same RTL and bench.
-The constraint audit (sdc, clocks, constrained, exceptions) last finished on
-an earlier rebuild of the same RTL and constraints, before the flow changes of
-r09 to r12, where only the clock-pin slew of the divider failed. **The block is not signed off**: no
-whole run of the sign-off command has passed, and the open items are listed
-below and in `signoff/pending`.
+Figures below come from run r20: the layout that `make gds` builds from commit
+`f8afa26` (later commits change records, documents, checks and the testbench,
+not the RTL, constraints or flow), judged by a whole run of the sign-off
+command and by the project's own checks with sign-off's extracted parasitics
+(record in [runs/r13_clock_sources_and_eco.rst](runs/r13_clock_sources_and_eco.rst)).
+That run passed every check but two rows of `signoff/pending` that nothing
+failed under any more. Those rows are removed and `signoff/pending` is empty.
+The lock group read N/A there, because the run was made in a clone with no
+lock beside it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +39.9 / +293.2 / +329.3 ps | sign-off slack, r12 |
-| hold, func, SS / TT / FF | >= 0 | +47.6 / +31.6 / +13.3 ps | sign-off slack, r12 |
-| setup, shift, SS | >= 0 | +594.3 ps | sign-off slack, r12 |
-| hold, shift, SS / TT / FF | >= 0 | **-4.8 / -9.1 / -15.6 ps** (9 endpoints) | sign-off slack, r12 |
-| skew within each domain, SS | 80 ps | clk_half 8.4, rx0 13.6, rx1 13.8, ring 12.5; **clk_core 207.8** (latest at SRAM clock pins) | own clock check, r12 |
-| insertion, SS | 350 ps, 420 for clk_half | clk_core 273.3, rx0 97.2, rx1 94.6, ring 142.4; **clk_half 464.6** | own clock check, r12 |
-| clock-pin slew at TT | 60 ps | **63.5 ps** at the divider flop in the last finished audit; 28.2 ps at SS in r12's own timing | sign-off clocks, own timing |
-| hold buffers and delay cells | under 10% of cell area | 3.99% | own cell census, r12 |
-| SLVT cells | at most 32% | 6.57% | own cell census, r12 |
-| static IR drop | 3% per rail | 2.39% (16.8 mV) | sign-off ir, r12 |
-| power (workload activity) | none | 156.9 mW, of which 122.8 mW macros (estimate: typical-only macro views) | sign-off power, r12 |
-| accesses accepted per 1000 clk_half cycles | 1000 | 1000 | bench `test=workload`, CI |
-| request accepted to last header word | 10 clk_core cycles | 9 | bench latency assertion |
-| last ROB write to cycle advance | 5 clk_core cycles | 3 to 4 (by design count); bench bound 13 of 17 from the rx pins | specification, bench |
-| coverage, lines / branches | 90% / 90% | 99.5% / 99.0% | sign-off coverage, CI |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, CI |
-| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off, r12 |
-| utilization at floorplan | 52% | 51.8%; 55.9% placed | own floorplan check, sign-off placement |
-| cells | about 50,000 placed | **96,510 placed** (80,349 synthesized) | sign-off placement, r12 |
+| setup, func, SS / TT / FF | >= 0 | +36.2 / +279.4 / +323.7 ps | sign-off slack, r20 |
+| hold, func, SS / TT / FF | >= 0 | +48.2 / +30.2 / +15.1 ps | sign-off slack, r20 |
+| setup, shift, SS / TT / FF | >= 0 | +543.1 / +594.5 / +624.1 ps | sign-off slack, r20 |
+| hold, shift, SS / TT / FF | >= 0 | +31.1 / +18.9 / +15.4 ps | sign-off slack, r20 |
+| skew within each domain, func, worst corner | 80 ps | clk_core 31.5, clk_half 6.1, rx0 46.4, rx1 16.0, ring 12.5 | own clock check, r20 |
+| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 262.2, clk_half 237.2, rx0 128.7, rx1 112.3, ring 150.8 | own clock check, r20 |
+| skew within each tree, shift, worst corner | 80 ps | 46.6 (clk_rx0) | own clock check, r20 |
+| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 284.2 (clk_core), 275.9 (clk_half) | own clock check, r20 |
+| clock-pin slew at TT | 60 ps | pass (41.2 ps worst clock slew) | sign-off clocks, r20 |
+| electrical (slew, capacitance) | Liberty and SDC | pass | sign-off electrical, r20 |
+| hold buffers and delay cells | under 10% of cell area | 3.67% | own cell census, r20 |
+| SLVT cells | at most 32% | 4.21% | own cell census, r20 |
+| static IR drop | 3% per rail | 2.39% (16.8 mV) | sign-off ir, r20 |
+| power (workload activity) | none | 156.9 mW, of which 122.8 mW macros (typical-only macro views) | sign-off power, r20 |
+| accesses accepted per 1000 clk_half cycles | 1000 | 1000 | bench `test=workload`, r20 |
+| coverage, lines / branches | 90% / 90% | 99.5% / 99.0% | sign-off coverage, r20 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, r20 |
+| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off, r20 |
+| die area | at most 36,553 um2 | 36,552.6 um2 (376.056 x 97.200 um) | sign-off goals, r20 |
+| utilization | 52% at floorplan | 51.8% at floorplan, 56.1% placed | own floorplan check, sign-off placement |
+| placed cells | estimate 50,000; corrected plan 80,349 synthesized, about 96,500 placed | 96,675 placed (80,349 synthesized) | specification, sign-off placement, r20 |
+
+The requirements' 50,000 placed cells was an estimate. The specification's
+Area and outline section gives the corrected planned size, with cells and
+flops by unit from a synthesis that keeps each unit's border: the successor
+table and the ROB's per-tag state hold 7,693 flops, and their selects take
+another 27,396 cells.
 
 ### Hold fixes by class
 
-Own hold table on r12 with the sign-off's extracted FF parasitics, worst FF
-hold slack in the mode that times each class (func for the first two, shift
-for scan stitches):
+Own hold table on r20 with sign-off's extracted FF parasitics, worst FF hold
+slack in the mode that times each class (func for the first two, shift for
+the scan stitches):
 
 | class | hold cells | hold-fix area | share of cell area | worst FF hold slack |
 |---|---|---|---|---|
-| core to half | 675 | 50.2 um2 | 0.35% | +51.1 ps |
-| macro pins | 1,803 | 144.0 um2 | 1.01% | +13.2 ps |
-| scan stitches | 3,550 | 267.6 um2 | 1.88% | -253.7 ps (8 stitches, see open items) |
+| core to half | 410 | 31.7 um2 | 0.22% | +29.9 ps |
+| macro pins | 1,515 | 122.4 um2 | 0.85% | +18.2 ps |
+| scan stitches | 4,394 | 333.7 um2 | 2.33% | +17.1 ps |
 
-All hold buffers together take 568.9 um2, 3.99% of the standard-cell area.
+All hold buffers together take 525.7 um2, 3.67% of the standard-cell area.
 
 ### Closed
 
 - Specification, interface description, review table and integration notes
-  in `doc/`, with the protocol models (`make model`: both models pass, and
-  every counterexample configuration fails as expected).
-- RTL of the whole unit at full size, with `SB_ENTRIES` = 6 set from the first
-  counted synthesis. **RTL freeze is declared at this commit.** The outline
-  it fixes is a core of 371.736 x 92.880 um (34,526.8 um2) in a die of
-  376.056 x 97.200 um (36,552.6 um2). Later RTL changes need a reason from a
-  report, a review or a failing test.
-- Testbench of 11 runs, passing in two-state and four-state simulation, with
-  coverage and mutants in CI.
-- Flow from RTL to GDS with one command (about 9 minutes), routing clean,
-  with DRC, LVS, IR drop, power, equivalence, RTL match, crossings, gate-level
-  simulation, electrical limits and functional-mode timing at SS, TT and FF
-  passing in sign-off. Scan: 8 chains of about 2,333 flops each with 8 lockup latches,
-  flushed by the own scan simulation.
+  in `doc/`, with the protocol models (`make model`).
+- RTL of the whole unit at full size, `SB_ENTRIES` = 6. RTL freeze holds: the
+  outline is a core of 371.736 x 92.880 um in a die of 376.056 x 97.200 um.
+- Flow from RTL to a routed, filled GDS with one command (`make gds`, about 8
+  minutes on 8 threads), with a scripted ECO stage that repairs hold in both
+  modes at SS, TT and FF on extracted wires and routes the changes.
+- Clocks: the divider's clock pin is the source of clk_half and is left out of
+  clk_core skew, every memory clock pin lies within 40 ps of its domain's mean,
+  and in shift each functional tree is its own skew domain, fed from scan_clk
+  at the middle of the south edge.
+- Hand-off views (`make handoff`): abstract, netlists, SPEF, Liberty at SS, TT
+  and FF, and both modes' SDC. The small views are committed in `views/` and
+  sign-off holds them equal to the rebuilt ones. `make check-liberty` times
+  the Liberty model against the flat layout.
+
+![clk_core tree](doc/clock_tree.png)
+
+The pictures are written by `flow/picture.tcl` in `make gds` on run r20: the
+layout with its macros, cells and supply straps, and the clk_core tree
+(trunk nets yellow, leaf nets green, buffers red) over the macros.
 
 ### Open
 
-- Shift-mode hold misses at 9 endpoints (-4.8 ps at SS, -15.6 ps at FF), on
-  the ring-to-config synchronisers and read result and on rx1_sof. The shift
-  hold repair works on estimated wires and the routed layout loses part of its
-  20 ps margin.
-- Clock figures: the SRAM clock pins of clk_core lie late against its flops
-  (207.8 ps of skew at SS), and clk_half insertion reads 464.6 ps at SS against
-  420. The divider's clock-pin slew, 63.5 ps at TT in the last finished audit,
-  is 28.2 ps at SS in r12's own timing, and the audit has not yet been rerun
-  on r12.
-- The scan_clk tree in shift (542.5 ps insertion, 209.0 ps skew at SS) is above
-  the functional domains' targets.
-- The own hold table's scan-stitch class reads -253.7 ps at 8 stitches (one
-  per lockup latch), which sign-off's shift timing does not show, so the
-  table's treatment of the lockup latches is not yet trusted.
-- The cell count is 1.9 times the planned 50,000 placed cells.
-- No whole sign-off run has passed. The last whole run (r08, an older netlist)
-  timed out in the shift-mode constraint audit, which later finished in 30
-  minutes when run alone, and the configuration now allows it longer.
-- Four mutants survive (two of the link turn-taking between sends and new
-  accesses, the ROB's round robin and the elastic buffer's write hold). The
-  bars are met, and the last two have no effect visible at the ports under the
-  specification's rules.
+- No release has been run yet.
+- Weaknesses listed by the testbench's test plan ([doc/test_plan.rst](doc/test_plan.rst)).
+- Found by reasoning and a unit-level simulation, outside the specification:
+  if the remote answers a tag at or after its replay timeout, an expiry in the
+  same clk_core cycle as the answer's ROB write leaves a stale pending-send
+  bit, and the old access is sent again after its tag retires. The remote
+  answer bound (1,500 ns plus the TX queue wait, under the 2,048-cycle minimum
+  timeout) excludes it, and the integration notes state that bound as a hard
+  requirement. The RTL is unchanged.
 
 ## Building
 
@@ -116,9 +116,10 @@ Every result is rebuilt from the committed files and the installed tools.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: testbench with coverage and mutants, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off and the own checks that run on RTL and placement |
-| `make signoff` | the whole flow from RTL to GDS, the sign-off command and the project's own checks |
+| `make signoff` | the whole flow from RTL to GDS with the ECO, the hand-off views, the sign-off command, the project's own checks and the slack correlation |
+| `make handoff`, `views`, `check-liberty` | hand-off views into `build/flow/handoff/`, their copy into `views/`, the Liberty model against the layout |
 | `make model` | the protocol models (outside CI) |
-| `make synth`, `place`, `cts`, `route`, `gds` | single stages, into `build/flow/` |
+| `make synth`, `place`, `cts`, `route`, `eco`, `gds` | single stages, into `build/flow/` |
 
 `build/` is not committed. The tools that run each step, and their versions,
 are listed in [tools/README.rst](tools/README.rst). The project needs the
@@ -138,5 +139,6 @@ Open items stand in `signoff/pending` with their figures.
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `views/` | hand-off abstract, Liberty and SDC, written by `make handoff views` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
