@@ -7,6 +7,8 @@ RTL = $(wildcard rtl/*.sv)
 SCAN ?= 1
 THREADS ?= 8
 SIGNOFF_CONFIG ?= signoff/dmu.toml
+SIGNOFF_JOBS ?= 6                     # the whole run's memory peaks near 36 GB at 90,000 cells
+SIGNOFF_ARGS ?=                       # --release, --record
 
 include tools/tools.mk
 
@@ -142,7 +144,7 @@ $(BUILD)/clock.png: $(BUILD)/6_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_
 # extracted fast-corner parasitics, also when the command itself fails.
 signoff: gds handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE_DB=$(BUILD)/6_eco.odb SPEF_DIR=build/signoff/dmu/parasitics \
 		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
 	$(MAKE) --no-print-directory check-correlation SIGNOFF_DIR=build/signoff/dmu \
