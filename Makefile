@@ -205,7 +205,7 @@ bench:
 # Continuous integration: the testbench, the flow through placement with
 # the checks of each stage, the floorplan check and its bad case,
 # equivalence of the placed netlist and the early sign-off of the placement.
-ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case
+ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.def $(BUILD)/equiv

@@ -208,6 +208,7 @@ check-correlation:
 
 # A flow log that reads 15 ps more shift hold at FF than sign-off.
 check-correlation-case:
+	mkdir -p $(CHECKS)
 	! python3 scripts/slack_correlation.py --flow tests/cases/checks/correlation/flow.log \
 		--signoff tests/cases/checks/correlation/signoff --margin $(ECO_MARGINS) > $(CHECKS)/correlation_case.log
 	grep -q "shift: 3 hold endpoints compared, the flow reads at most 15.0 ps" $(CHECKS)/correlation_case.log
