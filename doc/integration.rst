@@ -186,6 +186,25 @@ so one period may last 3 ns with a low phase of 2 ns, and no short pulse
 occurs (*dmu specification*, section *Core reset*). In shift it follows
 scan_clk.
 
+Hold fixes
+----------
+
+Hold cells in the block, by the class of path they fix, with the worst hold
+slack of that class at FF on sign-off's extraction (``make hold-table`` on
+r20; func times the first two classes, shift the scan stitches):
+
+===============  ==========  =============  =========  ====================
+Class            Hold cells  Area           Share      Worst FF hold slack
+===============  ==========  =============  =========  ====================
+core to half     410         31.7 um2       0.22%      +29.9 ps
+macro pins       1,515       122.4 um2      0.85%      +18.2 ps
+scan stitches    4,394       333.7 um2      2.33%      +17.1 ps
+===============  ==========  =============  =========  ====================
+
+Hold buffers and delay cells together take 525.7 um2, 3.67% of the
+standard-cell area, under the 10% bar. A chip-level hold fix at the block's
+pins adds to these, and is not counted here.
+
 Port budgets
 ============
 
