@@ -106,7 +106,8 @@
       "+test=ppm_slow",
       "+test=reset_core",
       "+test=reset_rx",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

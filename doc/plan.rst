@@ -794,8 +794,10 @@ Receive path
 ------------
 
 From the clk_rxN edge that captures the last word of a RESPONSE flit to its ROB
-write, the budget is 12 clk_core cycles, with both links busy. The RTL takes
-10, or 11 when the write pointer synchronizer resolves late.
+write, the budget is 12 clk_core cycles, with both links busy. The RTL writes
+the ROB on the ninth clk_core edge after that capture, or the tenth when the
+write pointer synchronizer resolves late. The clk_rxN cycle of the first row
+overlaps the wait for the next clk_core edge, so it adds no edge.
 
 =================================================  =========================
 Stage                                              Cycles
@@ -808,7 +810,7 @@ output queue, ``rsp_valid``                        1
 link round robin, check stage                      1
 tag, gen and drop checks, answer register          1
 ROB write                                          1
-total                                              10 (11)
+total, clk_core edges after the capture            9 (10)
 =================================================  =========================
 
 Clocks

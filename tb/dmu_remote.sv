@@ -83,6 +83,7 @@ module dmu_remote (
     int seq;
     int link;
     bit good;
+    bit cut;                               // word 1 waits for finish_cut
   } response_t;
 
   work_t pending[$];
@@ -309,6 +310,7 @@ module dmu_remote (
     r.flit = {payload, crc32(payload)};
     r.seq = w.seq;
     r.good = 1;
+    r.cut = 0;
     r.ready = w.answer_at;
 
     case (answer_link)
@@ -361,6 +363,20 @@ module dmu_remote (
     r.seq = -2;
     r.link = link;
     r.good = 1;
+    r.cut = 0;
+    r.ready = ready;
+    enqueue(link, r);
+  endfunction
+
+  // Sends word 0 of a response flit and holds its word 1 until finish_cut. The flit
+  // must have no effect and no count, since its first word is lost to a reset.
+  function automatic void send_cut(input int link, input logic [95:0] payload, input realtime ready);
+    response_t r;
+    r.flit = {payload, crc32(payload)};
+    r.seq = -3;
+    r.link = link;
+    r.good = 1;
+    r.cut = 1;
     r.ready = ready;
     enqueue(link, r);
   endfunction
@@ -409,6 +425,7 @@ module dmu_remote (
   logic [63:0] second_word [2];
   int second_seq [2];
   bit second_good [2];
+  bit second_held [2];
   logic [63:0] sending_word [2];
 
   initial begin
@@ -420,7 +437,13 @@ module dmu_remote (
     second_seq[1] = -1;
     second_good[0] = 0;
     second_good[1] = 0;
+    second_held[0] = 0;
+    second_held[1] = 0;
   end
+
+  function automatic void finish_cut(input int link);
+    second_held[link] = 0;
+  endfunction
 
   function automatic bit gap();
     return rx_gap_permille > 0 && int'(random32() % 1000) < rx_gap_permille;
@@ -440,6 +463,8 @@ module dmu_remote (
         dmu_tb.model.note_drop(captured);
       return;
     end
+    if (second_seq[link] == -3)
+      return;
     dmu_tb.model.note_delivery(second_seq[link], second_good[link], certain, captured);
     if (certain && second_good[link]) begin
       recent[link].push_back('{second_seq[link], captured});
@@ -465,7 +490,7 @@ module dmu_remote (
     if (scramble)
       return {random32(), random32(), random32()} >> 30;
     if (second_due[link]) begin
-      if (gap())
+      if (second_held[link] || gap())
         return word;
       second_due[link] = 0;
       finish_flit(link);
@@ -486,6 +511,7 @@ module dmu_remote (
     second_word[link] = r.flit[63:0];
     second_seq[link] = r.seq;
     second_good[link] = r.good;
+    second_held[link] = r.cut;
     sending_word[link] = r.flit[127:64];
     return {2'b11, r.flit[127:64]};
   endfunction

@@ -186,7 +186,6 @@ module dmu_tb;
 
   // RESET STATE SEEN BY THE CHECKS
   bit core_held = 0;                       // core reset has had time to act
-  bit ring_held = 0;
   bit port_check = 0;
   realtime core_fall = -1.0e9;
   realtime core_release = -1.0e9;
@@ -198,22 +197,300 @@ module dmu_tb;
   always @(posedge clk_half_out)
     half_edges++;
 
-  // Outputs of a domain in reset must be idle, and clk_half_out must run through the reset.
+  // PORTS IN RESET
+  // A reset pin is seen 2 or 3 edges after it changes. The core reset acts on a clk_half
+  // edge at most 6 clk_core cycles after the fall (7 at power-up, where the divider starts
+  // unknown) and ends no earlier than the 11th clk_core edge after the rise. The ring stage
+  // is idle from the 3rd clk_ring edge after the fall, and after the rise until it has seen
+  // ring_in_valid low. Each check samples the outputs ahead of the edge's own updates.
   bit half_unknown_seen = 0;
+  realtime ring_fall = -1.0e9;
+  realtime ring_rise = -1.0e9;
+  int ring_edges = 0;
+  int ring_low_edge = -1;                  // first edge since the fall with ring_in_valid low
+
+  function automatic bit core_in_reset(input realtime now);
+    if (rst_core_n === 1'b0)
+      return now > core_fall + (core_fall == 0.0 ? 7.0 : 6.0) * period + 0.01;
+    return core_release > core_fall && now < core_release + 11.0 * period - 0.01;
+  endfunction
+
+  function automatic bit ring_must_idle(input realtime now);
+    if (scan_mode)
+      return 0;
+    if (rst_ring_n === 1'b0)
+      return now > ring_fall + 3.0 * 20.0 + 0.01;
+    if (ring_rise < ring_fall)
+      return 0;
+    if (now < ring_rise + 3.0 * 20.0 - 0.01)
+      return 1;
+    return ring_low_edge < 0 || ring_low_edge > ring_edges - 2;
+  endfunction
 
   always @(posedge clk_core) begin
-    if (core_held && (tx0_valid !== 1'b0 || tx1_valid !== 1'b0 || tx0_sof !== 1'b0 || tx1_sof !== 1'b0))
-      fail("tx valid or sof high while the core is in reset");
+    if (port_check && !scan_mode && core_in_reset($realtime)
+        && ({tx0_valid, tx0_sof, tx1_valid, tx1_sof} !== 4'd0 || {lp_req_ready, lp_rsp_valid, lp_adv_valid} !== 3'd0))
+      fail($sformatf("port active in core reset: tx0 valid %b sof %b, tx1 valid %b sof %b, ready %b rsp_valid %b adv_valid %b",
+                     tx0_valid, tx0_sof, tx1_valid, tx1_sof, lp_req_ready, lp_rsp_valid, lp_adv_valid));
     if (port_check && $isunknown(clk_half_out) && !half_unknown_seen) begin
       fail("clk_half_out unknown after the core reset has acted");
       half_unknown_seen = 1;
     end
   end
 
-  always @(posedge clk_ring) begin
-    if (ring_held && ring_out_valid !== 1'b0)
-      fail("ring_out_valid high while the ring is in reset");
+  always @(negedge rst_ring_n) begin
+    ring_fall = $realtime;
+    ring_low_edge = -1;
   end
+
+  always @(posedge rst_ring_n)
+    ring_rise = $realtime;
+
+  always @(posedge clk_ring) begin
+    ring_edges++;
+    if (port_check && ring_must_idle($realtime) && (ring_out_valid !== 1'b0 || ring_out_data !== 8'd0))
+      fail($sformatf("ring_out valid %b data %h while the ring stage is in reset or waits for an idle byte",
+                     ring_out_valid, ring_out_data));
+    if (ring_low_edge < 0 && ring_in_valid === 1'b0)
+      ring_low_edge = ring_edges;
+  end
+
+  // LATENCY AT THE PINS
+  // The request budget is taken only for an access that meets no contention: every earlier
+  // access has left, its bank has a free entry, its address is not held, fewer than 500 tags
+  // are in flight and no re-send can be due. The advance is counted from the clk_rxN edge
+  // that captures the cycle's last answer, so its figure is that count less the stated
+  // receive path, and it is taken only where that answer met no other flit on either link.
+  realtime header_accept [int];            // accepted without contention, by access
+  bit header_seen [int];
+  int header_unsent = 0;                   // accepted, not failed, no header at the pins yet
+  realtime tx_last_word = -1.0e9;
+  int header_count = 0;
+  int header_first_worst = 0;
+  int header_last_worst = 0;
+  bit tx_open [2];
+  logic [63:0] tx_first [2];
+  realtime tx_first_time [2];
+
+  bit rx_open [2];
+  realtime rx_done [2][$];                 // recent captures of a flit's last word
+  int rx_uncertain = 0;                    // flits completed in a core reset or just after it
+  realtime link_reset_fall [2];
+  realtime link_reset_rise [2];
+
+  bit adv_pending = 0;
+  int adv_epoch = -1;
+  int adv_first = 0;
+  int adv_last = -1;
+  realtime adv_open = 0.0;                 // start of the current design cycle
+  realtime adv_close = 0.0;
+  logic adv_previous = 1'b0;
+  int advance_count = 0;
+  int advance_worst = 0;
+  int advance_pins_worst = 0;
+  int close_count = 0;
+  int close_worst = 0;
+
+  function automatic bit answered_before(input int s, input realtime limit);
+    return model.acc[s].answered >= 0.0 && model.acc[s].answered < limit;
+  endfunction
+
+  function automatic bit retired_before(input int s, input realtime limit);
+    if (model.acc[s].responds)
+      return model.acc[s].retired;
+    return answered_before(s, limit);
+  endfunction
+
+  function automatic bit uncontended(input int s, input realtime now);
+    int oldest;
+    bit pending_keys [logic [42:0]];
+    logic [2:0] bank;
+    if (model.acc[s].failed || model.reset_window || header_unsent > 0 || tx_last_word > now - 4.0 * period)
+      return 0;
+    if (model.acc[s].prev >= 0 && !answered_before(model.acc[s].prev, now - 20.0 * period))
+      return 0;
+    bank = bank_of(model.acc[s].addr);
+    oldest = s;
+    for (int p = s - 1; p >= 0 && p > s - 1024; p--) begin
+      if (model.acc[p].epoch != model.epoch)
+        break;
+      if (!retired_before(p, now - 40.0 * period))
+        oldest = p;
+      if (model.acc[p].failed)
+        continue;
+      if (model.acc[p].answered < 0.0 && (model.acc[p].maybe_answered >= 0.0
+                                          || model.acc[p].last_send < now - (model.timeout_cycles() - 100) * period))
+        return 0;
+      if (bank_of(model.acc[p].addr) == bank && !answered_before(p, now - 20.0 * period))
+        pending_keys[model.acc[p].key] = 1;
+    end
+    return s - oldest < 500 && pending_keys.num() < SB_ENTRIES;
+  endfunction
+
+  function automatic void latency_accept(input int s, input realtime now);
+    if (model.acc[s].failed)
+      return;
+    if (uncontended(s, now))
+      header_accept[s] = now;
+    header_unsent++;
+  endfunction
+
+  // A word at the pins after clk_core edge W is sampled at edge W+1.
+  function automatic void check_header(input int s, input realtime first_word, input realtime last_word);
+    int first;
+    int last;
+    first = $rtoi((first_word - header_accept[s]) / period + 0.5) - 1;
+    last = $rtoi((last_word - header_accept[s]) / period + 0.5) - 1;
+    header_count++;
+    if (first > header_first_worst)
+      header_first_worst = first;
+    if (last > header_last_worst)
+      header_last_worst = last;
+    if (verbose)
+      $display("%.1f ns tag %0d header words at clk_core edges %0d and %0d after acceptance", $realtime,
+               model.acc[s].tag, first, last);
+    if (first > HEADER_LATENCY_MAX || last > HEADER_LATENCY_MAX)
+      fail($sformatf("tag %0d: header words at the pins %0d and %0d clk_core cycles after acceptance, limit %0d",
+                     model.acc[s].tag, first, last, HEADER_LATENCY_MAX));
+  endfunction
+
+  function automatic void observe_tx(input int link, input logic valid, input logic sof, input logic [63:0] data);
+    int s;
+    if (valid !== 1'b1) begin
+      tx_open[link] = 0;
+      return;
+    end
+    tx_last_word = $realtime;
+    if (sof === 1'b1) begin
+      tx_open[link] = 1;
+      tx_first[link] = data;
+      tx_first_time[link] = $realtime;
+      return;
+    end
+    if (!tx_open[link])
+      return;
+    tx_open[link] = 0;
+    if (tx_first[link][63:60] != FLIT_READ && tx_first[link][63:60] != FLIT_WRITE)
+      return;
+    s = model.find(tx_first[link][59:51], tx_first[link][50:43]);
+    if (s < 0 || header_seen.exists(s))
+      return;
+    header_seen[s] = 1;
+    header_unsent--;
+    if (header_accept.exists(s))
+      check_header(s, tx_first_time[link], $realtime);
+  endfunction
+
+  always @(posedge clk_core) begin
+    observe_tx(0, tx0_valid, tx0_sof, tx0_data);
+    observe_tx(1, tx1_valid, tx1_sof, tx1_data);
+  end
+
+  // Flits paired as the RX rules of the specification pair them.
+  function automatic void observe_rx(input int link, input logic valid, input logic sof);
+    if (valid !== 1'b1)
+      return;
+    if (sof === 1'b1) begin
+      rx_open[link] = 1;
+      return;
+    end
+    if (!rx_open[link])
+      return;
+    rx_open[link] = 0;
+    rx_done[link].push_back($realtime);
+    if (rx_done[link].size() > 32)
+      void'(rx_done[link].pop_front());
+    if (rst_core_n !== 1'b1 || $realtime < core_release + 40.0 * period)
+      rx_uncertain++;
+  endfunction
+
+  always @(posedge clk_rx0)
+    observe_rx(0, rx0_valid, rx0_sof);
+
+  always @(posedge clk_rx1)
+    observe_rx(1, rx1_valid, rx1_sof);
+
+  function automatic bit answer_alone(input realtime captured);
+    for (int link = 0; link < 2; link++)
+      foreach (rx_done[link][i])
+        if ((rx_done[link][i] < captured - 0.01 || rx_done[link][i] > captured + 0.01)
+            && rx_done[link][i] > captured - 4.0 * period && rx_done[link][i] < captured + 2.0 * period)
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic void latency_close(input realtime now);
+    adv_pending = 1;
+    adv_epoch = model.epoch;
+    adv_last = model.acc.size() - 1;
+    adv_close = now;
+  endfunction
+
+  // Edges of clk_core after a clk_rxN capture, up to and including the edge that raised lp_adv_valid.
+  function automatic void measure_advance(input realtime raised);
+    realtime latest;
+    bit clean;
+    int edges;
+    if (!adv_pending || adv_epoch != model.epoch)
+      return;
+    adv_pending = 0;
+    clean = model.last_disturb < adv_open && link_reset_fall[0] < adv_open && link_reset_fall[1] < adv_open;
+    latest = -1.0;
+    for (int s = adv_first; s <= adv_last; s++) begin
+      if (model.acc[s].epoch != model.epoch || model.acc[s].failed)
+        continue;
+      if (model.acc[s].answered < 0.0 || model.acc[s].maybe_answered >= 0.0 || model.acc[s].faults > 0
+          || model.acc[s].sends != 1)
+        clean = 0;
+      if (model.acc[s].answered > latest)
+        latest = model.acc[s].answered;
+    end
+    adv_first = adv_last + 1;
+    adv_open = raised;
+    if (!clean)
+      return;
+    if (latest >= 0.0 && adv_close <= latest) begin
+      edges = $rtoi($ceil((raised - latest) / period - 0.001));
+      if (edges > advance_pins_worst)
+        advance_pins_worst = edges;
+      if (edges > RECEIVE_LATENCY_MAX + ADVANCE_LATENCY_MAX)
+        fail($sformatf("lp_adv_valid %0d clk_core edges after the capture of the last answer, budget %0d",
+                       edges, RECEIVE_LATENCY_MAX + ADVANCE_LATENCY_MAX));
+      if (answer_alone(latest)) begin
+        advance_count++;
+        if (edges - RECEIVE_LATENCY > advance_worst)
+          advance_worst = edges - RECEIVE_LATENCY;
+        if (verbose)
+          $display("%.1f ns advance %0d clk_core edges after the last answer's capture", $realtime, edges);
+        if (edges - RECEIVE_LATENCY > ADVANCE_LATENCY_MAX)
+          fail($sformatf("lp_adv_valid %0d clk_core edges after the last answer's capture, %0d after its ROB write, limit %0d",
+                         edges, edges - RECEIVE_LATENCY, ADVANCE_LATENCY_MAX));
+      end
+    end else if (latest < 0.0 || latest + (RECEIVE_LATENCY_MAX + 2) * period <= adv_close) begin
+      edges = $rtoi((raised - adv_close) / period + 0.5);
+      close_count++;
+      if (edges > close_worst)
+        close_worst = edges;
+      if (edges > CLOSE_ADVANCE_MAX)
+        fail($sformatf("lp_adv_valid %0d clk_core edges after a CLOSE of a cycle already done, expected %0d",
+                       edges, CLOSE_ADVANCE_MAX));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (port_check && lp_adv_valid === 1'b1 && adv_previous !== 1'b1)
+      measure_advance($realtime - period);
+    adv_previous = lp_adv_valid;
+  end
+
+  function automatic void latency_reset();
+    header_unsent = 0;
+    adv_pending = 0;
+    adv_first = model.acc.size();
+    adv_open = $realtime;
+    rx_open[0] = 0;
+    rx_open[1] = 0;
+  endfunction
 
   // LOCAL PORT
   logic [127:0] requests[$];
@@ -276,8 +553,6 @@ module dmu_tb;
       if ($isunknown({lp_req_ready, lp_rsp_valid, lp_adv_valid}))
         fail($sformatf("local port control unknown: ready %b rsp_valid %b adv_valid %b", lp_req_ready,
                        lp_rsp_valid, lp_adv_valid));
-      if (core_held && (lp_req_ready !== 1'b0 || lp_rsp_valid !== 1'b0 || lp_adv_valid !== 1'b0))
-        fail("local port active while the core is in reset");
       if (lp_req_ready === 1'b1 && now < core_release + DRAIN_CYCLES * period)
         fail($sformatf("lp_req_ready high %.0f clk_core cycles after the core reset release, drain is %0d",
                        (now - core_release) / period, DRAIN_CYCLES));
@@ -325,10 +600,12 @@ module dmu_tb;
       if (presented[127:126] == OP_CLOSE) begin
         if (verbose)
           $display("%.1f ns CLOSE of cycle %0d accepted", now, presented[119:112]);
+        if (presented[119:112] == model.current_cycle)
+          latency_close(now);
         model.close(presented[119:112], now);
         waiting_advance = model.closing;
       end else begin
-        void'(model.accept(presented, now));
+        latency_accept(model.accept(presented, now), now);
         accepted = 1;
         accepted_total++;
       end
@@ -579,6 +856,9 @@ module dmu_tb;
     #(offset);
     rst_core_n = 0;
     core_fall = $realtime;
+    rx_uncertain = 0;
+    rx_open[0] = 0;
+    rx_open[1] = 0;
     fraction = offset / period - $floor(offset / period);
     reset_edges_exact = fraction > 0.05 && fraction < 0.95;
     if (reset_edges_exact)
@@ -605,6 +885,7 @@ module dmu_tb;
     #(8 * period);
     core_held = 1;
     model.core_reset($realtime);
+    latency_reset();
     #((cycles - 8) * period);
     if (port_check && half_edges - edges < cycles / 2 - 3)
       fail($sformatf("clk_half_out gave %0d edges during a core reset of %0d cycles", half_edges - edges, cycles));
@@ -630,12 +911,18 @@ module dmu_tb;
   end
 
   task automatic rx_reset(input int link, input int cycles, input real offset = 0.0);
-    real length;
-    length = cycles * (rx_period[link] > period ? rx_period[link] : period);
     @(posedge clk_core);
     #(offset);
+    rx_reset_now(link, cycles);
+  endtask
+
+  task automatic rx_reset_now(input int link, input int cycles);
+    real length;
+    length = cycles * (rx_period[link] > period ? rx_period[link] : period);
     rx_in_reset[link] = 1;
     remote.link_reset(link, (RECEIVE_LATENCY_MAX + 4) * period);
+    link_reset_fall[link] = $realtime;
+    rx_open[link] = 0;
     if (link == 0)
       rst_rx0_n = 0;
     else
@@ -645,6 +932,7 @@ module dmu_tb;
       rst_rx0_n = 1;
     else
       rst_rx1_n = 1;
+    link_reset_rise[link] = $realtime;
   endtask
 
   // A link's responses count again some cycles after its reset ends.
@@ -669,22 +957,21 @@ module dmu_tb;
     @(posedge clk_ring);
     #2.0;
     rst_ring_n = 0;
-    #(3 * 20.0);
-    ring_held = 1;
-    #((cycles - 3) * 20.0);
-    ring_held = 0;
+    #(cycles * 20.0);
     rst_ring_n = 1;
   endtask
 
   // All resets from time zero: at their minimum lengths with random inputs meanwhile when
-  // random_start is set, else held 100 ns together.
+  // random_start is set, else held 100 ns together. The integration notes keep rst_core_n low
+  // until rst_ring_n has been low for its minimum time, since a random ring state could
+  // otherwise write a register, so at power-up the core reset outlasts its minimum.
   task automatic power_up(input bit random_start);
     real core_length;
     real rx_length;
     real ring_length;
-    core_length = random_start ? CORE_RESET_MIN * period : 100.0;
     rx_length = random_start ? RX_RESET_MIN * 1.0001 * period + 2.0 * period : 100.0;
     ring_length = random_start ? RING_RESET_MIN * 20.0 + 1.0 : 100.0;
+    core_length = random_start ? ring_length + 1.0 : 100.0;
     rx_in_reset[0] = 1;
     rx_in_reset[1] = 1;
     model.core_reset(0.0);
@@ -695,6 +982,8 @@ module dmu_tb;
     remote.scramble = random_start;
     ring.scramble = random_start;
     core_fall = 0.0;
+    ring_fall = 0.0;
+    latency_reset();
     reset_edges_exact = 1;
     clocks_on = 1;
     fork
@@ -719,11 +1008,8 @@ module dmu_tb;
         rst_rx1_n = 1;
       end
       begin
-        #(3 * 20.0);
-        ring_held = 1;
-        #(ring_length - 61.0);
+        #(ring_length - 1.0);
         ring.scramble = 0;
-        ring_held = 0;
         #1.0;
         rst_ring_n = 1;
         #(8 * 20.0);
@@ -836,6 +1122,15 @@ module dmu_tb;
              ring.repeats);
     $display("header latency checked on %0d accesses, worst %0d clk_core cycles; advance latency checked %0d times, worst %.1f",
              model.header_checked, model.header_worst, model.advance_checked, model.advance_worst);
+    $display("uncontended headers %0d, advances after an answer %0d, advances after a CLOSE %0d", header_count,
+             advance_count, close_count);
+    if (header_count == 0 || advance_count == 0 || close_count == 0)
+      fail("a latency budget was never measured in this run");
+    $display("FIGURE latency_request_cycles %0d", header_last_worst);
+    $display("FIGURE latency_request_first_word_cycles %0d", header_first_worst);
+    $display("FIGURE latency_advance_cycles %0d", advance_worst);
+    $display("FIGURE latency_advance_pins_cycles %0d", advance_pins_worst);
+    $display("FIGURE latency_close_advance_cycles %0d", close_worst);
     if (total_errors() == 0)
       $display("BENCH PASS");
     else begin
@@ -875,6 +1170,24 @@ module dmu_tb;
     power_up(random_start);
     program_routes(routes);
     wait_drain();
+    latency_probes(routes);
+  endtask
+
+  // Single accesses on the two-link route and on each one-link route of the run: a read
+  // whose CLOSE follows at once, then a write whose CLOSE waits until it is done.
+  task automatic latency_probes(input int routes[$]);
+    logic [7:0] spaces[$];
+    spaces.push_back(8'h00);
+    foreach (routes[i])
+      if (routes[i] == 1 || routes[i] == 2)
+        spaces.push_back(8'(routes[i]));
+    foreach (spaces[i]) begin
+      push_read(fresh_address(spaces[i]));
+      close_and_wait();
+      push_write(fresh_address(spaces[i]));
+      wait_quiet();
+      close_and_wait();
+    end
   endtask
 
   // Remote time for a round trip of 10 ns per scoreboard entry, so that adjacent pairs
@@ -986,17 +1299,17 @@ module dmu_tb;
   endtask
 
   // LINK TURNS
-  // Sends (successors and re-sends) and new accesses take turns on a link when both wait. A run
-  // of three groups of one kind at the pins while the other kind has long been waiting fails.
-  // An access waits once it was accepted TURN_WAIT cycles before the run, which covers a full
-  // TX queue and the issue pipeline, and a successor once its predecessor's answer was captured
-  // that long before.
+  // Sends (successors and re-sends) and new accesses take turns on a link when both wait.
+  // Three groups of one kind in a row at the pins fail when the other kind has been waiting
+  // since before the first of the three. An access waits once it was accepted TURN_WAIT
+  // cycles before, which covers a full TX queue and the issue pipeline, and a successor once
+  // its predecessor's answer was captured that long before.
   localparam int TURN_WAIT = 40;
   bit turn_check = 0;
   int turn_first = 0;
   bit turn_kind [2];
   int turn_length [2];
-  realtime turn_start [2];
+  realtime turn_times [2][3];              // header times of the last three groups, newest first
 
   function automatic bit access_waiting(input int link, input realtime earlier);
     for (int s = turn_first; s < model.acc.size(); s++) begin
@@ -1039,11 +1352,13 @@ module dmu_tb;
     else begin
       turn_kind[link] = is_send;
       turn_length[link] = 1;
-      turn_start[link] = now;
     end
+    turn_times[link][2] = turn_times[link][1];
+    turn_times[link][1] = turn_times[link][0];
+    turn_times[link][0] = now;
     if (turn_length[link] < 3)
       return;
-    earlier = turn_start[link] - TURN_WAIT * period;
+    earlier = turn_times[link][2] - TURN_WAIT * period;
     if (is_send && access_waiting(link, earlier))
       fail($sformatf("link %0d: %0d sends in a row, up to tag %0d, while a new access waited", link,
                      turn_length[link], model.acc[s].tag));
@@ -1680,6 +1995,42 @@ module dmu_tb;
     restore_routes();
   endtask
 
+  // Answers to accesses from before a core reset arrive in the drain window and are each
+  // counted in STAT_DROP. Flits that complete during the reset or just after it may be lost
+  // instead, so they widen the range.
+  task automatic check_drain_drops();
+    logic [31:0] value;
+    ring.read_reg(0, REG_STAT_DROP, value);
+    if (model.count_drop == 0)
+      fail("bench: no answer arrived in the drain window");
+    if (value < model.count_drop || value > model.count_drop + rx_uncertain)
+      fail($sformatf("STAT_DROP reads %0d after the drain, expected %0d to %0d", value, model.count_drop,
+                     model.count_drop + rx_uncertain));
+    model.count_drop = int'(value);
+  endtask
+
+  // Word 0 of a response flit arrives before a core reset and word 1 after the drain, while
+  // the first access after the reset (tag 0, generation 0) waits for its answer. The flit
+  // names that access, but its first word was lost to the reset, so it must not complete.
+  task automatic cut_by_core_reset(input int link);
+    logic [7:0] space;
+    space = link == 0 ? 8'h01 : 8'h02;
+    wait_quiet();
+    remote.send_cut(link, response_payload(9'd0, 8'd0, 1'b0, 64'hC0DE_0000_0000_0000 | 64'(link)), $realtime);
+    wait_cycles(20);
+    core_reset(CORE_RESET_MIN, 0.35);
+    program_routes('{0, 1, 2, 3});
+    wait_drain();
+    remote.hold = 1;
+    push_read(fresh_address(space));
+    while (remote.parked.size() == 0)
+      wait_cycles(2);
+    remote.finish_cut(link);
+    wait_cycles(40);
+    remote.release_held($realtime);
+    close_and_wait();
+  endtask
+
   task automatic test_reset_core();
     logic [39:0] heads[$];
     int base;
@@ -1718,6 +2069,11 @@ module dmu_tb;
     for (int i = 0; i < 200; i++)
       push_read(fresh_address(8'h00));
     close_and_wait();
+    check_drain_drops();
+
+    // a response flit cut in two by a core reset, on each link
+    cut_by_core_reset(0);
+    cut_by_core_reset(1);
 
     // ring writes during a core reset
     ring_writes_in_core_reset();
@@ -1766,6 +2122,74 @@ module dmu_tb;
     wait_quiet(60000.0);
   endtask
 
+  // Word 0 of a response flit arrives before a link reset and word 1 well after it. The
+  // flit names an access that waits for its answer, with wrong data, and must not complete.
+  task automatic cut_by_link_reset(input int link);
+    logic [7:0] space;
+    int s;
+    space = link == 0 ? 8'h01 : 8'h02;
+    remote.hold = 1;
+    push_read(fresh_address(space));
+    while (remote.parked.size() == 0)
+      wait_cycles(2);
+    s = model.acc.size() - 1;
+    remote.send_cut(link, response_payload(model.acc[s].tag, model.acc[s].gen, 1'b0, ~model.acc[s].rsp_data),
+                    $realtime);
+    wait_cycles(20);
+    rx_reset(link, RX_RESET_MIN, 0.4);
+    wait_cycles(60);
+    remote.finish_cut(link);
+    wait_cycles(40);
+    remote.release_held($realtime);
+    push_close();
+    wait_quiet(60000.0);
+  endtask
+
+  // One answer per step, its last word captured from the fourth cycle of a minimum link reset
+  // to 28 cycles after it ends. An answer captured once the reset is seen must be lost and
+  // come back by replay, and one captured more than LINK_LOSS_NS after the release must be
+  // taken as it is.
+  task automatic answers_around_link_reset(input int link, input int step);
+    logic [7:0] space;
+    int s;
+    real length;
+    realtime fall;
+    realtime rise;
+    realtime captured;
+    space = link == 0 ? 8'h01 : 8'h02;
+    length = RX_RESET_MIN * (rx_period[link] > period ? rx_period[link] : period);
+    for (int k = 4 - RX_RESET_MIN; k <= 28; k += step) begin
+      remote.hold = 1;
+      push_read(fresh_address(space));
+      while (remote.parked.size() == 0)
+        wait_cycles(2);
+      s = model.acc.size() - 1;
+      @(posedge clk_core);
+      fall = $realtime + 1.3 * period;
+      rise = fall + length;
+      remote.release_held(rise + (k - 2.5) * rx_period[link]);
+      rx_reset(link, RX_RESET_MIN, 0.3);
+      if (link_reset_fall[link] != fall)
+        fail("bench: link reset did not start when planned");
+      while (model.acc[s].answered < 0.0 && model.acc[s].maybe_answered < 0.0)
+        wait_cycles(2);
+
+      // The CLOSE follows the answer, since the model times an advance only from answers it is sure of.
+      wait_cycles(60);
+      push_close();
+      wait_quiet(60000.0);
+      captured = model.acc[s].maybe_answered >= 0.0 ? model.acc[s].maybe_answered : model.acc[s].answered;
+      if (verbose)
+        $display("answer captured %.2f ns after the link reset ended, sent %0d times", captured - rise,
+                 model.acc[s].sends);
+      if (captured > rise + LINK_LOSS_NS + 0.01 && model.acc[s].sends != 1)
+        fail($sformatf("link %0d: answer captured %.2f ns after the link reset ended was lost", link,
+                       captured - rise));
+      if (captured > fall + 3.0 * rx_period[link] + 0.01 && captured <= rise && model.acc[s].sends != 2)
+        fail($sformatf("link %0d: answer captured %.2f ns into the link reset was taken", link, captured - fall));
+    end
+  endtask
+
   task automatic test_reset_rx();
     start('{0, 1, 2});
     remote.delay_min = 30.0 * period;
@@ -1785,6 +2209,12 @@ module dmu_tb;
     link_reset_case(1, 1, 0.75);
     link_reset_case(1, 63, 0.0);
 
+    // answers around the end of a link reset, and flits cut in two by one
+    answers_around_link_reset(0, 1);
+    answers_around_link_reset(1, 3);
+    cut_by_link_reset(0);
+    cut_by_link_reset(1);
+
     // reset in the middle of traffic on both links
     traffic(800, 500, 100, 0);
     wait_accepted(300);
@@ -1799,6 +2229,67 @@ module dmu_tb;
   task automatic ring_activity(input int count);
     for (int i = 0; i < count; i++)
       reg_check(8'(8 * (i % 4) + 4), model.read_value(8'(8 * (i % 4) + 4), 0));
+  endtask
+
+  // After its reset the ring stage must stay idle until ring_in_valid has been low once, so
+  // the rest of a burst of frames with no idle byte passes as idle bytes (checked at
+  // ring_out). The reset is swept over two frames, since in such a burst every other frame
+  // finds the staging register busy. Each frame is sent once and never repeated, and each
+  // register then holds its old value or its new one, never a mix.
+  task automatic ring_reset_in_burst();
+    logic [7:0] address;
+    logic [31:0] values[$];
+    logic [31:0] value;
+    int ids[$];
+    for (int step = 0; step < 14; step++) begin
+      values.delete();
+      ids.delete();
+      ring.wait_idle();
+      for (int i = 10; i < 16; i++) begin
+        address = 8'(8 * i + step % 4);
+        values.push_back(random32() & model.register_mask(address));
+        ids.push_back(ring.send_frame(8'd0, RING_WRITE, address, values[i - 10], 0));
+      end
+      repeat (22 + step)
+        @(posedge clk_ring);
+      ring_reset(RING_RESET_MIN);
+      foreach (ids[i])
+        ring.wait_frame(ids[i]);
+      ring.wait_idle();
+      foreach (values[i]) begin
+        address = 8'(8 * (i + 10) + step % 4);
+        ring.read_reg(0, address, value);
+        if (value !== values[i] && value !== model.read_value(address, 0))
+          fail($sformatf("register %h reads %h after a ring reset in a burst, expected %h or %h", address, value,
+                         values[i], model.read_value(address, 0)));
+        model.write_register(address, value);
+      end
+    end
+  endtask
+
+  // A WRITE whose hop byte reaches the unit on the 2nd to 6th clk_ring edge after a ring reset
+  // ends, with the ring idle before. From the 5th edge the reset and the idle byte that the
+  // unit waits for are behind it, and no handshake is open, so it must be carried out.
+  task automatic first_frame_after_ring_reset();
+    logic [31:0] value;
+    logic [31:0] previous;
+    int id;
+    for (int k = 0; k < 5; k++) begin
+      ring.wait_idle();
+      previous = model.regs[REG_TIMEOUT];
+      ring_reset(RING_RESET_MIN);
+      repeat (k)
+        @(posedge clk_ring);
+      id = ring.send_frame(8'd0, RING_WRITE, REG_TIMEOUT, 32'(2300 + k), 1);
+      ring.wait_frame(id);
+      ring.wait_idle();
+      ring.read_reg(0, REG_TIMEOUT, value);
+      if (k >= 3 && value !== 32'(2300 + k))
+        fail($sformatf("WRITE reaching the unit %0d clk_ring edges after a ring reset was not carried out", k + 2));
+      else if (value !== previous && value !== 32'(2300 + k))
+        fail($sformatf("TIMEOUT reads %0d after a WRITE just after a ring reset", value));
+      model.write_register(REG_TIMEOUT, value);
+    end
   endtask
 
   task automatic test_reset_all();
@@ -1823,6 +2314,10 @@ module dmu_tb;
       end
     join
     ring_activity(4);
+
+    // ring reset in a burst of frames with no idle byte, and the first frame after a reset
+    ring_reset_in_burst();
+    first_frame_after_ring_reset();
 
     // each link reset alone, then an access right after
     rx_reset(0, RX_RESET_MIN, 0.3);
@@ -1903,6 +2398,179 @@ module dmu_tb;
     close_and_wait();
   endtask
 
+  // RESETS ACROSS CROSSINGS
+  // Each sweep starts one reset at every cycle of one transfer between clocks, and each step
+  // ends with an access in the first cycle after the reset. The model and the port checks
+  // judge every step: no response, advance or flit from before a core reset may appear after
+  // it, and every access must complete with the right data.
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  task automatic wait_answer(input int s, output realtime captured);
+    while (model.acc[s].answered < 0.0 && model.acc[s].maybe_answered < 0.0)
+      #(0.25 * period);
+    captured = model.acc[s].maybe_answered >= 0.0 ? model.acc[s].maybe_answered : model.acc[s].answered;
+  endtask
+
+  // Route 1 is written within the drain, and an access to it waits at the port for the first ready edge.
+  task automatic access_after_core_reset();
+    push_read(fresh_address(8'h01));
+    program_routes('{1});
+    wait_drain();
+    close_and_wait();
+  endtask
+
+  // From the capture of an answer to its response at lp_rsp: receive path, ROB, retire and the
+  // copy to clk_half.
+  task automatic core_reset_across_response();
+    int s;
+    realtime captured;
+    for (int step = 0; step < 24; step++) begin
+      remote.hold = 1;
+      push_read(fresh_address(8'h01));
+      while (remote.parked.size() == 0)
+        wait_cycles(2);
+      s = model.acc.size() - 1;
+      remote.release_held($realtime);
+      wait_answer(s, captured);
+      wait_until(captured + (step - 1) * period);
+      core_reset(CORE_RESET_MIN, 0.45);
+      access_after_core_reset();
+    end
+  endtask
+
+  // From the acceptance of a CLOSE of a cycle already done to lp_adv_valid.
+  task automatic core_reset_across_advance();
+    for (int step = 0; step < 11; step++) begin
+      push_read(fresh_address(8'h01));
+      wait_quiet();
+      push_close();
+      while (!waiting_advance)
+        @(posedge clk_core);
+      wait_cycles(step);
+      core_reset(CORE_RESET_MIN, 0.45);
+      access_after_core_reset();
+    end
+  endtask
+
+  // From the acceptance of an access on clk_half to its header at the TX pins.
+  task automatic core_reset_across_request();
+    int base;
+    for (int step = 0; step < 10; step++) begin
+      base = accepted_total;
+      push_write(fresh_address(8'h01));
+      while (accepted_total == base)
+        @(posedge clk_core);
+      wait_cycles(step);
+      core_reset(CORE_RESET_MIN, 0.45);
+      access_after_core_reset();
+    end
+  endtask
+
+  // From the capture of an answer's last word through the buffer write, the pointer
+  // synchronizer and the read. A lost answer comes back by replay, and no flit may be read
+  // twice, so nothing is dropped or fails its CRC.
+  task automatic link_reset_across_flit(input int link);
+    logic [7:0] space;
+    int s;
+    realtime captured;
+    space = link == 0 ? 8'h01 : 8'h02;
+    for (int step = -2; step < 15; step++) begin
+      remote.hold = 1;
+      push_read(fresh_address(space));
+      while (remote.parked.size() == 0)
+        wait_cycles(2);
+      s = model.acc.size() - 1;
+      remote.release_held($realtime);
+      wait_answer(s, captured);
+      wait_until(captured + (step + 0.4) * rx_period[link]);
+      rx_reset_now(link, RX_RESET_MIN);
+      push_read(fresh_address(space));
+      push_close();
+      wait_quiet(60000.0);
+    end
+  endtask
+
+  // A second link reset, or a core reset, that starts while the buffer reset handshake of a
+  // first link reset is still running. The link must then take an answer at once, which the
+  // model holds it to: a re-send after an answer that it counts as certain fails.
+  task automatic link_reset_across_handshake(input int link, input bit core);
+    logic [7:0] space;
+    space = link == 0 ? 8'h01 : 8'h02;
+    for (int step = 0; step < 25; step += core ? 4 : 1) begin
+      rx_reset(link, RX_RESET_MIN, 0.6);
+      wait_cycles(step);
+      if (core) begin
+        core_reset(CORE_RESET_MIN, 0.45);
+        program_routes('{1, 2});
+        wait_drain();
+      end else
+        rx_reset(link, RX_RESET_MIN, 0.2);
+      wait_cycles(60);
+      push_read(fresh_address(space));
+      push_close();
+      wait_quiet(60000.0);
+    end
+  endtask
+
+  // From the last byte of a WRITE frame through the request and acknowledge on both sides.
+  // The write lands before or after the reset, possibly twice, and the ring handshake works
+  // after it.
+  task automatic core_reset_across_ring_write();
+    logic [31:0] value;
+    int id;
+    for (int step = 0; step < 48; step++) begin
+      ring.wait_idle();
+      id = ring.send_frame(8'd0, RING_WRITE, REG_TIMEOUT, 32'(4100 + step), 1);
+      while (ring.take_time[id] < 0.0)
+        @(posedge clk_ring);
+      wait_until(ring.take_time[id] + 80.0 + 2.0 * step - period);
+      core_reset(CORE_RESET_MIN, 0.45);
+      ring.wait_frame(id);
+      wait_cycles(100);
+      ring.read_reg(0, REG_TIMEOUT, value);
+      if (value !== TIMEOUT_RESET && value !== 32'(4100 + step))
+        fail($sformatf("TIMEOUT reads %0d after a core reset %0d ns into its write's handshake", value, 2 * step));
+      model.write_register(REG_TIMEOUT, value);
+      reg_write(REG_TIMEOUT, 32'(2400 + step));
+      reg_check(REG_TIMEOUT, 32'(2400 + step));
+    end
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_STAT_CRC_ERR, 32'd0);
+    reg_write(REG_STAT_DROP, 32'd0);
+    reg_write(REG_STAT_OVERFLOW, 32'd0);
+  endtask
+
+  task automatic test_reset_sweep();
+    start('{0, 1, 2, 3}, 1);
+    remote.delay_min = 40.0 * period;
+    remote.delay_max = remote.delay_min;
+    workload_regions();
+
+    core_reset_across_response();
+    core_reset_across_advance();
+    core_reset_across_request();
+    core_reset_across_ring_write();
+    program_routes('{1, 2});
+    wait_drain();
+
+    clear_counters();
+    link_reset_across_flit(0);
+    link_reset_across_flit(1);
+    link_reset_across_handshake(0, 0);
+    link_reset_across_handshake(1, 0);
+    link_reset_across_handshake(1, 1);
+    check_counters();
+
+    program_routes('{0, 3});
+    traffic(400, 500, 100, 0);
+    close_and_wait();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": begin
@@ -1919,6 +2587,7 @@ module dmu_tb;
       "reset_core": test_reset_core();
       "reset_rx": test_reset_rx();
       "reset_all": test_reset_all();
+      "reset_sweep": test_reset_sweep();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -1942,6 +2611,10 @@ module dmu_tb;
     rx_phase[1] = 0.67 * period;
     rx_in_reset[0] = 1;
     rx_in_reset[1] = 1;
+    link_reset_fall[0] = -1.0e9;
+    link_reset_fall[1] = -1.0e9;
+    link_reset_rise[0] = -1.0e9;
+    link_reset_rise[1] = -1.0e9;
     remote.rx_period[0] = rx_period[0];
     remote.rx_period[1] = rx_period[1];
     $display("test %s seed %0d clk_core %.3f ns SB_ENTRIES %0d", test, seed, period, SB_ENTRIES);

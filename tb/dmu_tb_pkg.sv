@@ -29,9 +29,15 @@ package dmu_tb_pkg;
   localparam int RING_RESET_MIN = 4;
   localparam int HEADER_LATENCY_MAX = 10;
   localparam int RECEIVE_LATENCY_MAX = 12;
+  // Receive path without contention, in clk_core edges after the clk_rxN edge that captures
+  // the last word: the buffer write on the next clk_rxN edge, the two synchronizer flops and six
+  // single-cycle stages. The specification's table totals 10 because it counts the wait for the
+  // first synchronizer edge as a cycle of its own.
+  localparam int RECEIVE_LATENCY = 9;
   localparam int ADVANCE_LATENCY_MAX = 5;
-  localparam int CLOSE_ADVANCE_MAX = 10;     // CLOSE of a cycle that is already done
+  localparam int CLOSE_ADVANCE_MAX = 8;      // CLOSE of a cycle that is already done
   localparam real REMOTE_BOUND_NS = 1500.0;
+  localparam real LINK_LOSS_NS = 20.0;       // flits completing this soon after a link reset ends may be lost
 
   // REGISTER MAP
   localparam logic [7:0] REG_TIMEOUT = 8'h80;

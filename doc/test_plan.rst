@@ -1,0 +1,327 @@
+=========
+Test plan
+=========
+
+The testbench checks the ``dmu`` at its ports against the *dmu specification*
+and *dmu ports and registers*. It stands the design once as ``dut`` and
+reaches nothing inside it. Every run starts from a power-up reset, writes
+routes over the ring, and ends with ``BENCH PASS`` or ``BENCH FAIL``. The same
+sources run in Verilator, which sign-off uses, and in the four-state simulator.
+
+Bench structure
+===============
+
+============================  ===================================================================
+File                          Contents
+============================  ===================================================================
+``tb/dmu_tb.sv``              top: clocks, resets, local port driver, port checks, latency
+                              monitors, the runs
+``tb/dmu_tb_pkg.sv``          codes, the specification's timing rules, CRC-32 and bank fold
+``tb/dmu_ref_model.sv``       reference model: responses, advances, flits, remote memory,
+                              registers
+``tb/dmu_remote.sv``          the remote chips on both links, with lost, corrupted, late,
+                              duplicated and cut flits on request
+``tb/dmu_ring_master.sv``     ring master and a second unit behind ``ring_out``
+``tb/macros``, ``tb/cells``   models of the memory macros and kit cells
+============================  ===================================================================
+
+The local port is driven and sampled on ``clk_half_out``. The reference model
+predicts each response, each advance, the flits on both TX links and the
+remote memory, and the bench compares the remote memory with it at the end of
+each run. The remote answers every request after a programmable delay and
+executes different addresses out of order. The ring master repeats every
+frame that comes back without TAKEN, and its second unit checks that a frame
+refused by the ``dmu`` cannot be taken further along the ring.
+
+Checks that run all the time
+----------------------------
+
+* Ports in reset. From the 7th clk_core edge after ``rst_core_n`` falls (the
+  8th at power-up) to the 11th edge after it rises, ``lp_req_ready``,
+  ``lp_rsp_valid``, ``lp_adv_valid``, ``tx*_valid`` and ``tx*_sof`` must be low.
+  This follows from the *Resets* section: the pin is seen 2 or 3 edges late,
+  the core reset acts at most 6 cycles after the fall and ends at edge A+9.
+  ``ring_out`` must be idle from the 4th clk_ring edge after ``rst_ring_n``
+  falls until 3 edges after it rises, and after that until the unit has seen
+  ``ring_in_valid`` low once. ``lp_req_ready`` stays low through the drain
+  window and first rises at edge 2061 after the release.
+* Request latency. For each access that meets no contention, the edges from
+  the accepting clk_half edge to word 0 and to word 1 of its header at the TX
+  pins. Both must be at most 10 (*Latency*, *Request path*). An access counts
+  as uncontended when every earlier access has left, no TX word has been on
+  the pins for 4 cycles, its address is not held, its bank has a free entry,
+  fewer than 500 tags are in flight and no re-send can be due.
+* Advance latency. See below.
+* Link turns. Three groups of one kind in a row on a link, while the other
+  kind has waited since 40 cycles before the first of them, fail. The
+  *Outstanding-request table* section has the send slot and new accesses take
+  turns when both wait.
+
+Advance latency at the pins
+---------------------------
+
+The ROB write is not visible at the ports, so we count from the clk_rxN edge
+that captures the last word of the cycle's last answer to the clk_half edge
+that raises ``lp_adv_valid``, in clk_core edges (N). The receive path is
+subtracted to give the advance figure.
+
+The *Receive path* table of the specification totals 10 cycles. Its rows
+count the wait for the first synchronizer edge both in the row of the
+buffer write and in the row of the two synchronizer flops. In clk_core edges
+after the capturing edge the listed stages take 9: the buffer write on the
+next clk_rxN edge, the two synchronizer flops on the next two clk_core edges
+and six single-cycle stages. A probe outside the bench confirmed that the ROB
+write lands on the 9th edge, so the bench subtracts 9. With 10 the figure
+would read one cycle low and could hide a miss.
+
+=====================================================  ==============================
+Case                                                   Assertion
+=====================================================  ==============================
+CLOSE accepted before the last answer's capture,       N at most 17 (12 + 5, the two
+no fault, reset or re-send in the cycle                budgets)
+as above, and no other flit captured on either link    N - 9 at most 5
+from 4 cycles before to 2 after
+every answer captured 14 or more cycles before the     at most 8 edges from the
+CLOSE, or no sent access in the cycle                  accepting edge (*Advance*)
+=====================================================  ==============================
+
+Every run prints its worst figures::
+
+   FIGURE latency_request_cycles N               last header word (the budget)
+   FIGURE latency_request_first_word_cycles N    first header word
+   FIGURE latency_advance_cycles N               N - 9, isolated answers
+   FIGURE latency_advance_pins_cycles N          N
+   FIGURE latency_close_advance_cycles N         from the CLOSE
+
+The request figure follows the specification, which budgets to the last word
+of the header flit (*Request path*, and R9 of *dmu design review*). The first
+word is asserted against the same 10 and printed beside it. A run that never
+measured one of the three kinds fails, and every run begins with single
+accesses on each one-link route it has and on route 0 so that each kind is
+measured.
+
+Runs
+====
+
+Each run is one entry of ``bench.plusargs`` in ``design.json``. The times are
+Verilator wall times in the sign-off bench check, 12.6 s for all twelve.
+
+================  =====  ===============================================================
+Run               Time   Contents
+================  =====  ===============================================================
+``workload``      0.6 s  single accesses, then 8000 accesses at full rate with same-address
+                         pairs (``FIGURE accept_permille``), and a run beyond the round trip
+``rates``         0.6 s  writes on a two-link route, one-link writes and half writes, sends
+                         in one OST bank, link turns on both links, lowest pending tag first
+``order``         0.3 s  same-address chains, the hit sweep around the ROB write, held
+                         accesses on every tag, full banks, 512 tags in flight
+``errors``        0.9 s  status codes, lowest route index, wrong CLOSE, stale write behind a
+                         real one, route misses in one bank, failed access at the head, link
+                         faults, stray responses, counters and their clears
+``replay``        0.5 s  read then write with ``lp_rsp_ready`` low for two timeouts, TIMEOUT
+                         below the minimum with the remote at its bound, a duplicate after one
+                         tag wrap
+``ring``          1.8 s  every register kind, full ring rate, the next unit, frames during a
+                         core reset, ring stage in scan mode
+``ppm_fast``      0.5 s  workload with both RX clocks 100 ppm fast and answers on random links
+``ppm_slow``      0.7 s  the same, 100 ppm slow
+``reset_core``    0.8 s  core resets: response waiting, 200 reads outstanding, flits cut by a
+                         core reset, ring writes across it, mid traffic, long reset
+``reset_rx``      1.8 s  link resets with 0 to 63 flits buffered at four phases, answers
+                         around the end of a link reset, flits cut by a link reset, mid traffic
+``reset_all``     1.4 s  random start, ring reset alone and in a burst, first frame after a
+                         ring reset, link resets, core reset, all together, release and
+                         handshake sweeps
+``reset_sweep``   2.6 s  random start, then resets swept over every transfer between clocks
+================  =====  ===============================================================
+
+Worst latency figures of the last sign-off bench run, in clk_core cycles:
+
+================  =======  ==========  =======  ====  =====
+Run               Request  First word  Advance  Pins  Close
+================  =======  ==========  =======  ====  =====
+``workload``      9        8           4        13    8
+``rates``         9        8           3        13    8
+``order``         9        8           4        13    8
+``errors``        9        8           4        13    8
+``replay``        9        8           3        12    8
+``ring``          9        8           3        12    8
+``ppm_fast``      9        8           3        14    8
+``ppm_slow``      9        8           3        14    8
+``reset_core``    9        8           3        12    8
+``reset_rx``      9        8           3        12    8
+``reset_all``     9        8           3        12    8
+``reset_sweep``   9        8           3        12    8
+================  =======  ==========  =======  ====  =====
+
+The limits are 10, 10, 5, 17 and 8.
+
+Rules and the runs that cover them
+==================================
+
+=======================================================  ========================  ==================================================
+Rule                                                     Run                       How
+=======================================================  ========================  ==================================================
+core reset alone, mid traffic                            ``reset_core``,           reset while 1500 accesses flow, then traffic
+                                                         ``reset_all``             checked word by word
+link reset alone, mid traffic                            ``reset_rx``,             each link reset while traffic runs on both
+                                                         ``reset_all``
+ring reset alone, mid traffic                            ``reset_all``             ring reset while frames pass and accesses flow
+access in the first cycle after a core reset             ``reset_core``,           the access waits at the port and is accepted on
+                                                         ``reset_sweep``           the first ready edge (edge 2061, checked)
+access in the first cycle after a link reset             ``reset_rx``              answers captured from inside the reset to 28
+                                                                                   cycles after it, each link. Captured once the
+                                                                                   reset is seen, it must be lost and re-sent. More
+                                                                                   than 20 ns after the release, it must be taken
+access in the first cycle after a ring reset             ``reset_all``             a WRITE reaching the unit 2 to 6 clk_ring edges
+                                                                                   after the release, carried out from the 5th
+each reset at its minimum length                         ``reset_core``,           16 clk_core cycles, 16 cycles of the slower
+                                                         ``reset_rx``,             clock, 4 clk_ring cycles (*Resets*)
+                                                         ``reset_all``,
+                                                         ``reset_sweep``
+all resets together at their minimum lengths             ``reset_all``             in operation
+from a random start state                                ``reset_all``,            power-up with the link and ring resets at their
+                                                         ``reset_sweep``           minimum and random port inputs meanwhile. Random
+                                                                                   register state comes from the four-state
+                                                                                   simulator (see below)
+reset in each cycle of the elastic-buffer pointer        ``reset_sweep``,          link reset swept from 2 cycles before to 14 after
+crossing                                                 ``reset_rx``              an answer's capture on each link. STAT_DROP,
+                                                                                   STAT_CRC_ERR and STAT_OVERFLOW must stay 0
+reset in each cycle of the buffer reset handshake        ``reset_sweep``           a second link reset 0 to 24 cycles after the first
+                                                                                   ends, and a core reset at 0 to 24 in steps of 4
+reset in each cycle of the ring request and              ``reset_sweep``,          core reset from the last byte of a WRITE to 94 ns
+acknowledge                                              ``reset_all``             after it in 2 ns steps. Ring reset stepped over
+                                                                                   12 clk_ring cycles of a write, core reset over 6
+reset in each cycle of the core-to-half transfers        ``reset_sweep``,          core reset 1 cycle before to 23 after an answer's
+                                                         ``reset_all``             capture (response), 0 to 10 after a CLOSE
+                                                                                   (advance), 0 to 9 after an acceptance (request).
+                                                                                   Release stepped over one clk_half period
+no port accepts a transfer while its logic is in reset   every run                 the port checks above
+=======================================================  ========================  ==================================================
+
+Counterexamples of the protocol models (*Protocol models*):
+
+=================================  =================================================================
+Configuration                      Bench case
+=================================  =================================================================
+``message_case1_ownership``,       ``replay``: TIMEOUT written as 100, remote at 1,490 ns, W(A) then
+``message_case1_data``             W(A) or R(A), some write answers lost. One flit per access beyond
+                                   the lost ones, and the final memory, are checked
+``message_no_drain``               ``reset_core``: 200 reads at a remote of 1,400 cycles, minimum core
+                                   reset, new reads checked word by word. STAT_DROP must count every
+                                   answer that arrives in the drain window, give or take the flits
+                                   that complete during the reset or within 40 cycles after it
+``message_no_generation``          ``replay``: a duplicate kept back for exactly one tag wrap, dropped
+                                   and counted
+``message_no_resend``,             ``errors``: request flits lost on the link, one re-send each after
+``message_no_resend_liveness``     the timeout, in-order retire
+``pipeline_r7``                    ``order``: a same-address access accepted at 48 steps of half a
+                                   cycle around its predecessor's ROB write
+``pipeline_return_first``          ``order``: the steps of that sweep that meet the returning tag
+=================================  =================================================================
+
+Serious findings of *dmu design review*:
+
+======  ==================================================================================
+Id      Covered by
+======  ==================================================================================
+R1      ``reset_core``: minimum core reset with a response waiting and ``lp_rsp_ready``
+        low, access in the first cycle after. ``reset_sweep``: core reset at every cycle
+        of the response and advance transfers. Every run in the four-state simulator
+R2      ``reset_core``: 200 reads, STAT_DROP range, and flits cut by a core reset
+R3      ``replay``: R(A), W(A) with ``lp_rsp_ready`` low for two timeouts. ``errors``:
+        failed access at the head
+R4      ``reset_rx``: 0, 1, 32 and 63 flits at four phases. ``reset_sweep``: link reset
+        over the pointer crossing and over the buffer handshake
+R5      ``rates``: 1000 permille for writes on a two-link route, recorded one-link figures
+R6      ``errors``: stale write behind a real one, route misses filling one bank
+R7      ``order``: hit sweep. ``make model``
+R8      not a bench item: sign-off timing of ``lp_*`` against ``clk_half_out``. The bench
+        drives and samples the local port on ``clk_half_out``
+R14     not a bench item
+S1, S2  ``replay``
+S3      ``ring``: the frame that leaves after a refusal has hop 255 and TAKEN clear
+======  ==================================================================================
+
+Random start
+============
+
+The bench cannot set the design's registers, so the random start state comes
+from the simulator. At power-up the core reset is held until the ring reset
+has been low for its minimum time, as *dmu integration notes* require, so the
+core reset is at its minimum only in operation. With the core reset released
+after 16 cycles at power-up, a ring handshake left in a random state can write
+a route register, and one seed showed it.
+
+We ran ``reset_all``, ``reset_sweep``, ``reset_core`` and ``reset_rx`` in the
+four-state simulator with ``--two-state=random:N --two-state-module dmu`` for
+N = 1 to 12. Every run ends with ``BENCH PASS``. For N = 2, 3, 5, 7, 9, 11 and
+12 the simulator still exits with 1, because assertions in ``dmu_successor``
+and ``dmu_fifo`` fire on the first two clk_core edges, before the reset
+synchronizer's output is known. These assertions are gated by the
+synchronized reset alone, which is itself random on those edges. This is a
+miss until the RTL gates them on a reset that has been seen.
+
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The
+previous bench left four survivors. The bench now catches 29 of 30 and 19 of
+20, and covers 99.5% of the RTL's lines and 99.0% of its branches.
+
+======  ==================================================  ==================================================
+Mutant  Change                                              Result
+======  ==================================================  ==================================================
+96      ``dmu_link_out`` of link 0 marks the send slot as   caught by ``rates``: the link-turn check now looks
+        the last turn after every WDATA flit                at the last three groups, not at the whole run
+98      ``write_hold`` of link 1's elastic buffer stuck     caught by ``reset_core``: a flit whose word 0
+        at 0                                                arrives before a core reset and word 1 after the
+                                                            drain completes and is taken as the answer of
+                                                            the first access after the reset
+9       ``dmu_link_out`` of link 1 clears its last turn     equivalent under the specification, see below
+        on an idle cycle
+92      ROB write port gives every tie to link 0            equivalent under the specification, see below
+======  ==================================================  ==================================================
+
+Mutant 9 changes the choice only when the link's output stage has been idle
+for a cycle after a send, and then a send and a new access wait together. The
+design gives that turn to the access, and the mutant gives it to the send.
+The specification asks only that the two take turns while both wait. In this
+case neither was waiting against the other before, and while both keep
+waiting the mutant alternates as the design does, so no kind can starve. No
+latency budget applies to an access that waits behind a send. The two flits
+belong to different words, since a new access to a word with an access on the
+wire is held, and the order of different words on a link is free (*dmu ports
+and registers*, *Head of the request queue*).
+
+Mutant 92 changes only which flit goes first when both links present one in
+the same cycle, and *dmu ports and registers* (*Both links and one ROB write
+port*) leaves that order free, also for two answers of one tag. A link
+completes at most one flit in two clk_rxN cycles and the port takes one flit
+per clk_core cycle, so the port is never asked for more than it gives, and a
+link that loses a tie waits one cycle under either policy. The receive budget
+of 12 cycles holds in both, and no backlog forms that a fixed priority could
+let grow.
+
+Known weaknesses
+================
+
+* The advance figure rests on the receive path counted as 9 edges. The
+  specification's table says 10 and should be corrected. The pin-to-pin bound
+  of 17 rests on the budgets alone.
+* Request latency is measured only on uncontended accesses, which are single
+  accesses and the first of a burst. Latency under full-rate traffic is not
+  asserted.
+* Simulation resolves every synchronizer in 2 edges, so the late ends of the
+  specification's ranges (a third reset edge, 11 cycles on the receive path)
+  are covered only by the checks' margins.
+* The reference model times an advance only from answers it is sure of. A
+  CLOSE that waits for an answer captured just after a link reset makes it
+  report a late advance, so the link-release sweep sends its CLOSE after the
+  answer.
+* The check that each run measured every latency kind has not been seen to
+  fail, since every run measures all three.
+* Mutants 9 and 92 are argued equivalent, not proven.
+* The random-start runs in the four-state simulator exit with 1 for half the
+  seeds, as described above. Gate-level runs from random starts belong to
+  sign-off and were not run here.
