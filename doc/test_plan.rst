@@ -306,8 +306,8 @@ let grow.
 Known weaknesses
 ================
 
-* The advance figure rests on the receive path counted as 9 edges. The
-  specification's table says 10 and should be corrected. The pin-to-pin bound
+* The advance figure rests on the receive path counted as 9 clk_core edges,
+  as the specification's *Receive path* table gives it. The pin-to-pin bound
   of 17 rests on the budgets alone.
 * Request latency is measured only on uncontended accesses, which are single
   accesses and the first of a burst. Latency under full-rate traffic is not

@@ -1,10 +1,15 @@
 name,figure,value
 dmu,bench_accept_permille,1000
-dmu,bench_accept_permille_beyond,296
+dmu,bench_accept_permille_beyond,310
 dmu,bench_accept_permille_onebank,1000
-dmu,bench_accept_permille_onelink,500
+dmu,bench_accept_permille_onelink,499
 dmu,bench_accept_permille_ppm,1000
 dmu,bench_accept_permille_twolink_writes,1000
+dmu,bench_latency_advance_cycles,4
+dmu,bench_latency_advance_pins_cycles,13
+dmu,bench_latency_close_advance_cycles,8
+dmu,bench_latency_request_cycles,9
+dmu,bench_latency_request_first_word_cycles,8
 dmu,cell_area_um2,14322.5
 dmu,core_area_um2,34526.8
 dmu,die_area_um2,36552.6

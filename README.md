@@ -46,6 +46,8 @@ lock beside it.
 | static IR drop | 3% per rail | 2.39% (16.8 mV) | sign-off ir, r20 |
 | power (workload activity) | none | 156.9 mW, of which 122.8 mW macros (typical-only macro views) | sign-off power, r20 |
 | accesses accepted per 1000 clk_half cycles | 1000 | 1000 | bench `test=workload`, r20 |
+| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors |
+| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (13 to 14 from the rx pins, bound 17) | bench latency monitors |
 | coverage, lines / branches | 90% / 90% | 99.5% / 99.0% | sign-off coverage, r20 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, r20 |
 | routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off, r20 |
@@ -100,7 +102,15 @@ layout with its macros, cells and supply straps, and the clk_core tree
 ### Open
 
 - No release has been run yet.
-- Weaknesses listed by the testbench's test plan ([doc/test_plan.rst](doc/test_plan.rst)).
+- The test plan ([doc/test_plan.rst](doc/test_plan.rst)) maps each of the
+  requirements' test rules to its run and lists the bench's weaknesses. One
+  is a miss that stays in: from a random start state in the four-state
+  simulator, 7 of 12 seeds end with `BENCH PASS` but exit 1, because
+  assertions in `dmu_successor` and `dmu_fifo` fire on the first clk_core
+  edges, before the synchronized reset is known. Request latency is asserted
+  only for uncontended accesses. Mutants 9 (link turn-taking after an idle
+  cycle) and 92 (the ROB's tie order between links) survive and are argued
+  equivalent in the test plan, not proven.
 - Found by reasoning and a unit-level simulation, outside the specification:
   if the remote answers a tag at or after its replay timeout, an expiry in the
   same clk_core cycle as the answer's ROB write leaves a stale pending-send
