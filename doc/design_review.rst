@@ -33,7 +33,8 @@ message model and the pipeline model.
      - The four-state run from all X. ``test=reset_core`` with a
        minimum-length core reset while ``lp_rsp_valid`` is high and
        ``lp_rsp_ready`` low, then an access in the first cycle after.
-       ``test=reset_all``.
+       ``test=reset_all``. ``test=reset_sweep`` starts the core reset at each
+       cycle of a response, an advance, a request and a ring write.
    * - R2
      - After a core reset tags restart at 0 with generation 0 while answers
        from before the reset are still on the links. A late answer for old tag
@@ -44,8 +45,9 @@ message model and the pipeline model.
        ``lp_req_ready`` low and every received flit dropped. The integration
        notes bound the remote's response time below it.
      - ``test=reset_core`` with 200 reads outstanding at a slow remote, a
-       minimum core reset, and new reads checked word by word. The message
-       model with a core reset and messages in flight.
+       minimum core reset, and new reads checked word by word, and the
+       ``STAT_DROP`` count of the late answers. The message model with a core
+       reset and messages in flight.
    * - R3
      - READ(A), then WRITE(A) held behind it, with ``lp_rsp_ready`` low so
        that the read stays the oldest unretired tag. A timer on that tag
@@ -71,8 +73,10 @@ message model and the pipeline model.
        reading, both pointers clear while it is held, and the write side is
        released only after the read side is seen released.
      - ``test=reset_rx`` with ``rst_rx0_n`` at each phase step against
-       clk_core and 0, 1, 32 or 63 flits buffered. ``test=reset_all``, and
-       ``test=ppm_fast`` and ``test=ppm_slow`` for the buffer under drift.
+       clk_core and 0, 1, 32 or 63 flits buffered. ``test=reset_sweep`` over
+       each cycle of the pointer crossing and of the buffer's reset
+       handshake. ``test=reset_all``, and ``test=ppm_fast`` and
+       ``test=ppm_slow`` for the buffer under drift.
    * - R5
      - A read is a whole flit and a write two. With one link per range, writes
        alone run at 500 permille and a half-write mix at 667, against 1000.
