@@ -315,10 +315,11 @@ with a forwarded clock of its own name:
    set_clock_uncertainty -setup 60 -from [get_clocks dmu0_half_out] -to [get_clocks clk_core]
    set_clock_uncertainty -hold 10 -from [get_clocks dmu0_half_out] -to [get_clocks clk_core]
 
-On the r12 layout the model's port slacks matched the flat layout within
-1.4 ps at SS and 0.6 ps at FF, against a tolerance of 5 ps. The ``lp_*``
-ports read 55.6 ps (SS) and 26.2 ps (FF) pessimistic in the model, because it
-cannot see the clock path that ``clk_half_out`` shares with the registers.
+On the release 1.0 layout (``make check-liberty``) the model's port slacks
+matched the flat layout within 0.8 ps at SS and 0.5 ps at FF, against a
+tolerance of 5 ps. The ``lp_*`` ports read 25.2 ps (SS) and 14.0 ps (FF)
+pessimistic in the model, because it cannot see the clock path that
+``clk_half_out`` shares with the registers.
 
 Resets
 ======

@@ -16,3 +16,4 @@ r14_routed_eco,partial sign-off (electrical fails),+46.2 (sign-off),0 (sign-off)
 r16_eco_margins,partial sign-off (electrical fails),+26.2 (sign-off),0 (sign-off),+4.0 (sign-off shift FF),not read,0,not read,r13_clock_sources_and_eco.rst
 r17_scan_enable_slew,partial sign-off (3 slew pins),+39.0 (sign-off),0 (sign-off),+4.2 (sign-off),not read,0,not read,r13_clock_sources_and_eco.rst
 r20_whole_signoff,whole sign-off (only two stale pending rows fail),+36.2 (sign-off),0 (sign-off),+15.1 (sign-off func FF),not read,0,14322.5,r13_clock_sources_and_eco.rst
+r21_release_1_0,release sign-off (SIGNOFF PASS from a clean clone),+36.2 (sign-off),0 (sign-off),+15.1 (sign-off func FF),not read,0,14322.5,r21_release_1_0.rst

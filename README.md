@@ -19,41 +19,41 @@ behaviour [doc/interface.rst](doc/interface.rst), the plan review
 
 ## Status
 
-Figures below come from run r20: the layout that `make gds` builds from commit
-`f8afa26` (later commits change records, documents, checks and the testbench,
-not the RTL, constraints or flow), judged by a whole run of the sign-off
-command and by the project's own checks with sign-off's extracted parasitics
-(record in [runs/r13_clock_sources_and_eco.rst](runs/r13_clock_sources_and_eco.rst)).
-That run passed every check but two rows of `signoff/pending` that nothing
-failed under any more. Those rows are removed and `signoff/pending` is empty.
-The lock group read N/A there, because the run was made in a clone with no
-lock beside it.
+**Release 1.0 is signed off.** `make signoff SIGNOFF_ARGS=--release`, run in a
+fresh clone of commit `4bbfbc5` with an empty build folder, rebuilt the layout
+from the RTL and printed `SIGNOFF PASS`, and the project's own checks and the
+slack correlation passed after it (run r21, record in
+[runs/r21_release_1_0.rst](runs/r21_release_1_0.rst)). `signoff/pending` is
+empty. Later commits change only documents and records. The layout is the same
+as run r20's, whose closure work is recorded in
+[runs/r13_clock_sources_and_eco.rst](runs/r13_clock_sources_and_eco.rst).
+The figures below come from r21 unless named otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +36.2 / +279.4 / +323.7 ps | sign-off slack, r20 |
-| hold, func, SS / TT / FF | >= 0 | +48.2 / +30.2 / +15.1 ps | sign-off slack, r20 |
-| setup, shift, SS / TT / FF | >= 0 | +543.1 / +594.5 / +624.1 ps | sign-off slack, r20 |
-| hold, shift, SS / TT / FF | >= 0 | +31.1 / +18.9 / +15.4 ps | sign-off slack, r20 |
-| skew within each domain, func, worst corner | 80 ps | clk_core 31.5, clk_half 6.1, rx0 46.4, rx1 16.0, ring 12.5 | own clock check, r20 |
-| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 262.2, clk_half 237.2, rx0 128.7, rx1 112.3, ring 150.8 | own clock check, r20 |
-| skew within each tree, shift, worst corner | 80 ps | 46.6 (clk_rx0) | own clock check, r20 |
-| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 284.2 (clk_core), 275.9 (clk_half) | own clock check, r20 |
-| clock-pin slew at TT | 60 ps | pass (41.2 ps worst clock slew) | sign-off clocks, r20 |
-| electrical (slew, capacitance) | Liberty and SDC | pass | sign-off electrical, r20 |
-| hold buffers and delay cells | under 10% of cell area | 3.67% | own cell census, r20 |
-| SLVT cells | at most 32% | 4.21% | own cell census, r20 |
-| static IR drop | 3% per rail | 2.39% (16.8 mV) | sign-off ir, r20 |
-| power (workload activity) | none | 156.9 mW, of which 122.8 mW macros (typical-only macro views) | sign-off power, r20 |
-| accesses accepted per 1000 clk_half cycles | 1000 | 1000 | bench `test=workload`, r20 |
-| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors |
-| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (13 to 14 from the rx pins, bound 17) | bench latency monitors |
-| coverage, lines / branches | 90% / 90% | 99.5% / 99.0% | sign-off coverage, r20 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | sign-off mutants, r20 |
-| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off, r20 |
-| die area | at most 36,553 um2 | 36,552.6 um2 (376.056 x 97.200 um) | sign-off goals, r20 |
+| setup, func, SS / TT / FF | >= 0 | +36.2 / +279.4 / +323.7 ps | sign-off slack, r21 |
+| hold, func, SS / TT / FF | >= 0 | +48.2 / +30.2 / +15.1 ps | sign-off slack, r21 |
+| setup, shift, SS / TT / FF | >= 0 | +543.1 / +594.5 / +624.1 ps | sign-off slack, r21 |
+| hold, shift, SS / TT / FF | >= 0 | +31.1 / +18.9 / +15.4 ps | sign-off slack, r21 |
+| skew within each domain, func, worst corner | 80 ps | clk_core 31.5, clk_half 6.1, rx0 46.4, rx1 16.0, ring 12.5 | own clock check, r21 |
+| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 262.2, clk_half 237.2, rx0 128.7, rx1 112.3, ring 150.8 | own clock check, r21 |
+| skew within each tree, shift, worst corner | 80 ps | 46.6 (clk_rx0) | own clock check, r21 |
+| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 284.2 (clk_core), 275.9 (clk_half) | own clock check, r21 |
+| clock-pin slew at TT | 60 ps | pass (41.2 ps worst clock slew) | sign-off clocks, r21 |
+| electrical (slew, capacitance) | Liberty and SDC | pass | sign-off electrical, r21 |
+| hold buffers and delay cells | under 10% of cell area | 3.67% | own cell census, r21 |
+| SLVT cells | at most 32% | 4.21% | own cell census, r21 |
+| static IR drop | 3% per rail | 2.39% (16.8 mV) | sign-off ir, r21 |
+| power (workload activity) | none | 156.9 mW, of which 122.8 mW macros (typical-only macro views) | sign-off power, r21 |
+| accesses accepted per 1000 clk_half cycles | 1000 | 1000 | bench `test=workload`, r21 |
+| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r21 |
+| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (13 to 14 from the rx pins, bound 17) | bench latency monitors, r21 |
+| coverage, lines / branches | 90% / 90% | 99.5% / 99.0% | sign-off coverage, r21 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | sign-off mutants, r21 |
+| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off, r21 |
+| die area | at most 36,553 um2 | 36,552.6 um2 (376.056 x 97.200 um) | sign-off goals, r21 |
 | utilization | 52% at floorplan | 51.8% at floorplan, 56.1% placed | own floorplan check, sign-off placement |
-| placed cells | estimate 50,000; corrected plan 80,349 synthesized, about 96,500 placed | 96,675 placed (80,349 synthesized) | specification, sign-off placement, r20 |
+| placed cells | estimate 50,000; corrected plan 80,349 synthesized, about 96,500 placed | 96,675 placed (80,349 synthesized) | specification, sign-off placement, r21 |
 
 The requirements' 50,000 placed cells was an estimate. The specification's
 Area and outline section gives the corrected planned size, with cells and
@@ -63,7 +63,7 @@ another 27,396 cells.
 
 ### Hold fixes by class
 
-Own hold table on r20 with sign-off's extracted FF parasitics, worst FF hold
+Own hold table on r21 with sign-off's extracted FF parasitics, worst FF hold
 slack in the mode that times each class (func for the first two, shift for
 the scan stitches):
 
@@ -95,13 +95,14 @@ All hold buffers together take 525.7 um2, 3.67% of the standard-cell area.
 
 ![clk_core tree](doc/clock_tree.png)
 
-The pictures are written by `flow/picture.tcl` in `make gds` on run r20: the
+The pictures are written by `flow/picture.tcl` in `make gds` on run r20 (the same layout as r21): the
 layout with its macros, cells and supply straps, and the clk_core tree
 (trunk nets yellow, leaf nets green, buffers red) over the macros.
 
-### Open
+### Open and known weaknesses
 
-- No release has been run yet.
+Nothing is open in sign-off. These are weaknesses that stay with release 1.0:
+
 - The test plan ([doc/test_plan.rst](doc/test_plan.rst)) maps each of the
   requirements' test rules to its run and lists the bench's weaknesses. One
   is a miss that stays in: from a random start state in the four-state
@@ -118,6 +119,9 @@ layout with its macros, cells and supply straps, and the clk_core tree
   answer bound (1,500 ns plus the TX queue wait, under the 2,048-cycle minimum
   timeout) excludes it, and the integration notes state that bound as a hard
   requirement. The RTL is unchanged.
+- The memories have typical-only timing views, so paths through them and the
+  power figure are estimates (sign-off notes both). The TT hand-off Liberty is
+  built but not checked against the layout; SS and FF are, within 0.8 ps.
 
 ## Building
 
@@ -135,7 +139,7 @@ Every result is rebuilt from the committed files and the installed tools.
 are listed in [tools/README.rst](tools/README.rst). The project needs the
 sign-off command `signoff`, which judges the design against the locked limits
 in `signoff/dmu.limits.toml`; only its SIGNOFF PASS counts as signed off.
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures; it is empty at release 1.0.
 
 ## Layout of the repository
 
