@@ -5,3 +5,7 @@ SCAN_SIM = poppy sim --top scan_tb -nospecify -f
 
 # layout and timing reads: laypnr runs the scripts as OpenROAD Tcl
 CHECK_LAYOUT = laypnr -exit
+
+# the bench in four states, and a random start of the unit's registers for a seed
+BENCH_SIM = poppy sim --top dmu_tb --threads 4 --build-threads 4 -f
+random_start = --two-state-module dmu --two-state=random:$(1)
