@@ -5,7 +5,8 @@ dmu design review
 The plan of the unit was reviewed for faults that a concrete case can show,
 before any design work, and then fixed. Findings R1 to R14 come from that
 review, and S1 to S3 from a second review of the changes that R1 to R14
-brought. Each serious finding is covered by a testbench run or a model check.
+brought. T1 was found in the interface description of release 1.0 and fixed
+in release 1.1, after a review of the fix against the specification. Each serious finding is covered by a testbench run or a model check.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
 
@@ -214,3 +215,19 @@ message model and the pipeline model.
        255 and TAKEN clear, so no unit further on takes it.
      - ``test=ring``, in which the bench's model of the next unit checks
        that the frame leaving after a refusal has hop 255 and TAKEN clear.
+   * - T1
+     - Beyond the response bound, the remote answers a read or a write in the
+       clk_core cycle in which the replay timer expires on its tag. The done
+       bit follows the ROB write by one cycle, so the timer still expires and
+       requests the re-send one cycle later, after the answer has cleared the
+       pending-send bit. The bit stays set, and once the tag retires the old
+       access is sent again (for a write, old data reaches the memory).
+     - serious beyond the bound
+     - The timer compares the answer's ROB write with its watched tag and
+       requests no re-send when they meet. The expiry still counts in
+       STAT_RESEND. The specification's *Replay* section gives the outcome
+       for each cycle from the expiry.
+     - ``test=replay``, whose late-answer phase puts the ROB write in each
+       cycle from 4 before to 4 after the expiry, for a read and a write.
+       The pipeline model's ``pipeline_release_1_0`` configuration fails on
+       the release 1.0 rule.

@@ -393,15 +393,15 @@ the drain window, so the bound applies whatever TIMEOUT holds.
 The bound is a hard integration requirement. Beyond it the block is outside
 its specification, and these failures are known:
 
-* A response that arrives at or after the tag's timeout can meet its re-send.
-  If the replay timer expires in the same clk_core cycle as the answer's ROB
-  write, a stale pending-send bit can remain, and the old access is sent
-  again after its tag has retired. Within the bound every answer arrives
-  before TIMEOUT_MIN, so the two cannot meet.
 * A re-sent write can reach the remote after the next access to the same
   address, sent on the other link.
 * After a core reset, an answer from before the reset can be taken for a new
   access.
+
+A response at or after its tag's timeout no longer leaves a stale
+pending-send bit. Release 1.0 sent the old access again after its tag had
+retired when the timer expired in the cycle of the answer's ROB write;
+release 1.1 cancels that re-send (*dmu specification*, section *Replay*).
 
 The remote may execute accesses to different addresses in any order, because
 the unit never has two accesses to one word on the links at once. It must

@@ -259,6 +259,25 @@ each expiry of the timer, including one whose re-send is cancelled. Beyond the
 bound the one-access-per-word rule no longer holds, as the integration notes
 state.
 
+A remote beyond its bound can answer in the very cycles in which the timer
+expires. In clk_core cycles from the expiry to the answer's write into the
+ROB (*dmu specification*, section *Replay*, gives the table):
+
+* one or more cycles before: the tag is done and nothing expires;
+* in the same cycle: the re-send is not requested, and the expiry counts;
+* one cycle after: the re-send request and the answer meet at the
+  pending-send bit, and the answer wins;
+* later, up to the cycle before the hand-off to the link: the re-send is
+  dropped before it leaves;
+* in the hand-off cycle or after it: the re-send leaves and its answer is a
+  second answer.
+
+In each order the access is answered to the requester once, and a retired
+tag is never sent again. Release 1.0 differs in one case: an answer in the
+same cycle as the expiry left a stale pending-send bit, and the old access
+was sent again after its tag had retired (for a write, old data reached the
+memory again). Release 1.1 fixes it.
+
 A CLOSE with accesses held
 --------------------------
 

@@ -447,6 +447,38 @@ stored link, and STAT_RESEND counts one. An answer that arrives before the
 re-send has been handed to its link cancels the re-send, and the expiry still
 counts. Done, held and failed accesses are not sent again.
 
+An answer can meet the expiry of its own tag only when the remote answers at
+or after the timeout, outside the response bound; the outcome is still
+defined. Cycles count from the expiry E, the clk_core cycle in which the count
+reaches the timeout, to the answer's ROB write (the done bit follows the ROB
+write by one cycle):
+
+==================  ==========================================================
+ROB write           Outcome
+==================  ==========================================================
+E - 1 or earlier    The tag is done by E, the timer does not count, and
+                    nothing expires. STAT_RESEND does not count.
+E                   The timer sees the answer to its watched tag in the ROB
+                    write and does not request the re-send. STAT_RESEND
+                    counts one.
+E + 1               The re-send request sets the pending-send bit in the
+                    cycle in which the answer clears it; the answer clears
+                    last. STAT_RESEND counts one.
+E + 2 up to the     A send that the bit starts is dropped in the OST read
+cycle before the    stage (the tag is done or is answered in that cycle) or
+hand-off            taken back from the send slot, and the answer clears the
+                    bit if no send has. STAT_RESEND counts one.
+the hand-off cycle  The re-send leaves; its answer is dropped as a second
+or later            answer and counted in STAT_DROP. STAT_RESEND counts one.
+==================  ==========================================================
+
+In every case the access is answered once, its tag retires once, and no
+pending-send bit outlives the tag. The row for E + 2 rests on the OST bank
+priority: the candidate lags the pending-send bits by one cycle, so the
+answered tag can win the arbiter in the cycle in which it retires, but the
+retire takes the bank first and the send waits, by which time the bit is
+clear.
+
 TIMEOUT_MIN is above the longest time from a send to its answer, so a re-send
 never overlaps a live copy of the same access.
 

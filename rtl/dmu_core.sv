@@ -330,6 +330,8 @@ module dmu_core
     .done             (done),
     .outstanding      (outstanding),
     .pending          (pending),
+    .answer_valid     (answer_valid),
+    .answer_tag       (answer_tag),
     .issue_sent_valid (issue_valid && issue_send),
     .issue_sent_tag   (issue_tag),
     .slot_sent_valid  (slot_sent_valid),

@@ -12,6 +12,10 @@ module dmu_replay
   input  logic [TAGS-1:0]     outstanding,
   input  logic [TAGS-1:0]     pending,
 
+  // ANSWER, IN THE CYCLE OF ITS ROB WRITE
+  input  logic                answer_valid,
+  input  logic [TAG_BITS-1:0] answer_tag,
+
   // SENDS
   input  logic                issue_sent_valid,
   input  logic [TAG_BITS-1:0] issue_sent_tag,
@@ -54,6 +58,7 @@ module dmu_replay
   logic        timed;
   logic        restart;
   logic        expire;
+  logic        answered;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -71,13 +76,18 @@ module dmu_replay
                 || (slot_sent_valid && slot_sent_tag == scan_tag);
   assign expire = timed && !restart && !resend_valid && count >= limit;
 
+  // The done bit follows the answer's ROB write by one cycle, so an answer in
+  // the cycle of the expiry is seen here and cancels the re-send. The expiry
+  // still counts in STAT_RESEND, as for any cancelled re-send.
+  assign answered = answer_valid && answer_tag == scan_tag;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
       resend_valid <= 1'b0;
       stat_resend <= 1'b0;
     end else begin
-      resend_valid <= expire;
+      resend_valid <= expire && !answered;
       stat_resend <= expire;
       if (!timed || restart || expire) begin
         count <= '0;
