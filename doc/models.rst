@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The ordering and replay rules of the unit are checked with two Murphi models in ``model/``, which ``model/run.sh`` (the target of ``make model``) runs with rumur. The script translates each model, compiles the verifier with ``cc -O2 -mcx16`` and runs it on 4 threads, with all output in ``build/model/``. A configuration must finish within 5 minutes. The main configurations must pass. Each counterexample configuration changes one or two constants and must fail with the property named in the script, so a counterexample that disappears, or a failure of another kind, fails the run. A missing rumur or compiler also fails it.
+The ordering and replay rules of the unit are checked with two Murphi models in ``model/``, which ``model/run.sh`` (the target of ``make model``) runs with rumur. The script translates each model, compiles the verifier with ``cc -O2 -mcx16`` and runs it on 4 threads, with all output in ``build/model/`` (or the folder that ``MODEL_OUT`` names). A configuration must finish within 5 minutes. The main configurations must pass. Each counterexample configuration changes one or two constants and must fail with the property named in the script, so a counterexample that disappears, or a failure of another kind, fails the run. A missing rumur or compiler also fails it.
 
 Message model
 -------------
@@ -49,7 +49,7 @@ The model checks the following properties.
 Pipeline model
 --------------
 
-``model/dmu_pipeline.m`` steps the scoreboard path clock by clock. It contains one bank with 2 entries (``SB_ENTRIES`` reduced), 4 tags, the successor table, the pending-send bits, the ROB done bits and the wire stages of the floorplan. Every cycle the model chooses freely whether an access arrives (any of 3 addresses, or the one failed access of the run), which outstanding tag has its response written to the ROB, which pending tag the send arbiter serves and whether the response port takes the head. A run has 8 accesses, so the tags wrap twice.
+``model/dmu_pipeline.m`` steps the scoreboard and replay paths clock by clock. It contains one bank with 2 entries (``SB_ENTRIES`` reduced), 4 tags, the successor table, the pending-send bits with the send arbiter, the OST read stage and the send slot, the ROB's done and outstanding bits, the replay timer with its scan pointer, and the wire stages of the floorplan. Every cycle the model chooses freely whether an access arrives (any of 3 addresses, or the one failed access of the run), which outstanding tag has its answer written to the ROB, which candidate the send arbiter grants, whether the response port takes the head, whether the timer's count reaches the timeout, and whether the link takes the send slot. A run has 8 accesses, so the tags wrap twice.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
@@ -66,14 +66,65 @@ Pipeline model
      - 1
    * - bank release to the successor table
      - 1
+   * - ROB write to the done bit
+     - 1
+   * - expiry to the re-send request
+     - 1
+   * - re-send request or release to the pending-send bit
+     - 1
+   * - pending-send bit to the arbiter's candidate
+     - 1
+   * - grant to the OST read stage
+     - 1
+   * - OST read stage to the send slot
+     - 1
 
-The only stalls are those of the specification, a full tag pool and a bank with no match and no free entry. A stalled access stays in the broadcast register and tries again in the next cycle. The model checks that a held access is sent once and eventually, that each first response gives one free or release, that the release finds a held successor, that a failed access is not sent, and that a tag is not reused before its free or release. It also checks one sent access and one entry per address, liveness of retirement and deadlock.
+The only stalls are those of the specification, a full tag pool and a bank with no match and no free entry. A stalled access stays in the broadcast register and tries again in the next cycle.
+
+The timer watches the tag under its scan pointer, which steps over done tags one per cycle and stops at the first tag that is not done. It counts while the watched tag is outstanding, not pending and not done. The count itself is left out, so an expiry can fall in any cycle in which the timer counts, the re-send register is empty and no send of the watched tag leaves the read stage. An answer can be written to the ROB in any cycle in which its tag is outstanding. Together these put the answer at any distance before or after the expiry, which includes a remote that answers at or after the timeout, beyond its response bound. The cases of the specification's table (ROB write at E - 1, E, E + 1, from E + 2 to the hand-off, and after it) are all reached, which was checked once with temporary assertions that the model does not keep.
+
+When they fall in one cycle, a release and the re-send request set the pending-send bit, a grant clears it, and an answer clears it last. The arbiter grants one candidate at a time and only while the read stage and the send slot are empty. The read stage drops a send whose tag is done or is answered in that cycle, and the slot gives a send back when its tag is answered before the link takes it. A retire reads the OST bank of its tag, so no send is granted into that bank in the retire cycle.
+
+.. list-table:: Rule constants of the pipeline model
+   :header-rows: 1
+
+   * - Constant
+     - Value as written
+     - Meaning
+   * - ``HIT_BEFORE_RETURN``
+     - true
+     - the bank compares a returning tag with the tail that the same cycle's hit leaves
+   * - ``ANSWERED_ENTRY_EXCLUDED``
+     - false
+     - an entry whose tail is answered no longer matches (the RTL's rule)
+   * - ``EXPIRY_SEES_ANSWER``
+     - true
+     - the timer drops the re-send request when the ROB write of the expiry's cycle answers the watched tag; false is the timer of release 1.0
+   * - ``LATE_ANSWERS``
+     - true
+     - an answer may reach the ROB at or after its tag's expiry; false keeps the remote in its bound, so an expiry gives up every copy that was on the link
+   * - ``RETIRE_BLOCKS_SEND``
+     - true
+     - a retire keeps sends out of its OST bank for that cycle, as the bank priority does
+
+The model checks the following properties.
+
+- One access per address is outstanding, and one bank entry per address is valid.
+- No pending-send bit outlives its tag. A tag stays free for at least one cycle after its retire, so a bit that survives the retire is seen before the tag is allocated again.
+- A send that passes the OST read stage belongs to an access in flight that is neither held nor done (assertion "retired tag sent again").
+- Each access is answered once, and each first answer gives one free or release, which finds a held successor.
+- A failed access is not sent, and a tag is not reused before its free or release.
+- Liveness of retirement and deadlock.
 
 What the models leave out
 -------------------------
 
 - The message model does not follow the scoreboard banks, entry limits, OST port conflicts or cycle timing. The pipeline model covers them for one bank.
-- The pipeline model has no link faults, timeouts or duplicate responses, and a response for a tag that is not outstanding is not offered to it. The drop rules ahead of the ROB are covered by the message model.
+- The message model keeps the remote within its bound through the minimum-timeout rule, so an answer that meets its tag's expiry is covered only by the pipeline model, which has no link.
+- The pipeline model has no link faults or duplicate responses, and a response for a tag that is not outstanding is not offered to it. The drop rules ahead of the ROB are covered by the message model. A second answer after a re-send has left is therefore not offered either.
+- The timer's count is left out, so an expiry can follow a send by one cycle, and an answer can come as soon as the outstanding bit is set, before the send has left. Both only add orders. STAT_RESEND is not modelled.
+- Each tag has its own OST bank, as 4 tags over 4 banks give. The candidate of a bank is therefore its one tag's pending-send bit one cycle late, and no allocate write competes with a send. In the design a bank's candidate is its lowest pending tag, and a send that waits for a busy bank is covered by the arbiter's freedom not to grant.
+- The link's turns between the send slot and new accesses are a free choice.
 - Other banks are left out. A returning tag whose access went to another bank finds no entry here and would release, so the pipeline model places every access in its one bank.
 - A write's header and data flits are one message. The loss of either loses the write.
 - Design cycles, CLOSE and the advance, the route table, link choice, the elastic buffers and the configuration ring are not modelled.
@@ -93,11 +144,13 @@ Writing the models fixed these rules, which the specification adopts.
 7. When an access meets an entry in the same cycle as that entry's tail T returns, either of two rules keeps the order, and the model checks both. Under the first, which is the model as written, the hit wins. The tail moves to the new tag, the entry is not freed, and the new access is released as T's successor. Under the second, which the RTL builds, the answered entry no longer matches. It is freed, and the new access allocates another entry (or waits a cycle for one) and is sent at once. T is already done, so the two do not share the wire. The configuration ``pipeline_answered_excluded`` checks the second rule. It compares the returning tag one cycle after the ROB write, where the RTL compares in the cycle of the write, so the model covers the rule and not the RTL's stage.
 8. The release from the bank and the successor write reach the successor table through one register stage each. The model takes a successor write and a release for the same tag that arrive in one cycle write first, so the release sees the new link. In the RTL the two cannot arrive in one cycle, as the specification's scoreboard section derives, and an assertion checks that each release finds its successor written.
 9. The bank decides free or release in the cycle after the ROB write. A tag can be reallocated at the earliest two cycles after its ROB write (retired in the next cycle, allocated in the one after), so its decision is always made before it is reused. A longer return path must keep that order.
+10. The done bit is set one cycle after the ROB write, so the timer can expire on a tag whose answer is being written in that cycle. The timer compares that ROB write with its watched tag and then does not request the re-send, and the expiry still counts in STAT_RESEND. The timer of release 1.0 requested it all the same, and the request set the pending-send bit after the answer had cleared it (``pipeline_release_1_0``). With the remote in its bound the two never meet, and the old timer passes (``pipeline_release_1_0_in_bound``).
+11. The arbiter's candidate is one cycle behind the pending-send bit, so a tag answered in cycle A can still be granted in cycle A + 1. The read stage drops that send while the tag is done, and the retire that clears the done bit reads the OST bank of the same tag, which keeps the grant out of the retire cycle. Any change to the OST's port priority, or a retire that no longer reads the OST, must keep a send of a tag out of its retire cycle (``pipeline_send_beside_retire``).
 
 Runs
 ----
 
-``model/run.sh`` on 4 threads, each verifier also compiled in that run (about 44 s in all, mostly compilation):
+``model/run.sh`` on 4 threads, each verifier also compiled in that run (4 min 31 s in all). Most of a passing pipeline run is rumur's liveness phase, which took about 55 s of the 66 s of ``pipeline``.
 
 .. list-table::
    :header-rows: 1
@@ -111,31 +164,31 @@ Runs
      - as written
      - pass
      - 90,868
-     - 4 s
+     - 3 s
    * - message_case1_ownership
      - TIMEOUT_MIN_RULE false
      - ownership fails (expected)
-     - 2,563
-     - < 1 s
+     - 2,998
+     - 1 s
    * - message_case1_data
      - same, ownership check off, no link faults
      - final memory fails (expected)
-     - 59,438
-     - 1 s
+     - 60,218
+     - < 1 s
    * - message_no_drain
      - DRAIN_RULE false, ownership check off
      - response taken by another access (expected)
-     - 3,965
+     - 4,184
      - < 1 s
    * - message_no_generation
      - GENERATIONS 1
      - response taken by another access (expected)
-     - 7,629
+     - 7,612
      - < 1 s
    * - message_no_resend
      - RESENDS 0
      - deadlock (expected)
-     - 7,583
+     - 5,486
      - < 1 s
    * - message_no_resend_liveness
      - RESENDS 0, deadlock check off
@@ -145,23 +198,38 @@ Runs
    * - pipeline
      - as written
      - pass
-     - 20,015
-     - 3 s
+     - 114,041
+     - 66 s
    * - pipeline_r7
      - SUCCESSOR_STAGES 2
      - release without a successor (expected)
-     - 167
+     - 223
      - < 1 s
    * - pipeline_return_first
      - HIT_BEFORE_RETURN false
      - deadlock (expected)
-     - 7,641
-     - < 1 s
+     - 9,576
+     - 1 s
    * - pipeline_answered_excluded
      - HIT_BEFORE_RETURN false, ANSWERED_ENTRY_EXCLUDED true
      - pass
-     - 18,693
-     - 2 s
+     - 110,579
+     - 63 s
+   * - pipeline_release_1_0
+     - EXPIRY_SEES_ANSWER false
+     - pending-send bit outlives its tag (expected)
+     - 94
+     - < 1 s
+   * - pipeline_release_1_0_in_bound
+     - EXPIRY_SEES_ANSWER false, LATE_ANSWERS false
+     - pass
+     - 147,745
+     - 96 s
+   * - pipeline_send_beside_retire
+     - RETIRE_BLOCKS_SEND false
+     - retired tag sent again (expected)
+     - 4,531
+     - < 1 s
 
 State counts of a failing run depend on where the first error is found and change with the thread count.
 
@@ -176,3 +244,5 @@ Each counterexample is a case that the testbench must contain, with the design's
 - **Lost request.** Without re-sends a lost request does not retire. The bench drops one request flit on the link and checks one re-send after the timeout and an in-order retire.
 - **R7 successor race.** With the successor write one stage behind the release, an access that hits the entry of tag T in the cycle in which T's returning tag reaches the bank finds no successor at the table, and the held access is not sent. The bench lets a same-address access reach the bank 2 cycles before, 1 cycle before, in the cycle of and 1 cycle after the predecessor's ROB write, the last of which meets the returning tag in the bank. It checks that the held access is sent once and retires.
 - **Return compared before the hit.** If the bank compared the returning tag with the tail from before the same cycle's hit, and still let the hit match the answered entry, it would free the entry and lose the held access, and the run would deadlock. Excluding the answered entry from the match, as the RTL does, closes the case. The last case of the R7 list covers it.
+- **Answer in the expiry's cycle (release 1.0).** Tag 0 is sent at allocation. In one cycle its answer is written to the ROB and the timer expires on it, so the re-send request is registered. In the next cycle the request sets the pending-send bit while tag 0 retires, and the bit stays on the free tag. Tag 2, held behind tag 0 on the same address, is about to be released. A later grant of the stale bit sends the OST contents of tag 0 again, which are those of the retired access until the tag is allocated anew. The bench holds an answer back until its tag's timeout and delivers it so that its ROB write falls in each cycle from E - 1 to E + 4 around the expiry, with a same-address access held behind it. It checks one answer per access, one STAT_RESEND count per expiry, and that no flit with the tag and generation leaves after the retire.
+- **Send beside the retire.** Without the bank priority, a re-send requested at E + 1 sets the bit, the answer at E + 2 clears it, the candidate still shows it at E + 3, and the arbiter grants it in the cycle in which the tag retires. At E + 4 the done bit is clear and the read stage sends the retired tag. The case in the list above with the answer at E + 2 covers it, when the response port takes the head at once.

@@ -4,6 +4,7 @@ const
   TAGS: 4;
   ADDRESSES: 3;
   ACCESSES: 8;                -- per run, at most one of them failed
+  OST_BANKS: 4;               -- interleaved on the tag, as in the design
   TAG_STAGES: 1;              -- ROB write to the bank's compare
   SUCCESSOR_STAGES: 1;        -- bank hit to the successor table
   RELEASE_STAGES: 1;          -- bank release to the successor table
@@ -14,18 +15,30 @@ const
   HIT_BEFORE_RETURN: true;
   ANSWERED_ENTRY_EXCLUDED: false;  -- the RTL's rule: an answered entry no longer matches
 
+  -- The timer drops the re-send request when the ROB write of its own cycle answers the
+  -- watched tag. False is the timer of release 1.0, which requested it all the same.
+  EXPIRY_SEES_ANSWER: true;
+
+  -- An answer may reach the ROB at or after the expiry of its tag. False keeps the remote
+  -- in its response bound, so an expiry finds no copy left to answer.
+  LATE_ANSWERS: true;
+
+  -- A retire's OST read keeps sends out of its bank for that cycle. The candidate lags
+  -- the pending-send bit, so an answered tag can still be granted in its retire cycle.
+  RETIRE_BLOCKS_SEND: true;
+
 type
   tag_t: 0..TAGS - 1;
+  tag_or_none_t: 0..TAGS;     -- TAGS stands for none
   address_t: scalarset(ADDRESSES);
   entry_index_t: scalarset(ENTRIES);
   stage_t: 1..MAX_STAGES;
-  state_t: enum { FREE, ACCEPTED, HELD, PENDING, OUTSTANDING, DONE };
+  state_t: enum { FREE, ACCEPTED, HELD, LIVE, DONE };
 
   tag_record_t: record
     state: state_t;
     address: address_t;       -- undefined for a failed access
     failed: boolean;
-    sends: 0..1;
   end;
 
   entry_t: record
@@ -44,6 +57,14 @@ type
     address: address_t;
   end;
 
+  choice_t: record
+    respond: tag_or_none_t;   -- tag whose answer is written to the ROB
+    send: tag_or_none_t;      -- candidate granted by the send arbiter
+    retire: boolean;
+    expire: boolean;          -- the timer's count reaches the timeout
+    take: boolean;            -- the link takes the send slot
+  end;
+
 var
   -- REQUEST SIDE
   presented: 0..ACCESSES;
@@ -56,6 +77,8 @@ var
   in_flight: 0..TAGS;
   tag: array[tag_t] of tag_record_t;
   resolution_due: array[tag_t] of boolean;
+  outstanding: array[tag_t] of boolean;
+  answerable: array[tag_t] of boolean;  -- a copy is on the link, kept only without late answers
 
   -- BANK
   entry: array[entry_index_t] of entry_t;
@@ -65,8 +88,16 @@ var
   successor_pipe: array[stage_t] of link_t;
   release_pipe: array[stage_t] of tag_t;
 
-  -- SUCCESSOR TABLE
+  -- SUCCESSOR TABLE AND SEND PATH
   successor: array[tag_t] of tag_t;
+  pending: array[tag_t] of boolean;
+  candidate: array[tag_t] of boolean;
+  read_stage: tag_or_none_t;
+  slot: tag_or_none_t;
+
+  -- REPLAY TIMER
+  scan_offset: 0..TAGS;       -- scan pointer, counted from the retire pointer
+  resend: tag_or_none_t;      -- registered re-send request
 
 -- FUNCTIONS
 procedure clear_tag(t: tag_t);
@@ -86,12 +117,20 @@ begin
   for t: tag_t do
     clear_tag(t);
     resolution_due[t] := false;
+    outstanding[t] := false;
+    answerable[t] := false;
+    pending[t] := false;
+    candidate[t] := false;
   end;
   undefine entry;
   undefine tag_pipe;
   undefine successor_pipe;
   undefine release_pipe;
   undefine successor;
+  read_stage := TAGS;
+  slot := TAGS;
+  scan_offset := 0;
+  resend := TAGS;
 end;
 
 function pipes_empty(): boolean;
@@ -101,15 +140,48 @@ begin
   end;
 end;
 
+function send_path_empty(): boolean;
+begin
+  return read_stage = TAGS & slot = TAGS & resend = TAGS
+    & forall t: tag_t do !pending[t] & !candidate[t] end;
+end;
+
+function ost_bank(t: tag_t): 0..OST_BANKS - 1;
+begin
+  return t % OST_BANKS;
+end;
+
+function watched(): tag_t;
+begin
+  return (retire_pointer + scan_offset) % TAGS;
+end;
+
+function scan_live(): boolean;
+begin
+  return scan_offset < in_flight;
+end;
+
+-- The count itself is left out, so an expiry may come in any cycle in which the
+-- timer counts. A send of the watched tag from the read stage restarts the count.
+function can_expire(respond: tag_or_none_t): boolean;
+var
+  w: tag_t;
+begin
+  w := watched();
+  return scan_live() & outstanding[w] & !pending[w] & tag[w].state != DONE
+    & resend = TAGS & !(read_stage = w & respond != w);
+end;
+
 -- CLOCK CYCLE
--- Every register is computed from the values before the edge. The cycle's free
--- choices are the presented access, the tag whose response is written to the ROB,
--- the pending tag that the send arbiter serves and whether the response port takes the head.
-procedure cycle(incoming: incoming_t; respond: 0..TAGS; send: 0..TAGS; retire: boolean);
+-- Every register is computed from the values before the edge.
+procedure cycle(incoming: incoming_t; choice: choice_t);
 var
   next_tag: array[tag_t] of tag_record_t;
   next_entry: array[entry_index_t] of entry_t;
   next_successor: array[tag_t] of tag_t;
+  next_outstanding: array[tag_t] of boolean;
+  next_answerable: array[tag_t] of boolean;
+  next_pending: array[tag_t] of boolean;
   hit_link: link_t;
   release: tag_t;
   returning: tag_t;
@@ -117,9 +189,13 @@ var
   releasing: tag_t;
   found: tag_t;
   x: tag_t;
+  w: tag_t;
   stalled: boolean;
   placed: boolean;
   freed: boolean;
+  scan_step: boolean;
+  requested: tag_or_none_t;
+  sent: tag_or_none_t;
   old_tag_pipe: array[stage_t] of tag_t;
   old_successor_pipe: array[stage_t] of link_t;
   old_release_pipe: array[stage_t] of tag_t;
@@ -127,11 +203,15 @@ begin
   next_tag := tag;
   next_entry := entry;
   next_successor := successor;
+  next_outstanding := outstanding;
+  next_answerable := answerable;
+  next_pending := pending;
   old_tag_pipe := tag_pipe;
   old_successor_pipe := successor_pipe;
   old_release_pipe := release_pipe;
   undefine hit_link;
   undefine release;
+  undefine found;
   stalled := false;
 
   -- BANK: MATCH AND ALLOCATE
@@ -159,8 +239,9 @@ begin
           placed := true;
         end;
       end;
-      next_tag[x].state := OUTSTANDING;
-      next_tag[x].sends := 1;
+      next_tag[x].state := LIVE;
+      next_outstanding[x] := true;
+      next_answerable[x] := !LATE_ANSWERS;
     else
       stalled := true;
     end;
@@ -197,23 +278,72 @@ begin
     assert !isundefined(next_successor[releasing]) "release without a successor";
     found := next_successor[releasing];
     assert tag[found].state = HELD "released access was not held";
-    next_tag[found].state := PENDING;
+    next_tag[found].state := LIVE;
     undefine next_successor[releasing];
   end;
 
-  -- SEND ARBITER
-  if send < TAGS then
-    assert !tag[send].failed "failed access sent";
-    assert tag[send].sends = 0 "held access sent twice";
-    next_tag[send].state := OUTSTANDING;
-    next_tag[send].sends := 1;
+
+  -- REPLAY TIMER
+  w := watched();
+  scan_step := scan_live() & tag[w].state = DONE;
+  requested := resend;
+  resend := TAGS;
+  if choice.expire then
+    if !(EXPIRY_SEES_ANSWER & choice.respond = w) then
+      resend := w;
+    end;
+    if !LATE_ANSWERS then
+      next_answerable[w] := false;
+    end;
   end;
 
+  -- PENDING-SEND BITS
+  -- The answer clears the bit last, after the release, the re-send request and the grant.
+  if !isundefined(found) then
+    next_pending[found] := true;
+  end;
+  if requested < TAGS then
+    next_pending[requested] := true;
+  end;
+  if choice.send < TAGS then
+    assert !tag[choice.send].failed "failed access sent";
+    next_pending[choice.send] := false;
+  end;
+  if choice.respond < TAGS then
+    next_pending[choice.respond] := false;
+  end;
+  candidate := pending;
+
+  -- OST READ STAGE AND SEND SLOT
+  -- A send whose tag is done, or answered in this cycle, is dropped at the read.
+  sent := TAGS;
+  if read_stage < TAGS then
+    if tag[read_stage].state != DONE & choice.respond != read_stage then
+      assert tag[read_stage].state = LIVE "retired tag sent again";
+      next_outstanding[read_stage] := true;
+      sent := read_stage;
+    end;
+  end;
+  if slot < TAGS then
+    if choice.take then
+      next_answerable[slot] := !LATE_ANSWERS;
+      slot := TAGS;
+    elsif choice.respond = slot then
+      slot := TAGS;
+    end;
+  end;
+  if sent < TAGS then
+    slot := sent;
+  end;
+  read_stage := choice.send;
+
   -- ROB WRITE
-  if respond < TAGS then
-    assert !resolution_due[respond] "response written twice";
-    next_tag[respond].state := DONE;
-    resolution_due[respond] := true;
+  if choice.respond < TAGS then
+    assert !resolution_due[choice.respond] "response written twice";
+    next_tag[choice.respond].state := DONE;
+    next_outstanding[choice.respond] := false;
+    next_answerable[choice.respond] := false;
+    resolution_due[choice.respond] := true;
   end;
 
   -- WIRE STAGES
@@ -233,8 +363,8 @@ begin
       end;
     end;
   end;
-  if respond < TAGS then
-    tag_pipe[1] := respond;
+  if choice.respond < TAGS then
+    tag_pipe[1] := choice.respond;
   end;
   if !isundefined(hit_link.predecessor) then
     successor_pipe[1] := hit_link;
@@ -244,7 +374,14 @@ begin
   end;
 
   -- RETIRE
-  if retire then
+  -- The scan never falls behind the retire pointer, because both stop at the first
+  -- tag that is not done and the scan looks at the done bit directly.
+  if scan_step then
+    scan_offset := scan_offset + 1;
+  end;
+  if choice.retire then
+    assert scan_offset > 0 "retire passed the timer's scan";
+    scan_offset := scan_offset - 1;
     undefine next_tag[retire_pointer];
     next_tag[retire_pointer].state := FREE;
     retire_pointer := (retire_pointer + 1) % TAGS;
@@ -259,7 +396,6 @@ begin
     assert !resolution_due[x] "tag reused before its free or release";
     next_tag[x].state := ACCEPTED;
     next_tag[x].failed := incoming.failed;
-    next_tag[x].sends := 0;
     if !incoming.failed then
       next_tag[x].address := incoming.address;
     end;
@@ -272,12 +408,15 @@ begin
     end;
   end;
 
-  if retire then
+  if choice.retire then
     in_flight := in_flight - 1;
   end;
   tag := next_tag;
   entry := next_entry;
   successor := next_successor;
+  outstanding := next_outstanding;
+  answerable := next_answerable;
+  pending := next_pending;
 end;
 
 -- GUARDS OF THE FREE CHOICES
@@ -286,19 +425,33 @@ begin
   return presented < ACCESSES & in_flight < TAGS & (!failed | !failed_used);
 end;
 
-function can_respond(respond: 0..TAGS): boolean;
+-- Without late answers, an answer in the cycle of its tag's expiry would come from a
+-- copy that the expiry has just given up.
+function can_choose(choice: choice_t): boolean;
 begin
-  return respond = TAGS | tag[respond].state = OUTSTANDING;
+  return (choice.respond = TAGS
+          | (outstanding[choice.respond] & (LATE_ANSWERS | answerable[choice.respond])))
+    & (choice.send = TAGS
+       | (candidate[choice.send] & read_stage = TAGS & slot = TAGS
+          & !(RETIRE_BLOCKS_SEND & choice.retire
+              & ost_bank(choice.send) = ost_bank(retire_pointer))))
+    & (!choice.retire | (in_flight > 0 & tag[retire_pointer].state = DONE))
+    & (!choice.expire
+       | (can_expire(choice.respond) & (LATE_ANSWERS | choice.respond != watched())))
+    & (!choice.take | slot < TAGS);
 end;
 
-function can_send(send: 0..TAGS): boolean;
+function choose(respond: tag_or_none_t; send: tag_or_none_t; retire: boolean; expire: boolean;
+                take: boolean): choice_t;
+var
+  choice: choice_t;
 begin
-  return send = TAGS | tag[send].state = PENDING;
-end;
-
-function can_retire(retire: boolean): boolean;
-begin
-  return !retire | (in_flight > 0 & tag[retire_pointer].state = DONE);
+  choice.respond := respond;
+  choice.send := send;
+  choice.retire := retire;
+  choice.expire := expire;
+  choice.take := take;
+  return choice;
 end;
 
 startstate "empty"
@@ -307,39 +460,44 @@ begin
 end;
 
 -- CYCLES
-ruleset a: address_t; respond: 0..TAGS; send: 0..TAGS; retire: boolean do
+-- Every cycle chooses freely whether an access arrives, which outstanding tag is
+-- answered, which candidate the send arbiter grants, whether the response port takes
+-- the head, whether the timer expires and whether the link takes the send slot.
+ruleset a: address_t; respond: tag_or_none_t; send: tag_or_none_t; retire: boolean;
+        expire: boolean; take: boolean do
   rule "cycle with an access"
-    can_accept(false) & can_respond(respond) & can_send(send) & can_retire(retire)
+    can_accept(false) & can_choose(choose(respond, send, retire, expire, take))
   ==>
   var incoming: incoming_t;
   begin
     incoming.present := true;
     incoming.failed := false;
     incoming.address := a;
-    cycle(incoming, respond, send, retire);
+    cycle(incoming, choose(respond, send, retire, expire, take));
   end;
 end;
 
-ruleset respond: 0..TAGS; send: 0..TAGS; retire: boolean do
+ruleset respond: tag_or_none_t; send: tag_or_none_t; retire: boolean; expire: boolean;
+        take: boolean do
   rule "cycle with a failed access"
-    can_accept(true) & can_respond(respond) & can_send(send) & can_retire(retire)
+    can_accept(true) & can_choose(choose(respond, send, retire, expire, take))
   ==>
   var incoming: incoming_t;
   begin
     undefine incoming;
     incoming.present := true;
     incoming.failed := true;
-    cycle(incoming, respond, send, retire);
+    cycle(incoming, choose(respond, send, retire, expire, take));
   end;
 
   rule "cycle without an access"
-    can_respond(respond) & can_send(send) & can_retire(retire)
+    can_choose(choose(respond, send, retire, expire, take))
   ==>
   var incoming: incoming_t;
   begin
     undefine incoming;
     incoming.present := false;
-    cycle(incoming, respond, send, retire);
+    cycle(incoming, choose(respond, send, retire, expire, take));
   end;
 end;
 
@@ -347,6 +505,7 @@ end;
 -- Start over so that the finished state is not taken for a deadlock.
 rule "start over"
   presented = ACCESSES & in_flight = 0 & isundefined(broadcast) & pipes_empty()
+  & send_path_empty() & scan_offset = 0
 ==>
 begin
   initialise();
@@ -355,7 +514,8 @@ end;
 -- PROPERTIES
 invariant "one access per address on the wire"
   forall first: tag_t do forall second: tag_t do
-    (first != second & tag[first].state = OUTSTANDING & tag[second].state = OUTSTANDING)
+    (first != second & outstanding[first] & outstanding[second]
+     & tag[first].state = LIVE & tag[second].state = LIVE)
     -> tag[first].address != tag[second].address
   end end;
 
@@ -364,6 +524,13 @@ invariant "bank entry per address"
     (first != second & !isundefined(entry[first].address) & !isundefined(entry[second].address))
     -> entry[first].address != entry[second].address
   end end;
+
+-- A tag is free for at least one cycle after its retire, so a bit that survives the
+-- retire is seen here before the tag is allocated again.
+invariant "no pending-send bit outlives its tag"
+  forall t: tag_t do
+    pending[t] -> tag[t].state != FREE
+  end;
 
 liveness "every accepted access retires"
   presented = ACCESSES & in_flight = 0;

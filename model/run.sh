@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/model
+out=${MODEL_OUT:-$root/build/model}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 mkdir -p "$out"
@@ -23,6 +23,9 @@ configs=(
   "pipeline_r7|dmu_pipeline|release without a successor|SUCCESSOR_STAGES=2"
   "pipeline_return_first|dmu_pipeline|deadlock|HIT_BEFORE_RETURN=false"
   "pipeline_answered_excluded|dmu_pipeline|pass|HIT_BEFORE_RETURN=false ANSWERED_ENTRY_EXCLUDED=true"
+  "pipeline_release_1_0|dmu_pipeline|invariant \"no pending-send bit outlives its tag\" failed|EXPIRY_SEES_ANSWER=false"
+  "pipeline_release_1_0_in_bound|dmu_pipeline|pass|EXPIRY_SEES_ANSWER=false LATE_ANSWERS=false"
+  "pipeline_send_beside_retire|dmu_pipeline|retired tag sent again|RETIRE_BLOCKS_SEND=false"
 )
 
 fail() {
@@ -78,7 +81,7 @@ run_config() {
   else
     # Counterexample configurations must fail, and with the property named.
     if [ "$status" != 0 ] && grep -qF "$expect" "$out/$name.log"; then
-      echo "PASS $name: counterexample as expected ($expect), $explored"
+      echo "PASS $name: counterexample as expected ($expect), $explored ($seconds s)"
     elif [ "$status" = 0 ]; then
       fail "$name" "no counterexample found, expected: $expect"
     else
