@@ -20,7 +20,7 @@ File                          Contents
 ``tb/dmu_ref_model.sv``       reference model: responses, advances, flits, remote memory,
                               registers
 ``tb/dmu_remote.sv``          the remote chips on both links, with lost, corrupted, late,
-                              duplicated and cut flits on request
+                              duplicated and cut flits on request, and one answer at a set time
 ``tb/dmu_ring_master.sv``     ring master and a second unit behind ``ring_out``
 ``tb/macros``, ``tb/cells``   models of the memory macros and kit cells
 ============================  ===================================================================
@@ -104,35 +104,36 @@ Runs
 ====
 
 Each run is one entry of ``bench.plusargs`` in ``design.json``. The times are
-Verilator wall times in the sign-off bench check, 12.6 s for all twelve.
+Verilator wall times in the sign-off bench check, 15.8 s for all twelve.
 
 ================  =====  ===============================================================
 Run               Time   Contents
 ================  =====  ===============================================================
-``workload``      0.6 s  single accesses, then 8000 accesses at full rate with same-address
+``workload``      0.7 s  single accesses, then 8000 accesses at full rate with same-address
                          pairs (``FIGURE accept_permille``), and a run beyond the round trip
-``rates``         0.6 s  writes on a two-link route, one-link writes and half writes, sends
+``rates``         0.5 s  writes on a two-link route, one-link writes and half writes, sends
                          in one OST bank, link turns on both links, lowest pending tag first
-``order``         0.3 s  same-address chains, the hit sweep around the ROB write, held
+``order``         0.6 s  same-address chains, the hit sweep around the ROB write, held
                          accesses on every tag, full banks, 512 tags in flight
-``errors``        0.9 s  status codes, lowest route index, wrong CLOSE, stale write behind a
+``errors``        1.0 s  status codes, lowest route index, wrong CLOSE, stale write behind a
                          real one, route misses in one bank, failed access at the head, link
                          faults, stray responses, counters and their clears
-``replay``        0.5 s  read then write with ``lp_rsp_ready`` low for two timeouts, TIMEOUT
+``replay``        2.3 s  read then write with ``lp_rsp_ready`` low for two timeouts, TIMEOUT
                          below the minimum with the remote at its bound, a duplicate after one
-                         tag wrap
-``ring``          1.8 s  every register kind, full ring rate, the next unit, frames during a
+                         tag wrap, answers swept over the cycles around their own replay
+                         expiry (see below)
+``ring``          1.9 s  every register kind, full ring rate, the next unit, frames during a
                          core reset, ring stage in scan mode
-``ppm_fast``      0.5 s  workload with both RX clocks 100 ppm fast and answers on random links
+``ppm_fast``      0.3 s  workload with both RX clocks 100 ppm fast and answers on random links
 ``ppm_slow``      0.7 s  the same, 100 ppm slow
-``reset_core``    0.8 s  core resets: response waiting, 200 reads outstanding, flits cut by a
+``reset_core``    1.1 s  core resets: response waiting, 200 reads outstanding, flits cut by a
                          core reset, ring writes across it, mid traffic, long reset
-``reset_rx``      1.8 s  link resets with 0 to 63 flits buffered at four phases, answers
+``reset_rx``      1.9 s  link resets with 0 to 63 flits buffered at four phases, answers
                          around the end of a link reset, flits cut by a link reset, mid traffic
-``reset_all``     1.4 s  random start, ring reset alone and in a burst, first frame after a
+``reset_all``     2.1 s  random start, ring reset alone and in a burst, first frame after a
                          ring reset, link resets, core reset, all together, release and
                          handshake sweeps
-``reset_sweep``   2.6 s  random start, then resets swept over every transfer between clocks
+``reset_sweep``   2.7 s  random start, then resets swept over every transfer between clocks
 ================  =====  ===============================================================
 
 Worst latency figures of the last sign-off bench run, in clk_core cycles:
@@ -155,6 +156,107 @@ Run               Request  First word  Advance  Pins  Close
 ================  =======  ==========  =======  ====  =====
 
 The limits are 10, 10, 5, 17 and 8.
+
+Answer at the replay expiry
+===========================
+
+The last phase of ``replay`` covers finding T1 of *dmu design review*. A
+remote beyond its response bound answers one access so late that the ROB
+write of the answer falls in a chosen clk_core cycle around the expiry E of
+the access's own replay timer. The *Replay* section of the specification
+gives the outcome for each such cycle.
+
+Neither the ROB write nor E can be seen at the ports, so both are placed from
+the pins:
+
+* ROB write. The buffer write follows the capture of the answer's last word
+  on the next clk_rx1 edge, and the ROB write is the 8th clk_core edge after
+  that, which is the 9th after the capture (see *Advance latency at the
+  pins*).
+* E. The count starts when the access enters its link's queue, at edge 6 of
+  the *Request path* table, 4 edges before its last header word is sampled
+  at the pins. E follows by max(TIMEOUT, TIMEOUT_MIN), here 2048 cycles.
+
+The phase begins with a read and a write that the remote leaves unanswered.
+Each must be sent again 2048 to 2064 cycles after its send, and STAT_RESEND
+must count one each. Both came 2053 cycles after their send.
+
+The sweep then aims the ROB write at each cycle from E-8 to E+10, once for a
+read and once for a write, 38 steps in all. In each step:
+
+* the swept access goes out on link 1, with a write and a read of its word
+  held behind it in its scoreboard bank,
+* traffic runs on both links, half of it in the same scoreboard bank, one
+  access every 32 cycles and every 6 cycles from E-60 to E+24, and its tags
+  fall in every OST bank,
+* in the steps aimed at odd cycles, a burst of 16 writes on link 1 fills its
+  TX queue around E, so that a re-send waits in the send slot,
+* in the read steps aimed at even cycles, ``lp_rsp_ready`` is held low
+  behind 8 waiting read responses, so that the answered read cannot retire,
+* every other answer is captured at least 4 cycles away from the late one,
+  so that the ROB write port takes the late answer alone.
+
+STAT_RESEND is read after every step. The specification counts an expiry from
+E on and none before, so the step of STAT_RESEND from 0 to 1 locates E to the
+cycle. It must lie within 2 cycles of the estimate from the pins, for reads and
+writes alike, and each kind must then have placed its ROB write at every cycle
+from E-4 to E+4. The run prints the cycles covered::
+
+   expiry sweep READ: ROB write at E-8 to E+10, 19 cycles covered, first re-send at E+6, E found 0 from its estimate
+   expiry sweep WRITE: ROB write at E-8 to E+10, 19 cycles covered, first re-send at E+6, E found 0 from its estimate
+
+==========================  ===================================================================
+Check                       Fails when
+==========================  ===================================================================
+STAT_RESEND                 it is not one step from 0 to 1 over the sweep, rises by more than
+                            1 in a step, or steps more than 2 cycles from the estimate
+re-send by cycle            the access is sent again with its ROB write at E or E+1, or more
+                            than once
+generation                  a header with the access's tag carries another generation, or no
+                            accepted access holds its tag and generation
+late hand-off, idle link    a re-send on a link idle for 3 cycles reaches the pins more than 2
+                            edges after the ROB write, so it left the send slot after its answer
+late hand-off, queued       a re-send follows on its link a new access accepted 6 or fewer
+                            edges before the ROB write, since a new access needs 7 edges to the
+                            TX queue
+memory and responses        the remote's memory differs from the model's at the end of the run,
+                            or the held read returns other data than the held write left
+==========================  ===================================================================
+
+The answer to a re-send that left is a second answer, and the model counts it
+in STAT_DROP. The counter checks at the end of the run compare STAT_RESEND and
+STAT_DROP with the model.
+
+==============================  ==============  =============================================
+RTL                             Simulator       Result
+==============================  ==============  =============================================
+release 1.0                     four-state      BENCH FAIL. In the write step at E, the tag
+                                                retires and is sent again 15 cycles after its
+                                                ROB write with generation 5 instead of 4. The
+                                                remote answers it, RTL assertions fire and the
+                                                run ends with 9 errors
+release 1.1                     Verilator,      BENCH PASS. E found 0 cycles from the
+                                four-state      estimate, first re-send at E+6
+                                                or E+7
+==============================  ==============  =============================================
+
+In release 1.0 the stale pending-send bit is dropped while the tag is done
+but not retired, so the read steps with the response port stalled pass there.
+
+We changed the RTL in copies, one fault each, to see every check of the
+phase fail once:
+
+================================================  =================================================
+Change                                            Check that failed
+================================================  =================================================
+release 1.0 timer                                 generation, late hand-off (queued)
+send not dropped in the OST read stage            both late hand-off checks
+release 1.0 timer and no drop in the read stage   re-send by cycle (read at E, response port stalled)
+STAT_RESEND never counts                          STAT_RESEND, and the unanswered pair
+STAT_RESEND counts the send slot's sends          STAT_RESEND (2 in a step)
+expiry 5 cycles early                             STAT_RESEND (step 5 cycles off), E-4 not covered
+expiry 8 cycles early, or 120 late                the unanswered pair (2045 cycles, or none)
+================================================  =================================================
 
 Rules and the runs that cover them
 ==================================
@@ -241,6 +343,8 @@ R8      not a bench item: sign-off timing of ``lp_*`` against ``clk_half_out``. 
 R14     not a bench item
 S1, S2  ``replay``
 S3      ``ring``: the frame that leaves after a refusal has hop 255 and TAKEN clear
+T1      ``replay``: answers swept from 8 cycles before to 10 after their own replay expiry
+        (*Answer at the replay expiry*)
 ======  ==================================================================================
 
 Random start
@@ -253,21 +357,44 @@ core reset is at its minimum only in operation. With the core reset released
 after 16 cycles at power-up, a ring handshake left in a random state can write
 a route register, and one seed showed it.
 
-We ran ``reset_all``, ``reset_sweep``, ``reset_core`` and ``reset_rx`` in the
+We run ``reset_all``, ``reset_sweep``, ``reset_core`` and ``reset_rx`` in the
 four-state simulator with ``--two-state=random:N --two-state-module dmu`` for
-N = 1 to 12. Every run ends with ``BENCH PASS``. For N = 2, 3, 5, 7, 9, 11 and
-12 the simulator still exits with 1, because assertions in ``dmu_successor``
-and ``dmu_fifo`` fire on the first two clk_core edges, before the reset
-synchronizer's output is known. These assertions are gated by the
-synchronized reset alone, which is itself random on those edges. This is a
-miss until the RTL gates them on a reset that has been seen.
+N = 1 to 12 (``make check-random-start``, 48 runs in about 30 s). Every run
+ends with ``BENCH PASS``. The assertions in ``dmu_successor`` and
+``dmu_fifo`` wait for a reset that has been seen, through a flag that only
+the checks read, and the synthesized netlist is unchanged by it (identical
+files). Seeds 9, 11 and 12 still exit with 1, because the check in
+``dmu_rob`` that a retired tag is done fires on the first clk_core edge,
+before the reset synchronizer's output is known. This stays a miss until the
+checks in ``dmu_rob`` are gated the same way. The target fails while any run
+exits with 1, so it is not part of CI.
+
+=====  ======  ==============================================================
+Seed   Exit    First message
+=====  ======  ==============================================================
+1, 4   0       none
+2, 3   0       none (exited with 1 before the gate, on ``dmu_successor``)
+5      0       none (exited with 1 before the gate, on ``dmu_fifo``)
+6      0       none
+7      0       none (exited with 1 before the gate, on ``dmu_successor``)
+8, 10  0       none
+9      1       ``dmu_rob``: retire of tag 426 before it is done, edge 1
+11     1       ``dmu_rob``: retire of tag 218 before it is done, edge 1
+12     1       ``dmu_rob``: retire of tag 92 before it is done, edge 1
+=====  ======  ==============================================================
+
+``make check-random-start-case`` shows that a gated check still fires after
+the reset: with a queue that shows valid while empty, seed 2 stops on
+``dmu_fifo: pop while empty``.
 
 Mutants
 =======
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The
 previous bench left four survivors. The bench now catches 29 of 30 and 19 of
-20, and covers 99.5% of the RTL's lines and 99.0% of its branches.
+20, and covers 99.5% of the RTL's lines and 99.0% of its branches. The run
+with the expiry sweep on release 1.1 gave the same figures and the same two
+survivors.
 
 ======  ==================================================  ==================================================
 Mutant  Change                                              Result
@@ -319,9 +446,19 @@ Known weaknesses
   CLOSE that waits for an answer captured just after a link reset makes it
   report a late advance, so the link-release sweep sends its CLOSE after the
   answer.
-* The check that each run measured every latency kind has not been seen to
-  fail, since every run measures all three.
+* Every run measures all three latency kinds. The check that it does is
+  seen to fail on a bench without its TX header probe
+  (``make check-latency-kinds-case``).
+* The expiry sweep locates E by the step of STAT_RESEND and accepts it within
+  2 cycles of the estimate from the pins. A timer that counted its expiry one
+  or two cycles late would pass, with the sweep read as shifted.
+* A re-send that leaves the send slot after its answer is caught only on an
+  idle link, or behind a new access accepted after the answer. A copy of the
+  RTL whose send slot ignores the answer passed the sweep, because its link
+  was busy in those steps.
+* The sweep places the ROB write with the synchronizer resolving in 2 edges.
+  The late case of the *Receive path* table is not swept.
 * Mutants 9 and 92 are argued equivalent, not proven.
-* The random-start runs in the four-state simulator exit with 1 for half the
-  seeds, as described above. Gate-level runs from random starts belong to
-  sign-off and were not run here.
+* The random-start runs in the four-state simulator exit with 1 for seeds 9,
+  11 and 12, on the ``dmu_rob`` check, as described above. Gate-level runs
+  from random starts belong to sign-off and were not run here.

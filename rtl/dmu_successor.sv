@@ -237,8 +237,16 @@ module dmu_successor
   end
 
   // CHECKS
+  // The checks wait for the first reset, because the state before it may be
+  // random. A bit starts at 0 in simulation, and synthesis removes the flag
+  // because only the checks read it.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
       assert (!release_now || successor_valid[release_tag])
         else $error("dmu_successor: release of tag %0d finds no successor", release_tag);
       assert (!(link_valid && successor_valid[link_pred]))

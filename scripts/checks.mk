@@ -26,7 +26,8 @@ endef
 
 .PHONY: own-checks own-check-cases check-four-state check-four-state-case check-scan check-scan-case \
 	check-clocks check-clocks-case check-hold-area check-hold-area-case check-slvt check-slvt-case \
-	hold-table hold-table-case scan-netlist census check-correlation check-correlation-case
+	hold-table hold-table-case scan-netlist census check-correlation check-correlation-case \
+	check-random-start check-random-start-case check-latency-kinds-case check-replay-case
 
 own-checks:
 	@failed=""; \
@@ -37,7 +38,8 @@ own-checks:
 	echo "OWN CHECKS PASS on $(STAGE_DB)"
 
 own-check-cases: check-four-state-case check-scan-case check-clocks-case check-hold-area-case \
-	check-slvt-case hold-table-case check-correlation-case
+	check-slvt-case hold-table-case check-correlation-case check-random-start-case check-latency-kinds-case \
+	check-replay-case
 	@echo "OWN CHECK CASES: every check failed on its bad input"
 
 # FOUR-STATE RESET RUN
@@ -58,6 +60,89 @@ check-four-state-case:
 	! $(FOUR_STATE_SIM) $(CHECKS)/four_state_case/files.f > $(CHECKS)/four_state_case/run.log 2>&1
 	grep "FOUR-STATE FAIL" $(CHECKS)/four_state_case/run.log
 	grep -q "FOUR-STATE FAIL: unknown after reset: lp_rsp_valid" $(CHECKS)/four_state_case/run.log
+
+# BENCH RUNS IN FOUR STATES
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+define bench_list
+	test -n "$(BENCH_SIM)" || { echo "no simulator command for bench runs (BENCH_SIM)"; exit 1; }
+	printf '%s\n' $(1) tb/cells/*.sv $(MACRO_MODELS) $(2) > $(3)
+endef
+
+# One bench run into its log. It passes on a zero exit and BENCH PASS as the
+# last line, since the bench ends a failed run with $finish and a zero exit.
+bench_run = { $(BENCH_SIM) $(1) $(2) > $(3) 2>&1 && [ "$$(tail -1 $(3))" = "BENCH PASS" ]; }
+
+# RANDOM START
+# The bench's reset runs from a random start of the unit's registers for each
+# seed, 48 runs in about 30 s. An assertion of the RTL fails a run even where
+# the bench passes.
+RANDOM_START_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+RANDOM_START_RUNS = reset_all reset_sweep reset_core reset_rx
+
+random_start_runs = test -n "$(call random_start,1)" || { echo "no simulator option for a random start (random_start)"; exit 1; }; \
+	failed=0; \
+	for seed in $(2); do \
+		for run in $(3); do \
+			log=$(1)/seed$${seed}_$$run.log; \
+			if $(call bench_run,$(1)/files.f,$(call random_start,$$seed) +test=$$run,$$log); then \
+				echo "seed $$seed $$run: pass"; \
+			else \
+				failed=$$((failed + 1)); \
+				echo "seed $$seed $$run: fail, last line '$$(tail -1 $$log)'"; \
+				grep -m 2 -A 1 "ERROR" $$log | sed 's/^/    /'; \
+			fi; \
+		done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "RANDOM START FAIL: $$failed runs failed"; exit 1; fi; \
+	echo "RANDOM START PASS"
+
+check-random-start:
+	rm -rf $(CHECKS)/random_start
+	mkdir -p $(CHECKS)/random_start
+	$(call bench_list,$(RTL_FILES),$(BENCH_FILES),$(CHECKS)/random_start/files.f)
+	@$(call random_start_runs,$(CHECKS)/random_start,$(RANDOM_START_SEEDS),$(RANDOM_START_RUNS))
+
+# Every small queue shows valid while empty, so its reader pops an empty
+# queue once the reset ends. The queue's own check must catch it after a
+# random start.
+check-random-start-case:
+	rm -rf $(CHECKS)/random_start_case
+	mkdir -p $(CHECKS)/random_start_case
+	cp -r rtl $(CHECKS)/random_start_case/
+	patch -s -p1 -d $(CHECKS)/random_start_case < tests/cases/bench/fifo_valid_while_empty.patch
+	$(call bench_list,$(addprefix $(CHECKS)/random_start_case/,$(RTL_FILES)),$(BENCH_FILES),$(CHECKS)/random_start_case/files.f)
+	! ($(call random_start_runs,$(CHECKS)/random_start_case,2,workload)) > $(CHECKS)/random_start_case/check.log
+	cat $(CHECKS)/random_start_case/check.log
+	grep -q "RANDOM START FAIL: 1 runs failed" $(CHECKS)/random_start_case/check.log
+	grep -q "dmu_fifo: pop while empty" $(CHECKS)/random_start_case/seed2_workload.log
+
+# LATENCY KINDS
+# The bench's probe of header words at the TX pins is removed, so no request
+# latency is measured and the run must fail on the missing kind.
+check-latency-kinds-case:
+	rm -rf $(CHECKS)/latency_case
+	mkdir -p $(CHECKS)/latency_case
+	cp -r tb $(CHECKS)/latency_case/
+	patch -s -p1 -d $(CHECKS)/latency_case < tests/cases/bench/header_probe_removed.patch
+	$(call bench_list,$(RTL_FILES),$(addprefix $(CHECKS)/latency_case/,$(BENCH_FILES)),$(CHECKS)/latency_case/files.f)
+	! $(call bench_run,$(CHECKS)/latency_case/files.f,+test=workload,$(CHECKS)/latency_case/run.log)
+	grep "uncontended headers\|ERROR\|BENCH" $(CHECKS)/latency_case/run.log
+	grep -q "ERROR: a latency budget was never measured in this run" $(CHECKS)/latency_case/run.log
+	test "$$(tail -1 $(CHECKS)/latency_case/run.log)" = "BENCH FAIL"
+
+# REPLAY AT THE EXPIRY
+# Release 1.0's replay timer re-sends an access that is answered in the cycle
+# of its expiry. The late-answer phase of the replay run must fail on it.
+check-replay-case:
+	rm -rf $(CHECKS)/replay_case
+	mkdir -p $(CHECKS)/replay_case
+	cp -r rtl $(CHECKS)/replay_case/
+	patch -s -p1 -d $(CHECKS)/replay_case < tests/cases/bench/replay_release_1_0.patch
+	$(call bench_list,$(addprefix $(CHECKS)/replay_case/,$(RTL_FILES)),$(BENCH_FILES),$(CHECKS)/replay_case/files.f)
+	! $(call bench_run,$(CHECKS)/replay_case/files.f,+test=replay,$(CHECKS)/replay_case/run.log)
+	grep "ERROR" $(CHECKS)/replay_case/run.log | head -4
+	grep -q "sent again after tag" $(CHECKS)/replay_case/run.log
 
 # SCAN SHIFT
 # The kit's models are RVT only. Every flavor has the same function, so the

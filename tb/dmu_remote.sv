@@ -47,6 +47,13 @@ module dmu_remote (
   real late_ns = 2700.0;
   real duplicate_ns = 300.0;
 
+  // ONE ANSWER AT A SET TIME
+  int timed_seq = -1;                      // the first answer to this access waits for send_timed
+  bit timed_held = 0;
+  bit timed_queued = 0;
+  realtime quiet_from [2];                 // no other flit starts on the link in this window
+  realtime quiet_to [2];
+
   // RECENT DELIVERIES, WHICH A LINK RESET CAN STILL LOSE
   typedef struct {
     int seq;
@@ -89,6 +96,7 @@ module dmu_remote (
   work_t pending[$];
   response_t kept;
   bit kept_valid = 0;
+  response_t timed;
   response_t outbox0[$];
   response_t outbox1[$];
   response_t parked[$];
@@ -132,6 +140,8 @@ module dmu_remote (
       header_time[i] = 0.0;
       link_down[i] = 0;
       rx_period[i] = 1.0;
+      quiet_from[i] = -1.0e9;
+      quiet_to[i] = -1.0e9;
     end
     rx0_data = 64'd0;
     rx0_valid = 0;
@@ -320,6 +330,12 @@ module dmu_remote (
     endcase
     r.link = link;
 
+    if (timed_seq >= 0 && w.seq == timed_seq) begin
+      timed_seq = -1;
+      timed = r;
+      timed_held = 1;
+      return;
+    end
     if ((fault_kind != 4'd0 && w.kind != fault_kind) || (fault_link >= 0 && w.link != fault_link)) begin
       queue_response(link, r);
       return;
@@ -392,6 +408,15 @@ module dmu_remote (
     kept_valid = 0;
   endfunction
 
+  // Word 0 of the held answer leaves on the first clk_rxN edge at or after ready.
+  function automatic void send_timed(input realtime ready);
+    if (!timed_held)
+      return;
+    timed.ready = ready;
+    timed_held = 0;
+    timed_queued = 1;
+  endfunction
+
   function automatic void release_held(input realtime ready);
     response_t r;
     hold = 0;
@@ -403,7 +428,7 @@ module dmu_remote (
   endfunction
 
   function automatic int pending_work();
-    return pending.size() + outbox0.size() + outbox1.size() + parked.size();
+    return pending.size() + outbox0.size() + outbox1.size() + parked.size() + int'(timed_held) + int'(timed_queued);
   endfunction
 
   function automatic void clear_decode();
@@ -496,16 +521,23 @@ module dmu_remote (
       finish_flit(link);
       return {2'b10, second_word[link]};
     end
-    if (gap())
-      return word;
-    if (link == 0) begin
-      if (outbox0.size() == 0 || outbox0[0].ready > $realtime)
-        return word;
-      r = outbox0.pop_front();
+    if (timed_queued && timed.link == link && timed.ready <= $realtime) begin
+      r = timed;
+      timed_queued = 0;
     end else begin
-      if (outbox1.size() == 0 || outbox1[0].ready > $realtime)
+      if ($realtime >= quiet_from[link] && $realtime <= quiet_to[link])
         return word;
-      r = outbox1.pop_front();
+      if (gap())
+        return word;
+      if (link == 0) begin
+        if (outbox0.size() == 0 || outbox0[0].ready > $realtime)
+          return word;
+        r = outbox0.pop_front();
+      end else begin
+        if (outbox1.size() == 0 || outbox1[0].ready > $realtime)
+          return word;
+        r = outbox1.pop_front();
+      end
     end
     second_due[link] = 1;
     second_word[link] = r.flit[63:0];

@@ -269,8 +269,20 @@ module dmu_tb;
   int header_first_worst = 0;
   int header_last_worst = 0;
   bit tx_open [2];
+  realtime tx_link_word [2] = '{-1.0e9, -1.0e9};   // last valid word, per link
   logic [63:0] tx_first [2];
   realtime tx_first_time [2];
+
+  // Headers that carry the tag of the access under the expiry sweep.
+  typedef struct {
+    realtime word0;                        // clk_core edge that put word 0 on the pins
+    bit idle;                              // no word on the link in the 3 cycles before
+    int link;
+    logic [7:0] gen;
+  } header_log_t;
+
+  int expiry_watch = -1;
+  header_log_t expiry_headers[$];
 
   bit rx_open [2];
   realtime rx_done [2][$];                 // recent captures of a flit's last word
@@ -356,12 +368,18 @@ module dmu_tb;
 
   function automatic void observe_tx(input int link, input logic valid, input logic sof, input logic [63:0] data);
     int s;
+    bit idle;
     if (valid !== 1'b1) begin
       tx_open[link] = 0;
       return;
     end
     tx_last_word = $realtime;
+    idle = tx_link_word[link] < $realtime - 3.5 * period;
+    tx_link_word[link] = $realtime;
     if (sof === 1'b1) begin
+      if (expiry_watch >= 0 && (data[63:60] == FLIT_READ || data[63:60] == FLIT_WRITE)
+          && data[59:51] == model.acc[expiry_watch].tag)
+        expiry_headers.push_back('{$realtime - period, idle, link, data[50:43]});
       tx_open[link] = 1;
       tx_first[link] = data;
       tx_first_time[link] = $realtime;
@@ -404,11 +422,17 @@ module dmu_tb;
       rx_uncertain++;
   endfunction
 
-  always @(posedge clk_rx0)
-    observe_rx(0, rx0_valid, rx0_sof);
+  realtime rx_edge [2];
 
-  always @(posedge clk_rx1)
+  always @(posedge clk_rx0) begin
+    rx_edge[0] = $realtime;
+    observe_rx(0, rx0_valid, rx0_sof);
+  end
+
+  always @(posedge clk_rx1) begin
+    rx_edge[1] = $realtime;
     observe_rx(1, rx1_valid, rx1_sof);
+  end
 
   function automatic bit answer_alone(input realtime captured);
     for (int link = 0; link < 2; link++)
@@ -1816,7 +1840,294 @@ module dmu_tb;
     wait_cycles(100);
     remote.release_held($realtime);
     close_and_wait();
+
+    // answers from 8 cycles before to 10 after their own expiry
+    expiry_sweep();
     check_counters();
+  endtask
+
+  // ANSWER AT THE REPLAY EXPIRY
+  // A remote beyond its bound answers one access so that the ROB write falls in a chosen
+  // clk_core cycle around the expiry E of its timer. E is first estimated from the access's
+  // header at the pins: the count starts when the access enters its link's queue, 4 edges
+  // before the last header word is sampled, and E follows by the timeout. STAT_RESEND over
+  // the sweep then locates E to the cycle, since it counts from E on and not before.
+  localparam int COUNT_START_EDGES = 4;
+  localparam int EXPIRY_FIRST = -8;
+  localparam int EXPIRY_LAST = 10;
+
+  typedef struct {
+    bit write;
+    int offset;                            // ROB write less the estimated E
+    int count;                             // STAT_RESEND over the step
+    int resends;
+    bit alone;                             // no other answer captured near it
+  } expiry_step_t;
+
+  expiry_step_t expiry_steps[$];
+  logic [31:0] resend_register = 32'd0;
+
+  // Edge n of clk_core falls at n + 0.5 periods.
+  function automatic realtime core_edge_after(input realtime moment);
+    return ($floor(moment / period - 0.5 + 1.0e-6) + 1.5) * period;
+  endfunction
+
+  task automatic read_resend_count(output int increase);
+    logic [31:0] value;
+    ring.read_reg(0, REG_STAT_RESEND, value);
+    increase = int'(value) - int'(resend_register);
+    resend_register = value;
+  endtask
+
+  // Traffic in the bank on both links, denser from 60 cycles before E. A burst of writes on
+  // link 1 fills its TX queue around E, so that a re-send waits in the send slot.
+  task automatic expiry_traffic(input logic [2:0] bank, input realtime expiry, input bit burst);
+    logic [39:0] addr;
+    while ($realtime < expiry + 24.0 * period) begin
+      if (burst && $realtime >= expiry - 20.0 * period) begin
+        burst = 0;
+        for (int i = 0; i < 16; i++)
+          push_write(fresh_address(8'h02));
+      end
+      addr = fresh_address(chance(500) ? 8'h01 : 8'h02, chance(500) ? int'(bank) : -1);
+      if (chance(500))
+        push_read(addr);
+      else
+        push_write(addr);
+      if (chance(100))
+        push_write(addr);
+      wait_cycles($realtime < expiry - 60.0 * period ? 32 : 6);
+    end
+  endtask
+
+  // An access left unanswered is sent again one timeout after its send.
+  task automatic expiry_calibrate(input bit write, output int interval);
+    int x;
+    realtime first;
+    x = model.acc.size();
+    remote.timed_seq = x;
+    if (write)
+      push_write(fresh_address(8'h02));
+    else
+      push_read(fresh_address(8'h02));
+    while (model.acc.size() <= x || model.acc[x].sends == 0)
+      @(posedge clk_core);
+    first = model.acc[x].last_send;
+    model.acc[x].faults++;                 // a late answer allows one re-send
+    while (model.acc[x].sends < 2 && $realtime < first + (model.timeout_cycles() + 100) * period)
+      @(posedge clk_core);
+    interval = $rtoi((model.acc[x].last_send - first) / period + 0.5);
+    if (model.acc[x].sends < 2)
+      fail($sformatf("unanswered tag %0d not sent again within %0d clk_core cycles", model.acc[x].tag,
+                     model.timeout_cycles() + 100));
+    remote.send_timed($realtime);
+    wait_quiet();
+  endtask
+
+  // One access, with a write and a read of its word held behind it. A stalled response port
+  // keeps a read from retiring after its answer, when stall is set.
+  task automatic expiry_step(input bit write, input int nominal, input bit stall);
+    int x;
+    int first;
+    logic [2:0] bank;
+    logic [39:0] addr;
+    realtime expiry;
+    realtime aim;
+    realtime target;
+    realtime captured;
+    realtime rob;
+    expiry_step_t step;
+
+    // responses that fill the return path
+    if (stall) begin
+      ready_permille = 0;
+      first = model.acc.size();
+      for (int i = 0; i < 8; i++)
+        push_read(fresh_address(8'h01));
+      wait_sent();
+      for (int i = first; i < first + 8; i++)
+        while (model.acc.size() <= i || model.acc[i].answered < 0.0)
+          wait_cycles(4);
+      wait_cycles(20);
+    end
+
+    // access and its held successors
+    bank = 3'(nominal);
+    addr = fresh_address(8'h02, int'(bank));
+    x = model.acc.size();
+    remote.timed_seq = x;
+    if (write)
+      push_write(addr);
+    else
+      push_read(addr);
+    push_write(addr);
+    push_read(addr);
+    while (model.acc.size() <= x || model.acc[x].sends == 0)
+      @(posedge clk_core);
+    model.acc[x].faults++;                 // a late answer allows one re-send
+    expiry_watch = x;
+    expiry_headers.delete();
+    expiry = model.acc[x].last_send + (model.timeout_cycles() - COUNT_START_EDGES) * period;
+    fork
+      expiry_traffic(bank, expiry, nominal % 2 != 0);
+    join_none
+
+    // late answer
+    // The buffer write follows the capture on the next clk_rx1 edge, and the ROB write is the
+    // 8th clk_core edge after it, usually the 9th after the capture. Other answers keep clear,
+    // so that the ROB write port has nothing else to take.
+    aim = expiry + (nominal - 8.5) * period;
+    wait_until(aim - 20.0 * period);
+    target = rx_edge[1];
+    while (target < aim - 0.5 * rx_period[1])
+      target += rx_period[1];
+    remote.quiet_from[1] = target - 5.5 * rx_period[1];
+    remote.quiet_to[1] = target + 1.5 * rx_period[1];
+    remote.quiet_from[0] = target - 6.5 * rx_period[0];
+    remote.quiet_to[0] = target + 2.5 * rx_period[0];
+    remote.send_timed(target - 2.0 * rx_period[1] - 0.05 * period);
+    wait_answer(x, captured);
+    rob = core_edge_after(captured + rx_period[1]) + 7.0 * period;
+    step.write = write;
+    step.offset = $rtoi((rob - expiry) / period + 1000.5) - 1000;
+    step.alone = answer_alone(captured);
+
+    // re-sends of the access
+    wait_until(expiry + 30.0 * period);
+    ready_permille = 1000;
+    wait_quiet();
+    remote.quiet_to[0] = -1.0e9;
+    remote.quiet_to[1] = -1.0e9;
+    expiry_watch = -1;
+    step.resends = model.acc[x].sends - 1;
+    foreach (expiry_headers[i]) begin
+      if (expiry_headers[i].gen != model.acc[x].gen)
+        fail($sformatf("tag %0d sent with gen %0d on link %0d, %0d clk_core cycles after its ROB write, the access had gen %0d",
+                       model.acc[x].tag, expiry_headers[i].gen, expiry_headers[i].link,
+                       $rtoi((expiry_headers[i].word0 - rob) / period), model.acc[x].gen));
+      // A re-send handed on by the ROB write edge reaches an idle link's pins two edges later,
+      // as a new access does from flit_valid (Request path).
+      if (expiry_headers[i].idle && expiry_headers[i].word0 > rob + 2.5 * period)
+        fail($sformatf("tag %0d sent again on an idle link %0d clk_core cycles after its ROB write, so after it retired",
+                       model.acc[x].tag, $rtoi((expiry_headers[i].word0 - rob) / period)));
+
+      // A new access reaches the TX queue 7 edges after its acceptance at the earliest, so a
+      // re-send behind one accepted 6 or fewer edges before the ROB write was handed on later.
+      for (int p = x + 1; p < model.acc.size(); p++)
+        if (model.acc[p].sends == 1 && model.acc[p].link == expiry_headers[i].link && model.acc[p].prev < 0
+            && model.acc[p].last_send < expiry_headers[i].word0 + 0.5 * period
+            && model.acc[p].accept_time >= rob - 6.0 * period)
+          fail($sformatf("tag %0d sent again after tag %0d, which was accepted %0d clk_core cycles before its ROB write",
+                         model.acc[x].tag, model.acc[p].tag, $rtoi((rob - model.acc[p].accept_time) / period)));
+    end
+
+    read_resend_count(step.count);
+    if (verbose)
+      $display("%.1f ns expiry step %s aimed %0d: ROB write %0d from the estimate, STAT_RESEND +%0d, %0d re-sends, alone %0d, stall %0d",
+               $realtime, write ? "WRITE" : "READ", nominal, step.offset, step.count, step.resends, step.alone, stall);
+    expiry_steps.push_back(step);
+  endtask
+
+  function automatic string cycle_name(input int relative);
+    if (relative == 0)
+      return "E";
+    return relative > 0 ? $sformatf("E+%0d", relative) : $sformatf("E-%0d", -relative);
+  endfunction
+
+  // Outcomes by ROB write cycle, from the Replay section of the specification: none counts
+  // before E, one counts from E on, and no re-send leaves for E and E + 1.
+  function automatic void expiry_verdict();
+    string name;
+    int first_counted;
+    int last_uncounted;
+    int shift [2];
+    int low;
+    int high;
+    int first_resend;
+    int relative;
+    bit covered [int];
+    // expiry located by the step of STAT_RESEND
+    for (int kind = 0; kind < 2; kind++) begin
+      first_counted = 1000;
+      last_uncounted = -1000;
+      foreach (expiry_steps[i]) begin
+        if (expiry_steps[i].write != kind)
+          continue;
+        if (expiry_steps[i].count > 1)
+          fail($sformatf("STAT_RESEND rose by %0d for one late answer", expiry_steps[i].count));
+        if (expiry_steps[i].count > 0 && expiry_steps[i].offset < first_counted)
+          first_counted = expiry_steps[i].offset;
+        if (expiry_steps[i].count == 0 && expiry_steps[i].offset > last_uncounted)
+          last_uncounted = expiry_steps[i].offset;
+      end
+      if (first_counted == 1000 || last_uncounted > first_counted)
+        fail($sformatf("STAT_RESEND over the %s sweep is not one step from 0 to 1: last 0 at %0d, first 1 at %0d",
+                       kind ? "WRITE" : "READ", last_uncounted, first_counted));
+      shift[kind] = first_counted == 1000 ? 0 : first_counted;
+    end
+    if (shift[0] != shift[1] || shift[0] < -2 || shift[0] > 2)
+      fail($sformatf("expiry located %0d cycles from its estimate for reads and %0d for writes, limit 2", shift[0],
+                     shift[1]));
+
+    // outcomes and cycles covered
+    for (int kind = 0; kind < 2; kind++) begin
+      name = kind ? "WRITE" : "READ";
+      covered.delete();
+      low = 1000;
+      high = -1000;
+      first_resend = 1000;
+      foreach (expiry_steps[i]) begin
+        if (expiry_steps[i].write != kind)
+          continue;
+        relative = expiry_steps[i].offset - shift[0];
+        if (expiry_steps[i].resends > 0 && relative <= 1)
+          fail($sformatf("%s answered at %s was sent again", name, cycle_name(relative)));
+        if (expiry_steps[i].resends > 0 && relative < first_resend)
+          first_resend = relative;
+        model.count_resend += int'(relative >= 0) - expiry_steps[i].resends;
+        if (!expiry_steps[i].alone)
+          continue;
+        covered[relative] = 1;
+        if (relative < low)
+          low = relative;
+        if (relative > high)
+          high = relative;
+      end
+      $display("expiry sweep %s: ROB write at %s to %s, %0d cycles covered, first re-send at %s, E found %0d from its estimate",
+               name, cycle_name(low), cycle_name(high), covered.num(), first_resend == 1000 ? "none" : cycle_name(first_resend),
+               shift[0]);
+      for (int offset = -4; offset <= 4; offset++)
+        if (!covered.exists(offset))
+          fail($sformatf("expiry sweep %s never placed the ROB write at %s", name, cycle_name(offset)));
+    end
+  endfunction
+
+  task automatic expiry_sweep();
+    int interval [2];
+    int count;
+    program_routes('{1, 2});
+
+    // calibration
+    read_resend_count(count);
+    expiry_calibrate(0, interval[0]);
+    expiry_calibrate(1, interval[1]);
+    read_resend_count(count);
+    $display("unanswered READ sent again after %0d clk_core cycles, WRITE after %0d, timeout %0d", interval[0],
+             interval[1], model.timeout_cycles());
+    if (count != 2)
+      fail($sformatf("STAT_RESEND rose by %0d for two unanswered accesses", count));
+    for (int kind = 0; kind < 2; kind++)
+      if (interval[kind] < model.timeout_cycles() || interval[kind] > model.timeout_cycles() + 16)
+        fail($sformatf("re-send %0d clk_core cycles after the send, timeout %0d", interval[kind],
+                       model.timeout_cycles()));
+
+    // sweep
+    for (int nominal = EXPIRY_FIRST; nominal <= EXPIRY_LAST; nominal++) begin
+      expiry_step(0, nominal, nominal % 2 == 0);
+      expiry_step(1, nominal, 0);
+    end
+    expiry_verdict();
+    close_and_wait();
   endtask
 
   // RING
