@@ -137,18 +137,120 @@ $(BUILD)/clock.png: $(BUILD)/6_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_
 	DEF=$(BUILD)/final.def IMAGE=$@ VIEW=clock RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(BUILD)/clock_picture.log 2>&1 \
 		|| { tail -5 $(BUILD)/clock_picture.log; exit 1; }
 
+# FUNCTIONAL PATCH OF RELEASE 1.0
+# Release 1.1 is release 1.0's routed and filled layout with the RTL change
+# carried in as a functional ECO. Release 1.0 is rebuilt from its own commit,
+# at the thread count that built it, and must give the released layout
+# exactly. The new RTL is synthesized, the changed registers' cones are
+# copied in and the dead gates swept, only the new cells are placed, and the
+# release 1.0 ECO rounds then repair both modes on extracted wires, with
+# setup too.
+BASE_RELEASE = 1.0
+BASE_COMMIT = 4bbfbc5f88fbca6d70ac005e1e8b1dd3d52aebab
+BASE_THREADS = 8
+BASE_DEF_SHA256 = 3ac028bca3f1e0fe5ce59dc3bfe4d28cf7efc99604dce1f4ca25711fb1ac11a5
+BASE = build/base
+BASE_FLOW = $(BASE)/src/build/flow
+PATCH = build/patch
+PATCH_ENDPOINTS = 'u_core.u_replay.resend_valid$$_DFF_P_/D'
+PATCH_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/fake*.lib)
+PATCH_STAGE = STAGE_DIR=$(PATCH) SCAN=$(SCAN) THREADS=$(THREADS) PATCH=1
+patch_stage = $(PATCH_STAGE) $(2) $(LAYOUT) $(1) > $(PATCH)/$(3).log 2>&1 || { tail -40 $(PATCH)/$(3).log; exit 1; }
+patch_extract = $(call patch_stage,flow/extract.tcl,FROM_STAGE=$(1) SDC=$(2) SPEF_OUT=$(PATCH)/$(1).$(3).spef TITLE=$(1)_$(3) SLACK_BOUND=$(ECO_REPORT_BOUND),$(1)_extract_$(3))
+PATCH_SCRIPTS = flow/patch_dump.tcl flow/patch.py flow/patch_apply.tcl flow/load.tcl flow/load_corners.tcl \
+	flow/settings.tcl flow/checks.tcl $(ECO_SCRIPTS)
+
+.PHONY: base patch patch-gds
+
+base: $(BASE)/final.def
+$(BASE_FLOW)/final.def:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: release $(BASE_RELEASE)'s commit $(BASE_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(BASE)
+	mkdir -p $(BASE)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -C $(BASE)/src gds THREADS=$(BASE_THREADS) > $(BASE)/gds.log 2>&1 || { tail -40 $(BASE)/gds.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(BASE)/seconds
+
+$(BASE)/final.def: $(BASE_FLOW)/final.def $(call stamped,flow/patch_figures.tcl flow/patch_dump.tcl flow/patch_base.py)
+	LAYOUT_DB=$(BASE_FLOW)/6_eco.odb $(LAYOUT) flow/patch_figures.tcl > $(BASE)/figures.log 2>&1 || { tail -20 $(BASE)/figures.log; exit 1; }
+	NETLIST=$(BASE_FLOW)/synth/dmu.v DUMP=$(BASE)/synth.tsv $(LAYOUT) flow/patch_dump.tcl > $(BASE)/synth_dump.log 2>&1 \
+		|| { tail -20 $(BASE)/synth_dump.log; exit 1; }
+	python3 flow/patch_base.py --commit $(BASE_COMMIT) --record runs/signoff.csv --figures $(BASE)/figures.log \
+		--netlist-dump $(BASE)/synth.tsv --def $(BASE_FLOW)/final.def --def-sha256 $(BASE_DEF_SHA256)
+	cp $(BASE_FLOW)/final.def $@
+
+# The new RTL's synthesis, as the flow's.
+$(PATCH)/synth/dmu.v: SYNTH_DIR = $(PATCH)/synth
+$(PATCH)/synth/dmu.v: $(call stamped,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(PATCH)/patch.tcl: $(BASE)/final.def $(PATCH)/synth/dmu.v $(call stamped,$(PATCH_SCRIPTS) $(LAYOUT_TOOL_FILES))
+	date +%s > $(PATCH)/start
+	LAYOUT_DB=$(BASE_FLOW)/6_eco.odb DUMP=$(PATCH)/base.tsv $(LAYOUT) flow/patch_dump.tcl > $(PATCH)/dump_base.log 2>&1 \
+		|| { tail -20 $(PATCH)/dump_base.log; exit 1; }
+	NETLIST=$(PATCH)/synth/dmu.v DUMP=$(PATCH)/synth.tsv $(LAYOUT) flow/patch_dump.tcl > $(PATCH)/dump_synth.log 2>&1 \
+		|| { tail -20 $(PATCH)/dump_synth.log; exit 1; }
+	python3 flow/patch.py --layout $(PATCH)/base.tsv --netlist $(PATCH)/synth.tsv --liberty $(PATCH_LIBERTY) \
+		--hold-low scan_en scan_mode --skip-ports 'scan_out.*' --skip-pins SI SE --changed $(PATCH_ENDPOINTS) \
+		--tcl $@ --summary $(PATCH)/patch.txt > $(PATCH)/patch.log 2>&1 || { tail -20 $(PATCH)/patch.log; exit 1; }
+	grep -v "^PATCH add" $(PATCH)/patch.txt
+
+$(PATCH)/7_1_patch.odb: $(PATCH)/patch.tcl
+	ln -sf $(abspath $(BASE_FLOW))/6_eco.odb $(PATCH)/base.odb
+	$(call patch_stage,flow/patch_apply.tcl,FROM_STAGE=base TO_STAGE=7_1_patch SDC=$(SDC_FUNC) PATCH_TCL=$(PATCH)/patch.tcl,7_1_patch)
+	grep "^patch:" $(PATCH)/7_1_patch.log
+
+$(PATCH)/7_eco.odb: $(PATCH)/7_1_patch.odb
+	$(call patch_extract,7_1_patch,$(SDC_SHIFT),shift)
+	$(call patch_stage,flow/eco.tcl,FROM_STAGE=7_1_patch TO_STAGE=7_2_eco_shift MODE=shift SDC=$(SDC_SHIFT) SPEF_IN=$(PATCH)/7_1_patch.shift.spef,7_2_eco_shift)
+	$(call patch_extract,7_2_eco_shift,$(SDC_FUNC),func)
+	$(call patch_stage,flow/eco.tcl,FROM_STAGE=7_2_eco_shift TO_STAGE=7_eco MODE=func SDC=$(SDC_FUNC) SPEF_IN=$(PATCH)/7_2_eco_shift.func.spef,7_eco)
+	$(call patch_extract,7_eco,$(SDC_FUNC),func)
+	$(call patch_extract,7_eco,$(SDC_SHIFT),shift)
+	cp $(PATCH)/7_eco.def $(PATCH)/final.def
+	grep -h "^eco:" $(PATCH)/7_2_eco_shift.log $(PATCH)/7_eco.log
+	grep -h "^SLACK " $(PATCH)/7_eco_extract_func.log $(PATCH)/7_eco_extract_shift.log
+
+patch: patch-gds
+	python3 flow/patch_report.py --start $(BASE)/final.def --patched $(PATCH)/final.def \
+		--times $$(cat $(BASE)/seconds) $$(( $$(date -r $(PATCH)/final.def +%s) - $$(cat $(PATCH)/start) )) | tee $(PATCH)/report.txt
+
+patch-gds: $(PATCH)/final.gds $(PATCH)/final.png $(PATCH)/clock.png
+$(PATCH)/final.gds: $(PATCH)/7_eco.odb $(call stamped,flow/gds.py $(LAYOUT_TOOL_FILES))
+	$(PYTHON_EXE) flow/gds.py --def $(PATCH)/final.def --top dmu --allow-empty 'fake(ram|regfile).*' \
+		--output $@ > $(PATCH)/gds.log 2>&1 || { tail -20 $(PATCH)/gds.log; exit 1; }
+
+$(PATCH)/final.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
+	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=layout RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/final_picture.log 2>&1 \
+		|| { tail -5 $(PATCH)/final_picture.log; exit 1; }
+
+$(PATCH)/clock.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
+	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=clock RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/clock_picture.log 2>&1 \
+		|| { tail -5 $(PATCH)/clock_picture.log; exit 1; }
+
 # SIGN-OFF
-# From a clean checkout this builds the level from synthesis to GDS, then runs
-# every check of the configuration.
-# The project's own checks run on the routed database with the sign-off's
-# extracted fast-corner parasitics, also when the command itself fails.
-signoff: gds handoff
+# From a clean checkout this rebuilds release 1.0's layout from its commit,
+# patches it with the current RTL, builds the hand-off views and runs every
+# check of the configuration on the patched layout. The project's own checks
+# run on the patched database with the sign-off's extracted parasitics, also
+# when the command itself fails, and the hand-off timing models are held to
+# the layout at each corner.
+RELEASE = $(PATCH)
+RELEASE_DB = $(RELEASE)/7_eco.odb
+RELEASE_HANDOFF = HANDOFF=$(RELEASE)/handoff HANDOFF_DB=$(RELEASE_DB) HANDOFF_GDS=$(RELEASE)/final.gds
+
+signoff: patch
+	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks STAGE_DB=$(BUILD)/6_eco.odb SPEF_DIR=build/signoff/dmu/parasitics \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(RELEASE) -D base=$(BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks STAGE_DB=$(RELEASE_DB) SPEF_DIR=build/signoff/dmu/parasitics \
 		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
 	$(MAKE) --no-print-directory check-correlation SIGNOFF_DIR=build/signoff/dmu \
-		ECO_LOGS="$(BUILD)/6_eco_extract_func.log $(BUILD)/6_eco_extract_shift.log" || status=1; \
+		ECO_LOGS="$(RELEASE)/7_eco_extract_func.log $(RELEASE)/7_eco_extract_shift.log" || status=1; \
+	$(MAKE) --no-print-directory check-liberty $(RELEASE_HANDOFF) || status=1; \
 	exit $$status
 
 grid-drop: $(BUILD)/3_3_place.odb flow/grid_drop.tcl
@@ -205,7 +307,8 @@ bench:
 # Continuous integration: the testbench, the flow through placement with
 # the checks of each stage, the floorplan check and its bad case,
 # equivalence of the placed netlist and the early sign-off of the placement.
-ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case
+ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
+	check-random-start-case check-latency-kinds-case check-replay-case
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.def $(BUILD)/equiv

@@ -8,6 +8,7 @@ HANDOFF_CASES = $(HANDOFF)/cases
 HANDOFF_THREADS ?= 4
 # The last routed database, the ECO's where there is one.
 HANDOFF_DB ?= $(firstword $(wildcard $(BUILD)/6_eco.odb) $(BUILD)/5_route.odb)
+HANDOFF_GDS ?= $(BUILD)/final.gds
 HANDOFF_RUN = HANDOFF=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) THREADS=$(HANDOFF_THREADS) $(LAYOUT)
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_SPEF = $(patsubst %,$(HANDOFF)/dmu_%.spef,$(HANDOFF_CORNERS))
@@ -40,9 +41,9 @@ $(HANDOFF_STAMPS)/%.sha: % HANDOFF_FORCE
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_STAMPS)/layout.sha: HANDOFF_FORCE
-	@test -f $(HANDOFF_DB) -a -f $(BUILD)/final.gds || { echo "handoff: no routed layout ($(HANDOFF_DB), $(BUILD)/final.gds)"; exit 1; }
+	@test -f $(HANDOFF_DB) -a -f $(HANDOFF_GDS) || { echo "handoff: no routed layout ($(HANDOFF_DB), $(HANDOFF_GDS))"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(HANDOFF_DB) $(BUILD)/final.gds > $@.new
+	@sha256sum $(HANDOFF_DB) $(HANDOFF_GDS) > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_STAMPS)/parasitics.txt: HANDOFF_FORCE
@@ -58,7 +59,7 @@ handoff_stamped = $(HANDOFF_STAMPS)/layout.sha $(patsubst %,$(HANDOFF_STAMPS)/%.
 # GDS
 # The filled and merged layout that sign-off reads.
 $(HANDOFF)/dmu.gds: $(HANDOFF_STAMPS)/layout.sha
-	cp $(BUILD)/final.gds $@
+	cp $(HANDOFF_GDS) $@
 
 # ABSTRACT AND NETLISTS
 $(HANDOFF)/dmu.lef $(HANDOFF)/dmu.v $(HANDOFF)/dmu_lvs.v &: $(call handoff_stamped,flow/handoff_layout.tcl flow/handoff_check_lef.tcl)
@@ -99,14 +100,14 @@ views: $(HANDOFF_TEXT)
 
 # LIBERTY AGAINST THE LAYOUT
 # One instance of the block timed from its model, against the flat layout
-# with its parasitics, at the slow and the fast corner.
+# with its parasitics, at each corner.
 $(LIBERTY_CHECK)/layout_%.txt: $(HANDOFF)/dmu_func.sdc $(HANDOFF)/dmu_%.spef $(call handoff_stamped,scripts/check_liberty.tcl)
 	mkdir -p $(LIBERTY_CHECK)
 	SIDE=layout CORNER=$* $(LIBERTY_CHECK_RUN) > $(LIBERTY_CHECK)/layout_$*.log 2>&1 || { tail -20 $(LIBERTY_CHECK)/layout_$*.log; exit 1; }
 
-check-liberty: $(LIBERTY_CHECK)/layout_SS.txt $(LIBERTY_CHECK)/layout_FF.txt $(HANDOFF)/dmu_SS.lib $(HANDOFF)/dmu_FF.lib
+check-liberty: $(patsubst %,$(LIBERTY_CHECK)/layout_%.txt,$(HANDOFF_CORNERS)) $(HANDOFF_LIBERTY)
 	@failed=""; \
-	for corner in SS FF; do \
+	for corner in $(HANDOFF_CORNERS); do \
 		SIDE=model CORNER=$$corner LIBERTY=$(HANDOFF)/dmu_$$corner.lib $(LIBERTY_CHECK_RUN) > $(LIBERTY_CHECK)/model_$$corner.log 2>&1 \
 			|| failed="$$failed $$corner"; \
 		sed -n '/^liberty /,$$p' $(LIBERTY_CHECK)/model_$$corner.log; \
@@ -116,9 +117,9 @@ check-liberty: $(LIBERTY_CHECK)/layout_SS.txt $(LIBERTY_CHECK)/layout_FF.txt $(H
 
 # BAD INPUTS
 # Each check must fail on a view damaged by its case.
-check-liberty-case: $(LIBERTY_CHECK)/layout_SS.txt $(LIBERTY_CHECK)/layout_FF.txt $(HANDOFF)/dmu_SS.lib $(HANDOFF)/dmu_FF.lib
+check-liberty-case: $(patsubst %,$(LIBERTY_CHECK)/layout_%.txt,$(HANDOFF_CORNERS)) $(HANDOFF_LIBERTY)
 	mkdir -p $(HANDOFF_CASES)
-	for corner in SS FF; do \
+	for corner in $(HANDOFF_CORNERS); do \
 		tclsh tests/cases/handoff/shift_liberty_arc.tcl $(HANDOFF)/dmu_$$corner.lib $(HANDOFF_CASES)/dmu_$$corner.lib || exit 1; \
 		! SIDE=model CORNER=$$corner LIBERTY=$(HANDOFF_CASES)/dmu_$$corner.lib $(LIBERTY_CHECK_RUN) \
 			> $(HANDOFF_CASES)/liberty_$$corner.log 2>&1 || exit 1; \

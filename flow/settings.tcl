@@ -90,6 +90,9 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # up to 6.3 ps better than sign-off, which times the ports from its own
 # budgets, and func hold within 0.4 ps (run r14).
 set eco_hold_margin {shift 12 func 5}
+# The functional patch's setup repair keeps the same 5 ps in hand as func
+# hold, since its new logic has no routed history.
+set patch_setup_margin 5
 set scan_clock_buffer BUFx4f_ASAP7_75t_SL
 set scan_clock_source_buffer BUFx16f_ASAP7_75t_SL
 set scan_clock_tolerance 10             ;# ps, shift latency of a domain under the latest one

@@ -6,12 +6,22 @@ design = "design.json"
 patience = 2
 
 [vars]
-layout = "build/flow"                 # the flow's build folder
+layout = "build/patch"                # the patched layout's build folder
+base = "build/base"                   # release 1.0, rebuilt from its commit
 
 [files]
 synth = "$layout/synth/dmu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# RELEASE 1.1 ON RELEASE 1.0
+# The replay fix is a functional ECO on release 1.0's routed and filled
+# layout. New cells are placed around the locked start cells, so no start
+# cell moves and the clock tree keeps every cell, place and sink.
+
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # HAND-OFF VIEWS
 # The committed abstract, timing models and constraints equal those that
