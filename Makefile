@@ -231,6 +231,21 @@ $(PATCH)/clock.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_
 	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=clock RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/clock_picture.log 2>&1 \
 		|| { tail -5 $(PATCH)/clock_picture.log; exit 1; }
 
+# The outline and pins are frozen, so the patched layout's abstract must equal
+# release 1.0's committed one. The damaged abstract of the hand-off cases
+# must fail the comparison.
+.PHONY: check-abstract-base check-abstract-base-case
+check-abstract-base:
+	mkdir -p $(RELEASE)/handoff/base
+	git show $(BASE_COMMIT):views/dmu.lef > $(RELEASE)/handoff/base/dmu.lef
+	cmp $(RELEASE)/handoff/base/dmu.lef $(RELEASE_ABSTRACT)
+	@echo "ABSTRACT PASS: the abstract equals release $(BASE_RELEASE)'s"
+
+check-abstract-base-case:
+	mkdir -p $(RELEASE)/handoff/base
+	tclsh tests/cases/handoff/damage_lef.tcl $(RELEASE)/handoff/dmu.lef $(RELEASE)/handoff/base/damaged.lef
+	! $(MAKE) --no-print-directory check-abstract-base RELEASE_ABSTRACT=$(RELEASE)/handoff/base/damaged.lef
+
 # SIGN-OFF
 # From a clean checkout this rebuilds release 1.0's layout from its commit,
 # patches it with the current RTL, builds the hand-off views and runs every
@@ -240,11 +255,13 @@ $(PATCH)/clock.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_
 # the layout at each corner.
 RELEASE = $(PATCH)
 RELEASE_DB = $(RELEASE)/7_eco.odb
+RELEASE_ABSTRACT ?= $(RELEASE)/handoff/dmu.lef
 RELEASE_HANDOFF = HANDOFF=$(RELEASE)/handoff HANDOFF_DB=$(RELEASE_DB) HANDOFF_GDS=$(RELEASE)/final.gds
 
 signoff: patch
 	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF)
 	status=0; \
+	$(MAKE) --no-print-directory check-abstract-base || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(RELEASE) -D base=$(BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE_DB=$(RELEASE_DB) SPEF_DIR=build/signoff/dmu/parasitics \
 		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
