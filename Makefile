@@ -218,7 +218,7 @@ patch: patch-gds
 	python3 flow/patch_report.py --start $(BASE)/final.def --patched $(PATCH)/final.def \
 		--times $$(cat $(BASE)/seconds) $$(( $$(date -r $(PATCH)/final.def +%s) - $$(cat $(PATCH)/start) )) | tee $(PATCH)/report.txt
 
-patch-gds: $(PATCH)/final.gds $(PATCH)/final.png $(PATCH)/clock.png
+patch-gds: $(PATCH)/final.gds $(PATCH)/final.png $(PATCH)/clock.png $(PATCH)/patch.png
 $(PATCH)/final.gds: $(PATCH)/7_eco.odb $(call stamped,flow/gds.py $(LAYOUT_TOOL_FILES))
 	$(PYTHON_EXE) flow/gds.py --def $(PATCH)/final.def --top dmu --allow-empty 'fake(ram|regfile).*' \
 		--output $@ > $(PATCH)/gds.log 2>&1 || { tail -20 $(PATCH)/gds.log; exit 1; }
@@ -226,6 +226,10 @@ $(PATCH)/final.gds: $(PATCH)/7_eco.odb $(call stamped,flow/gds.py $(LAYOUT_TOOL_
 $(PATCH)/final.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
 	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=layout RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/final_picture.log 2>&1 \
 		|| { tail -5 $(PATCH)/final_picture.log; exit 1; }
+
+$(PATCH)/patch.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
+	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=patch RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/patch_picture.log 2>&1 \
+		|| { tail -5 $(PATCH)/patch_picture.log; exit 1; }
 
 $(PATCH)/clock.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
 	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=clock RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/clock_picture.log 2>&1 \

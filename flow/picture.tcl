@@ -9,7 +9,7 @@ foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "layout"}]
-if {$view ni {layout clock}} { error "picture: VIEW is layout or clock, not $view" }
+if {$view ni {layout clock patch}} { error "picture: VIEW is layout, clock or patch, not $view" }
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
 
 # MACRO LABELS
@@ -94,6 +94,24 @@ proc draw {} {
         gui::set_display_controls "Layers/M6" visible true
         gui::set_display_controls "Layers/M5" color "#ff66cc38"
         gui::set_display_controls "Layers/M6" color "#66ccff38"
+    } elseif {$view eq "patch"} {
+        # FUNCTIONAL PATCH
+        # The cells that a functional patch added and the nets that they
+        # drive, over the macros.
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        set block [ord::get_db_block]
+        set cells 0
+        foreach inst [$block getInsts] {
+            if {![string match eco_patch_* [$inst getName]]} continue
+            gui::highlight_inst [$inst getName] 4
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isOutputSignal]} { gui::highlight_net [$net getName] 1 }
+            }
+            incr cells
+        }
+        if {!$cells} { error "picture: no patch cells in $::env(DEF)" }
+        puts "picture: $cells patch cells"
     } else {
         # CLOCK
         gui::set_display_controls "Instances/StdCells/*" visible false
