@@ -1,17 +1,3 @@
-"""Functional patch of a routed layout from a new synthesized netlist.
-
-Both netlists come as dumps of flow/patch_dump.tcl. Registers, macros and
-ports match by name, gates and nets don't. Every net of both netlists gets a
-signature from a random simulation of the logic between registers, with the
-same random value for each register output, macro output and input port in
-both. A data endpoint (register D, clock-gate enable, macro input, output
-port) whose signature differs carries a changed function. Its cone in the new
-netlist is copied into the layout down to the first nets whose function a
-layout net already computes, and the layout's old cone is swept where it no
-longer drives anything. The result is a Tcl script of database edits; the
-equivalence check of the patched layout against the new RTL is the proof.
-"""
-
 import argparse
 import gzip
 import hashlib
@@ -20,6 +6,10 @@ import subprocess
 import sys
 from collections import defaultdict
 
+# Every net of both netlists gets a signature from a random simulation of the
+# logic between registers, with the same random value for each register
+# output, macro output and input port in both. Registers, macros and ports
+# match by name; gates and nets don't.
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 CELL_PREFIX = "eco_patch_"
@@ -292,7 +282,7 @@ class Prover:
             lines.append(f"(define-fun {name} () Bool {expression})")
 
     def differ(self, first, first_sim, first_net, second, second_sim, second_net, inverted=False):
-        """True if the two nets can differ, False if proved equal, None if undecided."""
+        # True if the two nets can differ, False if proved equal, None if undecided.
         lines = []
         leaves = set()
         names = {}
@@ -423,6 +413,8 @@ def main():
             by_value[value] = net
 
     # PATCH
+    # A changed endpoint's cone in the new netlist is copied in down to the
+    # first nets whose function a layout net already computes.
     created = []                                # (name, master, {pin: net})
     new_nets = []
     mapped = {}

@@ -1,5 +1,3 @@
-"""Holds a rebuilt release layout to the figures recorded at its release."""
-
 import argparse
 import csv
 import hashlib

@@ -1,5 +1,3 @@
-"""Cells and nets that a patch changed, from the start and patched DEF files."""
-
 import argparse
 import re
 
