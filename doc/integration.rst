@@ -7,7 +7,12 @@ between the router (north) and the PHY column (south). The chip carries four
 of them, one per pair of links, side by side from west to east and chained on
 the configuration ring. Formats, codes and latencies are those of the *dmu
 specification*, and port behaviour is given in *dmu ports and registers*.
-Figures are from the r20 layout unless another run is named beside them.
+Figures are from the r20 layout (release 1.0) unless another run is named
+beside them. Release 1.1 is that layout with a functional ECO of 40 cells in
+the replay timer (run r22): the outline, pins, placement and clock trees are
+unchanged, and so are the clock figures below and the abstract. The port
+slacks below were not measured again on r22. Where a figure moved, the r22
+value is given beside it.
 
 Placement and edges
 ===================
@@ -191,15 +196,15 @@ Hold fixes
 
 Hold cells in the block, by the class of path they fix, with the worst hold
 slack of that class at FF on sign-off's extraction (``make hold-table`` on
-r20; func times the first two classes, shift the scan stitches):
+r20 and r22; func times the first two classes, shift the scan stitches):
 
-===============  ==========  =============  =========  ====================
+===============  ==========  =============  =========  ==========================
 Class            Hold cells  Area           Share      Worst FF hold slack
-===============  ==========  =============  =========  ====================
+===============  ==========  =============  =========  ==========================
 core to half     410         31.7 um2       0.22%      +29.9 ps
-macro pins       1,515       122.4 um2      0.85%      +18.2 ps
-scan stitches    4,394       333.7 um2      2.33%      +17.1 ps
-===============  ==========  =============  =========  ====================
+macro pins       1,515       122.4 um2      0.85%      +18.2 ps (r22: +18.1 ps)
+scan stitches    4,394       333.7 um2      2.33%      +17.1 ps (r22: +17.7 ps)
+===============  ==========  =============  =========  ==========================
 
 Hold buffers and delay cells together take 525.7 um2, 3.67% of the
 standard-cell area, under the 10% bar. A chip-level hold fix at the block's
@@ -317,7 +322,8 @@ with a forwarded clock of its own name:
 
 On the release 1.0 layout (``make check-liberty``) the model's port slacks
 matched the flat layout within 0.8 ps at SS and 0.5 ps at FF, against a
-tolerance of 5 ps. The ``lp_*`` ports read 25.2 ps (SS) and 14.0 ps (FF)
+tolerance of 5 ps. On release 1.1 (r22) the models were rebuilt and matched
+within 0.7 ps at SS, 0.6 ps at TT and 0.5 ps at FF. The ``lp_*`` ports read 25.2 ps (SS) and 14.0 ps (FF)
 pessimistic in the model, because it cannot see the clock path that
 ``clk_half_out`` shares with the registers.
 

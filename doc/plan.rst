@@ -1071,6 +1071,8 @@ and duplicates, replay, the generation, a stalled response port and a core
 reset with messages in flight. The pipeline model steps the scoreboard,
 successor table, pending sends and ROB cycle by cycle at 2 entries and 4 tags,
 with the floorplan's wire stages between bank and table and one failed access.
+It also steps the replay timer with answers allowed late, so that an answer
+can meet an expiry in each order, and fails on release 1.0's rule.
 
 When a hit meets its entry's returning tag in one cycle, the pipeline model as
 written lets the hit win and releases the new access as the successor. The RTL
