@@ -18,7 +18,6 @@ in the same scoreboard bank on both links. On release 1.0's RTL it fails in
 the simulator, at the write answered in the expiry's cycle::
 
     80489.5 ns ERROR model: link 1 carries tag 208 gen 5 that no accepted access holds
-    ERROR: dmu_successor.sv:243: dmu_successor: release of tag 208 finds no successor
     80724.5 ns ERROR: tag 208 sent with gen 5 on link 1, 15 clk_core cycles after its ROB write, the access had gen 4
     80724.5 ns ERROR: tag 208 sent again after tag 287, which was accepted 6 clk_core cycles before its ROB write
     9 errors
@@ -100,9 +99,10 @@ beside each register that it taps (19 buffers), places the other cells from
 the drivers of their inputs and the loads of their outputs only, and merges
 an OR gate that drives only an inverter into a NOR gate. After routing, the
 flow read ``resend_valid`` at -66.7 ps and every other endpoint within its
-margin. The ECO rounds then repair setup as well as hold. Without
-``-hold_missed_only`` the shift round padded 148 ends that met hold and
-added 47 buffers, so the patch's rounds repair only ends that miss (r22b).
+margin. The ECO rounds then repair setup as well as hold. With release
+1.0's repair settings the shift round padded 148 ends that met hold and
+added 47 buffers, so the patch's rounds repair only ends that miss (r22b;
+the setting is in the tools' notes).
 
 ========================================  ================================
 ECO step                                  result
