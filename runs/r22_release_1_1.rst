@@ -129,7 +129,7 @@ faults, record`` in 38 minutes, with the frozen check judged against release
 1.0's DEF (ports, pins, pin order, outline, placement and clock tree, 6 of 6
 items), equivalence against the resynthesized 1.1 netlist, and the own
 checks, correlation, abstract and Liberty checks passing after it. r23 is
-the release run, in the section below.
+the release run, in the last section.
 
 =========================================  ============================  ===========================  ===========================
 figure                                     limit                         release 1.0 (r21)            release 1.1 (r22)
@@ -180,3 +180,32 @@ levels and the fault list. The memories have typical views only, so paths
 through them and the power figure are estimates. The patch logic is the
 synthesized cone as it comes (21 gates, where a hand-written compare would
 take about 13), and the patch has not been run on a second RTL change.
+
+Release run
+-----------
+
+r23 is ``make signoff SIGNOFF_ARGS=--release THREADS=8`` in a fresh clone of
+commit ``385b4ef``, with an empty build folder and the locked limits beside
+it. It took 51 minutes: 4.9 for the rebuild of release 1.0, 3.0 for the
+patch, and 40 for the sign-off command at six jobs, with the own checks and
+the abstract, correlation and Liberty checks after it::
+
+    BASE PASS: the rebuilt layout of 4bbfbc5 is the released one
+    ECO cells added 40
+    ECO cells removed 0
+    ECO cells resized 1
+    ECO cells moved 0
+    ECO nets rerouted 84
+    ABSTRACT PASS: the abstract equals release 1.0's
+    PASS  frozen       6 of 6 items passed, 295 s
+    PASS  slack        36 of 36 items passed, 381 s
+    PASS  equiv        6 of 6 items passed, 477 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS dmu: 31 passed; not applicable: antenna, levels, faults
+    OWN CHECKS PASS on build/patch/7_eco.odb
+    CORRELATION PASS: each mode's hold margin covers the largest step
+    LIBERTY PASS at TT: 512 ports within 5.0 ps of the layout in build/patch/handoff/dmu_TT.lib
+
+Every figure of its report equals r22's but the bench's simulation time, so
+the table above stands for release 1.1. ``signoff/pending`` is empty.
+

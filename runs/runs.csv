@@ -20,3 +20,4 @@ r21_release_1_0,release sign-off (SIGNOFF PASS from a clean clone),+36.2 (sign-o
 r22a_patch_mean_of_pins,functional ECO (flow extraction; cells at the mean of all their pins),-10.5 (flow after ECO rounds; -134.7 before the func round),not read,+15.0 (flow func FF),not read,0,not read,r22_release_1_1.rst
 r22b_patch_isolated,functional ECO (flow extraction; isolation buffers and NOR merge),+8.3 (flow),0 (flow),+15.0 (flow func FF),not read,0,not read,r22_release_1_1.rst
 r22_release_1_1_record,whole sign-off of the patched layout with --record (SIGNOFF PASS; frozen judged),+24.5 (sign-off),0 (sign-off),+15.1 (sign-off func FF),not read,0,14325.8,r22_release_1_1.rst
+r23_release_1_1,release sign-off of the patched layout (SIGNOFF PASS from a clean clone; frozen judged),+24.5 (sign-off),0 (sign-off),+15.1 (sign-off func FF),not read,0,14325.8,r22_release_1_1.rst

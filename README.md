@@ -35,7 +35,14 @@ release 1.0's.
 The figures below come from the whole sign-off of the patched layout, run
 r22, which printed `SIGNOFF PASS` with the frozen check judged against
 release 1.0 (ports, pins, pin order, outline, placement and clock tree).
-RELEASE_LINE
+**Release 1.1 is signed off.** `make signoff SIGNOFF_ARGS=--release`, run in
+a fresh clone of commit `385b4ef` with an empty build folder and the locked
+limits beside it, rebuilt release 1.0 from its commit, patched it and printed
+`SIGNOFF PASS` (31 passed, the frozen and record checks among them; N/A:
+antenna, levels, faults), and the own checks, the slack correlation and the
+abstract and Liberty checks passed after it, in 51 minutes (run r23). Its
+figures equal r22's. `signoff/pending` is empty. Later commits change only
+documents and records.
 
 | target | limit | measured | source |
 |---|---|---|---|
