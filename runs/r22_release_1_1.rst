@@ -85,7 +85,10 @@ Simulation alone saw no change at all: the new input differs from the old
 only when the answer's 9-bit tag equals the watched tag in an expiry cycle.
 For the same reason 11 of the nets that simulation matched to layout nets
 were disproved by the solver, and the cone was copied further down instead.
-The 8 endpoints only in the layout are the lockup latches.
+The 8 endpoints only in the layout are the lockup latches. No gate was
+swept, because the old input of ``resend_valid`` is the expiry itself,
+which still drives ``stat_resend``, the count and ``resend_tag``; the sweep
+has therefore not been exercised on this layout.
 
 The first placements put the new cells between the ROB and the replay
 registers, first at the mean of all the pins they meet, then at the mean of

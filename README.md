@@ -163,7 +163,8 @@ Nothing is open in sign-off. These are weaknesses that stay with release 1.1:
   power figure are estimates (sign-off notes both).
 - The patch logic is the synthesized cone as it comes (21 gates, with 19
   buffers beside the registers it taps), and the patch flow has been run on
-  this one change only.
+  this one change only. Its sweep of dead gates removed nothing here, since
+  the old input still drives other registers, so the sweep is unexercised.
 
 ## Building
 
