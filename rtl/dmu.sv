@@ -111,6 +111,7 @@ module dmu
     .half_rst     (half_rst),
     .clk_core     (clk_core_g),
     .core_rst     (core_rst),
+    .test_enable  (scan_en),
     .half_phase   (half_phase),
     .lp_req_valid (lp_req_valid),
     .lp_req_ready (lp_req_ready),
@@ -172,6 +173,7 @@ module dmu
   dmu_core u_core (
     .clk             (clk_core_g),
     .rst             (core_rst),
+    .test_enable     (scan_en),
     .in_valid        (in_valid),
     .in_op           (in_op),
     .in_requester    (in_requester),
@@ -248,6 +250,7 @@ module dmu
     dmu_tx_link u_tx_link (
       .clk          (clk_core_g),
       .rst          (core_rst),
+      .test_enable  (scan_en),
       .flit_valid   (flit_valid[link]),
       .flit_ready   (flit_ready[link]),
       .flit_payload (flit_payload[link]),
@@ -260,6 +263,7 @@ module dmu
     dmu_rx_link u_rx_link (
       .clk_rx      (clk_rx_g[link]),
       .rx_rst      (rx_rst[link]),
+      .test_enable (scan_en),
       .rx_data     (rx_data[link]),
       .rx_valid    (rx_valid[link]),
       .rx_sof      (rx_sof[link]),

@@ -4,6 +4,7 @@ module dmu_core
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
 
   // ACCESS FROM THE REQUEST PORT AND ROUTE TABLE
   input  logic                  in_valid,
@@ -100,6 +101,7 @@ module dmu_core
   dmu_issue u_issue (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (test_enable),
     .in_valid        (in_valid),
     .in_op           (in_op),
     .in_requester    (in_requester),
@@ -154,6 +156,7 @@ module dmu_core
   dmu_scoreboard u_scoreboard (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (test_enable),
     .access_valid  (sb_valid),
     .access_bank   (sb_bank),
     .access_waddr  (sb_waddr),
@@ -192,6 +195,7 @@ module dmu_core
   dmu_successor u_successor (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (test_enable),
     .link_valid      (link_valid),
     .link_pred       (link_pred),
     .link_tag        (link_tag),
@@ -237,6 +241,7 @@ module dmu_core
   dmu_ost u_ost (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (test_enable),
     .alloc_valid    (issue_valid),
     .alloc_tag      (issue_tag),
     .alloc_word_a   (alloc_word_a),
@@ -272,6 +277,7 @@ module dmu_core
     ) u_link_out (
       .clk          (clk),
       .rst          (rst),
+      .test_enable  (test_enable),
       .issue_valid  (issue_valid && issue_send && issue_link == link),
       .issue_desc   (issue_desc),
       .slot_valid   (slot_valid && slot_link == link),
@@ -291,6 +297,7 @@ module dmu_core
   dmu_rob u_rob (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (test_enable),
     .drain            (drain),
     .rsp_valid        (rsp_valid),
     .rsp_payload      (rsp_payload),

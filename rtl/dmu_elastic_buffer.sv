@@ -9,6 +9,7 @@ module dmu_elastic_buffer (
 
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        test_enable,
   output logic        read_available,
   input  logic        read_enable,
   output logic [63:0] read_word0,
@@ -117,6 +118,7 @@ module dmu_elastic_buffer (
   // STORAGE
   dmu_sram_2p_64x64 u_word0 (
     .wclk  (clk_rx),
+    .test_enable (test_enable),
     .we    (write_enable),
     .waddr (write_pointer[ADDRESS_BITS-1:0]),
     .wdata (write_word0),
@@ -128,6 +130,7 @@ module dmu_elastic_buffer (
 
   dmu_sram_2p_64x64 u_word1 (
     .wclk  (clk_rx),
+    .test_enable (test_enable),
     .we    (write_enable),
     .waddr (write_pointer[ADDRESS_BITS-1:0]),
     .wdata (write_word1),

@@ -5,6 +5,7 @@ module dmu_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_enable,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -23,12 +24,6 @@ module dmu_fifo #(
   assign data = slots[read_pointer];
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      slots[write_pointer] <= push_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= '0;
       write_pointer <= '0;
@@ -42,6 +37,29 @@ module dmu_fifo #(
       end
       count <= count + {{($clog2(DEPTH+1)-1){1'b0}}, push} - {{($clog2(DEPTH+1)-1){1'b0}}, pop};
     end
+  end
+
+  // SLOT CLOCK GATES
+  logic [DEPTH-1:0] slot_enable;
+  logic [DEPTH-1:0] slot_clk;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    assign slot_enable[slot] = push & (write_pointer == POINTER_BITS'(slot));
+
+    dmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable[slot]),
+      .test_enable (test_enable),
+      .gclk        (slot_clk[slot])
+    );
+
+    logic [WIDTH-1:0] slot_q;
+
+    always_ff @(posedge slot_clk[slot]) begin
+      slot_q <= push_data;
+    end
+
+    assign slots[slot] = slot_q;
   end
 
   // CHECKS
@@ -59,6 +77,12 @@ module dmu_fifo #(
         else $error("dmu_fifo: push while full");
       assert (!(pop && count == 0))
         else $error("dmu_fifo: pop while empty");
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        assert (!(push && write_pointer == slot) || slot_enable[slot])
+          else $error("dmu_fifo: slot %0d written behind a closed gate", slot);
+        assert (!slot_enable[slot] || (push && write_pointer == slot))
+          else $error("dmu_fifo: gate of slot %0d open without a write", slot);
+      end
     end
   end
 

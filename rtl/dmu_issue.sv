@@ -4,6 +4,7 @@ module dmu_issue
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_enable,
 
   // ACCESS INPUT
   input  logic                      in_valid,
@@ -135,6 +136,7 @@ module dmu_issue
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .test_enable (test_enable),
     .push      (queue_push),
     .push_data (incoming),
     .pop       (queue_pop),
@@ -227,6 +229,20 @@ module dmu_issue
   end
 
   // ISSUE REGISTER
+  // The head keeps its load mux, because it loads in every cycle in which no
+  // access waits in it and a clock gate would rarely close.
+  logic issue_enable;
+  logic issue_clk;
+
+  assign issue_enable = tagged_pop;
+
+  dmu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (test_enable),
+    .gclk        (issue_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
@@ -235,30 +251,41 @@ module dmu_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tagged_pop) begin
-      issue_send <= !head.failed && !sb_hit;
-      issue_failed <= head.failed;
-      issue_status <= head.status;
-      issue_tag <= alloc_sequence[TAG_BITS-1:0];
-      issue_gen <= alloc_sequence[TAG_BITS+GEN_BITS-1:TAG_BITS];
-      issue_op <= head.op;
-      issue_requester <= head.requester;
-      issue_be <= head.be;
-      issue_waddr <= head.waddr;
-      issue_data <= head.data;
-      issue_chip <= head.chip;
-      issue_link <= link_choice;
-    end
+  always_ff @(posedge issue_clk) begin
+    issue_send <= !head.failed && !sb_hit;
+    issue_failed <= head.failed;
+    issue_status <= head.status;
+    issue_tag <= alloc_sequence[TAG_BITS-1:0];
+    issue_gen <= alloc_sequence[TAG_BITS+GEN_BITS-1:TAG_BITS];
+    issue_op <= head.op;
+    issue_requester <= head.requester;
+    issue_be <= head.be;
+    issue_waddr <= head.waddr;
+    issue_data <= head.data;
+    issue_chip <= head.chip;
+    issue_link <= link_choice;
   end
 
   // CHECKS
+  // The gate checks wait for the first reset, because the state before it may
+  // be random.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
     if (!rst) begin
       assert (!(in_valid && queue_push && queue_count == REQ_CREDITS[$clog2(REQ_CREDITS+1)-1:0]))
         else $error("dmu_issue: access arrived without a credit");
       assert (!(retire && tags_in_flight == 0))
         else $error("dmu_issue: retire with no tag in flight");
+    end
+    if (reset_seen && !rst) begin
+      assert (!(pop && !head.close) || issue_enable)
+        else $error("dmu_issue: issue register written behind a closed gate");
+      assert (!issue_enable || (pop && !head.close))
+        else $error("dmu_issue: gate of issue register open without a write");
     end
   end
 

@@ -6,6 +6,7 @@ module dmu_link_out
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_enable,
 
   // NEW ACCESS FROM THE ISSUE REGISTER
   input  logic                       issue_valid,
@@ -42,6 +43,7 @@ module dmu_link_out
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .test_enable (test_enable),
     .push      (queue_push),
     .push_data (issue_desc),
     .pop       (queue_pop),
@@ -96,18 +98,63 @@ module dmu_link_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load && (data_pending || slot_take || take_access)) begin
-      if (data_pending) begin
-        flit_payload <= {FT_WDATA, data_tag, data_gen, 11'd0, data_word};
-      end else begin
-        flit_payload <= header_flit(chosen);
-      end
+  // FLIT AND DATA REGISTER GATES
+  // The enables leave out the turn-taking, because a load with the slot or an
+  // access waiting always takes one of them.
+  logic payload_enable;
+  logic payload_clk;
+  logic data_enable;
+  logic data_clk;
+
+  assign payload_enable = load & (data_pending | slot_valid | access_waiting);
+  assign data_enable = load & ~data_pending & (slot_valid | access_waiting);
+
+  dmu_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (payload_enable),
+    .test_enable (test_enable),
+    .gclk        (payload_clk)
+  );
+
+  dmu_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    if (data_pending) begin
+      flit_payload <= {FT_WDATA, data_tag, data_gen, 11'd0, data_word};
+    end else begin
+      flit_payload <= header_flit(chosen);
     end
-    if (load && !data_pending && (slot_take || take_access)) begin
-      data_tag <= chosen.tag;
-      data_gen <= chosen.gen;
-      data_word <= chosen.data;
+  end
+
+  always_ff @(posedge data_clk) begin
+    data_tag <= chosen.tag;
+    data_gen <= chosen.gen;
+    data_word <= chosen.data;
+  end
+
+  // CHECKS
+  // The checks wait for the first reset, because the state before it may be
+  // random.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
+      assert (!(load && (data_pending || slot_take || take_access)) || payload_enable)
+        else $error("dmu_link_out: flit payload written behind a closed gate");
+      assert (!payload_enable || (load && (data_pending || slot_take || take_access)))
+        else $error("dmu_link_out: gate of flit payload open without a write");
+      assert (!(load && !data_pending && (slot_take || take_access)) || data_enable)
+        else $error("dmu_link_out: data word written behind a closed gate");
+      assert (!data_enable || (load && !data_pending && (slot_take || take_access)))
+        else $error("dmu_link_out: gate of data word open without a write");
     end
   end
 

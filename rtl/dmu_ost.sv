@@ -4,6 +4,7 @@ module dmu_ost
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_enable,
 
   // ALLOCATE WRITE
   input  logic                alloc_valid,
@@ -64,6 +65,7 @@ module dmu_ost
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     dmu_sram_sp_128x64 u_word_a (
       .clk   (clk),
+      .test_enable (test_enable),
       .ce    (ce_a[bank]),
       .we    (alloc_here[bank]),
       .addr  (address[bank]),
@@ -73,6 +75,7 @@ module dmu_ost
 
     dmu_sram_sp_128x64 u_word_b (
       .clk   (clk),
+      .test_enable (test_enable),
       .ce    (ce_b[bank]),
       .we    (alloc_here[bank]),
       .addr  (address[bank]),

@@ -6,6 +6,7 @@ module dmu_req_port
   input  logic         half_rst,
   input  logic         clk_core,
   input  logic         core_rst,
+  input  logic         test_enable,
   input  logic         half_phase,
 
   input  logic         lp_req_valid,
@@ -126,10 +127,20 @@ module dmu_req_port
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (half_phase & capture_valid_q) begin
-      stage_data_q <= capture_data_q;
-    end
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = half_phase & capture_valid_q;
+
+  dmu_clock_gate u_stage_gate (
+    .clk         (clk_core),
+    .enable      (stage_enable),
+    .test_enable (test_enable),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data_q <= capture_data_q;
   end
 
   assign lookup_valid = stage_valid_q;
@@ -138,17 +149,48 @@ module dmu_req_port
   // ACCESS TO THE CORE
   // The stage register is loaded again only two cycles after it fed the lookup, so the
   // fields are taken from it in step with the route result.
-  always_ff @(posedge clk_core) begin
-    if (pipe_valid_q) begin
-      in_op <= stage_data_q[127:126];
-      in_requester <= stage_data_q[125:120];
-      in_cycle <= stage_data_q[119:112];
-      in_be <= stage_data_q[111:104];
-      in_addr <= stage_data_q[103:64];
-      in_data <= stage_data_q[63:0];
-    end
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = pipe_valid_q;
+
+  dmu_clock_gate u_access_gate (
+    .clk         (clk_core),
+    .enable      (access_enable),
+    .test_enable (test_enable),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    in_op <= stage_data_q[127:126];
+    in_requester <= stage_data_q[125:120];
+    in_cycle <= stage_data_q[119:112];
+    in_be <= stage_data_q[111:104];
+    in_addr <= stage_data_q[103:64];
+    in_data <= stage_data_q[63:0];
   end
 
   assign in_valid = in_valid_q;
+
+  // CHECKS
+  // The checks wait for the first reset, because the state before it may be
+  // random.
+  bit core_reset_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (core_reset_seen && !core_rst) begin
+      assert (!(half_phase && capture_valid_q) || stage_enable)
+        else $error("dmu_req_port: stage data written behind a closed gate");
+      assert (!stage_enable || (half_phase && capture_valid_q))
+        else $error("dmu_req_port: gate of stage data open without a write");
+      assert (!pipe_valid_q || access_enable)
+        else $error("dmu_req_port: access fields written behind a closed gate");
+      assert (!access_enable || pipe_valid_q)
+        else $error("dmu_req_port: gate of access fields open without a write");
+    end
+  end
 
 endmodule

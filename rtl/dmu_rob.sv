@@ -4,6 +4,7 @@ module dmu_rob
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          test_enable,
   input  logic                          drain,
 
   // RECEIVED RESPONSES
@@ -80,7 +81,21 @@ module dmu_rob
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The payload is read only in the cycle after a response is taken, so its
+  // gate is open only then.
+  logic check_enable;
+  logic check_clk;
+
+  assign check_enable = |rsp_valid;
+
+  dmu_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (test_enable),
+    .gclk        (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     check_payload <= rsp_payload[take_link];
     check_crc_ok <= rsp_crc_ok[take_link];
   end
@@ -122,16 +137,34 @@ module dmu_rob
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      answer_tag <= check_tag;
-      answer_status <= check_payload[P_STATUS] ? ST_REMOTE_ERROR : ST_OK;
-      answer_data <= check_payload[63:0];
-    end
+  // The gate opens for every checked response, not only for an accepted one,
+  // because accept comes through the outstanding-bit lookup and is too late
+  // for the gate's earlier clock. The stage is read only with answer_valid.
+  logic answer_enable;
+  logic answer_clk;
+
+  assign answer_enable = check_valid;
+
+  dmu_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_enable),
+    .test_enable (test_enable),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_tag <= check_tag;
+    answer_status <= check_payload[P_STATUS] ? ST_REMOTE_ERROR : ST_OK;
+    answer_data <= check_payload[63:0];
   end
 
   // TAG STATE
-  logic [1:0] status [TAGS];
+  localparam int GROUP_TAGS = 8;
+  localparam int GROUPS = TAGS / GROUP_TAGS;
+  localparam int GROUP_BITS = TAG_BITS - $clog2(GROUP_TAGS);
+
+  logic [1:0]        status [TAGS];
+  logic [GROUPS-1:0] status_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,12 +190,36 @@ module dmu_rob
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (answer_valid) begin
-      status[answer_tag] <= answer_status;
-    end
-    if (fail_valid) begin
-      status[fail_tag] <= fail_status;
+  // A status entry is two bits wide, so eight tags share a gate and keep
+  // their own write selects behind it.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_status
+    logic group_clk;
+
+    assign status_enable[group] = (answer_valid && answer_tag[TAG_BITS-1 -: GROUP_BITS] == GROUP_BITS'(group))
+                               || (fail_valid && fail_tag[TAG_BITS-1 -: GROUP_BITS] == GROUP_BITS'(group));
+
+    dmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (status_enable[group]),
+      .test_enable (test_enable),
+      .gclk        (group_clk)
+    );
+
+    for (genvar slot = 0; slot < GROUP_TAGS; slot++) begin : g_slot
+      localparam int TAG = GROUP_TAGS * group + slot;
+
+      logic [1:0] status_q;
+
+      always_ff @(posedge group_clk) begin
+        if (answer_valid && answer_tag == TAG_BITS'(TAG)) begin
+          status_q <= answer_status;
+        end
+        if (fail_valid && fail_tag == TAG_BITS'(TAG)) begin
+          status_q <= fail_status;
+        end
+      end
+
+      assign status[TAG] = status_q;
     end
   end
 
@@ -173,6 +230,7 @@ module dmu_rob
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     dmu_sram_2p_128x64 u_data (
       .wclk  (clk),
+      .test_enable (test_enable),
       .we    (answer_valid && answer_tag[8:7] == macro),
       .waddr (answer_tag[6:0]),
       .wdata (answer_data),
@@ -246,6 +304,7 @@ module dmu_rob
   ) u_return (
     .clk       (clk),
     .rst       (rst),
+    .test_enable (test_enable),
     .push      (stage_valid && respond),
     .push_data (ret_entry),
     .pop       (ret_valid && ret_ready),
@@ -259,12 +318,48 @@ module dmu_rob
   assign ret_status = ret_head[1:0];
 
   // CHECKS
+  // The checks wait for the first reset, because the state before it may be
+  // random. A bit starts at 0 in simulation, and synthesis removes the flag
+  // because only the checks read it.
+  bit                reset_seen;
+  logic [GROUPS-1:0] status_written;
+
+  function automatic int lowest_group(input logic [GROUPS-1:0] bits);
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (bits[group]) begin
+        lowest_group = group;
+      end
+    end
+  endfunction
+
+  assign status_written = (answer_valid ? GROUPS'(1) << answer_tag[TAG_BITS-1 -: GROUP_BITS] : '0)
+                        | (fail_valid ? GROUPS'(1) << fail_tag[TAG_BITS-1 -: GROUP_BITS] : '0);
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
       assert (!(answer_valid && fail_valid && answer_tag == fail_tag))
         else $error("dmu_rob: answer for a failed tag");
       assert (!(retire_grant && !done[retire_tag]))
         else $error("dmu_rob: retire of tag %0d before it is done", retire_tag);
+
+      // Clock gates against the write conditions
+      assert (!(|rsp_ready) || check_enable)
+        else $error("dmu_rob: check stage written behind a closed gate");
+      assert (!check_enable || |rsp_ready)
+        else $error("dmu_rob: gate of the check stage open without a write");
+      assert (!accept || answer_enable)
+        else $error("dmu_rob: answer stage written behind a closed gate");
+      assert (!answer_enable || check_valid)
+        else $error("dmu_rob: gate of the answer stage open without a response");
+      assert ((status_written & ~status_enable) == '0)
+        else $error("dmu_rob: status group %0d written behind a closed gate",
+                    lowest_group(status_written & ~status_enable));
+      assert ((status_enable & ~status_written) == '0)
+        else $error("dmu_rob: gate of status group %0d open without a write",
+                    lowest_group(status_enable & ~status_written));
     end
   end
 

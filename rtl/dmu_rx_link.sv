@@ -8,6 +8,7 @@ module dmu_rx_link (
 
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        test_enable,
   output logic        rsp_valid,
   input  logic        rsp_ready,
   output logic [95:0] rsp_payload,
@@ -39,15 +40,23 @@ module dmu_rx_link (
   // without start completes it. A word without start and no open flit is dropped.
   logic flit_open;
   logic [63:0] first_word;
+  logic first_word_enable;
+  logic first_word_clk;
   logic write_valid;
   logic write_hold;
 
   assign write_valid = rx_valid_q & ~rx_sof_q & flit_open;
+  assign first_word_enable = rx_valid_q & rx_sof_q;
 
-  always_ff @(posedge clk_rx) begin
-    if (rx_valid_q & rx_sof_q) begin
-      first_word <= rx_data_q;
-    end
+  dmu_clock_gate u_first_word_gate (
+    .clk         (clk_rx),
+    .enable      (first_word_enable),
+    .test_enable (test_enable),
+    .gclk        (first_word_clk)
+  );
+
+  always_ff @(posedge first_word_clk) begin
+    first_word <= rx_data_q;
   end
 
   always_ff @(posedge clk_rx) begin
@@ -68,6 +77,7 @@ module dmu_rx_link (
   dmu_elastic_buffer u_buffer (
     .clk_rx         (clk_rx),
     .rx_rst         (rx_rst),
+    .test_enable    (test_enable),
     .write_valid    (write_valid),
     .write_word0    (first_word),
     .write_word1    (rx_data_q),
@@ -107,10 +117,20 @@ module dmu_rx_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (macro_valid) begin
-      capture_flit <= {read_word0, read_word1};
-    end
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = macro_valid;
+
+  dmu_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_flit <= {read_word0, read_word1};
   end
 
   // CRC CHECK
@@ -130,10 +150,26 @@ module dmu_rx_link (
   assign output_push = capture_valid;
   assign output_pop = rsp_valid & rsp_ready;
 
-  always_ff @(posedge clk) begin
-    if (output_push) begin
-      output_queue[output_write_pointer] <= {capture_flit[127:32], capture_crc == capture_flit[31:0]};
+  logic [OUTPUT_DEPTH-1:0] output_enable;
+  logic [OUTPUT_DEPTH-1:0] output_clk;
+
+  for (genvar slot = 0; slot < OUTPUT_DEPTH; slot++) begin : g_output
+    assign output_enable[slot] = output_push & (output_write_pointer == OUTPUT_POINTER_BITS'(slot));
+
+    dmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (output_enable[slot]),
+      .test_enable (test_enable),
+      .gclk        (output_clk[slot])
+    );
+
+    logic [96:0] entry_q;
+
+    always_ff @(posedge output_clk[slot]) begin
+      entry_q <= {capture_flit[127:32], capture_crc == capture_flit[31:0]};
     end
+
+    assign output_queue[slot] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -155,5 +191,41 @@ module dmu_rx_link (
   assign rsp_valid = (output_count != '0) & ~read_flush & ~core_rst;
   assign rsp_payload = output_queue[output_read_pointer][96:1];
   assign rsp_crc_ok = output_queue[output_read_pointer][0];
+
+  // CHECKS
+  // The checks wait for the first reset of each domain, because the state
+  // before it may be random.
+  bit rx_reset_seen;
+  bit core_reset_seen;
+
+  always_ff @(posedge clk_rx) begin
+    if (rx_rst) begin
+      rx_reset_seen <= 1'b1;
+    end
+    if (rx_reset_seen && !rx_rst) begin
+      assert (!(rx_valid_q && rx_sof_q) || first_word_enable)
+        else $error("dmu_rx_link: first word written behind a closed gate");
+      assert (!first_word_enable || (rx_valid_q && rx_sof_q))
+        else $error("dmu_rx_link: gate of first word open without a write");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (core_reset_seen && !core_rst) begin
+      assert (!macro_valid || capture_enable)
+        else $error("dmu_rx_link: capture flit written behind a closed gate");
+      assert (!capture_enable || macro_valid)
+        else $error("dmu_rx_link: gate of capture flit open without a write");
+      for (int slot = 0; slot < OUTPUT_DEPTH; slot++) begin
+        assert (!(capture_valid && output_write_pointer == slot) || output_enable[slot])
+          else $error("dmu_rx_link: output slot %0d written behind a closed gate", slot);
+        assert (!output_enable[slot] || (capture_valid && output_write_pointer == slot))
+          else $error("dmu_rx_link: gate of output slot %0d open without a write", slot);
+      end
+    end
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module dmu_scoreboard
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
 
   // ACCESS FROM THE HEAD REGISTER
   input  logic                  access_valid,
@@ -37,6 +38,7 @@ module dmu_scoreboard
     dmu_sb_bank u_bank (
       .clk          (clk),
       .rst          (rst),
+      .test_enable  (test_enable),
       .access_valid (access_valid && access_bank == bank),
       .access_waddr (access_waddr),
       .access_tag   (access_tag),
@@ -66,11 +68,60 @@ module dmu_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The link and release words are read only with their valid bits, so
+  // each is clocked only in the cycles that can set that bit.
+  logic link_enable;
+  logic link_clk;
+  logic release_enable;
+  logic release_clk;
+
+  assign link_enable = access_valid;
+  assign release_enable = answer_valid;
+
+  dmu_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_enable),
+    .test_enable (test_enable),
+    .gclk        (link_clk)
+  );
+
+  dmu_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_enable),
+    .test_enable (test_enable),
+    .gclk        (release_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
     link_pred <= bank_pred[access_bank];
     link_tag <= access_tag;
+  end
+
+  always_ff @(posedge release_clk) begin
     release_tag <= answer_tag;
     release_freed <= bank_freed;
+  end
+
+  // CHECKS
+  // The checks wait for the first reset, because the state before it may be
+  // random. A bit starts at 0 in simulation, and synthesis removes the flag
+  // because only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
+      assert (!(access_valid && bank_hit[access_bank]) || link_enable)
+        else $error("dmu_scoreboard: link word written behind a closed gate");
+      assert (!link_enable || access_valid)
+        else $error("dmu_scoreboard: gate of the link word open without a write");
+      assert (!answer_valid || release_enable)
+        else $error("dmu_scoreboard: release word written behind a closed gate");
+      assert (!release_enable || answer_valid)
+        else $error("dmu_scoreboard: gate of the release word open without a write");
+    end
   end
 
 endmodule

@@ -4,6 +4,7 @@ module dmu_successor
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          test_enable,
 
   // SUCCESSOR WRITE FROM THE SCOREBOARD
   input  logic                          link_valid,
@@ -44,6 +45,9 @@ module dmu_successor
 
   localparam int GROUP_SIZE = TAGS / 4;
   localparam int INDEX_BITS = TAG_BITS - 2;
+  localparam int GATE_TAGS = 8;
+  localparam int GATES = TAGS / GATE_TAGS;
+  localparam int GATE_BITS = TAG_BITS - $clog2(GATE_TAGS);
 
   // Lowest set bit of one OST bank's pending bits, in two levels of eight
   // and sixteen so that the search stays shallow.
@@ -72,6 +76,7 @@ module dmu_successor
   // SUCCESSOR TABLE
   logic [TAGS-1:0]     successor_valid;
   logic [TAG_BITS-1:0] successor_tag [TAGS];
+  logic [GATES-1:0]    successor_enable;
   logic                release_now;
   logic [TAG_BITS-1:0] released_tag;
 
@@ -91,9 +96,33 @@ module dmu_successor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (link_valid) begin
-      successor_tag[link_pred] <= link_tag;
+  // Eight entries share a gate and keep their own write selects behind it.
+  // A gate per entry would drop the selects too, but 512 gated clocks
+  // doubled the bench's run time in the two-state simulator.
+  for (genvar group = 0; group < GATES; group++) begin : g_group
+    logic group_clk;
+
+    assign successor_enable[group] = link_valid && link_pred[TAG_BITS-1 -: GATE_BITS] == GATE_BITS'(group);
+
+    dmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (successor_enable[group]),
+      .test_enable (test_enable),
+      .gclk        (group_clk)
+    );
+
+    for (genvar slot = 0; slot < GATE_TAGS; slot++) begin : g_entry
+      localparam int ENTRY = GATE_TAGS * group + slot;
+
+      logic [TAG_BITS-1:0] tag_q;
+
+      always_ff @(posedge group_clk) begin
+        if (link_valid && link_pred == TAG_BITS'(ENTRY)) begin
+          tag_q <= link_tag;
+        end
+      end
+
+      assign successor_tag[ENTRY] = tag_q;
     end
   end
 
@@ -200,11 +229,21 @@ module dmu_successor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_valid) begin
-      read_tag <= send_tag;
-      read_gen <= send_gen;
-    end
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = send_valid;
+
+  dmu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_tag <= send_tag;
+    read_gen <= send_gen;
   end
 
   assign word_a = send_word_a;
@@ -223,24 +262,48 @@ module dmu_successor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sent_valid) begin
-      slot_link <= word_a.link;
-      slot_desc.write <= word_a.op == OP_WRITE;
-      slot_desc.tag <= read_tag;
-      slot_desc.gen <= read_gen;
-      slot_desc.chip <= word_a.chip;
-      slot_desc.be <= word_a.be;
-      slot_desc.waddr <= word_a.waddr;
-      slot_desc.data <= send_word_b;
-    end
+  // The slot is loaded after every OST read, a discarded one included,
+  // because the discard comes through the done-bit lookup and is too late
+  // for the gate's earlier clock. The slot is read only with slot_valid.
+  logic slot_enable;
+  logic slot_clk;
+
+  assign slot_enable = read_valid;
+
+  dmu_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (test_enable),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_link <= word_a.link;
+    slot_desc.write <= word_a.op == OP_WRITE;
+    slot_desc.tag <= read_tag;
+    slot_desc.gen <= read_gen;
+    slot_desc.chip <= word_a.chip;
+    slot_desc.be <= word_a.be;
+    slot_desc.waddr <= word_a.waddr;
+    slot_desc.data <= send_word_b;
   end
 
   // CHECKS
   // The checks wait for the first reset, because the state before it may be
   // random. A bit starts at 0 in simulation, and synthesis removes the flag
   // because only the checks read it.
-  bit reset_seen;
+  bit               reset_seen;
+  logic [GATES-1:0] successor_written;
+
+  function automatic int lowest_group(input logic [GATES-1:0] bits);
+    for (int group = GATES - 1; group >= 0; group--) begin
+      if (bits[group]) begin
+        lowest_group = group;
+      end
+    end
+  endfunction
+
+  assign successor_written = link_valid ? GATES'(1) << link_pred[TAG_BITS-1 -: GATE_BITS] : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -253,6 +316,21 @@ module dmu_successor
         else $error("dmu_successor: second successor for tag %0d", link_pred);
       assert (!(sent_valid && slot_valid))
         else $error("dmu_successor: send slot overwritten");
+
+      // Clock gates against the write conditions
+      assert ((successor_written & ~successor_enable) == '0)
+        else $error("dmu_successor: entry %0d written behind a closed gate", link_pred);
+      assert ((successor_enable & ~successor_written) == '0)
+        else $error("dmu_successor: gate of group %0d open without a write",
+                    lowest_group(successor_enable & ~successor_written));
+      assert (!send_valid || read_enable)
+        else $error("dmu_successor: read stage written behind a closed gate");
+      assert (!read_enable || send_valid)
+        else $error("dmu_successor: gate of the read stage open without a write");
+      assert (!sent_valid || slot_enable)
+        else $error("dmu_successor: send slot written behind a closed gate");
+      assert (!slot_enable || read_valid)
+        else $error("dmu_successor: gate of the send slot open without a read");
     end
   end
 

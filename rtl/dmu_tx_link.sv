@@ -4,6 +4,7 @@ module dmu_tx_link
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        flit_valid,
   output logic        flit_ready,
@@ -30,10 +31,26 @@ module dmu_tx_link
   assign push = flit_valid & flit_ready;
   assign head = queue[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_pointer] <= flit_payload;
+  logic [TX_QUEUE_DEPTH-1:0] entry_enable;
+  logic [TX_QUEUE_DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < TX_QUEUE_DEPTH; entry++) begin : g_entry
+    assign entry_enable[entry] = push & (write_pointer == POINTER_BITS'(entry));
+
+    dmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk[entry])
+    );
+
+    logic [95:0] entry_q;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_q <= flit_payload;
     end
+
+    assign queue[entry] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -68,12 +85,21 @@ module dmu_tx_link
   logic second_word_pending;
   logic [63:0] second_word;
 
-  assign pop = ~second_word_pending & (count != '0);
+  logic second_word_enable;
+  logic second_word_clk;
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      second_word <= {head[31:0], head_crc};
-    end
+  assign pop = ~second_word_pending & (count != '0);
+  assign second_word_enable = ~second_word_pending & (count != '0);
+
+  dmu_clock_gate u_second_word_gate (
+    .clk         (clk),
+    .enable      (second_word_enable),
+    .test_enable (test_enable),
+    .gclk        (second_word_clk)
+  );
+
+  always_ff @(posedge second_word_clk) begin
+    second_word <= {head[31:0], head_crc};
   end
 
   always_ff @(posedge clk) begin
@@ -96,6 +122,29 @@ module dmu_tx_link
       tx_data <= '0;
       tx_valid <= 1'b0;
       tx_sof <= 1'b0;
+    end
+  end
+
+  // CHECKS
+  // The checks wait for the first reset, because the state before it may be
+  // random.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
+      for (int entry = 0; entry < TX_QUEUE_DEPTH; entry++) begin
+        assert (!(flit_valid && flit_ready && write_pointer == entry) || entry_enable[entry])
+          else $error("dmu_tx_link: entry %0d written behind a closed gate", entry);
+        assert (!entry_enable[entry] || (flit_valid && flit_ready && write_pointer == entry))
+          else $error("dmu_tx_link: gate of entry %0d open without a write", entry);
+      end
+      assert (!pop || second_word_enable)
+        else $error("dmu_tx_link: second word written behind a closed gate");
+      assert (!second_word_enable || pop)
+        else $error("dmu_tx_link: gate of second word open without a write");
     end
   end
 
