@@ -16,8 +16,3 @@ if {[info exists route_time_limit]} {
 # told to move no cells, which a routed layout cannot afford.
 set eco_repair_options {-skip_cell_moves}
 
-# FUNCTIONAL PATCH
-# The patch's rounds repair only the ends that miss. Without that the hold
-# repair pads ends that meet hold narrowly, and changes cells that the patch
-# does not touch.
-set patch_repair_options {-skip_cell_moves -hold_missed_only}
