@@ -159,7 +159,7 @@ module dmu_rob
   end
 
   // TAG STATE
-  localparam int GROUP_TAGS = 8;
+  localparam int GROUP_TAGS = 64;
   localparam int GROUPS = TAGS / GROUP_TAGS;
   localparam int GROUP_BITS = TAG_BITS - $clog2(GROUP_TAGS);
 
@@ -190,8 +190,9 @@ module dmu_rob
     end
   end
 
-  // A status entry is two bits wide, so eight tags share a gate and keep
-  // their own write selects behind it.
+  // A status entry is two bits wide, so sixty-four tags share a gate and keep
+  // their own write selects behind it, which also keeps the gated clock nets
+  // few enough to route.
   for (genvar group = 0; group < GROUPS; group++) begin : g_status
     logic group_clk;
 

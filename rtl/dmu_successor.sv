@@ -45,7 +45,7 @@ module dmu_successor
 
   localparam int GROUP_SIZE = TAGS / 4;
   localparam int INDEX_BITS = TAG_BITS - 2;
-  localparam int GATE_TAGS = 8;
+  localparam int GATE_TAGS = 64;
   localparam int GATES = TAGS / GATE_TAGS;
   localparam int GATE_BITS = TAG_BITS - $clog2(GATE_TAGS);
 
@@ -96,9 +96,12 @@ module dmu_successor
     end
   end
 
-  // Eight entries share a gate and keep their own write selects behind it.
-  // A gate per entry would drop the selects too, but 512 gated clocks
-  // doubled the bench's run time in the two-state simulator.
+  // Sixty-four entries share a gate and keep their own write selects behind
+  // it. A gate per entry doubled the bench's run time in the two-state
+  // simulator, and with a gate per eight entries the scattered gated clock
+  // nets left the layout's channels beside the reorder buffer unroutable.
+  // The table is written in so few cycles that the larger groups save as
+  // much.
   for (genvar group = 0; group < GATES; group++) begin : g_group
     logic group_clk;
 
