@@ -5,7 +5,7 @@ SDC_SHIFT = constraints/dmu_shift.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/dmu_common.sdc
 RTL = $(wildcard rtl/*.sv)
 SCAN ?= 1
-THREADS ?= 8
+THREADS ?= 7                          # the layout repeats exactly only at the count that closed it
 SIGNOFF_CONFIG ?= signoff/dmu.toml
 SIGNOFF_JOBS ?= 6                     # the whole run's memory peaks near 36 GB at 90,000 cells
 SIGNOFF_ARGS ?=                       # --release, --record
@@ -137,31 +137,18 @@ $(BUILD)/clock.png: $(BUILD)/6_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_
 	DEF=$(BUILD)/final.def IMAGE=$@ VIEW=clock RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(BUILD)/clock_picture.log 2>&1 \
 		|| { tail -5 $(BUILD)/clock_picture.log; exit 1; }
 
-# FUNCTIONAL PATCH OF RELEASE 1.0
-# Release 1.1 is release 1.0's routed and filled layout with the RTL change
-# carried in as a functional ECO. Release 1.0 is rebuilt from its own commit,
-# at the thread count that built it, and must give the released layout
-# exactly. The new RTL is synthesized, the changed registers' cones are
-# copied in and the dead gates swept, only the new cells are placed, and the
-# release 1.0 ECO rounds then repair both modes on extracted wires, with
-# setup too.
+# RELEASE 1.0
+# The frozen ports, pins and outline are judged against release 1.0's
+# layout, which is rebuilt from its own commit at the thread count that built
+# it and must give the released layout exactly.
 BASE_RELEASE = 1.0
 BASE_COMMIT = 4bbfbc5f88fbca6d70ac005e1e8b1dd3d52aebab
 BASE_THREADS = 8
 BASE_DEF_SHA256 = 3ac028bca3f1e0fe5ce59dc3bfe4d28cf7efc99604dce1f4ca25711fb1ac11a5
 BASE = build/base
 BASE_FLOW = $(BASE)/src/build/flow
-PATCH = build/patch
-PATCH_ENDPOINTS = 'u_core.u_replay.resend_valid$$_DFF_P_/D'
-PATCH_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/fake*.lib)
-PATCH_STAGE = STAGE_DIR=$(PATCH) SCAN=$(SCAN) THREADS=$(THREADS) PATCH=1
-patch_stage = $(PATCH_STAGE) $(2) $(LAYOUT) $(1) > $(PATCH)/$(3).log 2>&1 || { tail -40 $(PATCH)/$(3).log; exit 1; }
-patch_extract = $(call patch_stage,flow/extract.tcl,FROM_STAGE=$(1) SDC=$(2) SPEF_OUT=$(PATCH)/$(1).$(3).spef TITLE=$(1)_$(3) SLACK_BOUND=$(ECO_REPORT_BOUND),$(1)_extract_$(3))
-PATCH_SCRIPTS = flow/patch_dump.tcl flow/patch.py flow/patch_apply.tcl flow/load.tcl flow/load_corners.tcl \
-	flow/settings.tcl flow/checks.tcl $(ECO_SCRIPTS)
 
-.PHONY: base patch patch-gds
+.PHONY: base
 
 base: $(BASE)/final.def
 $(BASE_FLOW)/final.def:
@@ -173,77 +160,25 @@ $(BASE_FLOW)/final.def:
 	$(MAKE) --no-print-directory -C $(BASE)/src gds THREADS=$(BASE_THREADS) > $(BASE)/gds.log 2>&1 || { tail -40 $(BASE)/gds.log; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(BASE)/seconds
 
-$(BASE)/final.def: $(BASE_FLOW)/final.def $(call stamped,flow/patch_figures.tcl flow/patch_dump.tcl flow/patch_base.py)
-	LAYOUT_DB=$(BASE_FLOW)/6_eco.odb $(LAYOUT) flow/patch_figures.tcl > $(BASE)/figures.log 2>&1 || { tail -20 $(BASE)/figures.log; exit 1; }
-	NETLIST=$(BASE_FLOW)/synth/dmu.v DUMP=$(BASE)/synth.tsv $(LAYOUT) flow/patch_dump.tcl > $(BASE)/synth_dump.log 2>&1 \
+$(BASE)/final.def: $(BASE_FLOW)/final.def $(call stamped,flow/base_figures.tcl flow/base_dump.tcl flow/base_check.py)
+	LAYOUT_DB=$(BASE_FLOW)/6_eco.odb $(LAYOUT) flow/base_figures.tcl > $(BASE)/figures.log 2>&1 || { tail -20 $(BASE)/figures.log; exit 1; }
+	NETLIST=$(BASE_FLOW)/synth/dmu.v DUMP=$(BASE)/synth.tsv $(LAYOUT) flow/base_dump.tcl > $(BASE)/synth_dump.log 2>&1 \
 		|| { tail -20 $(BASE)/synth_dump.log; exit 1; }
-	python3 flow/patch_base.py --commit $(BASE_COMMIT) --record runs/signoff.csv --figures $(BASE)/figures.log \
+	python3 flow/base_check.py --commit $(BASE_COMMIT) --record runs/signoff.csv --figures $(BASE)/figures.log \
 		--netlist-dump $(BASE)/synth.tsv --def $(BASE_FLOW)/final.def --def-sha256 $(BASE_DEF_SHA256)
 	cp $(BASE_FLOW)/final.def $@
 
-# The new RTL's synthesis, as the flow's.
-$(PATCH)/synth/dmu.v: SYNTH_DIR = $(PATCH)/synth
-$(PATCH)/synth/dmu.v: $(call stamped,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-
-$(PATCH)/patch.tcl: $(BASE)/final.def $(PATCH)/synth/dmu.v $(call stamped,$(PATCH_SCRIPTS) $(LAYOUT_TOOL_FILES))
-	date +%s > $(PATCH)/start
-	LAYOUT_DB=$(BASE_FLOW)/6_eco.odb DUMP=$(PATCH)/base.tsv $(LAYOUT) flow/patch_dump.tcl > $(PATCH)/dump_base.log 2>&1 \
-		|| { tail -20 $(PATCH)/dump_base.log; exit 1; }
-	NETLIST=$(PATCH)/synth/dmu.v DUMP=$(PATCH)/synth.tsv $(LAYOUT) flow/patch_dump.tcl > $(PATCH)/dump_synth.log 2>&1 \
-		|| { tail -20 $(PATCH)/dump_synth.log; exit 1; }
-	python3 flow/patch.py --layout $(PATCH)/base.tsv --netlist $(PATCH)/synth.tsv --liberty $(PATCH_LIBERTY) \
-		--hold-low scan_en scan_mode --skip-ports 'scan_out.*' --skip-pins SI SE --changed $(PATCH_ENDPOINTS) \
-		--tcl $@ --summary $(PATCH)/patch.txt > $(PATCH)/patch.log 2>&1 || { tail -20 $(PATCH)/patch.log; exit 1; }
-	grep -v "^PATCH add" $(PATCH)/patch.txt
-
-$(PATCH)/7_1_patch.odb: $(PATCH)/patch.tcl
-	ln -sf $(abspath $(BASE_FLOW))/6_eco.odb $(PATCH)/base.odb
-	$(call patch_stage,flow/patch_apply.tcl,FROM_STAGE=base TO_STAGE=7_1_patch SDC=$(SDC_FUNC) PATCH_TCL=$(PATCH)/patch.tcl,7_1_patch)
-	grep "^patch:" $(PATCH)/7_1_patch.log
-
-$(PATCH)/7_eco.odb: $(PATCH)/7_1_patch.odb
-	$(call patch_extract,7_1_patch,$(SDC_SHIFT),shift)
-	$(call patch_stage,flow/eco.tcl,FROM_STAGE=7_1_patch TO_STAGE=7_2_eco_shift MODE=shift SDC=$(SDC_SHIFT) SPEF_IN=$(PATCH)/7_1_patch.shift.spef,7_2_eco_shift)
-	$(call patch_extract,7_2_eco_shift,$(SDC_FUNC),func)
-	$(call patch_stage,flow/eco.tcl,FROM_STAGE=7_2_eco_shift TO_STAGE=7_eco MODE=func SDC=$(SDC_FUNC) SPEF_IN=$(PATCH)/7_2_eco_shift.func.spef,7_eco)
-	$(call patch_extract,7_eco,$(SDC_FUNC),func)
-	$(call patch_extract,7_eco,$(SDC_SHIFT),shift)
-	cp $(PATCH)/7_eco.def $(PATCH)/final.def
-	grep -h "^eco:" $(PATCH)/7_2_eco_shift.log $(PATCH)/7_eco.log
-	grep -h "^SLACK " $(PATCH)/7_eco_extract_func.log $(PATCH)/7_eco_extract_shift.log
-
-patch: patch-gds
-	python3 flow/patch_report.py --start $(BASE)/final.def --patched $(PATCH)/final.def \
-		--times $$(cat $(BASE)/seconds) $$(( $$(date -r $(PATCH)/final.def +%s) - $$(cat $(PATCH)/start) )) | tee $(PATCH)/report.txt
-
-patch-gds: $(PATCH)/final.gds $(PATCH)/final.png $(PATCH)/clock.png $(PATCH)/patch.png
-$(PATCH)/final.gds: $(PATCH)/7_eco.odb $(call stamped,flow/gds.py $(LAYOUT_TOOL_FILES))
-	$(PYTHON_EXE) flow/gds.py --def $(PATCH)/final.def --top dmu --allow-empty 'fake(ram|regfile).*' \
-		--output $@ > $(PATCH)/gds.log 2>&1 || { tail -20 $(PATCH)/gds.log; exit 1; }
-
-$(PATCH)/final.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
-	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=layout RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/final_picture.log 2>&1 \
-		|| { tail -5 $(PATCH)/final_picture.log; exit 1; }
-
-$(PATCH)/patch.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
-	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=patch RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/patch_picture.log 2>&1 \
-		|| { tail -5 $(PATCH)/patch_picture.log; exit 1; }
-
-$(PATCH)/clock.png: $(PATCH)/7_eco.odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
-	DEF=$(PATCH)/final.def IMAGE=$@ VIEW=clock RESOLUTION=0.25 $(DRAW) flow/picture.tcl > $(PATCH)/clock_picture.log 2>&1 \
-		|| { tail -5 $(PATCH)/clock_picture.log; exit 1; }
-
-# The outline and pins are frozen, so the patched layout's abstract must equal
-# release 1.0's committed one. The damaged abstract of the hand-off cases
-# must fail the comparison.
+# The outline and pins are frozen, so the abstract must equal release 1.1's
+# committed one. The damaged abstract of the hand-off cases must fail the
+# comparison.
+ABSTRACT_RELEASE = 1.1
+ABSTRACT_COMMIT = 385b4ef7b10d2b81bee9c4775c0ab8aa101c4db1
 .PHONY: check-abstract-base check-abstract-base-case
 check-abstract-base:
 	mkdir -p $(RELEASE)/handoff/base
-	git show $(BASE_COMMIT):views/dmu.lef > $(RELEASE)/handoff/base/dmu.lef
+	git show $(ABSTRACT_COMMIT):views/dmu.lef > $(RELEASE)/handoff/base/dmu.lef
 	cmp $(RELEASE)/handoff/base/dmu.lef $(RELEASE_ABSTRACT)
-	@echo "ABSTRACT PASS: the abstract equals release $(BASE_RELEASE)'s"
+	@echo "ABSTRACT PASS: the abstract equals release $(ABSTRACT_RELEASE)'s"
 
 check-abstract-base-case:
 	mkdir -p $(RELEASE)/handoff/base
@@ -251,18 +186,18 @@ check-abstract-base-case:
 	! $(MAKE) --no-print-directory check-abstract-base RELEASE_ABSTRACT=$(RELEASE)/handoff/base/damaged.lef
 
 # SIGN-OFF
-# From a clean checkout this rebuilds release 1.0's layout from its commit,
-# patches it with the current RTL, builds the hand-off views and runs every
-# check of the configuration on the patched layout. The project's own checks
-# run on the patched database with the sign-off's extracted parasitics, also
-# when the command itself fails, and the hand-off timing models are held to
-# the layout at each corner.
-RELEASE = $(PATCH)
-RELEASE_DB = $(RELEASE)/7_eco.odb
+# From a clean checkout this builds the layout from the RTL, rebuilds release
+# 1.0's layout from its commit for the frozen outline and pins, builds the
+# hand-off views and runs every check of the configuration. The project's own
+# checks run on the final database with the sign-off's extracted parasitics,
+# also when the command itself fails, and the hand-off timing models are held
+# to the layout at each corner.
+RELEASE = $(BUILD)
+RELEASE_DB = $(RELEASE)/6_eco.odb
 RELEASE_ABSTRACT ?= $(RELEASE)/handoff/dmu.lef
 RELEASE_HANDOFF = HANDOFF=$(RELEASE)/handoff HANDOFF_DB=$(RELEASE_DB) HANDOFF_GDS=$(RELEASE)/final.gds
 
-signoff: patch
+signoff: gds base
 	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF)
 	status=0; \
 	$(MAKE) --no-print-directory check-abstract-base || status=1; \
@@ -270,7 +205,7 @@ signoff: patch
 	$(MAKE) --no-print-directory own-checks STAGE_DB=$(RELEASE_DB) SPEF_DIR=build/signoff/dmu/parasitics \
 		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
 	$(MAKE) --no-print-directory check-correlation SIGNOFF_DIR=build/signoff/dmu \
-		ECO_LOGS="$(RELEASE)/7_eco_extract_func.log $(RELEASE)/7_eco_extract_shift.log" || status=1; \
+		ECO_LOGS="$(RELEASE)/6_eco_extract_func.log $(RELEASE)/6_eco_extract_shift.log" || status=1; \
 	$(MAKE) --no-print-directory check-liberty $(RELEASE_HANDOFF) || status=1; \
 	exit $$status
 
@@ -329,7 +264,8 @@ bench:
 # the checks of each stage, the floorplan check and its bad case,
 # equivalence of the placed netlist and the early sign-off of the placement.
 ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
-	check-random-start-case check-latency-kinds-case check-replay-case
+	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
+	check-successor-gate-case power-table-case
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.def $(BUILD)/equiv

@@ -27,6 +27,8 @@ proc register_clock_pins {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] ne "CLK"} continue
         if {![[$inst getMaster] isSequential]} continue
+        # A clock gate sits a level above the registers behind it.
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
         lappend pins $iterm
     }
     return $pins

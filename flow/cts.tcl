@@ -82,20 +82,38 @@ foreach inst [list $inverter $divider_buffer] {
 global_connect
 detailed_placement
 
-# MEMORY CLOCK PINS
-# The memories leave the tree while it is built, so that the builder does not
-# put them on an early tree of their own. They hang on the register tree
-# afterwards.
-set memory_pins {}
+# CLOCK GATES
+# Synthesis gives every gate the weakest RVT cell, 36 ps from clock to gated
+# clock at SS into the buffers below it, and the tree builder delays every
+# free branch to match the gated ones. A strong SLVT gate takes half that.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $register_clock_gate]
+    incr gates
+}
+detailed_placement
+puts "cts: $gates clock gates made $register_clock_gate"
+
+# MEMORY CLOCK GATES
+# Each memory clock pin has a clock gate of its own. The gates leave the tree
+# while it is built, so that the builder does not put them and the memories
+# on an early tree of their own. They hang on the register tree afterwards.
+set memory_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-        lappend memory_pins [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]] || [llength [[$iterm getNet] getITerms]] != 2} {
+            error "cts: [$inst getName] [[$iterm getMTerm] getName] is not driven by a clock gate alone"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend memory_gates [list $gate $iterm [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
     }
 }
-puts "cts: [llength $memory_pins] memory clock pins taken off"
+puts "cts: [llength $memory_gates] memory clock gates taken off"
 
 # TREE
 # Estimates take M5 for clock wires, which the tree is routed on, in place of
@@ -106,62 +124,134 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL B
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_size $cts_cluster_size {*}$cts_options
 
-# MEMORIES ON THE REGISTER TREE
-# Each memory gets a leaf buffer of its own, fed from the net that feeds the
-# leaf of its nearest register and placed at its pin edge, so that it is
-# clocked with its flops. Hung straight on that leaf, it came 40 ps after them
-# at the fast corner through the long leaf wire, and hold into its pins
-# failed after routing. The buffer is a strong one, since the nearest row can
-# lie 17 um from the pin.
-set memory_buffers {}
-foreach item $memory_pins {
-    lassign $item iterm root_name
+# MEMORY GATES ON THE REGISTER TREE
+# Each gate is fed from the net that feeds the leaf of the memory's nearest
+# register and is placed at the memory's pin edge, so that it takes the place
+# of a leaf buffer and the memory is clocked with its flops. Hung straight on
+# that leaf, a memory came 40 ps after its flops at the fast corner through
+# the long leaf wire, and hold into its pins failed after routing. The gate
+# is a strong one, since the nearest row can lie 17 um from the pin.
+foreach item $memory_gates {
+    lassign $item gate iterm root_name
     set root [$block findNet $root_name]
     set memory [$iterm getInst]
-    set key "[$memory getName] $root_name"
-    if {![dict exists $memory_buffers $key]} {
-        lassign [iterm_xy $iterm] x y
-        set best ""
-        set best_distance 0
-        foreach net [clock_tree_nets $root] {
-            foreach pin [register_clock_pins $net] {
-                lassign [iterm_xy $pin] px py
-                set distance [expr {abs($px - $x) + abs($py - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
-                }
+    lassign [iterm_xy $iterm] x y
+    set best ""
+    set best_distance 0
+    foreach net [clock_tree_nets $root] {
+        foreach pin [register_clock_pins $net] {
+            lassign [iterm_xy $pin] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
             }
         }
-        set leaf [[$best getFirstOutput] getInst]
-        set feed [[$leaf findITerm A] getNet]
-        # Where that net comes straight from a root mux, whose long and weakly
-        # driven wire gave 90 ps of slew, the buffer takes the leaf net itself.
-        if {![string match BUF* [[[[$feed getFirstOutput] getInst] getMaster] getName]]} {
-            set feed $best
-        }
-        set name "memory_clock_[dict size $memory_buffers]"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        set box [$memory getBBox]
-        set margin [expr {round(($macro_halo + 0.5) * $dbu)}]
-        set bx [expr {[$memory getOrient] eq "MY" ? [$box xMax] + $margin : [$box xMin] - $margin - [[$buffer getMaster] getWidth]}]
-        $buffer setLocation $bx $y
-        $buffer setPlacementStatus PLACED
-        dict set memory_buffers $key $net
-        puts [format "cts: %s gets %s from %s, its nearest register %.1f um away" [$memory getName] $name \
-            [$feed getName] [expr {double($best_distance) / $dbu}]]
     }
-    $iterm connect [dict get $memory_buffers $key]
+    # Where that net comes straight from a root mux, whose long and weakly
+    # driven wire gave 90 ps of slew, the gate takes the leaf net itself.
+    if {$best eq ""} { set best $root }
+    set feed $best
+    set leaf [[$best getFirstOutput] getInst]
+    if {[string match BUF* [[$leaf getMaster] getName]]} {
+        set above [[$leaf findITerm A] getNet]
+        if {[string match BUF* [[[[$above getFirstOutput] getInst] getMaster] getName]]} { set feed $above }
+    }
+    $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+    [$gate findITerm CLK] connect $feed
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    set box [$memory getBBox]
+    set margin [expr {round(($macro_halo + 0.5) * $dbu)}]
+    set gx [expr {[$memory getOrient] eq "MY" ? [$box xMax] + $margin : [$box xMin] - $margin - [[$gate getMaster] getWidth]}]
+    $gate setLocation $gx $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s %s gated by %s from %s, its nearest register %.1f um away" [$memory getName] \
+        [[$iterm getMTerm] getName] [$gate getName] [$feed getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# MEMORY GATE BALANCE
+# A gate is slower than the leaf buffer that it stands in for, and the
+# nearest register's leaf can lie at any level of the tree, so hung as above
+# the memories came from 150 ps early to 60 ps late. In each of three rounds,
+# a memory whose clock pin is more than 5 ps off its domain's mean register
+# arrival at the slow corner moves its gate to the tree net whose arrival is
+# that much earlier or later than its present feed's. Each um from the net's
+# driver to the memory counts as memory_gate_wire ps of error, and no feed
+# comes from further than memory_gate_reach, so that the gates stay on short
+# feeds in the crowded pin channels. Feeds from up to 60 um away left 500
+# shorts beside the reorder buffer after detailed routing.
+proc driver_arrival {net clock} {
+    set driver [$net getFirstOutput]
+    clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $clock slow
+}
+
+set latencies [report_latencies {clk_core clk_rx0 clk_rx1}]
+set kept [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+    set moved 0
+    foreach item $memory_gates {
+        lassign $item gate iterm root_name
+        set clock clk_core
+        if {[[$iterm getMTerm] getName] eq "wclk" && [regexp {g_link\\\[(\d)} [$gate getName] -> link]} {
+            set clock clk_rx$link
+        }
+        set memory_pin [get_full_name [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+            -filter "name == [[$iterm getMTerm] getName]"]]
+        set error [expr {[clock_arrival $memory_pin $clock slow] - [lindex [dict get $latencies $clock slow] 2]}]
+        set gate_clock [$gate findITerm CLK]
+        set feed [$gate_clock getNet]
+        if {![dict exists $kept $gate] || abs($error) < [lindex [dict get $kept $gate] 0]} {
+            dict set kept $gate [list [expr {abs($error)}] $feed]
+        }
+        # The last round only measures, and a gate goes back to the best
+        # feed that it had.
+        if {$round == 4} {
+            set best [lindex [dict get $kept $gate] 1]
+            if {$best ne $feed} {
+                $gate_clock disconnect
+                $gate_clock connect $best
+                incr moved
+            }
+            puts [format "cts: %s %.1f ps off the mean at best, fed from %s" [$gate getName] \
+                [lindex [dict get $kept $gate] 0] [$best getName]]
+            continue
+        }
+        if {abs($error) <= 5.0} continue
+        set wanted [expr {[driver_arrival $feed $clock] - $error}]
+        lassign [iterm_xy $iterm] x y
+        set best ""
+        foreach net [clock_tree_nets [$block findNet $root_name]] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            lassign [iterm_xy $driver] dx dy
+            set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+            if {$distance > $memory_gate_reach && $net ne $feed} continue
+            set score [expr {abs([driver_arrival $net $clock] - $wanted) + $memory_gate_wire * $distance}]
+            if {$best eq "" || $score < $best_score} {
+                set best $net
+                set best_score $score
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "cts: round $round, [$gate getName] has no other feed"
+            continue
+        }
+        if {$best ne $feed} {
+            $gate_clock disconnect
+            $gate_clock connect $best
+            incr moved
+        }
+        puts [format "cts: round %d, %s %.1f ps off the mean, fed from %s %.1f um away" $round [$gate getName] $error \
+            [$best getName] $best_distance]
+    }
+    estimate_parasitics -placement
+}
 
 # DIVIDER
 # The divider flop leaves its leaf and moves up the clk_core tree by the

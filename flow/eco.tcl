@@ -16,15 +16,8 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 global_route -start_incremental
 
 # Limits first, on the extracted wires, then hold.
-# A functional patch also repairs setup, since its new logic was never timed,
-# and leaves every end alone that meets its margins.
-set patch [expr {[info exists ::env(PATCH)] && $::env(PATCH)}]
-set options [expr {$patch ? $patch_repair_options : $eco_repair_options}]
 repair_design_all_nets [expr {$mode eq "shift"}]
-if {$patch} {
-    repair_timing -setup -setup_margin $patch_setup_margin {*}$options
-}
-repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] -setup_margin 0 {*}$options
+repair_timing -hold -hold_margin [dict get $eco_hold_margin $mode] -setup_margin 0 {*}$eco_repair_options
 
 # Only the new and resized cells move.
 set changed {}

@@ -39,7 +39,6 @@ set_thread_count $::env(THREADS)
 set cts_options {}
 set detailed_route_options {}
 set eco_repair_options {}
-set patch_repair_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 # Extraction takes each cut's resistance from the technology, which has

@@ -9,7 +9,7 @@ foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "layout"}]
-if {$view ni {layout clock patch}} { error "picture: VIEW is layout, clock or patch, not $view" }
+if {$view ni {layout clock}} { error "picture: VIEW is layout or clock, not $view" }
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
 
 # MACRO LABELS
@@ -70,6 +70,18 @@ proc core_tree {} {
     list $trunk $leaves [lsort -unique $cells]
 }
 
+# The clock gates stand out in a colour of their own.
+proc highlight_gates {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        gui::highlight_inst [$inst getName] 2
+        incr count
+    }
+    if {!$count} { error "picture: no clock gates in $::env(DEF)" }
+    return $count
+}
+
 # DRAWING
 # The GUI runs offscreen for the drawing. Memories are filled by their
 # blockages on M4, which carries no supply wires.
@@ -94,31 +106,18 @@ proc draw {} {
         gui::set_display_controls "Layers/M6" visible true
         gui::set_display_controls "Layers/M5" color "#ff66cc38"
         gui::set_display_controls "Layers/M6" color "#66ccff38"
-    } elseif {$view eq "patch"} {
-        # FUNCTIONAL PATCH
-        # The cells that a functional patch added and the nets that they
-        # drive, over the macros.
-        gui::set_display_controls "Instances/StdCells/*" visible false
-        set block [ord::get_db_block]
-        set cells 0
-        foreach inst [$block getInsts] {
-            if {![string match eco_patch_* [$inst getName]]} continue
-            gui::highlight_inst [$inst getName] 4
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$iterm isOutputSignal]} { gui::highlight_net [$net getName] 1 }
-            }
-            incr cells
-        }
-        if {!$cells} { error "picture: no patch cells in $::env(DEF)" }
-        puts "picture: $cells patch cells"
+        puts "picture: [highlight_gates] clock gates"
     } else {
         # CLOCK
         gui::set_display_controls "Instances/StdCells/*" visible false
         lassign [core_tree] trunk leaves cells
         foreach net $leaves { gui::highlight_net $net 5 }
         foreach net $trunk { gui::highlight_net $net 1 }
-        foreach cell $cells { gui::highlight_inst $cell 4 }
+        set block [ord::get_db_block]
+        foreach cell $cells {
+            if {![string match ICG* [[[$block findInst $cell] getMaster] getName]]} { gui::highlight_inst $cell 4 }
+        }
+        puts "picture: [highlight_gates] clock gates"
         puts "picture: clk_core tree of [llength $trunk] trunk nets, [llength $leaves] leaf nets and [llength $cells] cells"
     }
 

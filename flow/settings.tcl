@@ -60,14 +60,22 @@ set dont_use_cells {
 
 # PLACEMENT
 set tap_distance 25.0
-set place_density 0.60
+# The clock gates took 14,000 hold muxes out of the netlist, so the cells
+# fill about 43% of the rows. At a target density of 0.60 they packed into
+# clumps, left the east end empty and crowded the channels beside the
+# reorder buffer past what detailed routing could close. A lower target
+# spreads them over the rows.
+set place_density 0.50
 set scan_chains 8
 
 # CLOCK TREE
 set cts_max_skew 50
 set cts_max_slew 60
 set cts_cluster_size 24
-set memory_clock_buffer BUFx16f_ASAP7_75t_SL
+set register_clock_gate ICGx3_ASAP7_75t_SL
+set memory_clock_gate ICGx5_ASAP7_75t_SL
+set memory_gate_reach 30.0                ;# um from the memory pin to the driver of its gate's feed at most
+set memory_gate_wire 0.5                  ;# ps of arrival error that one um of that feed is worth
 set divider_flop SDFHx4_ASAP7_75t_SL
 set divider_clock_inverter INVx3_ASAP7_75t_SL
 set divider_clock_buffer BUFx12f_ASAP7_75t_SL
@@ -90,9 +98,6 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # up to 6.3 ps better than sign-off, which times the ports from its own
 # budgets, and func hold within 0.4 ps (run r14).
 set eco_hold_margin {shift 12 func 5}
-# The functional patch's setup repair keeps the same 5 ps in hand as func
-# hold, since its new logic has no routed history.
-set patch_setup_margin 5
 set scan_clock_buffer BUFx4f_ASAP7_75t_SL
 set scan_clock_source_buffer BUFx16f_ASAP7_75t_SL
 set scan_clock_tolerance 10             ;# ps, shift latency of a domain under the latest one

@@ -27,7 +27,7 @@ endef
 .PHONY: own-checks own-check-cases check-four-state check-four-state-case check-scan check-scan-case \
 	check-clocks check-clocks-case check-hold-area check-hold-area-case check-slvt check-slvt-case \
 	hold-table hold-table-case scan-netlist census check-correlation check-correlation-case \
-	check-random-start check-random-start-case check-latency-kinds-case check-replay-case
+	check-random-start check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case power-table-case
 
 own-checks:
 	@failed=""; \
@@ -39,7 +39,8 @@ own-checks:
 
 own-check-cases: check-four-state-case check-scan-case check-clocks-case check-hold-area-case \
 	check-slvt-case hold-table-case check-correlation-case check-random-start-case check-latency-kinds-case \
-	check-replay-case
+	check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case \
+	power-table-case
 	@echo "OWN CHECK CASES: every check failed on its bad input"
 
 # FOUR-STATE RESET RUN
@@ -143,6 +144,57 @@ check-replay-case:
 	! $(call bench_run,$(CHECKS)/replay_case/files.f,+test=replay,$(CHECKS)/replay_case/run.log)
 	grep "ERROR" $(CHECKS)/replay_case/run.log | head -4
 	grep -q "sent again after tag" $(CHECKS)/replay_case/run.log
+
+# MEMORY CLOCK GATE
+# The gates of the outstanding table's memories take their enable a cycle
+# late, so every access is clocked a cycle after its address and the bench
+# must fail.
+check-memory-gate-case:
+	rm -rf $(CHECKS)/memory_gate_case
+	mkdir -p $(CHECKS)/memory_gate_case
+	cp -r rtl $(CHECKS)/memory_gate_case/
+	patch -s -p1 -d $(CHECKS)/memory_gate_case < tests/cases/bench/memory_gate_late.patch
+	$(call bench_list,$(addprefix $(CHECKS)/memory_gate_case/,$(RTL_FILES)),$(BENCH_FILES),$(CHECKS)/memory_gate_case/files.f)
+	! $(call bench_run,$(CHECKS)/memory_gate_case/files.f,+test=workload,$(CHECKS)/memory_gate_case/run.log)
+	grep -m 4 "ERROR" $(CHECKS)/memory_gate_case/run.log
+	tail -1 $(CHECKS)/memory_gate_case/run.log | grep -q "BENCH FAIL"
+
+# REGISTER CLOCK GATES
+# A queue slot's gate stays shut in a cycle that also pops, so a push in that
+# cycle is lost. The queue's own gate check must fire.
+check-fifo-gate-case:
+	rm -rf $(CHECKS)/fifo_gate_case
+	mkdir -p $(CHECKS)/fifo_gate_case
+	cp -r rtl $(CHECKS)/fifo_gate_case/
+	patch -s -p1 -d $(CHECKS)/fifo_gate_case < tests/cases/bench/fifo_slot_gate_shut_on_pop.patch
+	$(call bench_list,$(addprefix $(CHECKS)/fifo_gate_case/,$(RTL_FILES)),$(BENCH_FILES),$(CHECKS)/fifo_gate_case/files.f)
+	! $(call bench_run,$(CHECKS)/fifo_gate_case/files.f,+test=workload,$(CHECKS)/fifo_gate_case/run.log)
+	grep -m 2 "ERROR" $(CHECKS)/fifo_gate_case/run.log
+	grep -q "dmu_fifo: slot [0-9]* written behind a closed gate" $(CHECKS)/fifo_gate_case/run.log
+
+# The successor table's gates stay shut in a cycle with a release, so a
+# link that meets a release is lost. The table's own gate check must fire.
+check-successor-gate-case:
+	rm -rf $(CHECKS)/successor_gate_case
+	mkdir -p $(CHECKS)/successor_gate_case
+	cp -r rtl $(CHECKS)/successor_gate_case/
+	patch -s -p1 -d $(CHECKS)/successor_gate_case < tests/cases/bench/successor_gate_shut_by_release.patch
+	$(call bench_list,$(addprefix $(CHECKS)/successor_gate_case/,$(RTL_FILES)),$(BENCH_FILES),$(CHECKS)/successor_gate_case/files.f)
+	! $(call bench_run,$(CHECKS)/successor_gate_case/files.f,+test=workload,$(CHECKS)/successor_gate_case/run.log)
+	grep -m 2 "ERROR" $(CHECKS)/successor_gate_case/run.log
+	grep -q "dmu_successor: entry [0-9]* written behind a closed gate" $(CHECKS)/successor_gate_case/run.log
+
+# POWER TABLE
+# The power table must refuse a cell that it cannot classify and a line of
+# the activity that it cannot read.
+power-table-case:
+	mkdir -p $(CHECKS)/power_case
+	! python3 scripts/power_table.py tests/cases/power/instances_unknown_cell.tsv tests/cases/power/activity.tcl \
+		> $(CHECKS)/power_case/unknown.log 2>&1
+	grep "not classified" $(CHECKS)/power_case/unknown.log
+	! python3 scripts/power_table.py tests/cases/power/instances_unknown_cell.tsv tests/cases/power/activity_cut_line.tcl \
+		> $(CHECKS)/power_case/cut.log 2>&1
+	grep "line not understood" $(CHECKS)/power_case/cut.log
 
 # SCAN SHIFT
 # The kit's models are RVT only. Every flavor has the same function, so the

@@ -6,7 +6,7 @@ design = "design.json"
 patience = 2
 
 [vars]
-layout = "build/patch"                # the patched layout's build folder
+layout = "build/flow"                 # the flow's build folder
 base = "build/base"                   # release 1.0, rebuilt from its commit
 
 [files]
@@ -14,14 +14,22 @@ synth = "$layout/synth/dmu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# RELEASE 1.1 ON RELEASE 1.0
-# The replay fix is a functional ECO on release 1.0's routed and filled
-# layout. New cells are placed around the locked start cells, so no start
-# cell moves and the clock tree keeps every cell, place and sink.
+# OUTLINE AND PINS
+# Release 2.0 is a full rebuild on the outline, pins and pin order of
+# releases 1.0 and 1.1, so the chip's floorplan and abstract stay as they were.
 
 [frozen]
 start = "$base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip's floorplan holds four of these blocks on the abstract of release 1.0, which release 1.1 kept"
+
+# POWER
+# The clock gates of release 2.0 bring workload power at TT 20% below
+# release 1.1's 156.9 mW.
+
+[[goal]]
+figure = "power_mw"
+max = 125
 
 # HAND-OFF VIEWS
 # The committed abstract, timing models and constraints equal those that

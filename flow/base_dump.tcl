@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # Either the routed layout or a synthesized netlist, written in one form so
-# that the patch script can compare the two.
+# that the release check can count its cells.
 if {[info exists ::env(NETLIST)]} {
     read_verilog $::env(NETLIST)
     link_design dmu
