@@ -6,7 +6,10 @@ The plan of the unit was reviewed for faults that a concrete case can show,
 before any design work, and then fixed. Findings R1 to R14 come from that
 review, and S1 to S3 from a second review of the changes that R1 to R14
 brought. T1 was found in the interface description of release 1.0 and fixed
-in release 1.1, after a review of the fix against the specification. Each serious finding is covered by a testbench run or a model check.
+in release 1.1, after a review of the fix against the specification. G1 to
+G8 are the risks of release 2.0's clock gates, with the findings of a review
+of the gating RTL against the specification and release 1.1's RTL. Each
+serious finding is covered by a testbench run or a model check.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
 
@@ -231,3 +234,87 @@ message model and the pipeline model.
        cycle from 4 before to 4 after the expiry, for a read and a write.
        The pipeline model's ``pipeline_release_1_0`` configuration fails on
        the release 1.0 rule.
+   * - G1
+     - A memory gate's enable arrives a cycle late, so the access is clocked
+       in the cycle after its address and a read or a write is lost.
+     - serious
+     - Each memory gate's enable is the port's own enable net (``ce``,
+       ``we``, ``re``), which qualifies the same clock edge at the macro. The
+       gate adds no logic to the access path.
+     - ``make check-memory-gate-case``: with the OST gates' enable
+       registered, ``test=workload`` fails. Every locked bench run checks the
+       memory image through the reads.
+   * - G2
+     - Gated memory clock pins move the macros' insertion away from their
+       registers, so setup into and out of the macros or hold at their pins
+       fails.
+     - serious
+     - Each memory gate is placed at its macro's pin edge and hangs on the
+       tree net whose arrival, with the gate's delay, comes closest to the
+       domain's mean register arrival.
+     - Sign-off slack in both modes at SS, TT and FF, the project's clock
+       check (memory pin offsets from the domain mean) and the hold table's
+       macro-pin class.
+   * - G3
+     - The elastic buffers' write clocks are gated in the clk_rx domains. An
+       enable from the wrong domain, or a changed pointer crossing, would
+       lose or corrupt flits.
+     - serious
+     - The write gate's enable is the buffer's own write enable in clk_rx,
+       and the read gate's is the read enable in clk_core. The Gray-coded
+       pointers and their synchronizers are unchanged.
+     - ``test=ppm_fast``, ``test=ppm_slow`` and ``test=reset_rx``; sign-off's
+       crossing check with the unchanged ``[[crossing]]`` entries.
+   * - G4
+     - In shift a closed gate would stop a chain or leave a memory
+       unclocked, and the gated branches would miss shift timing.
+     - serious
+     - Every gate takes ``scan_en`` as its test enable.
+     - The project's scan flush of all 8 chains on the layout netlist, and
+       sign-off's shift-mode timing at SS, TT and FF.
+   * - G5
+     - A register bank that a domain reset must clear sits behind a closed
+       gate and keeps its old value.
+     - serious
+     - None of the gated banks has a reset, in release 1.1 or now, so no
+       reset waits on a gate. The route table's gates, which do clear, take
+       the core reset in their enable as before.
+     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_all`` and
+       ``test=reset_sweep`` reset each domain with the gates in use and check
+       the first accesses after it.
+   * - G6
+     - A gate's enable is low in a cycle in which release 1.1 wrote the
+       register, so a write is lost.
+     - serious
+     - Each enable is the release 1.1 write condition. The scoreboard's link
+       and release words and the ROB's check stage were written in every
+       cycle in release 1.1 and are now written only when their valid bit
+       can be set, and the successor's send slot and the ROB's answer stage
+       are written after every read of their stage. Every reader of these
+       registers qualifies them with their valid bit, so no port sees a
+       change.
+     - Each gated group has two assertions in its unit's checks, written from
+       the write condition apart from the enable: a write behind a closed
+       gate and a gate open without a write. ``make check-successor-gate-case``
+       and ``make check-fifo-gate-case`` fail on a wrong enable. A port trace
+       of all 12 locked runs with five seeds each was identical between
+       release 1.1 and 2.0 in the review.
+   * - G7
+     - The deepest enables come out of the scoreboard's one-cycle match loop
+       (the request queue's slot gates and the issue register's gate), and
+       the scoreboard entries' enables depend on the entries' own gated
+       registers. The gate's clock arrives before its registers' clock, so
+       these paths have less time than a register's data input.
+     - risk
+     - None in the RTL. The layout times every gate's enable.
+     - Sign-off slack at SS, TT and FF, which times each gate's enable
+       against its clock pin.
+   * - G8
+     - The assertions restate each write condition in a second piece of code,
+       so they catch an edited enable but not a register placed behind the
+       wrong gate or a gate on the wrong clock.
+     - remark
+     - Equivalence of the netlist to the RTL and the locked bench cover the
+       placement of registers behind their gates. The memory wrappers have no
+       assertion, and only the late-enable case covers them.
+     - ``make check-memory-gate-case``, sign-off's equivalence check.

@@ -9,10 +9,14 @@ the configuration ring. Formats, codes and latencies are those of the *dmu
 specification*, and port behaviour is given in *dmu ports and registers*.
 Figures are from the r20 layout (release 1.0) unless another run is named
 beside them. Release 1.1 is that layout with a functional ECO of 40 cells in
-the replay timer (run r22): the outline, pins, placement and clock trees are
-unchanged, and so are the clock figures below and the abstract. The port
-slacks below were not measured again on r22. Where a figure moved, the r22
-value is given beside it.
+the replay timer (run r22). Release 2.0 is a new layout with clock gates for
+power (run r25), built on the same outline, pins and pin order: its
+abstract is byte-equal to that of releases 1.0 and 1.1, so the chip's
+floorplan and routing to the block stay as they are. Its timing models are
+new, and its power and IR figures are given under *Power and IR drop*. The
+port slacks and clock figures below are release 1.0's and were not measured
+again on release 2.0. The hand-off Liberty views of release 2.0 carry its
+port timing.
 
 Placement and edges
 ===================
@@ -458,20 +462,18 @@ have typical views only, and the specification adds 4 mW per single-port and
 3 mW per 1R1W macro to their Liberty power, so the figures are estimates. The
 static drop is analysed at 0.70 V.
 
-===============================  ============  ==================================
-Figure (r20)                     Value         Note
-===============================  ============  ==================================
-total power                      156.9 mW      both rails carry 224 mA at 0.70 V
-memories                         122.8 mW      including the 56 mW added
-standard cells                   34.1 mW       clock 9.2, registers 20.6,
-                                               logic 4.4 mW
-leakage, included above          2.2 mW
-VDD drop                         2.39 %        16.8 mV, at a receive buffer
-                                               macro of link 0
-VSS drop                         2.20 %        15.4 mV, at the same macro
-left for the chip's grid, VDD    0.61 %        4.2 mV
-left for the chip's grid, VSS    0.80 %        5.6 mV
-===============================  ============  ==================================
+===============================  ============  ============  ========================================
+Figure                           Release 1.1   Release 2.0   Note
+===============================  ============  ============  ========================================
+total power                      156.9 mW      80.1 mW       both rails carry 114 mA at 0.70 V in 2.0
+memories                         122.8 mW      66.9 mW       including the 56 mW added
+standard cells                   34.1 mW       13.2 mW
+leakage, included above          2.2 mW        2.2 mW
+VDD drop                         2.39 %        1.27 %        8.9 mV in 2.0, at an OST macro
+VSS drop                         2.20 %        1.26 %        8.8 mV in 2.0, at the same macro
+===============================  ============  ============  ========================================
+
+Release 1.1's figures are those of run r22 on the release 1.0 layout.
 
 The drops of the levels add. The block takes its share of the 3% per rail at
 its own pins, and the chip's grid drop up to those pins must stay within what

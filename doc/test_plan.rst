@@ -360,32 +360,60 @@ a route register, and one seed showed it.
 We run ``reset_all``, ``reset_sweep``, ``reset_core`` and ``reset_rx`` in the
 four-state simulator with ``--two-state=random:N --two-state-module dmu`` for
 N = 1 to 12 (``make check-random-start``, 48 runs in about 30 s). Every run
-ends with ``BENCH PASS``. The assertions in ``dmu_successor`` and
-``dmu_fifo`` wait for a reset that has been seen, through a flag that only
-the checks read, and the synthesized netlist is unchanged by it (identical
-files). Seeds 9, 11 and 12 still exit with 1, because the check in
-``dmu_rob`` that a retired tag is done fires on the first clk_core edge,
-before the reset synchronizer's output is known. This stays a miss until the
-checks in ``dmu_rob`` are gated the same way. The target fails while any run
-exits with 1, so it is not part of CI.
+ends with ``BENCH PASS`` and exits with 0. The assertions in
+``dmu_successor``, ``dmu_fifo``, ``dmu_rob``, ``dmu_sb_bank`` and
+``dmu_scoreboard`` wait for a reset that has been seen, through a flag that
+only the checks read. The synthesized netlist does not depend on it: with the
+``dmu_rob`` checks ungated, as in release 1.1, synthesis of release 2.0 gives
+the identical file. In release 1.1 seeds 9, 11 and 12 exited with 1, because
+the check in ``dmu_rob`` that a retired tag is done fired on the first
+clk_core edge, before the reset synchronizer's output was known. The target
+runs outside CI.
 
-=====  ======  ==============================================================
-Seed   Exit    First message
-=====  ======  ==============================================================
-1, 4   0       none
-2, 3   0       none (exited with 1 before the gate, on ``dmu_successor``)
-5      0       none (exited with 1 before the gate, on ``dmu_fifo``)
-6      0       none
-7      0       none (exited with 1 before the gate, on ``dmu_successor``)
-8, 10  0       none
-9      1       ``dmu_rob``: retire of tag 426 before it is done, edge 1
-11     1       ``dmu_rob``: retire of tag 218 before it is done, edge 1
-12     1       ``dmu_rob``: retire of tag 92 before it is done, edge 1
-=====  ======  ==============================================================
+=====  ===========  ===========  ====================================================
+Seed   Exit in 1.1  Exit in 2.0  First message in release 1.1
+=====  ===========  ===========  ====================================================
+1, 4   0            0            none
+2, 3   0            0            none (1 before the gated checks, ``dmu_successor``)
+5      0            0            none (1 before the gated checks, ``dmu_fifo``)
+6      0            0            none
+7      0            0            none (1 before the gated checks, ``dmu_successor``)
+8, 10  0            0            none
+9      1            0            ``dmu_rob``: retire of tag 426 before it is done
+11     1            0            ``dmu_rob``: retire of tag 218 before it is done
+12     1            0            ``dmu_rob``: retire of tag 92 before it is done
+=====  ===========  ===========  ====================================================
 
 ``make check-random-start-case`` shows that a gated check still fires after
 the reset: with a queue that shows valid while empty, seed 2 stops on
 ``dmu_fifo: pop while empty``.
+
+Clock gates
+===========
+
+The bench is the release 1.1 bench, unchanged. Each gated register group
+carries two assertions in its unit's checks, written from the group's write
+condition apart from its enable: a write in a cycle in which the gate is
+shut, and a gate open in a cycle without a write. Every locked run therefore
+checks every enable in every cycle that it reaches. Each assertion was seen to
+fire on a mutant of its enable that drops writes and on one that opens too
+often. Three cases in ``tests/cases/bench/`` fail on a deliberately wrong
+enable, each with its make target, and all three run in CI:
+
+====================================  =============================  ==================================================
+Case                                  Run                            Failure
+====================================  =============================  ==================================================
+``memory_gate_late.patch``            ``test=workload``              the OST memories are clocked a cycle after their
+                                                                     enable, the bench fails on the returned data
+``fifo_slot_gate_shut_on_pop.patch``  ``test=workload``              ``dmu_fifo: slot 0 written behind a closed gate``
+``successor_gate_shut_by_release``    ``test=workload``              ``dmu_successor: entry 51 written behind a closed
+                                                                     gate``
+====================================  =============================  ==================================================
+
+The reset runs (``reset_core``, ``reset_rx``, ``reset_all``,
+``reset_sweep``) reset each domain with the gates in use. None of the gated
+banks has a reset, so no reset passes through a gate, and the route table's
+gates keep the core reset in their enable as before.
 
 Mutants
 =======
@@ -459,6 +487,12 @@ Known weaknesses
 * The sweep places the ROB write with the synchronizer resolving in 2 edges.
   The late case of the *Receive path* table is not swept.
 * Mutants 9 and 92 are argued equivalent, not proven.
-* The random-start runs in the four-state simulator exit with 1 for seeds 9,
-  11 and 12, on the ``dmu_rob`` check, as described above. Gate-level runs
-  from random starts belong to sign-off and were not run here.
+* Gate-level runs from random starts belong to sign-off and were not run
+  here.
+* The gate assertions restate each write condition apart from its enable.
+  They catch an edited enable but not a register placed behind the wrong
+  gate, which equivalence covers. The memory gates have no assertion, and
+  only ``make check-memory-gate-case`` covers them.
+* The ``first_word`` gate of ``dmu_rx_link`` is not reached with a start
+  word while a flit is open in any locked run, so a mutant of that enable
+  term survives the bench.

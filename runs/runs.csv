@@ -21,3 +21,8 @@ r22a_patch_mean_of_pins,functional ECO (flow extraction; cells at the mean of al
 r22b_patch_isolated,functional ECO (flow extraction; isolation buffers and NOR merge),+8.3 (flow),0 (flow),+15.0 (flow func FF),not read,0,not read,r22_release_1_1.rst
 r22_release_1_1_record,whole sign-off of the patched layout with --record (SIGNOFF PASS; frozen judged),+24.5 (sign-off),0 (sign-off),+15.1 (sign-off func FF),not read,0,14325.8,r22_release_1_1.rst
 r23_release_1_1,release sign-off of the patched layout (SIGNOFF PASS from a clean clone; frozen judged),+24.5 (sign-off),0 (sign-off),+15.1 (sign-off func FF),not read,0,14325.8,r22_release_1_1.rst
+r24_power_1_1,analysis of release 1.1 power (no layout),,,,,,,r24_power_1_1.rst
+r25a_memory_gates,"routed layout, memory gates only (working copy)",+8.4 (flow),0 (flow),not read,not read,0,not read,r25_release_2_0.rst
+r25e_density_050,"routed layout, all gates, density 0.50 (working copy)",+8.3 (flow),0 (flow),+15.3 (flow func FF),not read,0,not read,r25_release_2_0.rst
+r25f_per_entry_registers,detailed route failed (working copy),not read,not read,not read,68842 tracks (first routes),509,not read,r25_release_2_0.rst
+r25_release_2_0_record,whole sign-off of release 2.0 with --record (SIGNOFF PASS; power goal and frozen judged),+36.0 (sign-off),0 (sign-off),+14.8 (sign-off func FF),38463 tracks (first routes),0,13546.4,r25_release_2_0.rst
