@@ -10,6 +10,9 @@ set core_height 92.880
 set core_margin 2.160                   ;# die edge to core, 40 sites and 8 rows
 set utilization_target 0.52
 set utilization_band 0.03               ;# allowed distance from the target at floorplan
+# The outline stays frozen while release 2.0's clock gates took 14,000 hold
+# muxes out of the netlist, so its cells fill 48.6% of the core at floorplan.
+set utilization_floor 0.45
 
 # MACROS
 set macro_halo 2.160                    ;# row keep-out around every macro

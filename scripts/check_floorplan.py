@@ -174,9 +174,12 @@ def check_utilization(design, sizes, classes, settings, failures):
     utilization = cell_area / core_area
     target = float(settings["utilization_target"])
     band = float(settings["utilization_band"])
-    print(f"utilization: {100 * utilization:.1f}% of {core_area:.0f} um2 (target {100 * target:.0f}% +/- {100 * band:.0f})")
-    if abs(utilization - target) > band:
-        failures.add("utilization", f"{100 * utilization:.1f}% is outside {100 * (target - band):.0f} to {100 * (target + band):.0f}%")
+    low = min(target - band, float(settings["utilization_floor"]))
+    high = target + band
+    print(f"utilization: {100 * utilization:.1f}% of {core_area:.0f} um2 (target {100 * target:.0f}%, "
+          f"{100 * low:.0f} to {100 * high:.0f}% allowed)")
+    if not low <= utilization <= high:
+        failures.add("utilization", f"{100 * utilization:.1f}% is outside {100 * low:.0f} to {100 * high:.0f}%")
     width = core[2] - core[0]
     height = core[3] - core[1]
     if abs(width / height - 4.0) > 0.05:

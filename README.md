@@ -60,6 +60,7 @@ correlation, the abstract check and the Liberty check passed after it.
 | mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r25 |
 | routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off, r25 |
 | die area | at most 36,553 um2 | 36,552.6 um2 (376.056 x 97.200 um), abstract byte-equal to release 1.1 | sign-off goals, abstract check, r25 |
+| utilization at floorplan | 52% at RTL freeze, outline frozen since | 48.6% (51.8% in release 1.1) | own floorplan check |
 | ports, pins, pin order, outline | unchanged | 0 changes against release 1.0 | sign-off frozen, r25 |
 | placed cells | estimate 50,000; corrected plan about 96,500 placed | 86,144 placed (66,779 synthesized; 96,715 and 80,871 in release 1.1) | sign-off placement, r25 |
 | clock gates | | 277 (271 clk_core, 3 each clk_rx0 and clk_rx1) | RTL, pictures |
