@@ -140,6 +140,22 @@ release 1.1, all in the route table). IR drop fell from 2.39% to 1.27%.
 The pictures ``doc/layout.png`` and ``doc/clock_tree.png`` are from this
 layout, with the clock gates marked.
 
+Release run r26
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+``e5b078d``, with an empty build folder and the locked limits beside it, took
+58 minutes and printed::
+
+    BASE PASS: the rebuilt layout of 4bbfbc5 is the released one
+    ABSTRACT PASS: the abstract equals release 1.1's
+    SIGNOFF PASS dmu: 31 passed; not applicable: antenna, levels, faults
+    OWN CHECKS PASS on build/flow/6_eco.odb
+    CORRELATION PASS: each mode's hold margin covers the largest step
+    LIBERTY PASS at FF: 512 ports within 5.0 ps of the layout in build/flow/handoff/dmu_FF.lib
+
+Every sign-off figure equals r25's except the simulation time.
+
 Not done or not checked
 -----------------------
 

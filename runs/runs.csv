@@ -26,3 +26,4 @@ r25a_memory_gates,"routed layout, memory gates only (working copy)",+8.4 (flow),
 r25e_density_050,"routed layout, all gates, density 0.50 (working copy)",+8.3 (flow),0 (flow),+15.3 (flow func FF),not read,0,not read,r25_release_2_0.rst
 r25f_per_entry_registers,detailed route failed (working copy),not read,not read,not read,68842 tracks (first routes),509,not read,r25_release_2_0.rst
 r25_release_2_0_record,whole sign-off of release 2.0 with --record (SIGNOFF PASS; power goal and frozen judged),+36.0 (sign-off),0 (sign-off),+14.8 (sign-off func FF),38463 tracks (first routes),0,13546.4,r25_release_2_0.rst
+r26_release_2_0,"release sign-off of release 2.0 (SIGNOFF PASS from a clean clone of e5b078d; power goal, frozen and record judged)",+36.0 (sign-off),0 (sign-off),+14.8 (sign-off func FF),not read,0,13546.4,r25_release_2_0.rst

@@ -37,6 +37,16 @@ order and outline unchanged against release 1.0); the own checks, the slack
 correlation, the abstract check and the Liberty check passed after it.
 `signoff/pending` is empty.
 
+**Release 2.0 is signed off.** `make signoff SIGNOFF_ARGS=--release`, run in
+a fresh clone of commit `e5b078d` with an empty build folder and the locked
+limits beside it, built the layout from the RTL, rebuilt release 1.0 from its
+commit and printed `SIGNOFF PASS` (31 passed, the frozen, power goal and
+record checks among them; N/A: antenna, levels, faults), and the own checks,
+the slack correlation and the abstract and Liberty checks passed after it,
+in 58 minutes (run r26). Its figures equal r25's. Later commits change
+the floorplan check's lower utilization bound, with the identical DEF, and
+documents.
+
 | target | limit | measured | source |
 |---|---|---|---|
 | power at TT (workload activity) | at most 125 mW | 80.1 mW (release 1.1: 156.9), of which 66.9 mW macros (56 fixed by the specification) | sign-off power and goals, r25 |
