@@ -168,6 +168,11 @@ Nothing is open in sign-off. These are weaknesses that stay with release 2.0:
   them and the power figure are estimates (sign-off notes both). The power
   saving of the memory gates rests on those views, which charge every clock
   edge alike.
+- The memory gates are placed by script at their macros' pin edges and
+  balanced to their domain's mean register arrival, not to the particular
+  registers that talk to each memory; the macro-pin hold class and sign-off
+  timing cover the result. The register gates are placed by the placer with
+  their registers, not by an explicit query.
 - The layout repeats exactly only at 7 threads, the count that closed it.
 
 ## Building
