@@ -168,11 +168,11 @@ $(BASE)/final.def: $(BASE_FLOW)/final.def $(call stamped,flow/base_figures.tcl f
 		--netlist-dump $(BASE)/synth.tsv --def $(BASE_FLOW)/final.def --def-sha256 $(BASE_DEF_SHA256)
 	cp $(BASE_FLOW)/final.def $@
 
-# The outline and pins are frozen, so the abstract must equal release 1.1's
+# The outline and pins are frozen, so the abstract must equal release 2.0's
 # committed one. The damaged abstract of the hand-off cases must fail the
 # comparison.
-ABSTRACT_RELEASE = 1.1
-ABSTRACT_COMMIT = 385b4ef7b10d2b81bee9c4775c0ab8aa101c4db1
+ABSTRACT_RELEASE = 2.0
+ABSTRACT_COMMIT = e5b078da8229efb3da6981a8766f1055899eb449
 .PHONY: check-abstract-base check-abstract-base-case
 check-abstract-base:
 	mkdir -p $(RELEASE)/handoff/base

@@ -1,7 +1,14 @@
 set divider_output u_reset.u_divider.u_clk_div_buf/Y
 
+# PERIODS
+# Release 3.0's speed grade: clk_core at 1.125 GHz, the word clock of a
+# 36 Gb/s lane pair; the recovered clocks at their fast end (+100 ppm).
+set core_period 888.9
+set rx_period 888.8
+set half_period [expr {2 * $core_period}]
+
 # CLK_CORE
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -20,8 +27,8 @@ set_clock_uncertainty -setup 60 [get_clocks clk_half_out]
 set_clock_uncertainty -hold 10 [get_clocks clk_half_out]
 
 # CLK_RX0, CLK_RX1
-create_clock -name clk_rx0 -period 999.9 [get_ports clk_rx0]
-create_clock -name clk_rx1 -period 999.9 [get_ports clk_rx1]
+create_clock -name clk_rx0 -period $rx_period [get_ports clk_rx0]
+create_clock -name clk_rx1 -period $rx_period [get_ports clk_rx1]
 set_clock_uncertainty -setup 30 [get_clocks {clk_rx0 clk_rx1}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_rx0 clk_rx1}]
 
@@ -45,9 +52,10 @@ source /opt/signoff/sdc.tcl
 # the delays are taken one period back, and the pin must lie within the
 # domain's skew of 80 ps of the registers either way.
 set half_clock [at_mean_arrival clk_half]
-set_output_delay {*}$half_clock -rise -max 1920 [get_ports clk_half_out]
+set half_out_max [expr {$half_period - 80}]
+set_output_delay {*}$half_clock -rise -max $half_out_max [get_ports clk_half_out]
 set_output_delay {*}$half_clock -rise -min 80 [get_ports clk_half_out]
-set_output_delay {*}$half_clock -clock_fall -fall -max 1920 -add_delay [get_ports clk_half_out]
+set_output_delay {*}$half_clock -clock_fall -fall -max $half_out_max -add_delay [get_ports clk_half_out]
 set_output_delay {*}$half_clock -clock_fall -fall -min 80 -add_delay [get_ports clk_half_out]
 
 # LOCAL PORT
@@ -95,18 +103,18 @@ set_false_path -hold -from [get_ports {rst_core_n rst_rx0_n rst_rx1_n rst_ring_n
 # synchronisers, bounded to one receive period so that the bits of a pointer
 # land in the same capture cycle. Hold is not checked across them.
 foreach link {0 1} {
-    set_max_delay 999.9 -ignore_clock_latency -from [get_clocks clk_rx$link] -to [get_clocks clk_core]
+    set_max_delay $rx_period -ignore_clock_latency -from [get_clocks clk_rx$link] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_rx$link] -to [get_clocks clk_core]
-    set_max_delay 999.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx$link]
+    set_max_delay $rx_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx$link]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx$link]
 }
 
 # clk_ring is asynchronous. The staged ring request and its acknowledge cross
 # through synchronisers and qualify data that stays stable meanwhile, so one
 # clk_core period bounds every bit alike. Hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # SCAN PORTS

@@ -15,17 +15,25 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # OUTLINE AND PINS
-# Release 2.0 is a full rebuild on the outline, pins and pin order of
-# releases 1.0 and 1.1, so the chip's floorplan and abstract stay as they were.
+# Releases 2.0 and 3.0 are full rebuilds on the outline, pins and pin order
+# of releases 1.0 and 1.1, so the chip's floorplan and abstract stay as they were.
 
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip's floorplan holds four of these blocks on the abstract of release 1.0, which release 1.1 kept"
 
+# SPEED GRADE
+# Release 3.0 runs clk_core at 1.125 GHz, the word clock of a 36 Gb/s lane
+# pair. The locked limits keep the longest periods of releases 1.x and 2.0.
+
+[[goal]]
+figure = "period_ns"
+max = 0.8889
+
 # POWER
-# The clock gates of release 2.0 bring workload power at TT 20% below
-# release 1.1's 156.9 mW.
+# The clock gates of release 2.0 brought workload power at TT well below
+# release 1.1's 156.9 mW. The goal is measured at the speed grade above.
 
 [[goal]]
 figure = "power_mw"
