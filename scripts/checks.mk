@@ -27,7 +27,7 @@ endef
 .PHONY: own-checks own-check-cases check-four-state check-four-state-case check-scan check-scan-case \
 	check-clocks check-clocks-case check-hold-area check-hold-area-case check-slvt check-slvt-case \
 	hold-table hold-table-case scan-netlist census check-correlation check-correlation-case \
-	check-random-start check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case power-table-case
+	check-random-start check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case power-table-case path-classes
 
 own-checks:
 	@failed=""; \
@@ -330,6 +330,21 @@ hold-table-case: census
 		$(CHECKS)/hold_latch_case/shift.log > $(CHECKS)/hold_latch_case/check.log
 	grep "out of latch\|scan stitches\|HOLD TABLE" $(CHECKS)/hold_latch_case/check.log
 	grep -q "out of latch scan_lockup_.*/Q to .*/SI: -" $(CHECKS)/hold_latch_case/check.log
+
+# PATH CLASSES
+# A report, not a check: every setup endpoint within PATH_SLACK ps of failing,
+# grouped by class and unit pair, with the worst path of each class. Each
+# mode at each corner, on SPEF_DIR's extractions where given.
+PATH_SLACK ?= 150
+path-classes:
+	$(stage_present)
+	mkdir -p $(CHECKS)/paths
+	for mode in func shift; do for corner in SS TT FF; do \
+		$(TIMING) SPEF_DIR=$(SPEF_DIR) CORNER=$$corner SDC=constraints/dmu_$$mode.sdc SLACK_LIMIT=$(PATH_SLACK) \
+			REPORT=$(CHECKS)/paths/$${mode}_$$corner.txt $(CHECK_LAYOUT) scripts/path_classes.tcl \
+			> $(CHECKS)/paths/$${mode}_$$corner.log 2>&1 || { tail -20 $(CHECKS)/paths/$${mode}_$$corner.log; exit 1; }; \
+		cat $(CHECKS)/paths/$${mode}_$$corner.txt; \
+	done; done
 
 # SLACK CORRELATION
 # The flow's extracted slack of the final layout against sign-off's, per mode
