@@ -265,7 +265,7 @@ bench:
 # equivalence of the placed netlist and the early sign-off of the placement.
 ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
-	check-successor-gate-case power-table-case
+	check-successor-gate-case power-table-case check-route-compare check-route-compare-case
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.def $(BUILD)/equiv

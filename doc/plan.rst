@@ -791,6 +791,11 @@ Edge   Register loaded
 9      word 1 at the pins
 =====  ==================================================================
 
+Release 3.0 keeps every stage of this table at 1.125 GHz. The range compare
+that loads edge 2 compares each bound in groups of four bits that join in a
+balanced tree, about ten cells deep, where a plain magnitude compare became
+a ripple chain of about twenty.
+
 The spare cycle is kept for a stage that timing closure may add. Contention
 that delays an access is a full link queue, a held access, a stalled
 scoreboard bank or a full tag pool.

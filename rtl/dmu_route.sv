@@ -20,11 +20,34 @@ module dmu_route
 );
 
   // RANGE COMPARE
+  // Each bound is compared in groups of four bits whose results join in a
+  // balanced tree. Written as plain magnitude compares, synthesis chose a
+  // ripple chain about twenty cells deep, which missed the 1.125 GHz grade.
+  function automatic logic not_below(input logic [39:0] value, input logic [39:0] bound);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = '0;
+    equal = '1;
+    for (int group = 0; group < 10; group++) begin
+      greater[group] = value[4*group +: 4] > bound[4*group +: 4];
+      equal[group] = value[4*group +: 4] == bound[4*group +: 4];
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int pair = 0; pair < (8 >> level); pair++) begin
+        greater[pair] = greater[2*pair + 1] | (equal[2*pair + 1] & greater[2*pair]);
+        equal[pair] = equal[2*pair + 1] & equal[2*pair];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
+
   logic [ROUTES-1:0] match_q;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ROUTES; entry++) begin
-      match_q[entry] <= lookup_valid & route_valid[entry] & (lookup_addr >= route_base[entry]) & (lookup_addr <= route_limit[entry]);
+      match_q[entry] <= lookup_valid & route_valid[entry]
+                      & not_below(lookup_addr, route_base[entry])
+                      & not_below(route_limit[entry], lookup_addr);
     end
   end
 

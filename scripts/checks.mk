@@ -27,7 +27,7 @@ endef
 .PHONY: own-checks own-check-cases check-four-state check-four-state-case check-scan check-scan-case \
 	check-clocks check-clocks-case check-hold-area check-hold-area-case check-slvt check-slvt-case \
 	hold-table hold-table-case scan-netlist census check-correlation check-correlation-case \
-	check-random-start check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case power-table-case path-classes
+	check-random-start check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case power-table-case path-classes check-route-compare check-route-compare-case
 
 own-checks:
 	@failed=""; \
@@ -330,6 +330,28 @@ hold-table-case: census
 		$(CHECKS)/hold_latch_case/shift.log > $(CHECKS)/hold_latch_case/check.log
 	grep "out of latch\|scan stitches\|HOLD TABLE" $(CHECKS)/hold_latch_case/check.log
 	grep -q "out of latch scan_lockup_.*/Q to .*/SI: -" $(CHECKS)/hold_latch_case/check.log
+
+# ROUTE COMPARE
+# Release 3.0's tree compare of the route table against release 2.0's plain
+# compare, by proof. The bad case swaps the order of the groups in the tree.
+ROUTE_PREVIOUS_COMMIT = e5b078da8229efb3da6981a8766f1055899eb449
+ROUTE_PROOF = ROUTE_PREVIOUS=$(CHECKS)/route/previous.sv yosys -q -c scripts/route_compare.tcl
+
+$(CHECKS)/route/previous.sv: FORCE
+	mkdir -p $(@D)
+	git show $(ROUTE_PREVIOUS_COMMIT):rtl/dmu_route.sv | sed 's/^module dmu_route$$/module dmu_route_previous/' > $@
+	grep -q "^module dmu_route_previous" $@
+
+check-route-compare: $(CHECKS)/route/previous.sv
+	ROUTE_CHECKED=rtl/dmu_route.sv $(ROUTE_PROOF) > $(CHECKS)/route/compare.log 2>&1 \
+		|| { tail -5 $(CHECKS)/route/compare.log; exit 1; }
+	@echo "ROUTE COMPARE PASS: the route table equals release 2.0's"
+
+check-route-compare-case: $(CHECKS)/route/previous.sv
+	sed -f tests/cases/checks/route_compare_swapped.sed rtl/dmu_route.sv > $(CHECKS)/route/swapped.sv
+	! cmp -s rtl/dmu_route.sv $(CHECKS)/route/swapped.sv
+	! ROUTE_CHECKED=$(CHECKS)/route/swapped.sv $(ROUTE_PROOF) > $(CHECKS)/route/swapped.log 2>&1
+	grep -q "unproven" $(CHECKS)/route/swapped.log
 
 # PATH CLASSES
 # A report, not a check: every setup endpoint within PATH_SLACK ps of failing,
