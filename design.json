@@ -37,17 +37,17 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.8889,
+      "period_ns": 1.0,
       "target_ns": 0.8889
     },
     {
       "port": "clk_rx0",
-      "period_ns": 0.8888,
+      "period_ns": 0.9999,
       "target_ns": 0.8888
     },
     {
       "port": "clk_rx1",
-      "period_ns": 0.8888,
+      "period_ns": 0.9999,
       "target_ns": 0.8888
     },
     {
