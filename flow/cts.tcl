@@ -177,10 +177,13 @@ estimate_parasitics -placement
 # MEMORY GATE BALANCE
 # A gate is slower than the leaf buffer that it stands in for, and the
 # nearest register's leaf can lie at any level of the tree, so hung as above
-# the memories came from 150 ps early to 60 ps late. In each of three rounds,
-# a memory whose clock pin is more than 5 ps off its domain's mean register
-# arrival at the slow corner moves its gate to the tree net whose arrival is
-# that much earlier or later than its present feed's. Each um from the net's
+# the memories came from 150 ps early to 60 ps late. Each memory clock pin
+# is balanced to the registers that talk to it, those that drive the inputs
+# it times and those that take its outputs, and not to the whole domain,
+# since only those paths see its skew. In each of three rounds, a memory
+# whose clock pin is more than 5 ps off the mean arrival of those registers
+# at the slow corner moves its gate to the tree net whose arrival is that
+# much earlier or later than its present feed's. Each um from the net's
 # driver to the memory counts as memory_gate_wire ps of error, and no feed
 # comes from further than memory_gate_reach, so that the gates stay on short
 # feeds in the crowded pin channels. Feeds from up to 60 um away left 500
@@ -190,19 +193,63 @@ proc driver_arrival {net clock} {
     clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $clock slow
 }
 
-set latencies [report_latencies {clk_core clk_rx0 clk_rx1}]
+# Register clock pins that talk to a memory clock pin. A single-port memory
+# times all its pins from clk, a two-port one its w* pins from wclk and its
+# r* pins from rclk.
+proc memory_partners {iterm} {
+    set clock_pin [[$iterm getMTerm] getName]
+    set side [expr {$clock_pin eq "clk" ? "" : [string index $clock_pin 0]}]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+        set name [get_property $pin lib_pin_name]
+        if {[string match *clk $name] || ![string match $side* $name]} continue
+        if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
+    }
+    set cells {}
+    if {[llength $inputs]} { lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells] }
+    if {[llength $outputs]} { lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells] }
+    set pins {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name eq "" || ![string match SDFH* [get_property $cell ref_name]]} continue
+        lappend pins $name/CLK
+    }
+    lsort -unique $pins
+}
+
+set arrivals {}
+foreach clock {clk_core clk_rx0 clk_rx1} {
+    dict for {pin time} [dict get [::clock_arrival::sinks $clock] slow] {
+        dict set arrivals $clock [get_full_name $pin] $time
+    }
+}
+set targets {}
+foreach item $memory_gates {
+    lassign $item gate iterm
+    set clock clk_core
+    if {[[$iterm getMTerm] getName] eq "wclk" && [regexp {g_link\\\[(\d)} [$gate getName] -> link]} {
+        set clock clk_rx$link
+    }
+    set times {}
+    foreach pin [memory_partners $iterm] {
+        if {[dict exists $arrivals $clock $pin]} { lappend times [dict get $arrivals $clock $pin] }
+    }
+    if {![llength $times]} { error "cts: no $clock register talks to [[$iterm getInst] getName] [[$iterm getMTerm] getName]" }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set targets $gate [list $clock $target]
+    puts [format "cts: %s balanced to %d registers at %.1f ps" [$gate getName] [llength $times] $target]
+}
+
 set kept [dict create]
 for {set round 1} {$round <= 4} {incr round} {
     set moved 0
     foreach item $memory_gates {
         lassign $item gate iterm root_name
-        set clock clk_core
-        if {[[$iterm getMTerm] getName] eq "wclk" && [regexp {g_link\\\[(\d)} [$gate getName] -> link]} {
-            set clock clk_rx$link
-        }
+        lassign [dict get $targets $gate] clock target
         set memory_pin [get_full_name [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
             -filter "name == [[$iterm getMTerm] getName]"]]
-        set error [expr {[clock_arrival $memory_pin $clock slow] - [lindex [dict get $latencies $clock slow] 2]}]
+        set error [expr {[clock_arrival $memory_pin $clock slow] - $target}]
         set gate_clock [$gate findITerm CLK]
         set feed [$gate_clock getNet]
         if {![dict exists $kept $gate] || abs($error) < [lindex [dict get $kept $gate] 0]} {
@@ -217,7 +264,7 @@ for {set round 1} {$round <= 4} {incr round} {
                 $gate_clock connect $best
                 incr moved
             }
-            puts [format "cts: %s %.1f ps off the mean at best, fed from %s" [$gate getName] \
+            puts [format "cts: %s %.1f ps off its registers at best, fed from %s" [$gate getName] \
                 [lindex [dict get $kept $gate] 0] [$best getName]]
             continue
         }
@@ -247,7 +294,7 @@ for {set round 1} {$round <= 4} {incr round} {
             $gate_clock connect $best
             incr moved
         }
-        puts [format "cts: round %d, %s %.1f ps off the mean, fed from %s %.1f um away" $round [$gate getName] $error \
+        puts [format "cts: round %d, %s %.1f ps off its registers, fed from %s %.1f um away" $round [$gate getName] $error \
             [$best getName] $best_distance]
     }
     estimate_parasitics -placement
@@ -312,7 +359,10 @@ puts [format "cts: divider clock pin at %.1f ps" [clock_arrival $divider_pin clk
 # source path, and the tree builder buffered them together with the phase
 # output's data loads. Those loads are moved behind a buffer of their own on
 # each net, and the path is kept from every later repair, so that a hold fix
-# for the phase output, in either mode, can never delay clk_half.
+# for the phase output, in either mode, can never delay clk_half. The tree
+# builder's buffers on the path are kept too. Timing sees them as data, and
+# setup repair after global routing made the first one a BUFx2, which put
+# 70 ps on clk_half and took it past its insertion limit.
 set path_nets {}
 set pin [[$block findInst u_reset.u_divider.u_clk_div_buf] findITerm A]
 while {1} {
@@ -342,8 +392,9 @@ foreach net $path_nets {
         incr index
     }
     set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }
-set_dont_touch [get_cells {u_reset.u_divider.phase_q$_DFF_P_ u_reset.divider_clock_inv u_reset.u_divider.u_clk_div_buf}]
+set_dont_touch [get_cells u_reset.u_divider.u_clk_div_buf]
 estimate_parasitics -placement
 
 # FORWARDED CLOCK

@@ -208,6 +208,25 @@ if {$forward_mux ne "NULL"} {
     puts [format "scan clock: clk_half_out gets %d buffers, hold slack %.1f ps" $stages $slack]
 }
 
+# SCAN LOADS ON THEIR OWN BRANCH
+# A flop's QN drives the next flop's SI beside its functional loads. Where
+# repair padded such a net, it moved functional loads behind the hold
+# buffers too, and those delays stay in every functional path through them.
+# Each stitch that misses hold, on a net with other loads, is moved behind a
+# buffer of its own first, which also serves as its first hold buffer.
+set stitch_pins [concat [get_pins -quiet */SI] [all_registers -level_sensitive -data_pins]]
+set splits 0
+foreach path_end [find_timing_paths -path_delay min -to $stitch_pins -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max $scan_hold_margin] {
+    set pin [$path_end pin]
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 2} continue
+    insert_buffer -buffer_cell $scan_split_buffer -load_pins $pin -buffer_name hold_scan_$splits -net_name hold_scan_$splits
+    incr splits
+}
+puts "scan clock: $splits stitches split from shared nets"
+estimate_parasitics -placement
+
 # SHIFT HOLD
 # The functional inputs are timed in shift from the registers' mean arrival,
 # and some of their registers lie after it. Hold is repaired here, in this

@@ -1,15 +1,21 @@
 # SCAN STITCHING
 # After a first global placement every scan flop is put into one of eight
-# chains. Flops are ordered by clock domain, and inside a domain along the
-# strip in columns, alternating down and up. The clk_core flops are split
-# into runs with each smaller domain between two of them, so that a chain
-# only ever changes between clk_core and one other domain. Those crossings
-# carry the functional exceptions, and the scan ports can be timed against
-# clk_core. The ordered list is cut into chains of nearly equal length. A
-# DLLx1 lockup latch, transparent while its launching clock is low, sits
-# wherever a chain changes domain. A synchroniser's first stage is always
-# followed by its own second stage, so no chain ends on one and its output
-# feeds only the next stage.
+# chains. Flops are ordered by clock domain, and inside a domain by the clock
+# gate that clocks them, gates in turn along the strip. The flops of one gate,
+# and the ungated flops of each 20 um column, are ordered in 10 um columns,
+# alternating down and up. The clk_core flops are split into runs with each
+# smaller domain between two of them, so that a chain only ever changes
+# between clk_core and one other domain. Those crossings carry the functional
+# exceptions, and the scan ports can be timed against clk_core. The ordered
+# list is cut into chains of nearly equal length. A DLLx1 lockup latch,
+# transparent while its launching clock is low, sits wherever a chain changes
+# domain. A synchroniser's first stage is always followed by its own second
+# stage, so no chain ends on one and its output feeds only the next stage.
+#
+# Two flops behind different gates share their clock path only down to the
+# branch above both gates. A stitch between them loses the common-path credit
+# of the derates and takes the skew between the branches, so it nearly always
+# needs a hold buffer, while a stitch inside one gate's registers seldom does.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,17 +29,25 @@ proc driver_of {net} {
     return ""
 }
 
-# Walks from a clock pin back to its root port. A register on the way is
-# the divider, whose output is clk_half.
-proc clock_domain {iterm} {
+# Walks from a clock pin back to its root port, and returns the domain and
+# the first clock gate on the way (free where there is none). The clock
+# gates are sequential cells too, but the walk passes through them. Any
+# other register on the way is the divider, whose output is clk_half.
+proc clock_source {iterm} {
     set net [$iterm getNet]
+    set gate free
     for {set depth 0} {$depth < 64} {incr depth} {
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        if {$net eq "NULL"} { return [list "" $gate] }
+        foreach bterm [$net getBTerms] { return [list [$bterm getName] $gate] }
         set driver [driver_of $net]
-        if {$driver eq ""} { return "" }
+        if {$driver eq ""} { return [list "" $gate] }
         set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} { return clk_half }
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {$gate eq "free"} { set gate [$inst getName] }
+        } elseif {[[$inst getMaster] isSequential]} {
+            return [list clk_half $gate]
+        }
         set next "NULL"
         foreach pin {A A1 CLK} {
             set input [$inst findITerm $pin]
@@ -41,7 +55,7 @@ proc clock_domain {iterm} {
         }
         set net $next
     }
-    return ""
+    return [list "" $gate]
 }
 
 # The scan flop whose D this output reaches, through buffers and inverters.
@@ -70,13 +84,15 @@ proc location {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# FLOPS BY DOMAIN
+# FLOPS BY DOMAIN AND GATE
 set flops {}
+set gate_of {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set domain [clock_domain [$inst findITerm CLK]]
+    lassign [clock_source [$inst findITerm CLK]] domain gate
     if {$domain ni $domain_order} { error "scan stitch: [$inst getName] is clocked from '$domain'" }
     dict lappend flops $domain $inst
+    dict set gate_of $inst $gate
 }
 
 # SYNCHRONISER PAIRS
@@ -94,25 +110,49 @@ foreach inst [dict values $flops] {
 }
 
 # ORDER
-set column [expr {round(10.0 * $dbu)}]
-set domain_units {}
-foreach domain $domain_order {
-    if {![dict exists $flops $domain]} continue
+# Snake order of a list of flops in columns.
+proc column_order {members} {
+    global column
     set keyed {}
-    foreach flop [dict get $flops $domain] {
-        if {[dict exists $followed $flop]} continue
+    foreach flop $members {
         lassign [location $flop] x y
         set band [expr {$x / $column}]
         set key [expr {$band % 2 ? -$y : $y}]
         lappend keyed [list $band $key [$flop getName] $flop]
     }
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-        set flop [lindex $item 3]
-        set unit [list $flop]
-        if {[dict exists $follower $flop]} { lappend unit [dict get $follower $flop] }
-        dict lappend domain_units $domain [list $domain $unit]
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $item 3 }
+}
+
+set column [expr {round(10.0 * $dbu)}]
+set free_column [expr {round(20.0 * $dbu)}]
+set domain_units {}
+foreach domain $domain_order {
+    if {![dict exists $flops $domain]} continue
+    set groups {}
+    foreach flop [dict get $flops $domain] {
+        if {[dict exists $followed $flop]} continue
+        set gate [dict get $gate_of $flop]
+        if {$gate eq "free"} {
+            lassign [location $flop] x y
+            set gate "free [expr {$x / $free_column}]"
+        }
+        dict lappend groups $gate $flop
     }
-    puts "scan stitch: $domain has [llength [dict get $flops $domain]] flops"
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum 0
+        foreach flop $members { incr sum [lindex [location $flop] 0] }
+        lappend keyed [list [expr {$sum / [llength $members]}] $gate]
+    }
+    foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+        foreach flop [column_order [dict get $groups [lindex $item 1]]] {
+            set unit [list $flop]
+            if {[dict exists $follower $flop]} { lappend unit [dict get $follower $flop] }
+            dict lappend domain_units $domain [list $domain $unit]
+        }
+    }
+    set gates [llength [lsearch -all -inline -not -glob [dict keys $groups] "free *"]]
+    puts "scan stitch: $domain has [llength [dict get $flops $domain]] flops behind $gates clock gates and [expr {[dict size $groups] - $gates}] free columns"
 }
 
 set others [lrange [dict keys $domain_units] 1 end]

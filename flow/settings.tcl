@@ -111,3 +111,4 @@ set scan_clock_max_stages 40
 # 40 ps short of the clk_core tree.
 set scan_clock_lead {rx0 40 rx1 40}
 set scan_hold_margin 20
+set scan_split_buffer BUFx2_ASAP7_75t_R        ;# puts a stitch that misses hold on a branch of its own
