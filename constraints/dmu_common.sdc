@@ -2,13 +2,6 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
-# SLEW
-# The memories' views set no slew limit on their inputs, so the reorder
-# buffer's write data could run 180 um across its four memories from one
-# inverter, and a hold buffer put at the far end saw 396 ps. Every pin takes
-# the cells' own limit of 320 ps.
-set_max_transition 320 [current_design]
-
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -1,7 +1,5 @@
 # The object queries are wrapped while the SDC is read, and every query that
 # comes back empty is collected. The timer alone would only warn.
-# A query with -quiet may match nothing. The timer's own commands look up
-# their arguments that way, set_max_transition on the design among them.
 proc read_sdc_strict {file} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     set ::sdc_unmatched {}
@@ -9,7 +7,7 @@ proc read_sdc_strict {file} {
         rename ::$command ::strict_$command
         proc ::$command {args} [string map [list COMMAND $command] {
             set found [::strict_COMMAND {*}$args]
-            if {![llength $found] && "-quiet" ni $args} { lappend ::sdc_unmatched "COMMAND $args" }
+            if {![llength $found]} { lappend ::sdc_unmatched "COMMAND $args" }
             return $found
         }]
     }
