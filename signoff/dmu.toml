@@ -39,6 +39,12 @@ max = 0.8889
 figure = "power_mw"
 max = 125
 
+# The bench runs at 1.0 ns by default, the only period at which its advance
+# measurement works. The power workload runs at the signed-off period.
+
+[power]
+workload = "test=workload +period_ns=0.8889"
+
 # HAND-OFF VIEWS
 # The committed abstract, timing models and constraints equal those that
 # make handoff writes from this layout.
