@@ -26,6 +26,8 @@ endef
 
 all: place
 
+include formal/formal.mk
+
 # CONTENT STAMPS
 # A stage is redone when the content of one of its committed inputs changes,
 # not its date, so a fresh checkout over a kept build folder redoes nothing.
@@ -185,6 +187,17 @@ check-abstract-base-case:
 	tclsh tests/cases/handoff/damage_lef.tcl $(RELEASE)/handoff/dmu.lef $(RELEASE)/handoff/base/damaged.lef
 	! $(MAKE) --no-print-directory check-abstract-base RELEASE_ABSTRACT=$(RELEASE)/handoff/base/damaged.lef
 
+# FIXTURES
+# The proofs compare the RTL with earlier releases' units, whose copies are
+# kept under tests/fixtures. This writes them again from their commits.
+.PHONY: fixtures
+fixtures:
+	rm -rf tests/fixtures/release_1_1
+	mkdir -p tests/fixtures/release_1_1/rtl tests/fixtures/release_2_0/rtl
+	for file in $$(git ls-tree --name-only 385b4ef7b10d2b81bee9c4775c0ab8aa101c4db1 rtl/); do \
+		git show 385b4ef7b10d2b81bee9c4775c0ab8aa101c4db1:$$file > tests/fixtures/release_1_1/$$file; done
+	git show e5b078da8229efb3da6981a8766f1055899eb449:rtl/dmu_route.sv > tests/fixtures/release_2_0/rtl/dmu_route.sv
+
 # SIGN-OFF
 # From a clean checkout this builds the layout from the RTL, rebuilds release
 # 1.0's layout from its commit for the frozen outline and pins, builds the
@@ -265,7 +278,7 @@ bench:
 # equivalence of the placed netlist and the early sign-off of the placement.
 ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
-	check-successor-gate-case power-table-case check-route-compare check-route-compare-case
+	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.def $(BUILD)/equiv

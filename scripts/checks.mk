@@ -333,13 +333,13 @@ hold-table-case: census
 
 # ROUTE COMPARE
 # Release 3.0's tree compare of the route table against release 2.0's plain
-# compare, by proof. The bad case swaps the order of the groups in the tree.
-ROUTE_PREVIOUS_COMMIT = e5b078da8229efb3da6981a8766f1055899eb449
+# compare (a copy of commit e5b078d's, kept with the tests), by proof. The bad
+# case swaps the order of the groups in the tree.
 ROUTE_PROOF = ROUTE_PREVIOUS=$(CHECKS)/route/previous.sv yosys -q -c scripts/route_compare.tcl
 
-$(CHECKS)/route/previous.sv: FORCE
+$(CHECKS)/route/previous.sv: tests/fixtures/release_2_0/rtl/dmu_route.sv
 	mkdir -p $(@D)
-	git show $(ROUTE_PREVIOUS_COMMIT):rtl/dmu_route.sv | sed 's/^module dmu_route$$/module dmu_route_previous/' > $@
+	sed 's/^module dmu_route$$/module dmu_route_previous/' $< > $@
 	grep -q "^module dmu_route_previous" $@
 
 check-route-compare: $(CHECKS)/route/previous.sv

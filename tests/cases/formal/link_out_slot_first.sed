@@ -1,0 +1,1 @@
+s/ && (!access_waiting || !last_slot);$/;/

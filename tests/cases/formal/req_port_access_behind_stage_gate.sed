@@ -1,0 +1,1 @@
+s/always_ff @(posedge access_clk)/always_ff @(posedge stage_clk)/

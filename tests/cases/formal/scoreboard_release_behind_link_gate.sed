@@ -1,0 +1,1 @@
+s/always_ff @(posedge release_clk)/always_ff @(posedge link_clk)/

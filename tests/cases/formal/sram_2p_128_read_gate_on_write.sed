@@ -1,0 +1,1 @@
+s/^    \.enable      (re),$/    .enable      (we),/

@@ -1,0 +1,1 @@
+s/^    \.rclk      (read_clk),$/    .rclk      (write_clk),/

@@ -1,0 +1,1 @@
+s/always_ff @(posedge slot_clk)/always_ff @(posedge read_clk)/
