@@ -32,6 +32,28 @@ foreach name $root_cells {
     incr x [[$inst getMaster] getWidth]
 }
 
+# Each receive clock's reset synchroniser moves beside its clock pin on the
+# south edge, with the clock's root mux. The placer kept the synchronisers
+# with the rest of the reset logic near the reset pins on the west edge, and
+# the tree builder then took clk_rx1's root mux 150 um from its domain to
+# reach them, so the receive memories' write gates hung on a long root net
+# came 78 ps after the domain's registers. The synchronised reset has a
+# whole clk_rx period, and the raw reset its 1 ns bound, to cross the strip.
+foreach link {0 1} {
+    set pin [$block findBTerm clk_rx$link]
+    if {$pin eq "NULL"} { error "cts: no clk_rx$link pin" }
+    set x [[$pin getBBox] xMin]
+    foreach name [list u_reset.u_rx${link}_mux.u_mux \
+            "u_reset.g_link\\\[$link\\\].u_rx_sync.u_sync.q_meta\$_DFF_P_" \
+            "u_reset.g_link\\\[$link\\\].u_rx_sync.u_sync.q\$_DFF_P_"] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "cts: no receive root cell $name" }
+        $inst setLocation $x [expr {[$core yMin] + 2 * $row_height}]
+        $inst setPlacementStatus PLACED
+        incr x [[$inst getMaster] getWidth]
+    }
+}
+
 # DIVIDER PATH
 # Placement repair left a buffer and three small inverters between the
 # divider's QN and the clk_half buffer, 115 ps at SS, and the weak divider
