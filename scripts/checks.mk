@@ -212,6 +212,8 @@ check-scan: scan-netlist
 	cd scripts && python3 check_scan.py --netlist ../$(CHECKS)/scan/dmu.v --log ../$(CHECKS)/scan/run.log
 
 # One flop of chain 3 takes SI from its own D input, which cuts the chain.
+# Where D's driver leads the trace into another part of the chain, the cut
+# shows as scan flops left off every chain instead of a broken pattern.
 check-scan-case: scan-netlist
 	mkdir -p $(CHECKS)/scan_case
 	cd scripts && python3 cut_scan_chain.py --netlist ../$(CHECKS)/scan/dmu.v --case ../tests/cases/checks/scan_chain_cut.txt \
@@ -223,7 +225,8 @@ check-scan-case: scan-netlist
 	! (cd scripts && python3 check_scan.py --netlist ../$(CHECKS)/scan_case/dmu.v \
 		--log ../$(CHECKS)/scan_case/run.log) > $(CHECKS)/scan_case/check.log
 	cat $(CHECKS)/scan_case/check.log
-	grep -q "chain 3: the pattern never leaves scan_out\[3\] intact" $(CHECKS)/scan_case/check.log
+	grep -q "chain 3: the pattern never leaves scan_out\[3\] intact\|flops on the chains, [0-9]* scan flops in the netlist" \
+		$(CHECKS)/scan_case/check.log
 
 # CLOCK TREES
 # One timing session for each corner and mode, since a session with several
