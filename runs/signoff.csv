@@ -10,16 +10,16 @@ dmu,bench_latency_advance_pins_cycles,13
 dmu,bench_latency_close_advance_cycles,8
 dmu,bench_latency_request_cycles,9
 dmu,bench_latency_request_first_word_cycles,8
-dmu,cell_area_um2,13546.4
+dmu,cell_area_um2,12988
 dmu,core_area_um2,34526.8
 dmu,die_area_um2,36552.6
-dmu,excepted_endpoints,442
+dmu,excepted_endpoints,254
 dmu,exceptions,16
-dmu,hold_slack_ns,0.014801
-dmu,max_delays_ns,1.9999
-dmu,period_ns,1
-dmu,power_mw,80.0963
-dmu,setup_slack_ns,0.036032
-dmu,synth_cells,66779
+dmu,hold_slack_ns,0.014638
+dmu,max_delays_ns,2.7777
+dmu,period_ns,0.8889
+dmu,power_mw,82.5127
+dmu,setup_slack_ns,0.076772
+dmu,synth_cells,67234
 dmu,timed_endpoints,78094
-dmu,wire_length_um,778816
+dmu,wire_length_um,759116
