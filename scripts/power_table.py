@@ -43,7 +43,7 @@ CLOCK_NAMES = [
     re.compile(r"^u_reset\.(\w+\.)?u_(\w+_)?(mux|buf)$"),
 ]
 SCAN_CLOCK_NAME = re.compile(r"^scan_clock_")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^hold(_scan_)?\d+$")
 LOGIC_NAMES = [
     re.compile(r"^_\d+_$"),
     re.compile(r"^(rebuffer|remap|input|output|load_slew|split|wire|max_cap|max_length"
