@@ -27,3 +27,12 @@ r25e_density_050,"routed layout, all gates, density 0.50 (working copy)",+8.3 (f
 r25f_per_entry_registers,detailed route failed (working copy),not read,not read,not read,68842 tracks (first routes),509,not read,r25_release_2_0.rst
 r25_release_2_0_record,whole sign-off of release 2.0 with --record (SIGNOFF PASS; power goal and frozen judged),+36.0 (sign-off),0 (sign-off),+14.8 (sign-off func FF),38463 tracks (first routes),0,13546.4,r25_release_2_0.rst
 r26_release_2_0,"release sign-off of release 2.0 (SIGNOFF PASS from a clean clone of e5b078d; power goal, frozen and record judged)",+36.0 (sign-off),0 (sign-off),+14.8 (sign-off func FF),not read,0,13546.4,r25_release_2_0.rst
+r27_grade_measure,"release 2.0's layout timed at 1.125 GHz (sign-off --only timing, working copy)",-75.1 (sign-off),-2139 (sign-off),+14.8 (sign-off func FF),not read,0,13546.4,r27_grade_measure.rst
+r28a_new_period,"routed layout, release 2.0's RTL and flow at 1.125 GHz (working copy)",+12.7 (sign-off),0 (sign-off),+15.6 (sign-off),not read,0,14278.1 (flow),r28_release_3_0.rst
+r28b_tree_compare,"routed layout, route table tree compare (working copy)",+78.9 (sign-off),0 (sign-off),+14.8 (sign-off func FF),not read,0,13908.3 (flow),r28_release_3_0.rst
+r28c_design_slew_limit,"detailed route stopped, over 700 violations (working copy)",+0.1 (flow global route),not read,not read,15 tracks over at the north pins,715,not read,r28_release_3_0.rst
+r28f_stitch_by_gate,"routed layout, stitch order by clock gate, split stitches, memory balance (working copy)",+50.0 (flow),0 (flow),+16.9 (flow func FF),not read,0,13010.9 (flow),r28_release_3_0.rst
+r28g_domain_mean,"routed layout, f without the memory balance (working copy)",+44.8 (flow),0 (flow),+16.0 (flow func FF),not read,0,13004.2 (flow),r28_release_3_0.rst
+r28h_receive_roots,"routed layout, receive root mux and synchroniser by their pins (working copy)",+77.0 (flow),0 (flow),+15.6 (flow func FF),not read,0,12964.8 (flow),r28_release_3_0.rst
+r29_layout_f_record,"whole sign-off of run f with --record (SIGNOFF FAIL: power workload period; own clock check failed clk_rx1)",+59.6 (sign-off),0 (sign-off),+15.7 (sign-off func FF),not read,0,13034.1,r28_release_3_0.rst
+r30_release_3_0_record,"whole sign-off of release 3.0 with --record (SIGNOFF PASS; period and power goals and frozen judged)",+76.8 (sign-off),0 (sign-off),+14.6 (sign-off func FF),not read,0,12988.0,r28_release_3_0.rst
