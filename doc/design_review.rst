@@ -8,8 +8,11 @@ review, and S1 to S3 from a second review of the changes that R1 to R14
 brought. T1 was found in the interface description of release 1.0 and fixed
 in release 1.1, after a review of the fix against the specification. G1 to
 G8 are the risks of release 2.0's clock gates, with the findings of a review
-of the gating RTL against the specification and release 1.1's RTL. Each
-serious finding is covered by a testbench run or a model check.
+of the gating RTL against the specification and release 1.1's RTL. V1 to V5
+come from a review of release 3.0's RTL change, the route table's tree
+compare, read from a clean start against the specification before its
+first layout. Each serious finding is covered by a testbench run, a model
+check or a proof.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
 
@@ -308,13 +311,67 @@ message model and the pipeline model.
      - risk
      - None in the RTL. The layout times every gate's enable.
      - Sign-off slack at SS, TT and FF, which times each gate's enable
-       against its clock pin.
+       against its clock pin. At 1.125 GHz release 2.0's layout missed on
+       nine request queue gate enables by up to 41.9 ps (run r27). The
+       rebuild at the new period closed them without an RTL change, and no
+       gate enable lies within 100 ps of failing at SS (runs r28 and r30).
    * - G8
      - The assertions restate each write condition in a second piece of code,
        so they catch an edited enable but not a register placed behind the
        wrong gate or a gate on the wrong clock.
      - remark
-     - Equivalence of the netlist to the RTL and the locked bench cover the
-       placement of registers behind their gates. The memory wrappers have no
-       assertion, and only the late-enable case covers them.
-     - ``make check-memory-gate-case``, sign-off's equivalence check.
+     - Release 2.0 took equivalence of the netlist to the RTL for the cover
+       of a register behind the wrong gate. It is no cover, since the netlist
+       and the RTL share such a fault. In release 3.0 each gated unit and
+       memory wrapper is proved sequentially equal to its release 1.1 unit
+       with the gates taken as enables.
+     - ``make formal`` and ``make formal-cases`` (one bad input for each
+       proof, each with a register behind a wrong gate or a wrong enable),
+       both in CI.
+   * - V1
+     - In the four-state simulator the locked bench measures the advance
+       latency only at a clk_core period of exactly 1.0 ns. The remote link
+       model's initial block sets its receive period to 1.0 ns after the bench
+       has set it, so at any other period each answer's capture time is off
+       by the difference, no advance qualifies as alone, and every run ends
+       with "a latency budget was never measured" (tried at 0.5, 0.8, 0.88,
+       0.8889, 0.9, 0.95, 1.05 and 2.0 ns, with release 2.0's and 3.0's RTL
+       alike). The outcome rests on the order of two initial blocks: sign-off's
+       power run in Verilator ran the workload at 0.8889 ns on the final
+       netlist and printed BENCH PASS.
+     - serious
+     - The bench is locked, so its runs keep the periods it was written for:
+       design.json gives clk_core 1.0 ns and the receive clocks 0.9999 ns, the
+       same +100 ppm ratio as the grade, and the grade as ``target_ns``. The
+       RTL is cycle-based, so the bench's results carry over. The timing
+       periods come from the constraints, and the power workload runs at
+       0.8889 ns.
+     - All 12 locked runs pass at 1.0 ns on release 3.0's RTL, in sign-off's
+       bench check and in the four-state simulator.
+   * - V2
+     - The bench's routes are all 4 GiB regions, so no run hits base equal to
+       limit, base above limit, an odd byte bound or the highest address, and
+       a fault in the compare's low groups would pass the bench.
+     - remark
+     - None in the bench, which is locked. The tree compare is proved equal
+       to release 2.0's plain compare for every value of all 40 bits.
+     - ``make check-route-compare`` and its case, in CI.
+   * - V3
+     - The plan and the RTL comment gave the depth of the old and new compare
+       as 17 and 8 cells. Synthesis of the route table alone gave about 20
+       and 10.
+     - remark
+     - Both now say about twenty and about ten.
+     - Run record r27.
+   * - V4
+     - Each ``lookup_addr`` bit now drives 86 loads in place of 64. Synthesized
+       alone, the route table's fan-out inverter took 192 ps at 419 ps of slew.
+     - risk
+     - None in the RTL. The layout buffers the net.
+     - Sign-off slack and electrical checks, and the path classes of run r28.
+   * - V5
+     - The tree updates its group results in place, which is correct only
+       because pair p reads entries 2p and 2p+1 before it writes entry p.
+     - remark
+     - Kept, with the proof as the guard against a later edit.
+     - ``make check-route-compare``.

@@ -10,13 +10,15 @@ specification*, and port behaviour is given in *dmu ports and registers*.
 Figures are from the r20 layout (release 1.0) unless another run is named
 beside them. Release 1.1 is that layout with a functional ECO of 40 cells in
 the replay timer (run r22). Release 2.0 is a new layout with clock gates for
-power (run r25), built on the same outline, pins and pin order: its
-abstract is byte-equal to that of releases 1.0 and 1.1, so the chip's
-floorplan and routing to the block stay as they are. Its timing models are
-new, and its power and IR figures are given under *Power and IR drop*. The
-port slacks and clock figures below are release 1.0's and were not measured
-again on release 2.0. The hand-off Liberty views of release 2.0 carry its
-port timing.
+power (run r25). Release 3.0 runs clk_core at 1.125 GHz, the word clock of a
+36 Gb/s lane pair (runs r28 and r29), with the same function and cycle
+counts at the ports. Releases 2.0 and 3.0 are built on release 1.0's
+outline, pins and pin order: their abstract is byte-equal to that of
+releases 1.0 and 1.1, so the chip's floorplan and routing to the block stay
+as they are. Each release has new timing models, and its power and IR
+figures are given under *Power and IR drop*. The port slacks and clock
+figures below are release 1.0's where no other run is named, and the
+hand-off Liberty views of each release carry its own port timing.
 
 Placement and edges
 ===================
@@ -114,16 +116,16 @@ further round the ring can be repeated without harm.
 Clocks
 ======
 
-=============  ================  =========================================
-Clock          Frequency         Source
-=============  ================  =========================================
-``clk_core``   1.0 GHz           the PHY word clock, north pin
-``clk_half``   500 MHz           divided from clk_core inside the block
-``clk_rx0``    1.0 GHz, 100 ppm  recovered by the PHY of link 0
-``clk_rx1``    1.0 GHz, 100 ppm  recovered by the PHY of link 1
-``clk_ring``   50 MHz            one clock for the whole ring
-``scan_clk``   100 MHz           tester, shift mode only
-=============  ================  =========================================
+=============  ====================  =========================================
+Clock          Frequency             Source
+=============  ====================  =========================================
+``clk_core``   1.125 GHz             the PHY word clock, north pin
+``clk_half``   562.5 MHz             divided from clk_core inside the block
+``clk_rx0``    1.125 GHz, 100 ppm    recovered by the PHY of link 0
+``clk_rx1``    1.125 GHz, 100 ppm    recovered by the PHY of link 1
+``clk_ring``   50 MHz                one clock for the whole ring
+``scan_clk``   100 MHz               tester, shift mode only
+=============  ====================  =========================================
 
 clk_rx0, clk_rx1 and clk_ring are asynchronous to each other and to
 clk_core. The clocks of a domain must run while its reset is held, and each
@@ -200,17 +202,17 @@ Hold fixes
 
 Hold cells in the block, by the class of path they fix, with the worst hold
 slack of that class at FF on sign-off's extraction (``make hold-table`` on
-r20 and r22; func times the first two classes, shift the scan stitches):
+r30; func times the first two classes, shift the scan stitches):
 
 ===============  ==========  =============  =========  ==========================
 Class            Hold cells  Area           Share      Worst FF hold slack
 ===============  ==========  =============  =========  ==========================
-core to half     410         31.7 um2       0.22%      +29.9 ps
-macro pins       1,515       122.4 um2      0.85%      +18.2 ps (r22: +18.1 ps)
-scan stitches    4,394       333.7 um2      2.33%      +17.1 ps (r22: +17.7 ps)
+core to half     106         9.0 um2        0.07%      +31.1 ps
+macro pins       1,330       113.7 um2      0.88%      +18.6 ps
+scan stitches    1,876       139.1 um2      1.07%      +17.3 ps
 ===============  ==========  =============  =========  ==========================
 
-Hold buffers and delay cells together take 525.7 um2, 3.67% of the
+Hold buffers and delay cells together take 340.2 um2, 2.62% of the
 standard-cell area, under the 10% bar. A chip-level hold fix at the block's
 pins adds to these, and is not counted here.
 
@@ -462,18 +464,21 @@ have typical views only, and the specification adds 4 mW per single-port and
 3 mW per 1R1W macro to their Liberty power, so the figures are estimates. The
 static drop is analysed at 0.70 V.
 
-===============================  ============  ============  ========================================
-Figure                           Release 1.1   Release 2.0   Note
-===============================  ============  ============  ========================================
-total power                      156.9 mW      80.1 mW       both rails carry 114 mA at 0.70 V in 2.0
-memories                         122.8 mW      66.9 mW       including the 56 mW added
-standard cells                   34.1 mW       13.2 mW
-leakage, included above          2.2 mW        2.2 mW
-VDD drop                         2.39 %        1.27 %        8.9 mV in 2.0, at an OST macro
-VSS drop                         2.20 %        1.26 %        8.8 mV in 2.0, at the same macro
-===============================  ============  ============  ========================================
+===============================  ============  ============  ============  ====================================
+Figure                           Release 1.1   Release 2.0   Release 3.0   Note
+===============================  ============  ============  ============  ====================================
+clock                            1.0 GHz       1.0 GHz       1.125 GHz
+total power                      156.9 mW      80.1 mW       82.5 mW       both rails carry 118 mA at 0.70 V
+                                                                           in 3.0
+memories                         122.8 mW      66.9 mW       67.9 mW       including the 56 mW added
+standard cells                   34.1 mW       13.2 mW       14.6 mW
+leakage, included above          2.2 mW        2.2 mW        2.2 mW
+VDD drop                         2.39 %        1.27 %        1.28 %        9.0 mV in 3.0, at an OST macro
+VSS drop                         2.20 %        1.26 %        1.27 %        8.9 mV in 3.0, at the same macro
+===============================  ============  ============  ============  ====================================
 
-Release 1.1's figures are those of run r22 on the release 1.0 layout.
+Release 1.1's figures are those of run r22 on the release 1.0 layout, release
+2.0's of run r25 and release 3.0's of run r30.
 
 The drops of the levels add. The block takes its share of the 3% per rail at
 its own pins, and the chip's grid drop up to those pins must stay within what

@@ -6,8 +6,8 @@ The design-memory access unit (``dmu``) carries the emulated design's memory
 reads and writes from the chip's router to the chip that owns the memory, over
 two serial links, and returns read data to the router in request order. The
 interconnect chip carries four of these units, one per pair of links. The block
-is one flat level in ASAP7, closed at 1.0 GHz at the slow corner (SS, 0.63 V,
-100 C), with 16 SRAM macros. The planned size is about 80,350 synthesized and
+is one flat level in ASAP7, closed at 1.125 GHz (release 3.0; 1.0 GHz up to
+release 2.0) at the slow corner (SS, 0.63 V, 100 C), with 16 SRAM macros. The planned size is about 80,350 synthesized and
 96,500 placed cells, corrected from the first estimate of 50,000 under *Area
 and outline*.
 
@@ -60,7 +60,7 @@ through the AND with its domain's synchronized reset after the register.
 ================================================  ===  ==========  ==========  ==================
 Port                                              Dir  Width       Clock       Edge
 ================================================  ===  ==========  ==========  ==================
-``clk_core``                                      in   1           1.0 GHz     north, middle
+``clk_core``                                      in   1           1.125 GHz   north, middle
 ``clk_half_out``                                  out  1           clk_half    north
 ``lp_req_valid``, ``lp_req_data``                 in   1, 128      clk_half    north
 ``lp_req_ready``                                  out  1           clk_half    north
@@ -70,7 +70,7 @@ Port                                              Dir  Width       Clock       E
 ``lp_adv_valid``, ``lp_adv_cycle``                out  1, 8        clk_half    north
 ``tx0_data``, ``tx0_valid``, ``tx0_sof``          out  64, 1, 1    clk_core    south, west half
 ``rx0_data``, ``rx0_valid``, ``rx0_sof``          in   64, 1, 1    clk_rx0     south, west half
-``clk_rx0``                                       in   1           1.0 GHz     south, west half
+``clk_rx0``                                       in   1           1.125 GHz   south, west half
 ``tx1_*``, ``rx1_*``, ``clk_rx1``                 ..   as link 0   clk_rx1     south, east half
 ``ring_in_data``, ``ring_in_valid``               in   8, 1        clk_ring    west
 ``ring_out_data``, ``ring_out_valid``             out  8, 1        clk_ring    east
@@ -718,6 +718,9 @@ figure is taken within a design cycle.
 Round trip at full rate
 -----------------------
 
+The times below are at 1.0 GHz. At release 3.0's 1.125 GHz every time in
+this section scales by 0.8889, and the limits in cycles stay as they are.
+
 Let T be the round trip of a sent access, from its tag allocation to its ROB
 write. The remote's own time is T less about 16 clk_core cycles (4 from
 allocation to the last header word, 1 for the response's second word, 11 on the
@@ -862,10 +865,10 @@ its edge at the pin.
 ==============  ==========  =====================  ==========  ======  ============
 Clock           Period      Source                 Insertion   Skew    Uncertainty
 ==============  ==========  =====================  ==========  ======  ============
-clk_core        1.000 ns    pin, north middle      350 ps      80 ps   30 ps
-clk_half        2.000 ns    divider, at the root   420 ps      80 ps   60 ps
-clk_half_out    2.000 ns    clk_half leaf, north   420 ps      n/a     60 ps
-clk_rx0, 1      0.9999 ns   pins, south            350 ps      80 ps   30 ps
+clk_core        0.8889 ns   pin, north middle      350 ps      80 ps   30 ps
+clk_half        1.7778 ns   divider, at the root   420 ps      80 ps   60 ps
+clk_half_out    1.7778 ns   clk_half leaf, north   420 ps      n/a     60 ps
+clk_rx0, 1      0.8888 ns   pins, south            350 ps      80 ps   30 ps
 clk_ring        20 ns       pin, west              350 ps      80 ps   600 ps
 scan_clk        10 ns       pin, south middle      350 ps      80 ps   300 ps
 ==============  ==========  =====================  ==========  ======  ============
@@ -880,7 +883,9 @@ each tree and 420 ps to the clk_half tree. The scan_clk pin stands in the
 middle of the south edge, between the two links' buffer memories, which is
 the shortest way to the five root muxes. Setup uncertainty is 3% of the period and hold uncertainty
 10 ps. Timing uses 5% OCV at SS, TT and FF. clk_rx0 and clk_rx1 are
-1.0 GHz with 100 ppm and are timed at the fast end.
+1.125 GHz with 100 ppm and are timed at the fast end. Releases up to 2.0 ran
+clk_core at 1.0 ns, clk_half at 2.0 ns and the receive clocks at 0.9999 ns.
+Every budget in cycles is the same at both grades.
 
 ======  ===========  ===========  ===================================
 Mode    scan_mode    scan_en      Clocks
@@ -1092,7 +1097,9 @@ Power
 
 Sign-off measures power at TT on the bench's workload, with the activity of
 the gate-level run. Release 1.1 drew 156.9 mW there (run r22), and the
-target of release 2.0 is at most 125 mW. The split of that figure by kind,
+target of release 2.0 and 3.0 is at most 125 mW. Release 2.0 drew 80.1 mW at
+1.0 GHz (run r25), and release 3.0 draws 82.5 mW at 1.125 GHz, with the
+workload run at 0.8889 ns (run r30). The split of that figure by kind,
 unit and bank is in run record r24. Its main items:
 
 ==================================  ========

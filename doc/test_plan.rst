@@ -433,7 +433,8 @@ Mutant  Change                                              Result
         at 0                                                arrives before a core reset and word 1 after the
                                                             drain completes and is taken as the answer of
                                                             the first access after the reset
-9       ``dmu_link_out`` of link 1 clears its last turn     equivalent under the specification, see below
+9       ``dmu_link_out`` of link 1 clears its last turn     equivalent under the specification, proved (see
+                                                            *Release 3.0*)
         on an idle cycle
 92      ROB write port gives every tie to link 0            equivalent under the specification, see below
 ======  ==================================================  ==================================================
@@ -457,6 +458,76 @@ per clk_core cycle, so the port is never asked for more than it gives, and a
 link that loses a tie waits one cycle under either policy. The receive budget
 of 12 cycles holds in both, and no backlog forms that a fixed priority could
 let grow.
+
+Release 3.0
+===========
+
+The bench is release 1.1's, unchanged, and its runs keep clk_core at 1.0 ns
+and the receive clocks at 0.9999 ns, the same ratio as the 1.125 GHz grade.
+In the four-state simulator the bench fails at any other period: its remote
+link model sets its receive period back to 1.0 ns after the bench has set
+it, so no advance qualifies for measurement (review row V1). Sign-off's power
+run in Verilator ran the workload at 0.8889 ns on the final netlist and
+printed BENCH PASS. The RTL is cycle-based, so a run at 1.0 ns checks the
+same cycles.
+
+The route table's tree compare is proved equal to release 2.0's compare,
+register by register, for every value of all 40 bits (``make
+check-route-compare``). Its case swaps the order of the groups in the tree
+and must fail. The bench's routes are all 4 GiB regions, so without the
+proof no run would reach base equal to limit, an odd bound or the highest
+address.
+
+Each gated unit of release 2.0 and 3.0 is proved sequentially equal to its
+release 1.1 unit with the gates taken as enables (``make formal``). A script
+moves every register behind a gate onto the gate's clock with the gate's
+enable as a clock enable, and fails if a gated clock reaches anything else.
+Both copies start from all registers at 0 with every input free, and
+``test_enable`` is held at 0. The engine is SBY's ``abc pdr`` after ``abc
+scorr``, in multiclock mode for the units with two clocks. Outputs that their
+readers take only with a valid bit are compared while it is set. The memory
+wrappers are cut out of the ROB and the receive link and proved on their own.
+
+======================  ======  ====================================================
+Unit                    Time    Bad input in ``tests/cases/formal/``, which fails
+======================  ======  ====================================================
+``dmu_fifo``            1 s     a slot behind the next slot's gate
+``dmu_sb_bank``         1 s     the tail behind the address gate
+``dmu_scoreboard``      15 s    the release word behind the link gate
+``dmu_successor``       96 s    the send slot behind the read gate
+``dmu_tx_link``         3 s     an entry behind the next entry's gate
+``dmu_link_out``        1 s     the payload behind the data gate
+``dmu_issue``           3 s     an enable one cycle late
+``dmu_req_port``        1 s     the access stage behind the stage gate
+``dmu_rx_link``         4 s     the captured flit behind the clk_rx gate
+``dmu_rob``             114 s   the answer stage behind the check gate
+``dmu_rob``, masking    362 s   the answer tag read without its valid bit
+memory wrappers (3)     244 s   a gate that opens on the write enable, and a read
+                                clock from the write gate
+======================  ======  ====================================================
+
+Every proof is decided, and ``make formal-cases`` passes only if each bad
+input gives a counterexample. The times are from one run at four jobs.
+
+The ``first_word`` gate of ``dmu_rx_link`` is never reached by the locked
+bench with a start word while a flit is open. A proof in multiclock mode
+(``formal/rx_link_first_word.sv``, bound to the unit from outside the RTL)
+shows the unit's gate assertions and one more, that an open flit holds the
+first word of its own start word. It fails on the enable with
+``& ~flit_open`` added, the mutant kind that survives the bench, and on the
+enable inverted. With ``rx_sof_q`` stuck at 1 in the enable, the output does
+not change and only the gate assertions fail.
+
+Mutant 9 (link 1's ``dmu_link_out`` clears its last turn on an idle cycle)
+is proved equivalent under the specification: on both the design and the
+mutant, any waiting kind is taken at each choice, never both at once, and a
+kind passed over once is taken at the next choice (``make formal``, about 2
+s). A fixed priority fails the same properties. Mutant 92 (the ROB's write
+port gives every tie to link 0) stays argued. The design meets "a link that
+lost a tie is taken in the next cycle" with no assumption, and the mutant
+meets it only if no link presents flits in two cycles in a row, which is not
+proved: a receive link's output queue can present back to back once two
+flits are queued.
 
 Known weaknesses
 ================
@@ -486,13 +557,24 @@ Known weaknesses
   was busy in those steps.
 * The sweep places the ROB write with the synchronizer resolving in 2 edges.
   The late case of the *Receive path* table is not swept.
-* Mutants 9 and 92 are argued equivalent, not proven.
+* Mutant 92 is argued equivalent, not proven, and the argument holds only
+  while no receive link presents flits in two cycles in a row.
+* The bench runs only at a clk_core period of 1.0 ns in the four-state
+  simulator (review row V1), not at the 1.125 GHz grade.
+* The gate proofs start from an equal all-zero state, not from any pair of
+  equal states. Outputs compared only with their valid bit rest on their
+  readers using them so, which is proved only inside the ROB. The ROB's
+  memory cut rests on the macro model writing only with its write enable,
+  read in its code. The proofs use their own zero-delay model of the gate's
+  latch.
 * Gate-level runs from random starts belong to sign-off and were not run
   here.
 * The gate assertions restate each write condition apart from its enable.
   They catch an edited enable but not a register placed behind the wrong
-  gate, which equivalence covers. The memory gates have no assertion, and
-  only ``make check-memory-gate-case`` covers them.
+  gate. Equivalence of the netlist to the RTL does not cover that either,
+  since both share the fault. The gate proofs against release 1.1 cover it.
+  The memory gates have no assertion; their wrappers are proved against
+  release 1.1's.
 * The ``first_word`` gate of ``dmu_rx_link`` is not reached with a start
   word while a flit is open in any locked run, so a mutant of that enable
-  term survives the bench.
+  term survives the bench and is caught only by its proof.
