@@ -245,3 +245,21 @@ against 1.27%.
 
 The pictures ``doc/layout.png`` and ``doc/clock_tree.png`` are from run
 r30's layout.
+
+Release run r31
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+``ee6c979``, with an empty build folder and the locked limits beside it, took
+52 minutes, built the same DEF as run r30 and printed::
+
+    BASE PASS: the rebuilt layout of 4bbfbc5 is the released one
+    ABSTRACT PASS: the abstract equals release 2.0's
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS dmu: 31 passed; not applicable: antenna, levels, faults
+    OWN CHECKS PASS on build/flow/6_eco.odb
+    CORRELATION PASS: each mode's hold margin covers the largest step
+    LIBERTY PASS at SS: 512 ports within 5.0 ps of the layout
+
+with the same figures as run r30 (setup +76.8 ps at SS, hold +14.6 ps at FF,
+82.5 mW).

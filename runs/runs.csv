@@ -36,3 +36,4 @@ r28g_domain_mean,"routed layout, f without the memory balance (working copy)",+4
 r28h_receive_roots,"routed layout, receive root mux and synchroniser by their pins (working copy)",+77.0 (flow),0 (flow),+15.6 (flow func FF),not read,0,12964.8 (flow),r28_release_3_0.rst
 r29_layout_f_record,"whole sign-off of run f with --record (SIGNOFF FAIL: power workload period; own clock check failed clk_rx1)",+59.6 (sign-off),0 (sign-off),+15.7 (sign-off func FF),not read,0,13034.1,r28_release_3_0.rst
 r30_release_3_0_record,"whole sign-off of release 3.0 with --record (SIGNOFF PASS; period and power goals and frozen judged)",+76.8 (sign-off),0 (sign-off),+14.6 (sign-off func FF),not read,0,12988.0,r28_release_3_0.rst
+r31_release_3_0,"release sign-off of release 3.0 (SIGNOFF PASS from a clean clone of ee6c979; period and power goals, frozen and record judged)",+76.8 (sign-off),0 (sign-off),+14.6 (sign-off func FF),not read,0,12988.0,r28_release_3_0.rst
