@@ -1045,23 +1045,77 @@ Floorplan
 
 The block is a strip between the router (north) and the PHY column (south).
 Data flows from the middle of the north edge to the two link ends of the south
-edge and back. The request port, route table, scoreboard and tag logic sit
-mid-strip. Each link's packetizer, receive logic and elastic buffers sit in its
-own half by the south edge.
+edge and back. Release 4.0 is built on a core of 334.800 x 83.700 um (section
+*Area and outline*). Release 3.0's three macro tiers (OST 21.6 um, ROB
+33.6 um, elastic buffers 28.0 um high, 83.2 um with no halos) no longer fit
+one above another, so the floorplan is planned again for the shorter strip.
+Release 3.0's floorplan stays with its commit.
 
-=====================  =====  ===============================================
-Macros                 Count  Place
-=====================  =====  ===============================================
-OST words A and B      8      north edge, two banks either side of the
-                              local-port logic, each bank a mirrored pair
-                              facing a shared pin channel
-ROB                    4      mid-strip beside the response port
-elastic buffers        4      south edge, two at each link beside its RX pins
-=====================  =====  ===============================================
+Macros block M1 to M4, so wires cross a macro only on M5 to M7 and between
+its power straps. East-west traffic along the strip is heavy (the scoreboard,
+the successor table and both links' data), and each column of the strip
+must keep rows for it. We therefore let no column cross more than one tall
+macro tier. A trial floorplan with the ROB between the OST groups and above
+the elastic buffers walled the strip off at x = 200 um, and global routing
+failed there with 1,882 nets across 1,607 tracks (run r32). With the ROB
+pairs abutting, their obstructions stood 8 nm apart and broke the M1 to M3
+spacing rule, which no routing can mend, so they stand 0.432 um apart.
 
-Macro pins are on the left edge on M4. Macros are flipped so their pin edge
-faces their logic, and placed by a script from the die size and their LEF,
-with halos and channels.
+==================  =====  ==============================  =====================================
+Macros              Count  Place                           Path or net served
+==================  =====  ==============================  =====================================
+OST words A and B   8      north edge, two mirrored pairs  allocate write from the issue stage
+                           on each side of the middle,     beside the local-port logic; send
+                           over the links' pins            and retire reads to the links' flit
+                                                           buses, which run south to the TX pins
+ROB                 4      south edge in the middle, two   write ports from both links' receive
+                           mirrored pairs back to back     logic on either side, read port to
+                                                           the response port 50 um north
+elastic buffers     4      south edge, one mirrored pair   RX pins to the pin registers in the
+                           per link, whose channel stands  channel, and on to the write pins
+                           over all the link's pins        that face it; read pins to the
+                                                           link's receive logic
+==================  =====  ==============================  =====================================
+
+==============================  ===========  ==============================================
+Spacing                         um           Reason
+==============================  ===========  ==============================================
+halo, every macro               2.160        row keep-out for pin access and straps
+OST and ROB pair channel        12.096       pin channel, no rows (under 14 um, no taps)
+gap between OST pairs           6.048        back to back, straps between
+gap between the OST groups      66.720       clears the ROB and both halos, so no column
+                                             holds both
+elastic buffer pair channel     31.104       26.8 um of rows over the link's 26.2 um of pins
+gap between the ROB pairs       0.432        back to back, obstructions apart
+==============================  ===========  ==============================================
+
+The macros' pins are on the left edge on M4. Each pair is mirrored so that
+its pins face the shared channel, and every macro is placed by a script from
+the core, the LEF sizes and the pins' positions, found by query. Pin edges
+land on a 0.144 um grid, where M3 and M5 tracks both cross the pins, and
+lower edges on a 2.16 um grid, where rows and M4 tracks meet. The OST top
+edge stands 1.62 um below the core's, since 85.86 um lies off that grid.
+
+The OST groups span x = 39 to 136 um and 203 to 300 um, over link 0's pins
+(84 to 110 um) and link 1's (229 to 255 um). The issue stage and the local-port
+logic take the 66 um between the groups and the 48 um of rows above the ROB.
+The send read's 128-bit word runs from a group to its link's TX pins across
+the band of rows between the elastic buffers and the OST, about 30 um high.
+
+A first trial put each elastic-buffer pair in its release 3.0 form, centred
+on the RX pins with a 12.1 um channel and no rows. The RX pins then lay under
+the channel, their nets ran along the die edge to registers outside the pair,
+and the tightest global-route cell was 107% full beside them (run r32). In
+the wide channel the pin registers of both directions sit in rows over the
+pins.
+
+Release 3.0's hold cells stood in three places: at the elastic buffers and
+the RX pins (about 600 at link 0), at the local-port logic, where clk_half
+meets clk_core (about 300), and under the OST pairs' channel mouths. Scan
+stitch buffers were spread over the strip (run r28). Release 4.0 keeps rows
+at each place: the elastic buffers' channels and the 15.6 um columns between
+them and the ROB, the 66 um by 48 um area over the ROB, and the band under
+the OST groups.
 
 ===========  ======  ===================================================
 Edge         Pins    Contents
@@ -1074,10 +1128,43 @@ west         24      ``ring_in_*``, ``clk_ring``, resets, ``scan_in``,
 east         17      ``ring_out_*``, ``scan_out``
 ===========  ======  ===================================================
 
+Every pin keeps release 3.0's edge, layer, shape and order. Pins closer than
+1 um to each other form a group that keeps its pitch (0.192 um on the buses),
+and the gaps between groups and to the corners shrink in one proportion per
+edge, with each group's first pin on its layer's track grid. The integration
+notes give the new positions.
+
 Signals route on M1 to M7. The clk_core trunk runs east and west along the
-strip on M6 with a non-default rule from a root at mid-strip, where the
-divider sits. Macro clock pins hang on the register tree. The RX trees stay
-within their link.
+strip from a root at mid-strip, where the divider sits. Macro clock pins hang
+on the register tree. The RX trees stay within their link.
+
+Known risks
+-----------
+
+The requirements name three risks of the narrow strip. At 60% they weigh more
+than on release 3.0's 49% core, so each has a plan that the layout runs
+check.
+
+* The clk_core tree spans the strip's 335 um and clocks all 16 macros. Its
+  root mux, the divider and the clk_half mux stand in the middle, above the
+  ROB and under the ``clk_core`` pin, so that the tree spreads about 167 um
+  each way. Each memory clock pin has its own gate, placed at the memory's
+  pin edge, fed from the tree net of its nearest register's leaf, and balanced
+  to the registers that drive and take its pins (section *Clocks*). The own
+  clock check measures skew and insertion in both modes against 80 ps and
+  350 ps (420 ps for clk_half).
+* Hold cells compete with the flit buses for rows. The hold cells go where
+  release 3.0 needed them, and those places keep rows, as listed above. The
+  flit buses cross the band between the elastic buffers and the OST, which
+  holds no hold-heavy logic. The hold-fix table per class (core to half,
+  macro pins, scan stitches) is measured on the final layout against the
+  10% bar.
+* The scoreboard loop's compares fan out from mid-strip to the banks along
+  the strip. The address broadcast is a pipeline register beside every bank,
+  so the loop does not contain the wire from mid-strip (section
+  *Scoreboard*). The path classes at global route (``make path-classes``)
+  give the loop's slack for each floorplan, under the class scoreboard to
+  successor.
 
 Power grid
 ==========
