@@ -61,9 +61,18 @@ $(SYNTH_DIR)/dmu.v: $(call stamped,$(RTL) $(SDC_FILES) tools/synth.tcl tools/too
 outline: $(SYNTH_DIR)/dmu.v
 	NETLIST=$(SYNTH_DIR)/dmu.v $(LAYOUT) flow/outline.tcl 2>&1 | grep OUTLINE
 
+# The pins keep the edges, layers and order of release 3.0's abstract, and
+# are re-spaced for the new outline.
+PIN_REFERENCE = $(BUILD)/pin_reference.lef
+
+$(PIN_REFERENCE):
+	mkdir -p $(@D)
+	git show ee6c979be8ca265537e38fe063e9be044cd81f9c:views/dmu.lef > $@.new
+	mv $@.new $@
+
 floorplan: $(BUILD)/2_floorplan.odb
-$(BUILD)/2_floorplan.odb: $(SYNTH_DIR)/dmu.v $(call stamped,$(SDC_FILES) $(FLOOR_SCRIPTS) $(LAYOUT_TOOL_FILES))
-	$(call layout_stage,flow/floorplan.tcl,NETLIST=$(SYNTH_DIR)/dmu.v,2_floorplan)
+$(BUILD)/2_floorplan.odb: $(SYNTH_DIR)/dmu.v $(PIN_REFERENCE) $(call stamped,$(SDC_FILES) $(FLOOR_SCRIPTS) $(LAYOUT_TOOL_FILES))
+	$(call layout_stage,flow/floorplan.tcl,NETLIST=$(SYNTH_DIR)/dmu.v PIN_REFERENCE=$(PIN_REFERENCE),2_floorplan)
 
 # PLACEMENT
 gplace: $(BUILD)/3_1_gplace.odb

@@ -21,6 +21,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PINS
+# The elastic buffers are placed by their links' pins.
+source $flow_dir/pins.tcl
+
 # MACROS
 source $flow_dir/macros.tcl
 
@@ -30,9 +34,6 @@ source $flow_dir/macros.tcl
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14.0
-
-# PINS
-source $flow_dir/pins.tcl
 
 # POWER
 source $flow_dir/pdn.tcl

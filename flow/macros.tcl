@@ -58,7 +58,9 @@ proc place_pair {first second left y channel} {
 }
 
 # OUTSTANDING-REQUEST TABLE
-# Four pairs along the router edge, two on each side of the local-port logic.
+# Four pairs along the router edge, two on each side of the local-port logic,
+# above the links' pins. The middle gap clears the reorder buffer below, so
+# that no column of the strip crosses two macro tiers there.
 set ost [macros_of fakeram7_128x64]
 if {[llength $ost] != 8} { error "expected 8 fakeram7_128x64, found [llength $ost]" }
 lassign [master_size fakeram7_128x64] ost_width ost_height
@@ -74,20 +76,26 @@ foreach {first second} $ost left $ost_lefts {
 }
 
 # REORDER BUFFER
-# Two pairs in the middle of the strip, below the local-port logic.
+# Two pairs back to back on the PHY edge in the middle of the strip, between
+# the links' receive logic that writes it, and below the response port.
 set rob [macros_of fakeregfile_128x64]
 if {[llength $rob] != 4} { error "expected 4 fakeregfile_128x64, found [llength $rob]" }
 lassign [master_size fakeregfile_128x64] rob_width rob_height
 set rob_pair_width [expr {2 * $rob_width + $rob_channel}]
 set rob_left [expr {$center_x - $rob_pair_width - $rob_pair_gap / 2}]
-set rob_y [expr {($core_bottom + $core_top - $rob_height) / 2}]
+set rob_right [expr {$center_x + $rob_pair_width + $rob_pair_gap / 2}]
+if {$inner_west + $ost_pair_width + 2 * $macro_halo > $rob_left + 0.001} {
+    error "the OST groups stand over the reorder buffer"
+}
 foreach {first second} $rob left [list $rob_left [expr {$rob_left + $rob_pair_width + $rob_pair_gap}]] {
-    place_pair $first $second $left $rob_y $rob_channel
+    place_pair $first $second $left $core_bottom $rob_channel
 }
 
 # ELASTIC BUFFERS
-# One pair per link on the PHY edge, between the link's RX pins and the
-# reorder buffer. The link is told by the clock that reaches the write port.
+# One pair per link on the PHY edge, whose channel stands over all the link's
+# pins: the rows in it take the link's pin registers, between the pins and
+# the macros' pin edges. The link is told by the clock that reaches the write
+# port, and its pins by their prefixes.
 proc clock_port_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -108,6 +116,21 @@ proc clock_port_of {iterm} {
     return ""
 }
 
+proc pin_span {prefix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set positions {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $prefix [$bterm getName]]} continue
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend positions [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+            }
+        }
+    }
+    if {![llength $positions]} { error "no pins match $prefix" }
+    list [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]
+}
+
 set eb_links {clk_rx0 {} clk_rx1 {}}
 foreach inst [macros_of fakeregfile_64x64] {
     set clock [clock_port_of [$inst findITerm wclk]]
@@ -116,11 +139,18 @@ foreach inst [macros_of fakeregfile_64x64] {
 }
 lassign [master_size fakeregfile_64x64] eb_width eb_height
 set eb_pair_width [expr {2 * $eb_width + $eb_channel}]
-set rob_clear [expr {$rob_pair_width + $rob_pair_gap / 2 + 2 * $macro_halo}]
-set eb_lefts [dict create \
-    clk_rx0 [expr {$center_x - $rob_clear - $eb_pair_width}] \
-    clk_rx1 [expr {$center_x + $rob_clear}]]
 dict for {clock pair} $eb_links {
     if {[llength $pair] != 2} { error "$clock writes [llength $pair] elastic-buffer macros, expected 2" }
-    place_pair {*}$pair [dict get $eb_lefts $clock] $core_bottom $eb_channel
+    set link [string index $clock end]
+    lassign [pin_span "?x${link}_*"] low high
+    set left [expr {($low + $high) / 2 - $eb_pair_width / 2}]
+    set rows_low [expr {$left + $eb_width + $macro_halo}]
+    set rows_high [expr {$left + $eb_width + $eb_channel - $macro_halo}]
+    if {$low < $rows_low || $high > $rows_high} {
+        error "the elastic buffers' channel of link $link leaves its pins from $low to $high"
+    }
+    if {$left + $eb_pair_width + 2 * $macro_halo > $rob_left && $left - 2 * $macro_halo < $rob_right} {
+        error "the elastic buffers of link $link would meet the reorder buffer"
+    }
+    place_pair {*}$pair $left $core_bottom $eb_channel
 }

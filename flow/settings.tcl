@@ -1,32 +1,32 @@
 # FLOORPLAN
-# Outline of the strip, from the synthesis with SB_ENTRIES = 6 (make outline):
-#   cells 11573.3 um2 + scan allowance 1360.5 um2 (18662 flops, DFFHQN to
-#   SDFH) + macros 4949.1 um2 = 17882.9 um2 placed
-#   17882.9 um2 / 0.52 = 34390 um2 of core at 4:1
-# Height is rounded up to whole rows (0.270 um), width to 4 x height in
-# steps of 4 sites (0.216 um).
-set core_width 371.736
-set core_height 92.880
+# Release 4.0's outline, for the shorter strip of the next chip revision.
+# The die is at most 30,000 um2, so the 4:1 core is at most 83.9 um high;
+# it takes 310 rows (83.700 um) and 4 x that width (1,550 sites of 0.216 um).
+# Release 3.0's netlist with the spare cells fills about 60% of it by the
+# specification's utilization definition.
+set core_width 334.800
+set core_height 83.700
 set core_margin 2.160                   ;# die edge to core, 40 sites and 8 rows
-set utilization_target 0.52
+set utilization_target 0.60
 set utilization_band 0.03               ;# allowed distance from the target at floorplan
-# The outline stays frozen while release 2.0's clock gates took 14,000 hold
-# muxes out of the netlist, so its cells fill 48.6% of the core at floorplan.
-set utilization_floor 0.45
+set utilization_floor 0.57
 
 # MACROS
 set macro_halo 2.160                    ;# row keep-out around every macro
 set ost_channel 12.096                  ;# shared pin channel inside an OST pair
 set ost_pair_gap 6.048
-set ost_center_gap 60.048               ;# local-port logic and lp_* pins between the OST groups
+set ost_center_gap 66.720               ;# local-port logic and lp_* pins over the reorder buffer, between the OST groups
 set rob_channel 12.096
-set rob_pair_gap 4.104
-set eb_channel 12.096
+set rob_pair_gap 0.432                   ;# back to back, obstructions apart
+set eb_channel 31.104                    ;# the link's pins and pin registers in rows between the pair
 
 # PINS
 set pin_layer_vertical M5               ;# north and south edges
 set pin_layer_horizontal M4             ;# east and west edges
 set pin_spacing 0.192
+set pin_group_gap 1.0                   ;# pins closer than this keep their pitch as a group
+set pin_track_offset 0.012              ;# M4 rows and M5 columns of pin tracks
+set pin_track_pitch 0.048
 
 # POWER GRID
 set rail_width 0.018
@@ -63,12 +63,11 @@ set dont_use_cells {
 
 # PLACEMENT
 set tap_distance 25.0
-# The clock gates took 14,000 hold muxes out of the netlist, so the cells
-# fill about 43% of the rows. At a target density of 0.60 they packed into
-# clumps, left the east end empty and crowded the channels beside the
-# reorder buffer past what detailed routing could close. A lower target
-# spreads them over the rows.
-set place_density 0.50
+# The cells take 63% of the free rows on release 4.0's outline, and the
+# placer needs a target above that. A target near it spreads them over
+# every row, as the lower targets of releases 2.0 and 3.0 did on their
+# larger core.
+set place_density 0.65
 set scan_chains 8
 
 # CLOCK TREE

@@ -223,9 +223,11 @@ def check_macros(design, sizes, settings, failures):
         core_gap = edge - core[0] if side == "west" else core[2] - edge
         if core_gap < channel_limit:
             failures.add("orientation", f"{name} faces the core edge {core_gap:.1f} um away")
-        for other, other_box in boxes.items():
-            if other == name or not overlaps(reach, other_box):
-                continue
+        # Only the nearest macro across the pin edge must face back.
+        ahead = [(abs((other_box[2] if side == "west" else other_box[0]) - edge), other)
+                 for other, other_box in boxes.items() if other != name and overlaps(reach, other_box)]
+        if ahead:
+            other = min(ahead)[1]
             other_side = pin_side(macros[other])
             facing = (side == "west" and other_side == "east") or (side == "east" and other_side == "west")
             if not facing:

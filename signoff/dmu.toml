@@ -15,13 +15,18 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # OUTLINE AND PINS
-# Releases 2.0 and 3.0 are full rebuilds on the outline, pins and pin order
-# of releases 1.0 and 1.1, so the chip's floorplan and abstract stay as they were.
+# Release 4.0 is a derivative on a smaller outline for the next chip
+# revision. Its ports and their order along each edge stay those of release
+# 1.0, while the outline and the pin positions are new.
 
 [frozen]
 start = "$base/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip's floorplan holds four of these blocks on the abstract of release 1.0, which release 1.1 kept"
+keep = ["ports", "pin_order"]
+reason = "the chip's floorplans connect these blocks by their ports, in release 1.0's order along each edge; release 4.0's smaller outline changes the outline and pin positions by design, so those are left out"
+
+[[goal]]
+figure = "die_area_um2"
+max = 30000
 
 # SPEED GRADE
 # Release 3.0 runs clk_core at 1.125 GHz, the word clock of a 36 Gb/s lane
