@@ -67,7 +67,7 @@ PIN_REFERENCE = $(BUILD)/pin_reference.lef
 
 $(PIN_REFERENCE):
 	mkdir -p $(@D)
-	git show ee6c979be8ca265537e38fe063e9be044cd81f9c:views/dmu.lef > $@.new
+	git show $(ABSTRACT_COMMIT):views/dmu.lef > $@.new
 	mv $@.new $@
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -179,22 +179,47 @@ $(BASE)/final.def: $(BASE_FLOW)/final.def $(call stamped,flow/base_figures.tcl f
 		--netlist-dump $(BASE)/synth.tsv --def $(BASE_FLOW)/final.def --def-sha256 $(BASE_DEF_SHA256)
 	cp $(BASE_FLOW)/final.def $@
 
-# The outline and pins are frozen, so the abstract must equal release 2.0's
-# committed one. The damaged abstract of the hand-off cases must fail the
-# comparison.
-ABSTRACT_RELEASE = 2.0
-ABSTRACT_COMMIT = e5b078da8229efb3da6981a8766f1055899eb449
-.PHONY: check-abstract-base check-abstract-base-case
-check-abstract-base:
-	mkdir -p $(RELEASE)/handoff/base
-	git show $(ABSTRACT_COMMIT):views/dmu.lef > $(RELEASE)/handoff/base/dmu.lef
-	cmp $(RELEASE)/handoff/base/dmu.lef $(RELEASE_ABSTRACT)
-	@echo "ABSTRACT PASS: the abstract equals release $(ABSTRACT_RELEASE)'s"
+# The outline is new in release 4.0, so the abstract is held to release
+# 3.0's pin edges, layers and order, with each bus together at one pitch and
+# every pin on its tracks. The damaged abstracts of the cases must fail.
+ABSTRACT_RELEASE = 3.0
+ABSTRACT_COMMIT = ee6c979be8ca265537e38fe063e9be044cd81f9c
+ABSTRACT_REFERENCE = $(RELEASE)/handoff/base/release_3_0.lef
+ABSTRACT_ORDER = python3 scripts/check_abstract_pins.py --reference $(ABSTRACT_REFERENCE) \
+	--reference-name "release $(ABSTRACT_RELEASE)" --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+ORDER_CASES = $(RELEASE)/handoff/order_cases
+ORDER_CASE_INPUT ?= $(RELEASE_ABSTRACT)
+PIN_TABLE ?= doc/pin_table.rst
+.PHONY: abstract-reference check-abstract-order check-abstract-order-case check-abstract-order-case-reference pin-table
 
-check-abstract-base-case:
-	mkdir -p $(RELEASE)/handoff/base
-	tclsh tests/cases/handoff/damage_lef.tcl $(RELEASE)/handoff/dmu.lef $(RELEASE)/handoff/base/damaged.lef
-	! $(MAKE) --no-print-directory check-abstract-base RELEASE_ABSTRACT=$(RELEASE)/handoff/base/damaged.lef
+abstract-reference:
+	mkdir -p $(dir $(ABSTRACT_REFERENCE))
+	git show $(ABSTRACT_COMMIT):views/dmu.lef > $(ABSTRACT_REFERENCE)
+
+check-abstract-order: abstract-reference
+	$(ABSTRACT_ORDER) $(RELEASE_ABSTRACT)
+
+check-abstract-order-case: abstract-reference
+	mkdir -p $(ORDER_CASES)
+	$(ABSTRACT_ORDER) $(ORDER_CASE_INPUT) > $(ORDER_CASES)/intact.log || { tail -5 $(ORDER_CASES)/intact.log; exit 1; }
+	for case in swap edge split reverse offtrack truncated; do \
+		python3 tests/cases/handoff/disorder_lef.py $$case $(ORDER_CASE_INPUT) $(ORDER_CASES)/$$case.lef || exit 1; \
+		! $(ABSTRACT_ORDER) $(ORDER_CASES)/$$case.lef > $(ORDER_CASES)/$$case.log || exit 1; done
+	grep -q "north edge order differs from release $(ABSTRACT_RELEASE) at pin 1: lp_req_ready" $(ORDER_CASES)/swap.log
+	grep -q "ring_in_valid is on the east edge, release $(ABSTRACT_RELEASE) has it on the west edge" $(ORDER_CASES)/edge.log
+	grep -q "bus lp_rsp_data is split by lp_adv_valid" $(ORDER_CASES)/split.log
+	grep -q "bus lp_adv_cycle runs ascending, release $(ABSTRACT_RELEASE) has it descending" $(ORDER_CASES)/reverse.log
+	grep -q "lp_rsp_valid at .* is off the M5 track grid" $(ORDER_CASES)/offtrack.log
+	grep -q "lp_rsp_valid and lp_rsp_ready are .* apart, closer than" $(ORDER_CASES)/offtrack.log
+	grep -q "truncated.lef: the file ends inside a statement" $(ORDER_CASES)/truncated.log
+
+# In CI, with no layout, the cases damage release 3.0's own abstract.
+check-abstract-order-case-reference:
+	$(MAKE) --no-print-directory check-abstract-order-case ORDER_CASE_INPUT=$(ABSTRACT_REFERENCE)
+
+pin-table: abstract-reference
+	python3 scripts/pin_table.py views/dmu.lef --reference $(ABSTRACT_REFERENCE) \
+		--reference-name "release $(ABSTRACT_RELEASE)" > $(PIN_TABLE)
 
 # FIXTURES
 # The proofs compare the RTL with earlier releases' units, whose copies are
@@ -222,7 +247,7 @@ RELEASE_HANDOFF = HANDOFF=$(RELEASE)/handoff HANDOFF_DB=$(RELEASE_DB) HANDOFF_GD
 signoff: gds base
 	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF)
 	status=0; \
-	$(MAKE) --no-print-directory check-abstract-base || status=1; \
+	$(MAKE) --no-print-directory check-abstract-order || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(RELEASE) -D base=$(BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE_DB=$(RELEASE_DB) SPEF_DIR=build/signoff/dmu/parasitics \
 		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
@@ -287,7 +312,8 @@ bench:
 # equivalence of the placed netlist and the early sign-off of the placement.
 ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
-	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases
+	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
+	check-abstract-order-case-reference
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.def $(BUILD)/equiv

@@ -133,7 +133,7 @@ check-abstract-case: $(HANDOFF)/dmu.lef
 	! HANDOFF_DB=$(HANDOFF_DB) ABSTRACT=$(HANDOFF_CASES)/dmu.lef $(LAYOUT) flow/handoff_check_lef.tcl > $(HANDOFF_CASES)/abstract.log 2>&1
 	grep "abstract:\|ABSTRACT" $(HANDOFF_CASES)/abstract.log
 	grep -q "abstract: port lp_req_valid has no PIN" $(HANDOFF_CASES)/abstract.log
-	grep -q "abstract: SIZE 376.056 BY 96.200 differs from the die" $(HANDOFF_CASES)/abstract.log
+	grep -q "abstract: SIZE .* differs from the die" $(HANDOFF_CASES)/abstract.log
 
 check-spef-case: $(HANDOFF_SPEF)
 	mkdir -p $(HANDOFF_CASES)/spef
