@@ -37,3 +37,8 @@ r28h_receive_roots,"routed layout, receive root mux and synchroniser by their pi
 r29_layout_f_record,"whole sign-off of run f with --record (SIGNOFF FAIL: power workload period; own clock check failed clk_rx1)",+59.6 (sign-off),0 (sign-off),+15.7 (sign-off func FF),not read,0,13034.1,r28_release_3_0.rst
 r30_release_3_0_record,"whole sign-off of release 3.0 with --record (SIGNOFF PASS; period and power goals and frozen judged)",+76.8 (sign-off),0 (sign-off),+14.6 (sign-off func FF),not read,0,12988.0,r28_release_3_0.rst
 r31_release_3_0,"release sign-off of release 3.0 (SIGNOFF PASS from a clean clone of ee6c979; period and power goals, frozen and record judged)",+76.8 (sign-off),0 (sign-off),+14.6 (sign-off func FF),not read,0,12988.0,r28_release_3_0.rst
+r32a_floorplan_a,"global route, release 3.0's arrangement on the 4.0 outline",+17.3 (flow),0 (flow),,"107% tightest, 1.6% of die over",not routed,,r32_floorplan_4_0.rst
+r32b_floorplan_b,"global route failed (GRT-0116), reorder buffer between the OST groups",,,,"144% tightest, 2.2% of die over",not routed,,r32_floorplan_4_0.rst
+r32c_floorplan_c,"global route, elastic buffers over their pins, density target raised by the placer",+21.3 (flow),0 (flow),,"110% tightest, 1.5% of die over",not routed,,r32_floorplan_4_0.rst
+r32d_floorplan_d,"routed layout, density 0.65, abutting reorder buffer pairs",+25.3 (flow at global route),0 (flow),+14.1 (flow func FF),"106% tightest, 0.3% of die over",3,12950.3 (flow),r32_floorplan_4_0.rst
+r32e_floorplan_e,"routed layout of release 4.0's floorplan without spares; sign-off --only slack,electrical",+31.3 (sign-off),0 (sign-off),+14.9 (sign-off),"108% tightest, 0.8% of die over",0,12989.1 (flow),r32_floorplan_4_0.rst
