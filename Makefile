@@ -22,7 +22,7 @@ define layout_stage
 	$(STAGE) $(2) $(LAYOUT) $(1) > $(BUILD)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(3).log; exit 1; }
 endef
 
-.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case ci clean-flow
+.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case ci spares-placed clean-flow
 
 all: place
 
@@ -46,6 +46,7 @@ FORCE:
 
 include scripts/checks.mk
 include flow/handoff.mk
+include scripts/spares.mk
 
 # Protocol models, outside CI
 model:
@@ -313,7 +314,12 @@ bench:
 ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
-	check-abstract-order-case-reference
+	check-abstract-order-case-reference spares-placed
+
+# The spare inventory and its bad cases on the placed layout.
+spares-placed: $(BUILD)/3_3_place.odb
+	$(MAKE) --no-print-directory spares STAGE_DB=$(BUILD)/3_3_place.odb
+	$(MAKE) --no-print-directory spares-case STAGE_DB=$(BUILD)/3_3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.def $(BUILD)/equiv

@@ -96,7 +96,16 @@ proc check_constraints {} {
     set report [sta::with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     }]
-    set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*$}]
+    # The spare flops have their clock pins tied low on purpose, and the spare
+    # inventory checks those ties, so they are the only unclocked pins let
+    # through here.
+    set spare_clocks [llength [regexp -all -inline -line {^\s+spare_c\d+_flop_\d+/CLK$} $text]]
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*$} $line] || [regexp {^\s+spare_c\d+_flop_\d+/CLK$} $line]} continue
+        if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks} continue
+        lappend lines $line
+    }
     if {[llength $lines]} {
         puts [join $lines "\n"]
         error "check_constraints: the timing setup is not clean"

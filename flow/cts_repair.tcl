@@ -10,6 +10,11 @@ estimate_parasitics -placement
 write_timing_reports $out/4_1_tree
 report_cell_mix
 
+# SPARE FLOPS
+# With the tree built, the spare flops are kept from repair like the other
+# spares.
+set_dont_touch [get_cells spare_*_flop_*]
+
 # SETUP AND HOLD
 # Both corners are loaded. Hold gets a margin for the step from estimated to
 # extracted wires.

@@ -11,6 +11,9 @@ if {$::env(SCAN) eq "1"} {
     source $flow_dir/scan_stitch.tcl
 }
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # CHECKS
 check_macros
 check_supplies 0

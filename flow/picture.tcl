@@ -9,7 +9,7 @@ foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "layout"}]
-if {$view ni {layout clock}} { error "picture: VIEW is layout or clock, not $view" }
+if {$view ni {layout clock spares}} { error "picture: VIEW is layout, clock or spares, not $view" }
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
 
 # MACRO LABELS
@@ -82,6 +82,30 @@ proc highlight_gates {} {
     return $count
 }
 
+# SPARE CLUSTERS
+# The spare cells stand out in one colour, and each cluster is labelled with
+# its number beside its cells.
+proc highlight_spares {} {
+    global resolution
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} continue
+        gui::highlight_inst [$inst getName] 3
+        set box [$inst getBBox]
+        dict lappend clusters $cluster [$box xMax] [$box yMax]
+    }
+    if {![dict size $clusters]} { error "picture: no spare cells in $::env(DEF)" }
+    dict for {cluster corners} $clusters {
+        set x [tcl::mathfunc::max {*}[lmap {x y} $corners { set x }]]
+        set y [tcl::mathfunc::max {*}[lmap {x y} $corners { set y }]]
+        add_label -position [list [expr {double($x) / $dbu + 3 * $resolution}] [expr {double($y) / $dbu}]] \
+            -color "#0030c0" -size 6 "c[scan $cluster %d]"
+    }
+    return [dict size $clusters]
+}
+
 # DRAWING
 # The GUI runs offscreen for the drawing. Memories are filled by their
 # blockages on M4, which carries no supply wires.
@@ -97,7 +121,10 @@ proc draw {} {
     gui::set_display_controls "Layers/M4" color "#d8c06cff"
     label_macros
 
-    if {$view eq "layout"} {
+    if {$view eq "spares"} {
+        # SPARES
+        puts "picture: [highlight_spares] spare clusters"
+    } elseif {$view eq "layout"} {
         # LAYOUT
         # The straps on M5 and M6 are drawn faintly over the cells.
         gui::set_display_controls "Nets/Power" visible true

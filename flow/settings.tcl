@@ -111,3 +111,23 @@ set scan_clock_max_stages 40
 set scan_clock_lead {rx0 40 rx1 40}
 set scan_hold_margin 20
 set scan_split_buffer BUFx2_ASAP7_75t_R        ;# puts a stitch that misses hold on a branch of its own
+
+# SPARE CELLS
+# Each line of the mix is a kind, its cell, its count in every cluster and
+# the tie of its inputs.
+set spare_reach 25.0                    ;# um along the wires from any standard cell to the nearest cluster
+set spare_margin 1.0                    ;# um of the reach left for a cluster's move to free sites
+set spare_spread 5.0                    ;# um from the middle of a cluster to any of its cells
+set spare_mix {
+    inv    INVx2_ASAP7_75t_SL    2 lo
+    buf    BUFx4f_ASAP7_75t_SL   1 lo
+    delay  BUFx2_ASAP7_75t_R     2 lo
+    nand2  NAND2x1_ASAP7_75t_L   2 hi
+    nor2   NOR2x1_ASAP7_75t_L    2 lo
+    aoi22  AOI22x1_ASAP7_75t_L   1 lo
+    oai22  OAI22x1_ASAP7_75t_L   1 hi
+    xor2   XOR2x2_ASAP7_75t_L    1 lo
+    mux2   AO22x1_ASAP7_75t_L    1 lo
+    flop   SDFHx1_ASAP7_75t_R    1 lo
+}
+set spare_ties {lo TIELOx1_ASAP7_75t_R hi TIEHIx1_ASAP7_75t_R}

@@ -2,7 +2,8 @@ read_db $::env(STAGE_DB)
 if {[info exists ::env(CASE_TCL)] && $::env(CASE_TCL) ne ""} { source $::env(CASE_TCL) }
 
 # One line for every instance: name, master, area in um2 and kind. Kinds are
-# macro, tap, fill and cell, so that the checks count standard cells alone.
+# macro, tap, fill, spare and cell, so that the checks count standard cells
+# alone, the spare cells among them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set census [open $::env(CENSUS) w]
@@ -16,6 +17,8 @@ foreach inst [$block getInsts] {
         set kind tap
     } elseif {[$master isFiller] || [regexp {^(FILLER|DECAP)} $name]} {
         set kind fill
+    } elseif {[regexp {^spare_c\d+_[a-z0-9]+_\d+$} [$inst getName]]} {
+        set kind spare
     } else {
         set kind cell
     }

@@ -327,7 +327,9 @@ def trace_chains(design, chains_wanted, failures):
             frontier = [item for item in further if item]
         return (None, None, None)
 
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flops stand off the chains with their inputs tied.
+    flops = {name for name, component in components.items()
+             if component["master"].startswith("SDFH") and not re.match(r"spare_c\d+_flop_\d+$", name)}
     seen = set()
     lengths = []
     for index in range(chains_wanted):

@@ -30,7 +30,9 @@ def main():
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
-    scan_flops = set(netlist.scan_flops())
+    # Spare flops have SE, SI and CLK tied low and stay off the chains.
+    spare_flops = {name for name in netlist.scan_flops() if re.match(r"spare_c\d+_flop_\d+$", name)}
+    scan_flops = set(netlist.scan_flops()) - spare_flops
 
     sent = {}
     seen = {}
@@ -55,6 +57,7 @@ def main():
             if not traced:
                 problems.append(f"chain {chain} starts at {start}")
             chained += len(flops)
+            problems.extend(f"chain {chain} passes spare flop {flop}" for flop in flops if flop in spare_flops)
             length = len(flops)
             expected_inversion = inversions % 2 == 1
         except ValueError as error:
@@ -84,7 +87,8 @@ def main():
 
     if chained != len(scan_flops):
         problems.append(f"{chained} flops on the chains, {len(scan_flops)} scan flops in the netlist")
-    print(f"scan flops in the netlist: {len(scan_flops)}, on the chains: {chained}")
+    print(f"scan flops in the netlist: {len(scan_flops)}, on the chains: {chained}, spare flops off them: "
+          f"{len(spare_flops)}")
 
     for problem in problems:
         print(f"  {problem}")

@@ -31,7 +31,7 @@ endef
 
 own-checks:
 	@failed=""; \
-	for target in check-four-state check-scan check-clocks check-hold-area check-slvt hold-table; do \
+	for target in check-four-state check-scan check-clocks check-hold-area check-slvt hold-table spares; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target STAGE_DB=$(STAGE_DB) SPEF=$(SPEF) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed on $(STAGE_DB)"; exit 1; fi; \
@@ -40,7 +40,7 @@ own-checks:
 own-check-cases: check-four-state-case check-scan-case check-clocks-case check-hold-area-case \
 	check-slvt-case hold-table-case check-correlation-case check-random-start-case check-latency-kinds-case \
 	check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case \
-	power-table-case
+	power-table-case spares-case
 	@echo "OWN CHECK CASES: every check failed on its bad input"
 
 # FOUR-STATE RESET RUN

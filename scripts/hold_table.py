@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_cells import DELAY_MASTER, HOLD_AREA_LIMIT, HOLD_NAME, read_census
+from check_cells import DELAY_MASTER, HOLD_AREA_LIMIT, HOLD_NAME, STANDARD, read_census
 
 CLASSES = [("core_to_half", "core to half"), ("macro_pins", "macro pins"), ("scan_stitches", "scan stitches")]
 STITCH_KINDS = [("head", "chain head"), ("latch_in", "into latch"), ("latch_out", "out of latch")]
@@ -74,7 +74,7 @@ def main():
     hold_cells = []
     try:
         census = read_census(args.census)
-        standard = [cell for cell in census if cell[3] == "cell"]
+        standard = [cell for cell in census if cell[3] in STANDARD]
         standard_area = sum(area for _, _, area, _ in standard)
         hold_cells = [cell for cell in standard if HOLD_NAME.match(cell[0]) or DELAY_MASTER.match(cell[1])]
     except (OSError, ValueError) as error:

@@ -36,6 +36,7 @@ PHYSICAL_CELL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
 REGISTER_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 GATE_CELL = re.compile(r"^ICG")
 TIE_CELL = re.compile(r"^TIE")
+SPARE_NAME = re.compile(r"^spare_c\d+_[a-z0-9]+_\d+$")
 CLOCK_NAMES = [
     re.compile(r"^clkbuf_"),
     re.compile(r"^memory_clock_\d+$"),
@@ -134,6 +135,8 @@ def classify(instance, cell):
         return "physical"
     if cell in FIXED_MACRO_W:
         return "memory"
+    if SPARE_NAME.match(instance):
+        return "spare"
     if REGISTER_CELL.match(cell):
         return "register"
     if GATE_CELL.match(cell):
@@ -298,6 +301,7 @@ def main():
         ("clock", "clock tree buffers and clock gates"),
         ("logic", "logic"),
         ("hold", "hold buffers"),
+        ("spare", "spare cells, tied"),
     ]
     kind_rows = []
     grand = [0, 0.0, 0.0, 0.0, 0.0]

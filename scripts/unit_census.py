@@ -120,11 +120,13 @@ def print_layout(census_path, synthesized):
     with open(census_path) as census:
         for line in census:
             fields = line.split()
-            if len(fields) != 4 or fields[3] not in ("cell", "tap"):
+            if len(fields) != 4 or fields[3] not in ("cell", "spare", "tap"):
                 continue
             name = fields[0].replace("\\", "")
             if fields[3] == "tap":
                 group = "taps (not counted as placed cells)"
+            elif fields[3] == "spare":
+                group = "spare cells and their ties"
             elif name in synthesized:
                 group = "synthesized cells kept"
             elif fields[1].startswith("TIE"):

@@ -6,6 +6,8 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set clock_pin [$flop findITerm CLK]
 set net [$clock_pin getNet]
 set location [$flop getLocation]
+# The final layout holds its clock nets from change.
+$net setDoNotTouch 0
 $clock_pin disconnect
 for {set index 0} {$index < 12} {incr index} {
     set buffer [odb::dbInst_create $block $buffer_master "clock_detour_$index"]
