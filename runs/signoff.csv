@@ -10,16 +10,16 @@ dmu,bench_latency_advance_pins_cycles,13
 dmu,bench_latency_close_advance_cycles,8
 dmu,bench_latency_request_cycles,9
 dmu,bench_latency_request_first_word_cycles,8
-dmu,cell_area_um2,12988
-dmu,core_area_um2,34526.8
-dmu,die_area_um2,36552.6
+dmu,cell_area_um2,13102.1
+dmu,core_area_um2,28022.8
+dmu,die_area_um2,29849.3
 dmu,excepted_endpoints,254
 dmu,exceptions,16
-dmu,hold_slack_ns,0.014638
+dmu,hold_slack_ns,0.013354
 dmu,max_delays_ns,2.7777
 dmu,period_ns,0.8889
-dmu,power_mw,82.5127
-dmu,setup_slack_ns,0.076772
+dmu,power_mw,82.254
+dmu,setup_slack_ns,0.041567
 dmu,synth_cells,67234
 dmu,timed_endpoints,78094
-dmu,wire_length_um,759116
+dmu,wire_length_um,699868
