@@ -2,68 +2,75 @@
 dmu integration notes
 =====================
 
-The ``dmu`` is a hard block of 376.056 x 97.200 um that sits in the strip
-between the router (north) and the PHY column (south). The chip carries four
-of them, one per pair of links, side by side from west to east and chained on
-the configuration ring. Formats, codes and latencies are those of the *dmu
-specification*, and port behaviour is given in *dmu ports and registers*.
-Figures are from the r20 layout (release 1.0) unless another run is named
-beside them. Release 1.1 is that layout with a functional ECO of 40 cells in
-the replay timer (run r22). Release 2.0 is a new layout with clock gates for
-power (run r25). Release 3.0 runs clk_core at 1.125 GHz, the word clock of a
-36 Gb/s lane pair (runs r28 and r29), with the same function and cycle
-counts at the ports. Releases 2.0 and 3.0 are built on release 1.0's
-outline, pins and pin order: their abstract is byte-equal to that of
-releases 1.0 and 1.1, so the chip's floorplan and routing to the block stay
-as they are. Each release has new timing models, and its power and IR
-figures are given under *Power and IR drop*. The port slacks and clock
-figures below are release 1.0's where no other run is named, and the
-hand-off Liberty views of each release carry its own port timing.
+The ``dmu`` is a hard block that sits in the strip between the router (north)
+and the PHY column (south). The chip carries four of them, one per pair of
+links, side by side from west to east and chained on the configuration ring.
+Formats, codes and latencies are those of the *dmu specification*, and port
+behaviour is given in *dmu ports and registers*. Figures are from the r20
+layout (release 1.0) unless another run is named beside them. Release 1.1 is
+that layout with a functional ECO of 40 cells in the replay timer (run r22).
+Release 2.0 is a new layout with clock gates for power (run r25). Release 3.0
+runs clk_core at 1.125 GHz, the word clock of a 36 Gb/s lane pair (runs r28
+and r29), with the same function and cycle counts at the ports. Releases 1.0
+to 3.0 share one outline, 376.056 x 97.200 um, and one abstract. Each release
+has new timing models, and its power and IR figures are given under *Power
+and IR drop*. The port slacks and clock figures below are release 1.0's where
+no other run is named, and the hand-off Liberty views of each release carry
+its own port timing.
+
+Release 4.0 is a derivative for the next chip revision, which stacks the four
+units in a shorter column beside the PHYs. It is release 3.0's RTL, function,
+cycle counts, clocks and grade on a die of 339.120 x 88.020 um (29,849.3 um2,
+18.3% smaller), with spare cells for metal-only changes (run r33). Its ports
+stand on the same edges in the same order as release 3.0's, at new positions
+(see *Placement and edges*). Release 3.0 stays the release for the present
+chip and is built from its own commit.
 
 Placement and edges
 ===================
 
 All four units are placed in the same orientation (N), so that the
 ``ring_out`` pins of one unit face the ``ring_in`` pins of the next. The origin
-is the die's lower left corner. Every signal pin is 0.024 um wide, and the
-pins of a group sit on a 0.192 um pitch. The table lists the groups along each
-edge in order, west to east on the long edges and south to north on the short
-ones.
+is the die's lower left corner. Every signal pin is 0.024 um wide, the pins of
+a bus sit on a 0.192 um pitch, and each pin's centre lies on its layer's
+track grid (M5 columns on the long edges, M4 rows on the short ones, 0.048 um
+apart from 0.012 um). The tables give release 4.0's groups along each edge in
+order, west to east on the long edges and south to north on the short ones,
+with each group's move against release 3.0. ``make check-abstract-order``
+holds the abstract to release 3.0's edges, layers and order.
 
-=====  =====  =====  ========================================================
-Edge   Layer  Pins   Groups in order (position in um)
-=====  =====  =====  ========================================================
-north  M5     215    ``lp_req_valid``, ``lp_req_ready``, ``lp_req_data[127:0]``
-                     (162.2 to 187.0), ``clk_core`` (188.0), ``clk_half_out``
-                     (189.1), ``lp_rsp_valid``, ``lp_rsp_ready``,
-                     ``lp_rsp_status[1:0]``, ``lp_rsp_requester[5:0]``,
-                     ``lp_rsp_data[63:0]``, ``lp_adv_valid``,
-                     ``lp_adv_cycle[7:0]`` (to 205.0)
-south  M5     267    ``tx0_valid``, ``tx0_sof``, ``tx0_data[63:0]`` (94.4 to
-                     106.9), ``clk_rx0`` (108.1), ``rx0_valid``, ``rx0_sof``,
-                     ``rx0_data[63:0]`` (to 120.7), ``scan_clk`` (188.0),
-                     ``clk_rx1`` (255.3), ``rx1_valid``, ``rx1_sof``,
-                     ``rx1_data[63:0]`` (to 268.0), ``tx1_valid``,
-                     ``tx1_sof``, ``tx1_data[63:0]`` (269.1 to 281.6)
-west   M4     24     ``scan_in[7:3]`` (0.7 to 1.5), ``rst_rx1_n``,
-                     ``rst_rx0_n`` (12.1, 12.8), ``scan_mode`` (28.8),
-                     ``clk_ring``, ``rst_core_n``, ``rst_ring_n`` (45.9 to
-                     46.2), ``ring_in_valid`` (47.0), ``ring_in_data`` (48.9
-                     to 50.3), ``scan_en`` (77.7), ``scan_in[2:0]`` (95.4 to
-                     96.3)
-east   M4     17     ``ring_out_data`` and ``ring_out_valid`` (46.2 to 47.8),
-                     ``scan_out[7:0]`` (91.9 to 94.8)
-=====  =====  =====  ========================================================
+.. include:: pin_table.rst
 
 Buses on the long edges run from their highest bit at the west end down to
 bit 0. The ring and scan bits on the short edges follow the placement of
 their registers and are not in bit order, so the chip connects them by name.
 
 The short edges must not abut. Placed edge to edge, ``ring_out_data[7]`` of
-one unit would touch ``rst_ring_n`` of the next, and ``ring_out_data[1]``
-would touch ``ring_in_valid``. A routing channel is left between neighbours
-for the nine ring nets and for the chip's nets to the next unit's west edge
-(``clk_ring``, the resets and scan).
+one unit would stand 0.096 um from ``rst_core_n`` of the next, and
+``ring_out_data[2]`` as close to ``ring_in_valid``. A routing channel is left
+between neighbours for the nine ring nets and for the chip's nets to the next
+unit's west edge (``clk_ring``, the resets and scan).
+
+Changes for the chip's floorplan
+--------------------------------
+
+Release 4.0's abstract replaces release 3.0's one for one: the same ports,
+on the same edges and layers, in the same order. The chip's floorplan changes
+as follows.
+
+* The unit's slot shrinks from 376.056 x 97.200 um to 339.120 x 88.020 um,
+  36.936 um narrower and 9.180 um lower, so the column of four units is
+  147.744 um shorter along the PHYs plus the channels between them.
+* Every pin moves. The gaps between pin groups and to the corners shrank in
+  one proportion per edge (0.890 on the north edge, 0.887 on the south), so
+  the groups keep their order and pitch, and the moves grow toward the east.
+  The local port moves about 18 um west against the unit's origin, link 0's
+  pins 10.7 to 10.8 um and link 1's 26.1 to 26.3 um. The router's and the
+  PHYs' pin tracks to the unit move with them.
+* The supply straps on M9 number 21 per rail (23 in release 3.0), on the
+  same 16.2 um pitch from the same offsets (see *Power and IR drop*).
+* Timing models, constraints, clock arrivals and the hold slack at the pins
+  are release 4.0's (see *Insertion delay*, *Views* and *Hold fixes*).
 
 Nothing is routed across the block, whose abstract is obstructed on every
 metal layer (see *Views* below). Signals inside use M1 to M7.
@@ -136,35 +143,34 @@ Insertion delay
 ---------------
 
 For balancing at the chip level, the table gives each tree's clock arrival at
-its registers and memory clock pins, earliest to latest with the mean in
-parentheses, in ps from the clock's pin. clk_half counts from the
-``clk_core`` pin through the divider. The figures are from the block's own
-clock check on the final r20 layout with sign-off's extraction, without OCV
-derates.
+its registers, earliest to latest with the mean in parentheses, in ps from
+the clock's pin. clk_half counts from the ``clk_core`` pin through the
+divider. The figures are from the block's own clock check on release 4.0's
+final layout (r33) with sign-off's extraction, without OCV derates.
 
 ============  ==================  ==================  ==================
-Clock (r20)   SS                  TT                  FF
+Clock (r33)   SS                  TT                  FF
 ============  ==================  ==================  ==================
-clk_core      231 to 262 (244)    175 to 203 (187)    146 to 173 (157)
-clk_half      231 to 237 (236)    170 to 175 (174)    136 to 142 (141)
-clk_rx0       82 to 129 (90)      62 to 97 (67)       51 to 81 (54)
-clk_rx1       96 to 112 (105)     73 to 86 (79)       61 to 73 (66)
-clk_ring      138 to 151 (150)    107 to 115 (115)    91 to 97 (96)
+clk_core      236 to 294 (252)    182 to 220 (194)    151 to 187 (163)
+clk_half      280 to 292 (284)    217 to 228 (222)    183 to 195 (188)
+clk_rx0       113 to 158 (127)    85 to 116 (95)      70 to 93 (78)
+clk_rx1       116 to 158 (129)    88 to 116 (96)      73 to 94 (79)
+clk_ring      125 to 132 (127)    96 to 105 (97)      81 to 91 (82)
 ============  ==================  ==================  ==================
 
 In shift every domain is clocked from ``scan_clk`` through its root mux, and
 each tree is balanced on its own. The arrivals below count from the
-``scan_clk`` pin. Across the trees scan_clk spreads from 112 to 284 ps at SS,
+``scan_clk`` pin. Across the trees scan_clk spreads from 215 to 330 ps at SS,
 and lockup latches cover the offsets where a chain changes tree.
 
 =====================  ==================  ==================  ==================
-scan_clk tree (r20)    SS                  TT                  FF
+scan_clk tree (r33)    SS                  TT                  FF
 =====================  ==================  ==================  ==================
-clk_core tree          253 to 284 (266)    194 to 222 (205)    162 to 189 (174)
-clk_half tree          271 to 276 (273)    203 to 208 (205)    167 to 172 (169)
-clk_rx0 tree           112 to 159 (120)    90 to 125 (95)      77 to 106 (80)
-clk_rx1 tree           235 to 245 (241)    176 to 184 (181)    146 to 152 (148)
-clk_ring tree          247 to 259 (258)    195 to 203 (202)    168 to 174 (173)
+clk_core tree          272 to 330 (288)    209 to 248 (221)    175 to 210 (186)
+clk_half tree          281 to 289 (287)    210 to 217 (215)    172 to 178 (177)
+clk_rx0 tree           215 to 263 (229)    162 to 195 (172)    133 to 158 (142)
+clk_rx1 tree           265 to 312 (281)    197 to 228 (207)    161 to 183 (168)
+clk_ring tree          300 to 312 (301)    221 to 232 (222)    178 to 193 (179)
 =====================  ==================  ==================  ==================
 
 The forwarded clock
@@ -191,7 +197,10 @@ TT       161 to 169 ps           174 ps
 FF       131 to 137 ps           141 ps
 =======  ======================  ======================
 
-Both columns are without OCV derates (r20). ``clk_half_out`` keeps toggling
+Both columns are without OCV derates (r20). On release 4.0 (r33)
+``clk_half_out`` rises 246.6 to 286.0 ps after ``clk_core`` at SS, and the
+window is met with 12.6 ps to spare at SS on the late side.
+``clk_half_out`` keeps toggling
 through a core reset. When the reset ends, the divider's phase is set once,
 so one period may last 3 ns with a low phase of 2 ns, and no short pulse
 occurs (*dmu specification*, section *Core reset*). In shift it follows
@@ -202,19 +211,20 @@ Hold fixes
 
 Hold cells in the block, by the class of path they fix, with the worst hold
 slack of that class at FF on sign-off's extraction (``make hold-table`` on
-r30; func times the first two classes, shift the scan stitches):
+release 4.0's layout, r33; func times the first two classes, shift the scan
+stitches):
 
 ===============  ==========  =============  =========  ==========================
 Class            Hold cells  Area           Share      Worst FF hold slack
 ===============  ==========  =============  =========  ==========================
-core to half     106         9.0 um2        0.07%      +31.1 ps
-macro pins       1,330       113.7 um2      0.88%      +18.6 ps
-scan stitches    1,876       139.1 um2      1.07%      +17.3 ps
+core to half     324         27.2 um2       0.21%      +27.5 ps
+macro pins       1,456       123.6 um2      0.94%      +18.6 ps
+scan stitches    2,191       162.2 um2      1.24%      +17.8 ps
 ===============  ==========  =============  =========  ==========================
 
-Hold buffers and delay cells together take 340.2 um2, 2.62% of the
-standard-cell area, under the 10% bar. A chip-level hold fix at the block's
-pins adds to these, and is not counted here.
+Hold buffers and delay cells together take 393.6 um2, 3.00% of the
+standard-cell area, under the 10% bar (release 3.0: 2.62%). A chip-level hold
+fix at the block's pins adds to these, and is not counted here.
 
 Port budgets
 ============
@@ -331,7 +341,11 @@ matched the flat layout within 0.8 ps at SS and 0.5 ps at FF, against a
 tolerance of 5 ps. On release 1.1 (r22) the models were rebuilt and matched
 within 0.7 ps at SS, 0.6 ps at TT and 0.5 ps at FF. The ``lp_*`` ports read 25.2 ps (SS) and 14.0 ps (FF)
 pessimistic in the model, because it cannot see the clock path that
-``clk_half_out`` shares with the registers.
+``clk_half_out`` shares with the registers. Release 4.0's models (r33) match
+the flat layout within 0.4 ps at every port but one. At ``lp_rsp_ready`` the
+model's hold slack is 5.3 ps below the layout's at SS and 3.0 ps at TT, on
+the safe side but outside the check's 5 ps at SS, and the cause was not
+found.
 
 Resets
 ======
@@ -453,10 +467,11 @@ writes.
 Power and IR drop
 =================
 
-The block has one supply, VDD, with its return VSS. Both are pins on M9, 23
-straps each, 1.6 um wide and running from y = 2.151 to 95.049 um. The VDD
-straps start at x = 5.96 um and the VSS straps at x = 3.36 um, each on a pitch
-of 16.2 um. The chip reaches them from above, and it must connect every strap,
+The block has one supply, VDD, with its return VSS. Both are pins on M9,
+1.6 um wide, with the VDD straps from x = 5.96 um and the VSS straps from
+x = 3.36 um, each on a pitch of 16.2 um. Release 4.0 has 21 straps each,
+running from y = 2.151 to 85.869 um; releases 1.0 to 3.0 have 23, to
+95.049 um. The chip reaches them from above, and it must connect every strap,
 since sign-off's drop holds every strap at the supply.
 
 Power comes from the testbench's workload run at TT, mode func. The memories
@@ -464,21 +479,26 @@ have typical views only, and the specification adds 4 mW per single-port and
 3 mW per 1R1W macro to their Liberty power, so the figures are estimates. The
 static drop is analysed at 0.70 V.
 
-===============================  ============  ============  ============  ====================================
-Figure                           Release 1.1   Release 2.0   Release 3.0   Note
-===============================  ============  ============  ============  ====================================
-clock                            1.0 GHz       1.0 GHz       1.125 GHz
-total power                      156.9 mW      80.1 mW       82.5 mW       both rails carry 118 mA at 0.70 V
-                                                                           in 3.0
-memories                         122.8 mW      66.9 mW       67.9 mW       including the 56 mW added
-standard cells                   34.1 mW       13.2 mW       14.6 mW
-leakage, included above          2.2 mW        2.2 mW        2.2 mW
-VDD drop                         2.39 %        1.27 %        1.28 %        9.0 mV in 3.0, at an OST macro
-VSS drop                         2.20 %        1.26 %        1.27 %        8.9 mV in 3.0, at the same macro
-===============================  ============  ============  ============  ====================================
+===============================  ============  ============  ============  ============
+Figure                           Release 1.1   Release 2.0   Release 3.0   Release 4.0
+===============================  ============  ============  ============  ============
+clock                            1.0 GHz       1.0 GHz       1.125 GHz     1.125 GHz
+total power                      156.9 mW      80.1 mW       82.5 mW       82.3 mW
+memories, with the 56 mW added   122.8 mW      66.9 mW       67.9 mW       68.0 mW
+standard cells                   34.1 mW       13.2 mW       14.6 mW       14.3 mW
+leakage, included above          2.2 mW        2.2 mW        2.2 mW        2.2 mW
+VDD drop                         2.39 %        1.27 %        1.28 %        1.50 %
+VSS drop                         2.20 %        1.26 %        1.27 %        1.18 %
+===============================  ============  ============  ============  ============
+
+Both rails carry about 118 mA at 0.70 V in releases 3.0 and 4.0. Release
+3.0's worst drop is 9.0 mV on VDD and 8.9 mV on VSS, both at an OST macro.
+Release 4.0's is 10.5 mV on VDD at an OST macro and 8.2 mV on VSS at link 0's
+first elastic buffer, through a grid of 21 straps per rail over a core 19%
+smaller.
 
 Release 1.1's figures are those of run r22 on the release 1.0 layout, release
-2.0's of run r25 and release 3.0's of run r30.
+2.0's of run r25, release 3.0's of run r30 and release 4.0's of run r33.
 
 The drops of the levels add. The block takes its share of the 3% per rail at
 its own pins, and the chip's grid drop up to those pins must stay within what

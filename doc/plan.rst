@@ -969,6 +969,19 @@ placed. At 52% and 4:1 that fixes the core at 371.736 x 92.880 um (344 rows of
 the core. The hold-cell cap of 10% of standard-cell area is about 1,290 um2.
 The outline is frozen at RTL freeze.
 
+Release 4.0 is a derivative for the next chip revision, which stacks the four
+units in a shorter column and gives each a smaller strip. Its die is at most
+30,000 um2, and the core keeps 4:1 inside the same 2.16 um margin. That bounds
+the core's height at 83.9 um, so it takes 310 rows (83.700 um) and four times
+that width, 334.800 um (1,550 sites of 0.216 um). The die is then
+339.120 x 88.020 um, 29,849.3 um2, 18.3% below release 3.0's. Release 3.0's
+netlist, counted as above, fills 60.0% of the 28,023 um2 core at floorplan,
+and 60.3% with the spare cells (section *Spare cells*). The floorplan check
+holds it between 57% and 63%. The placed cells of run r33 and the macros
+fill 64.4% of the core, since repair, hold cells and the clock tree come on
+top (13,102 um2 of standard cells, taps and fill left out). The hold-cell
+cap of 10% of standard-cell area is about 1,310 um2.
+
 Planned size
 ------------
 
@@ -1179,6 +1192,19 @@ routed run, and sign-off's power and IR checks after it, with the workload
 run's activity. Figures that rest on the macros' typical-only views are
 estimates.
 
+Release 4.0 builds the same grid on its outline. Every stripe is given by
+layer, width, pitch and offset over the core, and the macro grid finds the
+memories by master, so the scripts need no change for a new outline. The
+block has 21 M9 straps per rail where release 3.0 had 23, and the same power
+flows through a core 19% smaller. The flow's analysis at placement (``make
+grid-drop``, every net at 20% activity and every memory at its full power,
+119 mW) reads 3.43% on VDD and 3.22% on VSS, against 2.68% and 2.29% for
+release 3.0's layout in the same analysis. That analysis overstates the
+load, so the straps are kept, and sign-off's figure on the workload decides.
+Sign-off reads 1.50% on VDD (10.5 mV, at an OST macro) and 1.18% on VSS
+(8.2 mV, at an elastic buffer) on release 4.0's layout (run r33), against
+1.28% and 1.27% on release 3.0's.
+
 Power
 =====
 
@@ -1186,7 +1212,8 @@ Sign-off measures power at TT on the bench's workload, with the activity of
 the gate-level run. Release 1.1 drew 156.9 mW there (run r22), and the
 target of release 2.0 and 3.0 is at most 125 mW. Release 2.0 drew 80.1 mW at
 1.0 GHz (run r25), and release 3.0 draws 82.5 mW at 1.125 GHz, with the
-workload run at 0.8889 ns (run r30). The split of that figure by kind,
+workload run at 0.8889 ns (run r30). Release 4.0, the same netlist on the
+smaller outline with the spare cells, draws 82.3 mW (run r33). The split of that figure by kind,
 unit and bank is in run record r24. Its main items:
 
 ==================================  ========
@@ -1258,6 +1285,112 @@ total, mW                           156.9        80.1
 The fixed memory power is now 70% of the total. The workload uses every
 memory port in the same share of cycles as before, and the clock pins draw
 in proportion.
+
+Spare cells
+===========
+
+Release 4.0 carries spare gates and flops in the base layers, so that a fault
+found after the base masks are made can be mended in metal alone. They are
+placed after global placement and the scan stitch, in clusters spread over
+the standard-cell area. Every input of a spare is tied to a tie cell of its
+cluster and every output is left open. The metal-only repair itself is a
+separate ECO and is not part of the release.
+
+Clusters and reach
+------------------
+
+A repair wire runs from the fault to a spare and back, so distance is counted
+along the wires. Every standard cell must lie within 25 um of the middle of a
+cluster. The core is cut into a grid of equal cells with one cluster aimed at
+the middle of each. The farthest point of a cell of width w and height h lies
+w/2 + h/2 from its cluster. We keep 1 um of the 25 um for the move from the
+grid point to free sites, and take the grid with the fewest cells that keeps
+w/2 + h/2 within 24 um. On the 334.800 x 83.700 um core this is 3 rows of 17
+cells, each 19.69 x 27.90 um, so a corner lies 23.80 um from its cluster.
+
+Each cluster goes into the free sites nearest its grid point, found in the
+rows after global placement with the macros, their halos and the placed cells
+taken out. Its widest cell goes first and the others are placed nearest to
+that one, so a cluster whose point falls on a memory moves off it in one
+piece. The eight clusters whose points fall on the OST stand just below it.
+
+Mix
+---
+
+Release 1.1's functional patch took 40 cells, 21 gates of logic and 19
+buffers beside the registers that it tapped. The mix is chosen so that a
+patch of that size finds most of its cells close by. The kit has no MUX2, and
+the AO22 is the cell that the design's clock muxes use.
+
+=======  =======================  =====  ====  =========================================
+Kind     Cell                     Count  Tie   Use
+=======  =======================  =====  ====  =========================================
+inv      ``INVx2_ASAP7_75t_SL``   2      low   polarity, and long wires in pairs
+buf      ``BUFx4f_ASAP7_75t_SL``  1      low   drives a repair wire to a far load
+delay    ``BUFx2_ASAP7_75t_R``    2      low   hold repair and taps on register outputs
+nand2    ``NAND2x1_ASAP7_75t_L``  2      high  logic, or an inverter with one input kept
+nor2     ``NOR2x1_ASAP7_75t_L``   2      low   logic, or an inverter with one input kept
+aoi22    ``AOI22x1_ASAP7_75t_L``  1      low   and-or logic, or a NAND2 with B kept
+oai22    ``OAI22x1_ASAP7_75t_L``  1      high  or-and logic, or a NOR2 with B kept
+xor2     ``XOR2x2_ASAP7_75t_L``   1      low   compares and parity
+mux2     ``AO22x1_ASAP7_75t_L``   1      low   a multiplexer with an inverter on select
+flop     ``SDFHx1_ASAP7_75t_R``   1      low   a state bit, which can join a scan chain
+tielo    ``TIELOx1_ASAP7_75t_R``  1            drives the 23 low inputs of its cluster
+tiehi    ``TIEHIx1_ASAP7_75t_R``  1            drives the 8 high inputs of its cluster
+=======  =======================  =====  ====  =========================================
+
+Every input rests at the value that leaves the rest of its gate transparent
+(high on NAND2 and OAI22, low elsewhere), so a repair reconnects only the
+inputs that it uses. The flop's D, SI, SE and clock are low, so it holds still
+and draws no clock power. Every cell is outside the cells that the flow bars,
+so the repair may use them all.
+
+The threshold flavor is a base layer and cannot change in a metal repair, so
+it is chosen now. The inverters and the strong buffer are SLVT, because a
+spare can lie 25 um from its load and these cells recover the delay of that
+wire at 1.125 GHz. The logic is LVT. The flop and the delay buffer are RVT,
+like nearly all of the design's flops, so that a new register launches no
+earlier than its neighbours and a hold fix gets a slow cell.
+
+==================  =====  ========  ==========================
+Item                Cells  Area um2  Share
+==================  =====  ========  ==========================
+one cluster         16     1.764
+51 clusters         816    90.0      0.69% of 13,102 um2
+of them SLVT        153
+of them tie cells   102    4.5
+==================  =====  ========  ==========================
+
+A usual budget for spares is 1% of the standard-cell area, about 130 um2
+here. The 51 clusters take 90.0 um2 and hold 714 gates, 17 patches of release
+1.1's size. The reach, not the budget, sets the number of clusters. A second
+flop per cluster would take another 18 um2, with little use, since that patch
+added no register.
+
+Protection and inventory
+------------------------
+
+The spares, their tie cells and tie nets (``spare_cNN_lo``, ``spare_cNN_hi``)
+are kept from sizing, removal and buffering by every repair, legalization and
+ECO round. The flops are kept so only from the clock tree on, because the
+tree builder stops on a register that it may not touch. Instance names are
+``spare_cNN_KIND_I``, for example ``spare_c07_nand2_0``. The spare flops have
+their clock tied low, so timing sees them as unclocked, and the flow's
+constraint check lets those pins alone through. They stay off the scan
+chains, and the scan check counts them apart. The spares count as standard
+cells in the cell census, the SLVT share, the hold-cell share and the power
+table, each as a class of its own.
+
+``make spares`` checks a layout against this plan: the grid's number of
+clusters, the mix of each cluster, every input on a tie cell of its own
+cluster at the planned level, no output connected, every cell placed and
+kept from repair, every cell of a cluster within 5 um of its middle, and every
+standard cell within 25 um of a cluster. It prints the table by kind and by
+cluster and ends with ``SPARES PASS`` or ``SPARES FAIL``. ``make
+spares-stages`` runs it on every stage from global placement on. ``make
+spares-case`` must fail on a layout with cluster 21 removed, with
+``spare_c37_nand2_1`` resized and with one input of ``spare_c50_aoi22_0``
+left floating. ``make gds`` draws the clusters in ``spares.png``.
 
 Scan
 ====

@@ -20,111 +20,113 @@ behaviour [doc/interface.rst](doc/interface.rst), the plan review
 
 ## Status
 
-**Release 3.0 runs clk_core at 1.125 GHz (888.9 ps), the word clock of a
-36 Gb/s lane pair, on release 2.0's outline, pins and pin order.** clk_half
-and `clk_half_out` run at 562.5 MHz and the receive clocks at 1.125 GHz +100
-ppm. What the block does per cycle and where the chip sees it are unchanged:
-the same function, the same cycle counts at the ports, and an abstract
-byte-equal to that of releases 1.0 to 2.0. Release 2.0's layout timed at the
-new grade failed 132 endpoints at SS in eight classes (run r27). The route
-table's range compare, a ripple chain about twenty cells deep, is now a tree
-of 4-bit groups proved equal to release 2.0's, and the rest closed in the
-layout: synthesis and repair at the new period, scan chains stitched by clock
-gate, which took the stitch hold buffers from 9,260 to a fifth of that, and
-the receive clocks' root cells placed by their pins (run r28). Each gated unit
-is now proved equal to its release 1.1 unit with the gates as enables.
+**Release 4.0 is release 3.0's design on an outline 18% smaller, with spare
+cells for metal-only changes.** The chip's next revision stacks the four
+units in a shorter column and gives each a smaller strip, so the die is
+339.120 x 88.020 um (29,849.3 um2, at most 30,000) where release 3.0's is
+376.056 x 97.200 um. The RTL, function, cycle counts, clocks and the 1.125
+GHz grade are release 3.0's, and the ports stand on the same edges in the
+same order at new positions. The floorplan was planned again for the
+shorter strip (the specification's Floorplan section, run r32): the OST
+stays on the router edge in two groups that clear the reorder buffer, which
+moves to the middle of the PHY edge, and each link's elastic buffers stand
+over its pins with rows for the pin registers between them. 816 spare cells
+in 51 clusters put every standard cell within 25 um of a cluster (the
+specification's Spare cells section). Release 3.0 stays the release for the
+present chip and is built from its commit `ee6c979`.
 
-The figures below come from the whole sign-off of commit `c8bdf60`'s
-layout, run r30 (`make signoff SIGNOFF_ARGS=--record`), which printed
-`SIGNOFF PASS` (30 passed; N/A: antenna, levels, faults, record) with the
-period goal judged (0.8889 ns, at most 0.8889), the power goal judged (82.5
-mW, at most 125) and the frozen check judged (ports, pins, pin order and
-outline unchanged against release 1.0); the own checks, the slack
-correlation, the abstract check and the Liberty check passed after it.
+The figures below come from the whole sign-off of commit `9f87e1f`'s
+layout, run r33 (`make signoff SIGNOFF_ARGS=--record`), which printed
+`SIGNOFF PASS` (30 passed; N/A: antenna, levels, faults, record) with the die
+area goals (29,849 um2, at most 30,000 and 36,553), the period goal (0.8889
+ns) and the power goal (82.3 mW, at most 125) judged, and the frozen check
+judged (ports and pin order unchanged against release 1.0). The own checks,
+the slack correlation and the abstract check passed after it. The Liberty
+check passed at TT and FF and failed at SS on one port (see below).
 `signoff/pending` is empty.
-
-**Release 3.0 is signed off.** `make signoff SIGNOFF_ARGS=--release`, run in
-a fresh clone of commit `ee6c979` with an empty build folder and the locked
-limits beside it, built the layout from the RTL (the same DEF as r30),
-rebuilt release 1.0 from its commit and printed `SIGNOFF PASS` (31 passed,
-the frozen, goals and record checks among them; N/A: antenna, levels,
-faults), and the own checks, the slack correlation and the abstract and
-Liberty checks passed after it, in 52 minutes (run r31). Its figures equal
-r30's. Later commits change only documents and the records.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_core period | at most 0.8889 ns (goal) | 0.8889 ns, 1.125 GHz (release 2.0: 1.0 ns) | sign-off goals, r30 |
-| power at TT (workload activity at 0.8889 ns) | at most 125 mW | 82.5 mW (release 2.0: 80.1 at 1.0 GHz), of which 67.9 mW macros (56 fixed by the specification) | sign-off power and goals, r30 |
-| setup, func, SS / TT / FF | >= 0 | +76.8 / +247.7 / +292.7 ps | sign-off slack, r30 |
-| hold, func, SS / TT / FF | >= 0 | +45.9 / +27.7 / +14.6 ps | sign-off slack, r30 |
-| setup, shift, SS / TT / FF | >= 0 | +551.3 / +599.7 / +629.0 ps | sign-off slack, r30 |
-| hold, shift, SS / TT / FF | >= 0 | +36.1 / +25.9 / +17.3 ps | sign-off slack, r30 |
-| skew within each domain, func, worst corner | 80 ps | clk_core 56.6, clk_half 14.4, rx0 49.3, rx1 45.1, ring 4.5 | own clock check, r30 |
-| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 297.8, clk_half 285.0, rx0 168.9, rx1 176.2, ring 130.7 | own clock check, r30 |
-| skew within each tree, shift, worst corner | 80 ps | 56.7 (clk_core) | own clock check, r30 |
-| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 316.6 (clk_core), 299.9 (clk_half) | own clock check, r30 |
-| clock-pin slew at TT | 60 ps | 38.4 ps | sign-off clocks, r30 |
-| electrical (slew, capacitance) | Liberty and SDC | pass at SS, TT and FF in both modes | sign-off electrical, r30 |
-| hold buffers and delay cells | under 10% of cell area | 2.62% (release 2.0: 6.78%) | own hold table, r30 |
-| SLVT cells | at most 32% | 8.96% | own cell census, r30 |
-| static IR drop | 3% per rail | 1.28% (9.0 mV) | sign-off ir, r30 |
-| accesses accepted per 1000 clk_half cycles | 1000 | 1000 | bench `test=workload`, r30 |
-| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r30 |
-| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (14 from the rx pins, bound 17) | bench latency monitors, r30 |
-| coverage, lines / branches | 90% / 90% | 98.2% / 97.5% | sign-off coverage, r30 |
-| mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r30 |
-| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off, r30 |
-| die area | at most 36,553 um2 | 36,552.6 um2 (376.056 x 97.200 um), abstract byte-equal to release 2.0 | sign-off goals, abstract check, r30 |
-| ports, pins, pin order, outline | unchanged | 0 changes against release 1.0 | sign-off frozen, r30 |
-| placed cells | estimate 50,000; corrected plan about 96,500 placed | 79,457 placed (67,234 synthesized; 86,144 and 66,779 in release 2.0) | sign-off placement, r30 |
-| clock gates | | 277 (271 clk_core, 3 each clk_rx0 and clk_rx1) | RTL |
-| Liberty models against the layout | 5 ps | within 5 ps at SS, TT and FF | own Liberty check, r30 |
+| die area | at most 30,000 um2 (goal), 36,553 (locked) | 29,849.3 um2 (339.120 x 88.020 um; release 3.0: 36,552.6) | sign-off goals, r33 |
+| ports and pin order | unchanged | 0 changes against release 1.0; abstract on release 3.0's edges, layers and order | sign-off frozen, abstract check, r33 |
+| clk_core period | at most 0.8889 ns (goal) | 0.8889 ns, 1.125 GHz | sign-off goals, r33 |
+| power at TT (workload activity at 0.8889 ns) | at most 125 mW | 82.3 mW (release 3.0: 82.5), of which 68.0 mW macros (56 fixed by the specification) | sign-off power and goals, r33 |
+| setup, func, SS / TT / FF | >= 0 | +41.6 / +227.4 / +281.5 ps | sign-off slack, r33 |
+| hold, func, SS / TT / FF | >= 0 | +47.0 / +32.2 / +17.4 ps | sign-off slack, r33 |
+| setup, shift, SS / TT / FF | >= 0 | +534.3 / +586.1 / +616.9 ps | sign-off slack, r33 |
+| hold, shift, SS / TT / FF | >= 0 | +23.7 / +15.4 / +13.4 ps | sign-off slack, r33 |
+| skew within each domain, func, worst corner | 80 ps | clk_core 58.4, clk_half 12.1, rx0 45.2, rx1 42.7, ring 10.5 | own clock check, r33 |
+| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 294.3, clk_half 291.7, rx0 158.0, rx1 158.5, ring 131.8 | own clock check, r33 |
+| skew within each tree, shift, worst corner | 80 ps | 58.4 (clk_core) | own clock check, r33 |
+| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 330.2 (clk_core), 289.3 (clk_half) | own clock check, r33 |
+| clock-pin slew at TT | 60 ps | 42.1 ps | sign-off clocks, r33 |
+| electrical (slew, capacitance) | Liberty and SDC | pass at SS, TT and FF in both modes | sign-off electrical, r33 |
+| hold buffers and delay cells | under 10% of cell area | 3.00% (release 3.0: 2.62%) | own hold table, r33 |
+| SLVT cells | at most 32% | 4.68% (release 3.0: 8.96%) | own cell census, r33 |
+| static IR drop | 3% per rail | 1.50% VDD (10.5 mV), 1.18% VSS | sign-off ir, r33 |
+| spare cells | every standard cell within about 25 um of a cluster, about 1% of cell area | 816 cells in 51 clusters, 90.0 um2 (0.69%), farthest cell 24.56 um | own spare inventory, r33 |
+| accesses accepted per 1000 clk_half cycles | 1000 | 1000 | bench `test=workload`, r33 |
+| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r33 |
+| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (13 from the rx pins, bound 17) | bench latency monitors, r33 |
+| coverage, lines / branches | 90% / 90% | 98.2% / 97.5% | sign-off coverage, r33 |
+| mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r33 |
+| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off, r33 |
+| placed cells | estimate 50,000; corrected plan about 96,500 placed | 80,555 placed, 816 of them spares (67,234 synthesized) | own cell census, r33 |
+| Liberty models against the layout | 5 ps | within 0.4 ps at every port but `lp_rsp_ready` hold at SS, 5.3 ps (listed miss) | own Liberty check, r33 |
 
-Releases 2.0 and 1.1 are still built by `make signoff` in a checkout of their
-commits `e5b078d` (record [runs/r25_release_2_0.rst](runs/r25_release_2_0.rst))
-and `385b4ef` ([runs/r22_release_1_1.rst](runs/r22_release_1_1.rst)), and
-release 1.0 by `make base` (its own commit's `make gds` at 8 threads, into
-`build/base/`) or by `make signoff` in a checkout of `4bbfbc5`
-([runs/r21_release_1_0.rst](runs/r21_release_1_0.rst)). Release 2.0's layout
-at the new grade is measured in
-[runs/r27_grade_measure.rst](runs/r27_grade_measure.rst), and release 3.0's
-runs and its comparison with release 2.0 are in
-[runs/r28_release_3_0.rst](runs/r28_release_3_0.rst).
+Release 3.0 is still built by `make signoff` in a checkout of its commit
+`ee6c979` (record [runs/r28_release_3_0.rst](runs/r28_release_3_0.rst)),
+releases 2.0 and 1.1 in checkouts of `e5b078d`
+([runs/r25_release_2_0.rst](runs/r25_release_2_0.rst)) and `385b4ef`
+([runs/r22_release_1_1.rst](runs/r22_release_1_1.rst)), and release 1.0 by
+`make base` (its own commit's `make gds` at 8 threads, into `build/base/`) or
+by `make signoff` in a checkout of `4bbfbc5`
+([runs/r21_release_1_0.rst](runs/r21_release_1_0.rst)). Release 4.0's
+floorplans are compared in
+[runs/r32_floorplan_4_0.rst](runs/r32_floorplan_4_0.rst), and its layout,
+sign-off and comparison with release 3.0 are in
+[runs/r33_release_4_0.rst](runs/r33_release_4_0.rst).
 
 The requirements' 50,000 placed cells was an estimate. The specification's
 Area and outline section gives the corrected planned size, with cells and
-flops by unit.
+flops by unit, and release 4.0's outline and utilization.
 
 ### Hold fixes by class
 
-Own hold table on r30 with sign-off's extracted FF parasitics, worst FF hold
+Own hold table on r33 with sign-off's extracted FF parasitics, worst FF hold
 slack in the mode that times each class (func for the first two, shift for
-the scan stitches), against release 2.0 (r25):
+the scan stitches), against release 3.0 (r30):
 
-| class | hold cells | hold-fix area | share of cell area | worst FF hold slack | release 2.0 |
+| class | hold cells | hold-fix area | share of cell area | worst FF hold slack | release 3.0 |
 |---|---|---|---|---|---|
-| core to half | 106 | 9.0 um2 | 0.07% | +31.1 ps | 448, 37.6 um2, +25.6 ps |
-| macro pins | 1,330 | 113.7 um2 | 0.88% | +18.6 ps | 1,249, 103.7 um2, +23.1 ps |
-| scan stitches | 1,876 | 139.1 um2 | 1.07% | +17.3 ps | 9,260, 717.7 um2, +14.8 ps |
+| core to half | 324 | 27.2 um2 | 0.21% | +27.5 ps | 106, 9.0 um2, +31.1 ps |
+| macro pins | 1,456 | 123.6 um2 | 0.94% | +18.6 ps | 1,330, 113.7 um2, +18.6 ps |
+| scan stitches | 2,191 | 162.2 um2 | 1.24% | +17.8 ps | 1,876, 139.1 um2, +17.3 ps |
 
-All hold buffers together take 340.2 um2, 2.62% of the standard-cell area.
-Release 2.0's stitcher took every clock gate on a clock path for the clock
-divider and chained flops across 277 gates' branches, each such stitch
-losing the common-path credit of the derates; release 1.1 had 4,394 stitch
-hold cells (333.7 um2), release 3.0 has less than half of that (run record
-r28).
+All hold buffers together take 393.6 um2, 3.00% of the standard-cell area.
 
 ### Closed
 
 - Specification, interface description, review table and integration notes
   in `doc/`, with the protocol models (`make model`).
 - RTL of the whole unit at full size, `SB_ENTRIES` = 6, with 277 clock gates.
-  RTL freeze holds: the outline is a core of 371.736 x 92.880 um in a die of
-  376.056 x 97.200 um. Release 3.0's one RTL change, the route table's tree
-  compare, was read against the specification before its first layout
-  (review rows V1 to V5) and is proved equal to release 2.0's compare
-  (`make check-route-compare`, in CI).
+  RTL freeze holds: release 4.0 has release 3.0's RTL unchanged. Release
+  3.0's one RTL change, the route table's tree compare, was read against the
+  specification before its first layout (review rows V1 to V5) and is proved
+  equal to release 2.0's compare (`make check-route-compare`, in CI).
+- Floorplan for the 334.800 x 83.700 um core, planned from the data flow
+  with each choice and the requirements' three known risks in the
+  specification, judged in five floorplans at placement and global route
+  before the first detailed route (run r32). The scripts find the macros by
+  master, the elastic buffers' links by their write clocks and the links'
+  pins by name, and re-space the pins from release 3.0's abstract.
+- Spare cells (`flow/spares.tcl`): 51 clusters of 16 cells (inverters,
+  buffers, NAND2, NOR2, AOI22, OAI22, XOR2, AO22, a flop and two tie cells),
+  placed after global placement in the free sites nearest each grid point,
+  inputs tied, outputs open, kept from every repair and ECO round. They are
+  there so that a fault found after the base masks can be mended in metal
+  alone. `make spares` checks them against the plan on any stage and fails
+  on its three bad layouts (`make spares-case`, in CI on the placed layout).
 - The gates: each gated unit and memory wrapper is proved sequentially equal
   to its release 1.1 unit with the gates taken as enables, and each of 20 bad
   inputs (a register behind a wrong gate, a wrong or late enable) fails its
@@ -149,22 +151,45 @@ r28).
 - Hand-off views (`make handoff`): abstract, netlists, SPEF, Liberty at SS, TT
   and FF, and both modes' SDC, each corner's model written in a session of
   its own. The small views are committed in `views/` and sign-off holds them
-  equal to the rebuilt ones. The abstract equals release 2.0's (`make
-  check-abstract-base`), and `make check-liberty` times each corner's model
-  against the flat layout.
+  equal to the rebuilt ones. `make check-abstract-order` holds the abstract
+  to release 3.0's pin edges, layers and order, buses together at one pitch,
+  and fails on six damaged abstracts (in CI). `make pin-table` writes the
+  integration notes' pin table, and `make check-liberty` times each corner's
+  model against the flat layout.
 - `make path-classes` reports the setup endpoints near failing by class and
   unit pair in each mode and corner.
 
 ![clk_core tree](doc/clock_tree.png)
 
-The pictures are written by `flow/picture.tcl` in `make gds` on r30: the
-layout with its macros, cells and supply straps (top), and the clk_core tree
-(trunk nets yellow, leaf nets green, buffers red) over the macros (above).
-The clock gates are marked in both.
+![spare cells](doc/spares.png)
+
+The pictures are written by `flow/picture.tcl` in `make gds` on r33: the
+layout with its macros, cells and supply straps (top), the clk_core tree
+(trunk nets yellow, leaf nets green, buffers red) over the macros, and the
+spare clusters, numbered (above). The clock gates are marked in the first
+two.
 
 ### Open and known weaknesses
 
-Nothing is open in sign-off. These are weaknesses that stay with release 3.0:
+Nothing is open in sign-off. Release 4.0 adds these misses and weaknesses:
+
+- The Liberty check fails at SS on one port: the model reads the hold check
+  at `lp_rsp_ready` 5.3 ps short of the flat layout (3.0 ps at TT), against
+  a tolerance of 5 ps. The difference is on the safe side and the other 511
+  ports agree within 0.4 ps; its cause was not found (run record r33).
+- Setup at SS has 41.6 ps where release 3.0 had 76.8 ps. The worst paths are
+  logic inside one unit (a transmit link's queue read, the successor table's
+  search), which the denser core placed less well.
+- Link 1's receive registers spread from its elastic buffers toward the ROB
+  and the core's link logic in the west half, and their 128 read-data nets
+  crowd the rows east of the ROB. Global routing closed there at 108% of the
+  detailed router's capacity in the tightest cell (run r32).
+- The spare inventory measures the reach to a cluster's middle, not to the
+  nearest spare of a kind; near the core's corners only three clusters lie
+  within 50 um. No metal-only repair was tried with the spares.
+- The new abstract and pin positions were not placed in a chip floorplan.
+
+These weaknesses stay from release 3.0:
 
 - The locked bench measures the advance latency only at a clk_core period of
   1.0 ns in the four-state simulator (review row V1): its remote model sets
@@ -212,7 +237,9 @@ Every result is rebuilt from the committed files and the installed tools.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: testbench with coverage and mutants, the flow through detailed placement from the current RTL with its checks, equivalence of the placed netlist, the early sign-off, the own checks and bad-input cases that run on RTL and placement, and the proofs with their bad inputs |
-| `make signoff` | builds the layout from the RTL, rebuilds release 1.0 from its commit for the frozen pins and outline, builds the hand-off views, runs the sign-off command, then the project's own checks, the slack correlation and the abstract and Liberty checks |
+| `make signoff` | builds the layout from the RTL, rebuilds release 1.0 from its commit for the frozen ports and pin order, builds the hand-off views, holds the abstract to release 3.0's pin order, runs the sign-off command, then the project's own checks (the spare inventory among them), the slack correlation and the Liberty check |
+| `make spares`, `spares-case`, `spares-stages` | the spare inventory on a layout, its bad layouts, and every stage from global placement on |
+| `make check-abstract-order`, `pin-table` | the abstract against release 3.0's pin edges, layers and order; the integration notes' pin table |
 | `make base` | release 1.0 rebuilt into `build/base/` and held to its record |
 | `make handoff`, `views`, `check-liberty` | hand-off views, their copy into `views/`, the Liberty models against the layout |
 | `make model` | the protocol models (outside CI) |
