@@ -578,3 +578,33 @@ Known weaknesses
 * The ``first_word`` gate of ``dmu_rx_link`` is not reached with a start
   word while a flit is open in any locked run, so a mutant of that enable
   term survives the bench and is caught only by its proof.
+
+Release 4.0
+===========
+
+Release 4.0 changes no RTL and no part of the bench, so every run above
+holds for it unchanged, and sign-off's bench, coverage, mutant and gate-level
+runs pass on its layout (run r33). Its new checks are on the layout, each
+with bad inputs that must fail it.
+
+=============================  ===============================================  =====================================
+Check                          Bad inputs                                       Where it runs
+=============================  ===============================================  =====================================
+``check-abstract-order``       two pins swapped, a pin on another edge, a bus   CI, on release 3.0's own abstract;
+                               split by a foreign pin, a bus reversed, a pin    ``make signoff`` on the new one
+                               off its track, a truncated file
+``spares``                     a cluster removed, a spare resized, a spare      CI, on the placed layout; own checks
+                               input left floating                              on the final layout
+constraint check of the flow   a functional register without a clock, which     with ``spares-case``
+                               the spare flops' tied clocks must not hide
+``check-floorplan``            a macro facing the core edge, a request pin on   CI
+                               the south edge
+=============================  ===============================================  =====================================
+
+The floorplan check now holds the utilization at floorplan within 3 points
+of 60%, judges only the nearest macro across a pin edge, and leaves the spare
+flops out of the scan chains. The bad cases of the clock and SLVT checks lift
+the final layout's dont_touch marks before they damage it, since on that
+layout they had failed as tool errors instead of on their damage. ``make
+own-check-cases`` on release 4.0's final layout, with sign-off's parasitics
+of run r33, printed that every check failed on its bad input.
