@@ -227,6 +227,25 @@ Static IR drop: 1.50% (10.5 mV) on VDD at OST bank 2's word B and 1.18%
 (8.2 mV) on VSS at link 0's first elastic buffer, against 1.28% and 1.27% in
 release 3.0. The limit is 3% per rail.
 
+Release run r34
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+``223d180``, with an empty build folder and the locked limits beside it, took
+56 minutes, built the same DEF as run r33 and printed::
+
+    BASE PASS: the rebuilt layout of 4bbfbc5 is the released one
+    ABSTRACT PASS: 523 signal pins on the edges, layers and order of release 3.0
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS dmu: 31 passed; not applicable: antenna, levels, faults
+    OWN CHECKS PASS on build/flow/6_eco.odb
+    CORRELATION PASS: each mode's hold margin covers the largest step
+    LIBERTY FAIL at SS: 1 differences over 5.0 ps in build/flow/handoff/dmu_SS.lib
+
+with the same figures as run r33, and the same Liberty miss at
+``lp_rsp_ready``, so the make command ended with an error after the
+sign-off had passed.
+
 What was not run
 ----------------
 

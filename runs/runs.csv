@@ -43,3 +43,4 @@ r32c_floorplan_c,"global route, elastic buffers over their pins, density target 
 r32d_floorplan_d,"routed layout, density 0.65, abutting reorder buffer pairs",+25.3 (flow at global route),0 (flow),+14.1 (flow func FF),"106% tightest, 0.3% of die over",3,12950.3 (flow),r32_floorplan_4_0.rst
 r32e_floorplan_e,"routed layout of release 4.0's floorplan without spares; sign-off --only slack,electrical",+31.3 (sign-off),0 (sign-off),+14.9 (sign-off),"108% tightest, 0.8% of die over",0,12989.1 (flow),r32_floorplan_4_0.rst
 r33_release_4_0_record,"whole sign-off of release 4.0 with --record (SIGNOFF PASS; die area, period and power goals and frozen judged; Liberty check failed at SS on lp_rsp_ready hold, 5.3 ps)",+41.6 (sign-off),0 (sign-off),+13.4 (sign-off shift FF),"108% tightest, 0.8% of die over (r32 E)",0,13102.1,r33_release_4_0.rst
+r34_release_4_0,"release sign-off of release 4.0 (SIGNOFF PASS from a clean clone of 223d180; frozen, goals and record judged; Liberty check failed at SS on lp_rsp_ready as in r33)",+41.6 (sign-off),0 (sign-off),+13.4 (sign-off shift FF),,0,13102.1,r33_release_4_0.rst

@@ -45,6 +45,16 @@ the slack correlation and the abstract check passed after it. The Liberty
 check passed at TT and FF and failed at SS on one port (see below).
 `signoff/pending` is empty.
 
+**Release 4.0 is signed off.** `make signoff SIGNOFF_ARGS=--release`, run in
+a fresh clone of commit `223d180` with an empty build folder and the locked
+limits beside it, built the layout from the RTL (the same DEF as r33),
+rebuilt release 1.0 from its commit and printed `SIGNOFF PASS` (31 passed,
+the frozen, goals and record checks among them; N/A: antenna, levels,
+faults). The own checks, the slack correlation and the abstract check passed
+after it, and the Liberty check failed at SS on the same port as in r33, so
+the make command ended with that miss, in 56 minutes (run r34). Later commits
+change only documents and the records.
+
 | target | limit | measured | source |
 |---|---|---|---|
 | die area | at most 30,000 um2 (goal), 36,553 (locked) | 29,849.3 um2 (339.120 x 88.020 um; release 3.0: 36,552.6) | sign-off goals, r33 |
