@@ -161,6 +161,7 @@ ROUTE_CTRL         valid, links, chip               as above
 TIMEOUT            the stored 20 bits               new timeout, used from the next clk_core cycle
 CYCLE              current cycle, tags in flight    ignored
 STAT_*             the count, saturating at 65535   clears the count, whatever the data
+REVISION           0x41 in release 4.1              ignored
 unlisted           0                                ignored
 =================  ===============================  =====================================================
 

@@ -569,12 +569,21 @@ Address           Name               Access  Contents
 0x84              STAT_RESEND        RC      expiries of the replay timer
 0x85              STAT_OVERFLOW      RC      flits lost to a full elastic buffer
 0x86              STAT_CLOSE_DROP    RC      CLOSE requests with a wrong cycle number
+0xFF              REVISION           RO      bits 7:4 major, bits 3:0 minor release
 ================  =================  ======  =====================================
 
 The status counters (RC) are 16-bit, saturating, read-only, and cleared by any
 write. Route entries reset to 0, TIMEOUT to 2048 and the counters to 0. Each
 route word is written through its own clock gate, with ``scan_en`` as the
 test enable.
+
+REVISION reads 0x41 in release 4.1 (major 4, minor 1), and bits 31:8 read 0.
+Writes to it are ignored. It is read with the same timing as every other
+register, since the value enters the read mux ahead of the read-result
+register. The value is a constant in the RTL. In the layout each of bits 7:0
+comes from its own gate input on a tie cell, so a later metal-only release can
+change the value without new base masks. Release 4.0 and earlier read 0 at
+0xFF, like any unlisted address.
 
 Resets
 ======

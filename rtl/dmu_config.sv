@@ -244,6 +244,7 @@ module dmu_config
         REG_STAT_RESEND: read_word = {16'd0, count_q[2]};
         REG_STAT_OVERFLOW: read_word = {16'd0, count_q[3]};
         REG_STAT_CLOSE_DROP: read_word = {16'd0, count_q[4]};
+        REG_REVISION: read_word = {24'd0, REVISION_MAJOR, REVISION_MINOR};
         default: ;
       endcase
     end
