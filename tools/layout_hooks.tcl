@@ -16,3 +16,9 @@ if {[info exists route_time_limit]} {
 # told to move no cells, which a routed layout cannot afford.
 set eco_repair_options {-skip_cell_moves}
 
+
+# TIMING MODEL
+# The model writer may time a gate's inputs one by one, as the layout's own
+# timing does for inputs that carry different signals.
+set gate_inputs_apart {set_joint_inputs 0}
+set gate_inputs_together {set_joint_inputs 1}
