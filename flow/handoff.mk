@@ -89,8 +89,9 @@ $(HANDOFF)/dmu_%.sdc: $(HANDOFF_SPEF) $(call handoff_stamped,flow/handoff_sdc.tc
 	MODE=$* $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 
 # TIMING MODELS
-# The functional mode at each corner, one session a corner.
-$(HANDOFF)/dmu_%.lib: $(HANDOFF)/dmu_func.sdc $(HANDOFF)/dmu_%.spef $(call handoff_stamped,flow/handoff_liberty.tcl)
+# The functional mode at each corner, one session a corner. The layout
+# tool's hooks say how it times a gate's inputs apart.
+$(HANDOFF)/dmu_%.lib: $(HANDOFF)/dmu_func.sdc $(HANDOFF)/dmu_%.spef $(call handoff_stamped,flow/handoff_liberty.tcl $(LAYOUT_TOOL_FILES))
 	CORNER=$* $(HANDOFF_RUN) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
 
 # COMMITTED VIEWS
