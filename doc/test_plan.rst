@@ -122,8 +122,9 @@ Run               Time   Contents
                          below the minimum with the remote at its bound, a duplicate after one
                          tag wrap, answers swept over the cycles around their own replay
                          expiry (see below)
-``ring``          1.9 s  every register kind, full ring rate, the next unit, frames during a
-                         core reset, ring stage in scan mode
+``ring``          1.9 s  every register kind, REVISION before and after a write of all ones
+                         and after a core reset, full ring rate, the next unit, frames during
+                         a core reset, ring stage in scan mode
 ``ppm_fast``      0.3 s  workload with both RX clocks 100 ppm fast and answers on random links
 ``ppm_slow``      0.7 s  the same, 100 ppm slow
 ``reset_core``    1.1 s  core resets: response waiting, 200 reads outstanding, flits cut by a
@@ -608,3 +609,71 @@ the final layout's dont_touch marks before they damage it, since on that
 layout they had failed as tool errors instead of on their damage. ``make
 own-check-cases`` on release 4.0's final layout, with sign-off's parasitics
 of run r33, printed that every check failed on its bad input.
+
+Release 4.1
+===========
+
+Release 4.1 adds the read-only REVISION register at 0xFF, which reads
+0x0000_0041 (*Register map*). The reference model returns the major and minor
+numbers there and ignores writes. It takes both numbers from the
+specification, not from the RTL's package, so a wrong constant in the RTL
+fails the bench. The bench is not locked for this release, and its changes
+are these:
+
+* ``ring`` reads REVISION after power-up, writes it with all ones as the
+  last frame of the register burst, reads every register back, and reads
+  REVISION again after the write and after the core reset of the run.
+* Reads and writes of unlisted addresses no longer use 0xFF. The burst of
+  ``ring`` writes 0xFE and one address drawn from 0x89 to 0xFD instead,
+  besides 0x87, 0x88 and words 5 to 7 of every route entry.
+* ``errors`` writes REVISION among the writes that must leave every status
+  count as it is.
+* The remote link model sets its receive periods, link states and quiet
+  windows in their declarations. Its initial block had set them after the
+  bench's own settings at time 0, which left the receive period at 1.0 ns
+  (review row V1).
+* The link-release sweep of ``reset_rx`` starts its reset 0.3 clk_core
+  periods after an edge, as it plans, instead of 0.3 ns, and checks the
+  start to 1 ps.
+
+==================================  ==============================================  ===========================
+Check                               Bad input and failure                           Where it runs
+==================================  ==============================================  ===========================
+REVISION in ``ring``                release 4.0's RTL (commit 223d180), which       ``make
+                                    reads 0 at 0xFF: ``REVISION reads 00000000      check-revision-case``,
+                                    after power-up, expected 00000041``             which also requires
+                                                                                    ``BENCH PASS`` of ``ring``
+                                                                                    on the current RTL
+==================================  ==============================================  ===========================
+
+With the remote's settings in their declarations, all twelve runs pass at a
+clk_core period of 0.8889 ns, both in the four-state simulator and in the
+Verilator build of the sign-off bench check, and every run measures all
+three latency kinds. Worst figures in the four-state simulator, in clk_core
+cycles:
+
+================  =======  ==========  =======  ====  =====
+Run               Request  First word  Advance  Pins  Close
+================  =======  ==========  =======  ====  =====
+``rates``,        9        8           4        14    8
+``order``
+other ten runs    9        8           4        13    8
+================  =======  ==========  =======  ====  =====
+
+The workload accepts 1000 per 1000 offered clk_half cycles at 0.8889 ns, and
+so do the two-link write and one OST bank phases of ``rates``.
+
+At the default period, sign-off's bench, coverage and mutant checks pass.
+Coverage is 875 of 891 lines and 388 of 398 branches, one more of each than
+in release 4.0, since the REVISION case of the read mux is reached. The
+mutants are caught as in release 4.0, 30 of 30 and 19 of 20 in control logic,
+with the same survivor (``prefer_link`` of ``dmu_rob`` stuck at 0).
+
+At periods far from the grade some reset runs still fail on times that the
+bench gives in ns. At 0.8 ns the power-up release of ``reset_all`` and
+``reset_sweep`` falls on a clk_core edge, so the exact release check races the
+first synchronizer stage. At 2.0 ns the link-release sweep of ``reset_rx``
+expects an answer captured 20 ns after the release to be taken, which is
+only 10 cycles there. Also at 2.0 ns, a read of 0x0C in the ring reset phase
+of ``reset_all`` returns route 0's control word (0x107), which we have not
+traced further. All runs pass at 0.95 and 1.05 ns.

@@ -184,6 +184,28 @@ check-successor-gate-case:
 	grep -m 2 "ERROR" $(CHECKS)/successor_gate_case/run.log
 	grep -q "dmu_successor: entry [0-9]* written behind a closed gate" $(CHECKS)/successor_gate_case/run.log
 
+# REVISION REGISTER
+# Release 4.0's RTL reads 0 at 0xFF, like any unlisted address, so the ring
+# run must fail on REVISION there. The same run must pass on the current RTL,
+# so the failure comes from the register and not from the bench.
+RELEASE_4_0_COMMIT = 223d180c58d3bb4ffc4827d35f24acf119550d3c
+REVISION_CASE = $(CHECKS)/revision_case
+
+.PHONY: check-revision-case
+
+check-revision-case:
+	@git cat-file -e $(RELEASE_4_0_COMMIT)^{commit} 2>/dev/null || { echo "check-revision-case: release 4.0's commit $(RELEASE_4_0_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(REVISION_CASE)
+	mkdir -p $(REVISION_CASE)/release_4_0 $(REVISION_CASE)/current
+	git archive $(RELEASE_4_0_COMMIT) rtl | tar -x -C $(REVISION_CASE)/release_4_0
+	$(call bench_list,$(addprefix $(REVISION_CASE)/release_4_0/,$(RTL_FILES)),$(BENCH_FILES),$(REVISION_CASE)/release_4_0/files.f)
+	! $(call bench_run,$(REVISION_CASE)/release_4_0/files.f,+test=ring,$(REVISION_CASE)/release_4_0/run.log)
+	grep -m 4 "ERROR" $(REVISION_CASE)/release_4_0/run.log
+	grep -q "ERROR: REVISION reads 00000000 after power-up, expected 00000041" $(REVISION_CASE)/release_4_0/run.log
+	$(call bench_list,$(RTL_FILES),$(BENCH_FILES),$(REVISION_CASE)/current/files.f)
+	$(call bench_run,$(REVISION_CASE)/current/files.f,+test=ring,$(REVISION_CASE)/current/run.log)
+	tail -1 $(REVISION_CASE)/current/run.log
+
 # POWER TABLE
 # The power table must refuse a cell that it cannot classify and a line of
 # the activity that it cannot read.

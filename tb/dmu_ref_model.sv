@@ -117,6 +117,7 @@ module dmu_ref_model;
       REG_STAT_RESEND: return 32'(saturate(count_resend));
       REG_STAT_OVERFLOW: return 32'd0;
       REG_STAT_CLOSE_DROP: return 32'(saturate(count_close_drop));
+      REG_REVISION: return {24'd0, REVISION_MAJOR, REVISION_MINOR};
       default: return regs[address];
     endcase
   endfunction

@@ -32,8 +32,10 @@ module dmu_remote (
   int rx_gap_permille = 0;                 // idle words inside and between response flits
   bit hold = 0;                            // park responses until release_held
   bit scramble = 0;                        // random words on both links
-  bit link_down [2];                       // responses leaving now may be lost to a reset
-  real rx_period [2];
+  // Set in the declarations, not in an initial block, so that the bench's own settings
+  // at time 0 win whatever order the simulator starts the initial blocks in.
+  bit link_down [2] = '{0, 0};             // responses leaving now may be lost to a reset
+  real rx_period [2] = '{1.0, 1.0};
 
   // ONE-SHOT FAULTS
   int drop_request_next = 0;
@@ -51,8 +53,8 @@ module dmu_remote (
   int timed_seq = -1;                      // the first answer to this access waits for send_timed
   bit timed_held = 0;
   bit timed_queued = 0;
-  realtime quiet_from [2];                 // no other flit starts on the link in this window
-  realtime quiet_to [2];
+  realtime quiet_from [2] = '{-1.0e9, -1.0e9};   // no other flit starts on the link in this window
+  realtime quiet_to [2] = '{-1.0e9, -1.0e9};
 
   // RECENT DELIVERIES, WHICH A LINK RESET CAN STILL LOSE
   typedef struct {
@@ -138,10 +140,6 @@ module dmu_remote (
       header_waiting[i] = 0;
       header[i] = 96'd0;
       header_time[i] = 0.0;
-      link_down[i] = 0;
-      rx_period[i] = 1.0;
-      quiet_from[i] = -1.0e9;
-      quiet_to[i] = -1.0e9;
     end
     rx0_data = 64'd0;
     rx0_valid = 0;

@@ -1754,6 +1754,7 @@ module dmu_tb;
     reg_write(REG_CYCLE, 32'hFFFF_FFFF);
     reg_write(REG_STAT_OVERFLOW, 32'd0);
     reg_write(8'h87, 32'd0);
+    reg_write(REG_REVISION, 32'hFFFF_FFFF);
     check_counters();
     reg_write(REG_STAT_CRC_ERR, 32'hFFFF_FFFF);
     check_counters();
@@ -2131,14 +2132,24 @@ module dmu_tb;
   endtask
 
   // RING
+  task automatic revision_check(input string when);
+    logic [31:0] value;
+    ring.read_reg(0, REG_REVISION, value);
+    if (value !== model.read_value(REG_REVISION, 0))
+      fail($sformatf("REVISION reads %h %s, expected %h", value, when, model.read_value(REG_REVISION, 0)));
+  endtask
+
   task automatic test_ring();
     logic [7:0] addresses[$];
     logic [31:0] values[$];
     logic [31:0] value;
     int id;
     start('{0});
+    revision_check("after power-up");
 
     // every register kind, then read back
+    // REVISION is written last, so that a write of it that leaks into another register is
+    // read back. The unlisted addresses above 0x88 are 0xFE and one drawn from 0x89 to 0xFD.
     for (int i = 0; i < 16; i++)
       for (int k = 0; k < 8; k++) begin
         addresses.push_back(8'(8 * i + k));
@@ -2148,11 +2159,16 @@ module dmu_tb;
       addresses.push_back(8'(a));
       values.push_back(a == 8'h80 ? 32'(TIMEOUT_MIN + random32() % 4000) : random32());
     end
-    addresses.push_back(8'hFF);
+    addresses.push_back(8'h89 + 8'(random32() % 117));
     values.push_back(random32());
+    addresses.push_back(8'hFE);
+    values.push_back(random32());
+    addresses.push_back(REG_REVISION);
+    values.push_back(32'hFFFF_FFFF);
     reg_writes(addresses, values, 4);
     foreach (addresses[i])
       reg_check(addresses[i], model.read_value(addresses[i], 0));
+    revision_check("after a write of all ones");
 
     // traffic through whatever routes the random values made
     program_routes('{0});
@@ -2211,6 +2227,7 @@ module dmu_tb;
     program_routes('{0});
     wait_drain();
     reg_check(REG_TIMEOUT, TIMEOUT_RESET);
+    revision_check("after a core reset");
     traffic(40, 500, 0, 0);
     close_and_wait();
     scan_mode_ring();
@@ -2479,8 +2496,8 @@ module dmu_tb;
       fall = $realtime + 1.3 * period;
       rise = fall + length;
       remote.release_held(rise + (k - 2.5) * rx_period[link]);
-      rx_reset(link, RX_RESET_MIN, 0.3);
-      if (link_reset_fall[link] != fall)
+      rx_reset(link, RX_RESET_MIN, 0.3 * period);
+      if (link_reset_fall[link] < fall - 0.001 || link_reset_fall[link] > fall + 0.001)
         fail("bench: link reset did not start when planned");
       while (model.acc[s].answered < 0.0 && model.acc[s].maybe_answered < 0.0)
         wait_cycles(2);

@@ -47,6 +47,11 @@ package dmu_tb_pkg;
   localparam logic [7:0] REG_STAT_RESEND = 8'h84;
   localparam logic [7:0] REG_STAT_OVERFLOW = 8'h85;
   localparam logic [7:0] REG_STAT_CLOSE_DROP = 8'h86;
+  localparam logic [7:0] REG_REVISION = 8'hFF;
+
+  // RELEASE READ FROM REVISION
+  localparam logic [3:0] REVISION_MAJOR = 4'd4;
+  localparam logic [3:0] REVISION_MINOR = 4'd1;
 
   // RING COMMANDS
   localparam logic [1:0] RING_NOP = 2'd0;
