@@ -2,7 +2,7 @@ FORMAL = build/formal
 FORMAL_JOBS ?= 4
 FORMAL_ENV = TMPDIR=/tmp
 
-.PHONY: formal formal-cases formal-proofs formal-bad-inputs
+.PHONY: formal formal-cases formal-proofs formal-bad-inputs formal-revision formal-revision-case
 
 # GATE EQUIVALENCE AGAINST RELEASE 1.1
 # Each unit of release 2.0 is compared with its release 1.1 unit from one
@@ -224,6 +224,46 @@ FORMAL_EXPECTED_rx_first_word_open_flit = checks FAIL start_word FAIL
 FORMAL_EXPECTED_rx_first_word_inverted = checks FAIL start_word FAIL
 FORMAL_EXPECTED_rx_first_word_sof_stuck = checks FAIL start_word PASS
 FORMAL_EXPECTED_link_out_slot_first = link_out FAIL rob_bound PASS rob_spaced PASS
+
+# REVISION REGISTER
+# Release 4.1's register file against release 4.0's (commit 223d180, read from
+# the history), with every read of 0xFF left out by an assumption, and the
+# value that a read of 0xFF returns. The bad case moves REVISION to 0xFE.
+REVISION_BASE = 223d180
+REVISION_CASE = s/REG_REVISION = 8'hFF;/REG_REVISION = 8'hFE;/
+
+# Runs both checks in folder $(1) on the register file of folder $(2).
+define revision_run
+	@rm -rf $(1)
+	@mkdir -p $(1)/gold
+	for file in dmu_pkg dmu_config; do \
+		git show $(REVISION_BASE):rtl/$$file.sv > $(1)/gold/$$file.sv || exit 1; \
+	done
+	REVISION_OUT=$(1) GOLD_FILES="$(1)/gold/dmu_pkg.sv $(1)/gold/dmu_config.sv rtl/dmu_sync.sv" \
+	GATE_FILES="$(2)/dmu_pkg.sv $(2)/dmu_config.sv rtl/dmu_sync.sv" \
+		yosys -q -l $(1)/miter.log -c formal/revision.tcl > /dev/null || { tail -5 $(1)/miter.log; exit 1; }
+	@mkdir -p $(1)/run
+	cp $(1)/miter.il $(1)/run/
+	sed 's|^formal/|$(CURDIR)/formal/|' formal/revision.sby > $(1)/run/revision.sby
+	cd $(1)/run && $(FORMAL_ENV) sby -f revision.sby > sby.log 2>&1 || true
+	@echo "value $$(cat $(1)/value) equivalence $$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(1)/run/sby.log | tail -1)" > $(1)/result
+	@cat $(1)/result
+endef
+
+formal-revision:
+	$(call revision_run,$(FORMAL)/revision/proof,rtl)
+	@grep -qx "value PASS equivalence PASS" $(FORMAL)/revision/proof/result || { echo "REVISION FAIL"; exit 1; }
+	@echo "REVISION PASS: 0xFF reads 0x41, every other access as in release 4.0"
+
+formal-revision-case:
+	@rm -rf $(FORMAL)/revision/case_rtl
+	@mkdir -p $(FORMAL)/revision/case_rtl
+	cp rtl/dmu_pkg.sv rtl/dmu_config.sv $(FORMAL)/revision/case_rtl/
+	sed -i "$(REVISION_CASE)" $(FORMAL)/revision/case_rtl/dmu_pkg.sv
+	! cmp -s rtl/dmu_pkg.sv $(FORMAL)/revision/case_rtl/dmu_pkg.sv
+	$(call revision_run,$(FORMAL)/revision/case,$(FORMAL)/revision/case_rtl)
+	@grep -qx "value FAIL equivalence FAIL" $(FORMAL)/revision/case/result || { echo "REVISION CASE FAIL: the case passed a check"; exit 1; }
+	@echo "REVISION CASE PASS: REVISION at 0xFE fails both checks"
 
 # TARGETS
 formal-proofs: $(patsubst %,$(FORMAL)/proofs/%.result,$(EQUIVALENCE_PROOFS) $(FORMAL_TASK_PROOFS))
