@@ -83,27 +83,55 @@ proc highlight_gates {} {
 }
 
 # SPARE CLUSTERS
-# The spare cells stand out in one colour, and each cluster is labelled with
-# its number beside its cells.
+# Free spare cells stand out in one colour and used ones in another. Each
+# cluster is labelled with its number beside its cells, and with the kinds of
+# its used cells on a second line, since a single cell is hard to see at the
+# picture's scale. A gate or flop is used when its output is on a net, and a
+# tie cell when its net reaches beyond the spares of its cluster.
+proc spare_used {inst cluster} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![string match TIE* [[$inst getMaster] getName]]} { return 1 }
+        if {[llength [[$iterm getNet] getBTerms]]} { return 1 }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![string match spare_c${cluster}_* [[$load getInst] getName]]} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc highlight_spares {} {
     global resolution
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set clusters [dict create]
+    set used [dict create]
     foreach inst [$block getInsts] {
-        if {![regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} continue
-        gui::highlight_inst [$inst getName] 3
+        if {![regexp {^spare_c(\d+)_([a-z0-9]+)_} [$inst getName] -> cluster kind]} continue
+        if {[spare_used $inst $cluster]} {
+            gui::highlight_inst [$inst getName] 1
+            dict lappend used $cluster $kind
+        } else {
+            gui::highlight_inst [$inst getName] 3
+        }
         set box [$inst getBBox]
-        dict lappend clusters $cluster [$box xMax] [$box yMax]
+        dict lappend clusters $cluster [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
     if {![dict size $clusters]} { error "picture: no spare cells in $::env(DEF)" }
-    dict for {cluster corners} $clusters {
-        set x [tcl::mathfunc::max {*}[lmap {x y} $corners { set x }]]
-        set y [tcl::mathfunc::max {*}[lmap {x y} $corners { set y }]]
-        add_label -position [list [expr {double($x) / $dbu + 3 * $resolution}] [expr {double($y) / $dbu}]] \
+    dict for {cluster boxes} $clusters {
+        set left [tcl::mathfunc::min {*}[lmap {x0 y0 x1 y1} $boxes { set x0 }]]
+        set bottom [tcl::mathfunc::min {*}[lmap {x0 y0 x1 y1} $boxes { set y0 }]]
+        set right [tcl::mathfunc::max {*}[lmap {x0 y0 x1 y1} $boxes { set x1 }]]
+        set top [tcl::mathfunc::max {*}[lmap {x0 y0 x1 y1} $boxes { set y1 }]]
+        add_label -position [list [expr {double($right) / $dbu + 3 * $resolution}] [expr {double($top) / $dbu}]] \
             -color "#0030c0" -size 6 "c[scan $cluster %d]"
+        if {[dict exists $used $cluster]} {
+            set x [expr {($left + $right) / 2.0 / $dbu}]
+            set y [expr {double($bottom) / $dbu - 6 * $resolution}]
+            add_label -position [list $x $y] -color "#b06000" -size 6 "[join [lsort [dict get $used $cluster]]] used"
+        }
     }
-    return [dict size $clusters]
+    list [dict size $clusters] [llength [concat {*}[dict values $used]]]
 }
 
 # DRAWING
@@ -123,7 +151,8 @@ proc draw {} {
 
     if {$view eq "spares"} {
         # SPARES
-        puts "picture: [highlight_spares] spare clusters"
+        lassign [highlight_spares] clusters used
+        puts "picture: $clusters spare clusters, used spares $used"
     } elseif {$view eq "layout"} {
         # LAYOUT
         # The straps on M5 and M6 are drawn faintly over the cells.
