@@ -399,21 +399,27 @@ The remote chip must answer each READ and each WRITE with one RESPONSE flit,
 on either link, within 1,500 ns of the last word of the access's header flit
 leaving the TX pins, its own queues included. The bound is measured to the
 last word of the RESPONSE at the RX pins. Two fixed times of the unit rest
-on it, both in clk_core cycles.
+on it, both in clk_core cycles. The bound itself is a time, and at 1.125 GHz
+it takes 1,688 clk_core cycles (1,500 ns over 0.8889 ns, rounded up). The
+table gives the figures of releases 3.0 and 4.0 at that clock.
 
 =================================  ===========  ===========================================  ======
 Fixed time                         Length       What it must outlast                         Margin
 =================================  ===========  ===========================================  ======
-TIMEOUT_MIN, the shortest timeout  2048         the longest send to answer, 1,562            486
-drain window after a core reset    2048         the last answer to an access sent before     557
-                                                the reset, 1,518 after ``rst_core_n``
+TIMEOUT_MIN, the shortest timeout  2048         the longest send to answer, 1,750            298
+drain window after a core reset    2048         the last answer to an access sent before     369
+                                                the reset, 1,706 after ``rst_core_n``
                                                 falls, where the drain ends 2,075 or more
                                                 after the fall
 =================================  ===========  ===========================================  ======
 
 The send-to-answer time adds the TX queue wait (up to 50 cycles) and the
-receive path (12 cycles) to the 1,500 ns (*dmu specification*, sections
-*Replay* and *Core reset*). A larger TIMEOUT lengthens neither the bound nor
+receive path (12 cycles) to the 1,688 cycles of the bound (*dmu
+specification*, sections *Replay* and *Core reset*). Both margins hold, with
+265 ns and 328 ns to spare, and TIMEOUT_MIN lasts about 1,820 ns. Releases up
+to 2.0 run clk_core at 1.0 GHz, where the bound takes 1,500 cycles, the
+longest send to answer 1,562 and the last answer after a core reset 1,518,
+with margins of 486 and 557. A larger TIMEOUT lengthens neither the bound nor
 the drain window, so the bound applies whatever TIMEOUT holds.
 
 The bound is a hard integration requirement. Beyond it the block is outside

@@ -480,25 +480,34 @@ retire takes the bank first and the send waits, by which time the bit is
 clear.
 
 TIMEOUT_MIN is above the longest time from a send to its answer, so a re-send
-never overlaps a live copy of the same access.
+never overlaps a live copy of the same access. The integration notes bound
+the remote's answer at 1,500 ns, from the last header word at the TX pins to
+the response's last word at the RX pins. That bound is a time, so the number
+of clk_core cycles that it takes depends on the clock. At 1.125 GHz it takes
+1,688 cycles (1,500 ns over 0.8889 ns, rounded up). The 1.0 GHz column applies
+to releases up to 2.0.
 
-===================================================  ======================
-Part of the longest send-to-answer time              clk_core cycles
-===================================================  ======================
-link queues ahead of the header, 24 flits            48
-queue to last header word at the pins                2
-remote, to the response's last word at the RX pins   1,500
-receive path to the ROB write                        12
-total                                                1,562
-===================================================  ======================
+=========================================  =================  ===============
+Part of the longest send-to-answer time    Cycles, 1.125 GHz  Cycles, 1.0 GHz
+=========================================  =================  ===============
+link queues ahead of the header, 24 flits  48                 48
+queue to last header word at the pins      2                  2
+remote, 1,500 ns                           1,688              1,500
+receive path to the ROB write              12                 12
+total                                      1,750              1,562
+margin to TIMEOUT_MIN (2048)               298                486
+=========================================  =================  ===============
 
 A send starts the count when the access enters its link's core-side queue.
 Ahead of it on that link there can be the TX queue (8 flits), the flit being
 handed over and a write's data flit (2), 3 queued accesses (6) and, taking
 turns with the 4 accesses, 4 sends from the send slot (8).
-The margin to TIMEOUT_MIN is 486 clk_core cycles. Because only one access per
-address is on the wire, a re-send of a read or a write gives the same result as
-the original.
+
+At 1.125 GHz TIMEOUT_MIN lasts 1,820 ns and the margin is 298 clk_core cycles
+(265 ns), so the minimum still holds. It holds for clk_core periods down to
+0.756 ns (about 1.32 GHz), below which the remote's 1,500 ns exceed 1,985
+cycles. Because only one access per address is on the wire, a re-send of a
+read or a write gives the same result as the original.
 
 Configuration ring
 ==================
@@ -639,7 +648,8 @@ the release edges, since the first clk_half edge after it is A+3. The stretch
 (``RESET_STRETCH`` = 7 clk_core cycles) keeps the clk_core and clk_half logic
 in reset for the clk_half edges A+3, A+5 and A+7, and both resets release on
 the clk_half edge A+9. The low phase of clk_half at the second pulse can last
-2 clk_core cycles, so one clk_half period can last 3 ns.
+2 clk_core cycles, so one clk_half period can last 3 clk_core cycles
+(2.67 ns at 1.125 GHz, 3 ns at 1.0 GHz).
 
 In four-state simulation of the power-up reset, the synchronized reset is known
 after the second clk_core edge, clk_half is 0 through edge 4 and first rises at
@@ -662,8 +672,11 @@ A TX link in the middle of a flit when the reset arrives may send only its
 word 0, or a WRITE header without its data flit. The drain window outlasts the
 remote response bound. The last word leaves a TX link at most 6 cycles after
 ``rst_core_n`` falls, and its answer reaches the response checks at most
-1,500 + 12 cycles later, at cycle 1,518. The drain ends at least
-16 + 2 + 9 + 2,048 = 2,075 cycles after the fall, a margin of 557 cycles.
+1,688 + 12 cycles later, by cycle 1,706, since the remote's 1,500 ns take
+1,688 cycles at 1.125 GHz (section *Replay*). The drain ends at least
+16 + 2 + 9 + 2,048 = 2,075 cycles after the fall, a margin of 369 cycles
+(328 ns). At 1.0 GHz, in releases up to 2.0, the answer arrives by cycle 1,518
+and the margin is 557 cycles.
 
 The ring stage is not reset. An addressed frame passes with TAKEN clear and hop
 decremented while the core is in reset, as the ring stage sees it through
@@ -727,8 +740,9 @@ figure is taken within a design cycle.
 Round trip at full rate
 -----------------------
 
-The times below are at 1.0 GHz. At release 3.0's 1.125 GHz every time in
-this section scales by 0.8889, and the limits in cycles stay as they are.
+The derivation below is at 1.0 GHz, the clock of releases up to 2.0. At
+1.125 GHz every time in it scales by 0.8889 and the limits in cycles stay as
+they are. The two tables give the limits at both clocks.
 
 Let T be the round trip of a sent access, from its tag allocation to its ROB
 write. The remote's own time is T less about 16 clk_core cycles (4 from
@@ -745,14 +759,14 @@ flight until the held one retires, about 2T after its allocation. The count
 just before that retirement is 1 + (2T - 2 ns) / (2 ns), which must not exceed
 512, so T <= 512 ns.
 
-========================================  ===================
-Workload                                  Tag limit on T
-========================================  ===================
-no same-address pairs (f = 0)             1022 ns
-adjacent pairs, every access paired       512 ns
-pairs at any fraction f > 0, f = 1/2      512 ns
-chains of k adjacent accesses             about 1024 / k ns
-========================================  ===================
+====================================  =========================  =======================
+Workload                              Tag limit on T, 1.125 GHz  Tag limit on T, 1.0 GHz
+====================================  =========================  =======================
+no same-address pairs (f = 0)         908.4 ns                   1022 ns
+adjacent pairs, every access paired   455.1 ns                   512 ns
+pairs at any fraction f > 0, f = 1/2  455.1 ns                   512 ns
+chains of k adjacent accesses         about 910 / k ns           about 1024 / k ns
+====================================  =========================  =======================
 
 A single pair is enough to reach the limit, so it does not depend on f.
 
@@ -762,22 +776,22 @@ together therefore hold about T / (2 ns) pending addresses, whatever the
 pairing. With addresses spread evenly over the 8 banks this is T / (16 ns) per
 bank, so the limit is T <= 16 ns x ``SB_ENTRIES``.
 
-==============  =====================
-``SB_ENTRIES``  Scoreboard limit on T
-==============  =====================
-6               96 ns
-8               128 ns
-12              192 ns
-==============  =====================
+==============  =====================  ===================
+``SB_ENTRIES``  Limit on T, 1.125 GHz  Limit on T, 1.0 GHz
+==============  =====================  ===================
+6               85.3 ns                96 ns
+8               113.8 ns               128 ns
+12              170.7 ns               192 ns
+==============  =====================  ===================
 
 The scoreboard binds first. A workload with same-address pairs keeps full rate
-up to a round trip of 96 ns with ``SB_ENTRIES`` = 6 and addresses that visit
-the banks in turn, for the bench's adjacent pairs and for f = 1/2 alike. With
-random addresses the fullest bank exceeds the mean, so such a workload needs a
-shorter round trip, for example 48 ns for a mean of 3 per bank. Beyond the
-limit the rate falls to about 96 ns / T of full rate, which is 160 permille at
-T = 600 ns. The tag limit binds first only for chains of 8 or more, or while
-the router holds ``lp_rsp_ready`` low.
+up to a round trip of 96 ns (85.3 ns at 1.125 GHz) with ``SB_ENTRIES`` = 6 and
+addresses that visit the banks in turn, for the bench's adjacent pairs and for
+f = 1/2 alike. With random addresses the fullest bank exceeds the mean, so such
+a workload needs a shorter round trip, for example 48 ns for a mean of 3 per
+bank. Beyond the limit the rate falls to about 96 ns / T of full rate, which is
+160 permille at T = 600 ns. The tag limit binds first only for chains of 8 or
+more, or while the router holds ``lp_rsp_ready`` low.
 
 Latency
 =======
@@ -894,7 +908,9 @@ the shortest way to the five root muxes. Setup uncertainty is 3% of the period a
 10 ps. Timing uses 5% OCV at SS, TT and FF. clk_rx0 and clk_rx1 are
 1.125 GHz with 100 ppm and are timed at the fast end. Releases up to 2.0 ran
 clk_core at 1.0 ns, clk_half at 2.0 ns and the receive clocks at 0.9999 ns.
-Every budget in cycles is the same at both grades.
+Every budget in cycles is the same at both grades. The remote's answer bound
+is a time, 1,500 ns, so the cycles that it takes and the margins that rest on
+it differ between the grades (sections *Replay* and *Core reset*).
 
 ======  ===========  ===========  ===================================
 Mode    scan_mode    scan_en      Clocks
@@ -909,6 +925,19 @@ gates are ICG cells behind ``dmu_clock_gate``, with the test enable on
 ``scan_en``. With ``scan_mode`` at 1 the reset synchronizers' outputs are held
 inactive, so the reset pins are ignored and every domain runs on scan_clk out
 of reset (the ring stage then passes bytes one scan_clk edge later).
+
+In shift ``clk_half_out`` carries scan_clk, not divided, through a copy of
+the clk_half root mux beside the pin, with shift-only buffers ahead of its
+scan input. No port is timed from it in shift. The tester strobes it with the
+other shift outputs, in the last 4 ns before the next rising edge of
+scan_clk, and reads it low in every cycle. Its falling edge leaves the
+scan_clk pin at mid-period, so it has 1 ns less the 300 ps of uncertainty to
+reach the pin before the strobe, where a data output has 5.7 ns. Its rising
+edge must come after the registers' clock edge, which closes the strobe
+window. The check assumes that scan_clk is high for the first half of its
+period, as the constraints define it. A tester clock that stays high longer
+takes the difference from the falling edge's margin (534.3 ps at SS on
+release 4.0).
 
 Release 2.0 gates the clock of every memory port and of the register banks
 that are written in a small share of cycles (section *Power*). Each gate is a
@@ -948,8 +977,8 @@ clk_core and clk_half                  synchronous, timed both ways in one clk_c
 Every clk_core signal that a clk_half register samples comes from a copy that
 is loaded only on the clk_core edge between two clk_half edges. It is then
 settled a full clk_core period before the clk_half edge, in simulation as in
-silicon, so each path between the two clocks is a single-cycle path of 1 ns
-and none needs a multicycle exception.
+silicon, so each path between the two clocks is a single-cycle path of one
+clk_core period (0.8889 ns) and none needs a multicycle exception.
 
 Area and outline
 ================
