@@ -11,8 +11,13 @@ G8 are the risks of release 2.0's clock gates, with the findings of a review
 of the gating RTL against the specification and release 1.1's RTL. V1 to V5
 come from a review of release 3.0's RTL change, the route table's tree
 compare, read from a clean start against the specification before its
-first layout. Each serious finding is covered by a testbench run, a model
-check or a proof.
+first layout. W1 to W5 come from a read of release 4.1's RTL change, the
+REVISION register, from a clean start against the specification before its
+layout. P1 to P3 were found when every time that the documents give in ns
+was counted again in clk_core cycles at release 3.0's 1.125 GHz. F1
+concerns the shift timing of ``clk_half_out`` in release 4.0's sign-off, read
+against the sign-off reports of releases 1.0 to 4.0. Each serious finding is
+covered by a testbench run, a model check or a proof.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
 
@@ -375,3 +380,128 @@ message model and the pipeline model.
      - remark
      - Kept, with the proof as the guard against a later edit.
      - ``make check-route-compare``.
+   * - W1
+     - The bench's ring run writes a random word to 0xFF and reads it back,
+       and its reference model still treats 0xFF as an unlisted address. On
+       release 4.1's RTL the run prints ``register ff reads 00000041,
+       expected 00000000`` and ends with BENCH FAIL. The same run passes on
+       release 4.0's RTL, and the other eleven runs pass on both.
+     - serious
+     - The RTL follows the specification, so the bench changes with it. The
+       bench package gets REVISION at 0xFF, and the model's read returns
+       0x41 there while writes to it stay ignored. With that change the ring
+       run passes on release 4.1's RTL.
+     - ``test=ring``, which then checks the value and that a write to 0xFF
+       is ignored.
+   * - W2
+     - An address other than 0xFF, or a write to 0xFF, could now read or
+       change what it did not in release 4.0. 0xFF has ``addr_q[7]`` set and
+       selects entry 15, word 7, so a wider decode could open a route word
+       gate, clear a counter or move TIMEOUT. Route words 8i + 5 to 8i + 7
+       and addresses 0x87 to 0xFE must still read 0.
+     - remark
+     - No failing case. Release 4.1's register file is proved equal to
+       release 4.0's from one common state, for every input sequence without
+       a read of 0xFF (writes to 0xFF and resets included), with the route
+       table, TIMEOUT, the acknowledge and the read result compared.
+     - ``make formal-revision``, and ``make formal-revision-case``, in
+       which REVISION at 0xFE fails both checks.
+   * - W3
+     - A read of 0xFF could return other bits, return a cycle late, or
+       depend on reset, scan or an unknown state.
+     - remark
+     - No failing case. The value enters the read mux ahead of the
+       read-result register, so it is captured in the same cycle as any
+       other register. The read word at 0xFF is proved to be 0x00000041
+       for every stored state. REVISION adds no register, so reset, the scan
+       chains and the route word gates are as before, and the four-state run
+       still ends with every control output known.
+     - ``make formal-revision`` and ``make check-four-state``.
+   * - W4
+     - The specification has each of bits 7:0 come from its own tie cell
+       input in the layout, so that a later metal-only release can change
+       the value. The RTL holds a constant, which synthesis folds into the
+       read mux. A database rebuilt from the RTL has no tie cell for these
+       bits and no gate at all for the zero bits. Neither the proof nor a
+       netlist equivalence check can see the difference.
+     - risk
+     - None in the RTL. Only the ECO layout on the spare cells has the tie
+       connections, and its spare cell report must list all eight.
+     - Not covered yet.
+   * - W5
+     - The read path from ``addr_q`` through the read mux to the read-result
+       register is a single clk_core cycle with no exception. The ECO builds
+       the decode of 0xFF and the terms of bits 0 and 6 from spare cells,
+       which sit in clusters away from the register file.
+     - risk
+     - None in the RTL. The ECO should take these cells from the clusters
+       nearest the register file.
+     - Sign-off slack of the ECO layout.
+   * - P1
+     - The specification's *Replay* table and *Core reset* section, and the
+       integration notes' table of fixed times, counted the remote's 1,500 ns
+       answer bound as 1,500 clk_core cycles, which is true only at 1.0 GHz.
+       At release 3.0's 0.8889 ns the bound takes 1,688 cycles. The longest
+       send to answer is then 1,750 cycles, not 1,562, against TIMEOUT_MIN's
+       2048, and the last answer after a core reset arrives by cycle 1,706,
+       not 1,518, against the end of the drain at 2,075 or later.
+     - moderate
+     - Both documents give the figures at 1.125 GHz, with those of releases
+       up to 2.0 beside them. The margins shrink from 486 and 557 cycles to
+       298 and 369 and still hold, so the RTL is unchanged. The same recount
+       gives the clk_half period stretched by a core reset as 3 clk_core
+       cycles (2.67 ns), the clk_core to clk_half path as one clk_core period,
+       and the round-trip limits for full rate at both clocks.
+     - The arithmetic of the specification's *Replay* and *Core reset*
+       sections. No bench run puts the remote at 1,500 ns at the grade (P2).
+   * - P2
+     - V1 takes the bench's runs at 1.0 ns as valid at the grade because the
+       RTL is cycle-based, but the remote's bound is a time. The bench scales
+       it with the period (the ``replay`` run's remote at its bound answers
+       1,490 clk_core periods after the header), so at ``+period_ns=0.8889``
+       it answers after about 1,324 ns and no run reaches 1,500 ns at the
+       grade. In the four-state simulator ``replay`` and ``reset_core`` also
+       fail at that period, on V1's receive period.
+     - moderate
+     - None in the bench, which is locked. It needs two changes: the remote
+       link model must leave its receive period to the bench, and the slow
+       remotes of ``replay`` (1,490 periods) and ``reset_core`` (1,400
+       periods) must answer after a time in ns. A copy of the bench with the
+       receive period fixed and both remotes at 1,500 ns less 10 periods
+       passes ``replay`` and ``reset_core`` at 0.8889 ns in the four-state
+       simulator, and fails ``replay`` at 0.70 ns, where 1,490 ns exceed
+       TIMEOUT_MIN.
+     - ``replay`` and ``reset_core`` at ``+period_ns=0.8889`` pass in
+       Verilator with the bench as it is, which checks the cycles but not the
+       1,500 ns.
+   * - P3
+     - In ``reset_core`` the reads to the slow remote are sent some hundreds of
+       cycles before the core reset, so their answers arrive well inside the
+       drain window. No run sends an access in the last cycles before a core
+       reset with the remote at its bound, so the drain margin is not tested
+       at its edge. With the remote at 1,490 ns the run still passed at a
+       clk_core period of 0.55 ns, where the margin is negative.
+     - remark
+     - None in the bench, which is locked. The drain margin rests on the
+       specification's arithmetic.
+     - The *Core reset* section only.
+   * - F1
+     - In shift the worst setup path runs from scan_clk to ``clk_half_out``,
+       at +534.3 ps at SS on release 4.0, where the next path on scan_clk
+       has 4.3 ns. The run record of release 3.0 gives release 2.0
+       +841.1 ps on this path, so release 3.0 would have lost 290 ps to an
+       unknown cause.
+     - remark
+     - None in the constraint. The path starts at the falling edge of
+       scan_clk, at 5.0 ns, and the tester strobes the pin 4 ns before the
+       next rising edge, so it has 1 ns less 300 ps of uncertainty. The
+       forwarded edge reaches the pin 467.5 ps after the scan_clk edge, and
+       the reference register's clock pin 301.8 ps after it, which leaves
+       534.3 ps. The shift-only buffers ahead of the pin's mux hold the forwarded
+       clock after the registers' clock, so that its rising edge meets hold
+       (+110.2 ps). Release 2.0's sign-off (run r26) read +530.9 ps, not
+       +841.1, and releases 1.0 to 4.0 lie between +530.9 and +551.3 ps at
+       SS. The specification now states the strobe and the scan_clk
+       waveform that the check assumes.
+     - Sign-off's output setup and output hold items of shift at SS, TT and
+       FF.
