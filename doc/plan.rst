@@ -1419,16 +1419,121 @@ chains, and the scan check counts them apart. The spares count as standard
 cells in the cell census, the SLVT share, the hold-cell share and the power
 table, each as a class of its own.
 
+A spare is used when its output is on a net, and a tie cell when its net
+reaches beyond the spares of its cluster. A free spare keeps every input on a
+tie cell of its own cluster at the planned level, with its output open. A
+used spare keeps its cell, place and protection, every input is on a driven
+net (a tie net of its own cluster at either level, or a functional net), and
+its output drives at least one load.
+
 ``make spares`` checks a layout against this plan: the grid's number of
-clusters, the mix of each cluster, every input on a tie cell of its own
-cluster at the planned level, no output connected, every cell placed and
-kept from repair, every cell of a cluster within 5 um of its middle, and every
-standard cell within 25 um of a cluster. It prints the table by kind and by
-cluster and ends with ``SPARES PASS`` or ``SPARES FAIL``. ``make
-spares-stages`` runs it on every stage from global placement on. ``make
-spares-case`` must fail on a layout with cluster 21 removed, with
-``spare_c37_nand2_1`` resized and with one input of ``spare_c50_aoi22_0``
-left floating. ``make gds`` draws the clusters in ``spares.png``.
+clusters, the mix of each cluster, the rules above for free and used spares,
+every cell placed and kept from repair, every cell of a cluster within 5 um
+of its middle, and every standard cell within 25 um of a cluster's middle.
+Given the base layout, it also holds every spare to its cell and place. It
+prints used and free cells by kind and by cluster, the reach from every
+standard cell to the nearest free spare of each kind beside the figure to a
+cluster's middle, and a table of the used spares' pins with the distance to
+each input's driver and to the output's farthest load. The reach to free
+spares is a measurement and grows near a change by design, so the pass rule
+stays the reach to a cluster's middle. It ends with ``SPARES PASS`` or
+``SPARES FAIL``. ``make spares-stages`` runs it on every stage from global
+placement on. ``make spares-case`` must fail on a layout with cluster 21
+removed, with ``spare_c37_nand2_1`` resized, with one input of
+``spare_c50_aoi22_0`` left floating, and with ``spare_c02_mux2_0`` used with
+an open input or moved by a site, and must pass with that spare used
+correctly. ``make gds`` draws the clusters in ``spares.png``, with used
+spares in a colour of their own.
+
+Metal-only change
+=================
+
+Release 4.1 adds the REVISION register (section *Register map*) to release
+4.0's layout in metal alone. Release 4.0's base layers are taken as made:
+its layout is rebuilt from its commit (``make base40``, which must give the
+released DEF exactly), and one scripted stage maps the change onto the spare
+cells. No cell is added, removed, moved or resized, filler included, and
+only the nets whose pins change are routed again.
+
+The change in gates
+-------------------
+
+REVISION enters the read mux ahead of ``u_config.result_q``, so the change
+sits between the read data and that register's D pins, bits 7:0 only. Bits
+31:8 of REVISION read 0 and every other address keeps its value, so the
+other 24 bits and the rest of the mux stay as they are. For each bit i the
+register's D becomes ``D | (select & value_i)``, where select decodes
+``addr_q == 0xFF`` and value_i is a tie level. The address flops have only
+QN, so a NOR2 of two QN pins is the AND of two address bits and 0xFF needs no
+inverter.
+
+========================  ======  ========================================================
+Gate                      Count   Function
+========================  ======  ========================================================
+first-level decode        4       NOR2 of the QN of two address bits
+second-level decode       2       NAND2 of two first-level outputs
+select                    1       NOR2 of the two second-level outputs
+select driver             1       buffer to the eight bits in four clusters
+bit                       8       ``D | (select & value)``, value on a tie input
+========================  ======  ========================================================
+
+Each bit keeps its own gate and its own tie input even where its value is 0,
+so a later metal release changes the value by moving one pin from one tie net
+of its cluster to the other. The change is written as this list of gates
+(``flow/revision.tcl``) with its sources named by register and pin, and the
+stage finds every object by query.
+
+Mapping onto spares
+-------------------
+
+Each function has a preferred kind and a second form built from other kinds:
+
+==========  ======================================  ==========================================
+Function    First form                              Second form
+==========  ======================================  ==========================================
+NOR2        nor2                                    oai22 with B1 and B2 kept high
+NAND2       nand2                                   aoi22 with B1 and B2 kept low
+buffer      buf                                     delay
+bit         mux2 (AO22): A1 select, A2 value,       aoi22 with the same pins and an inv after it,
+            B1 the old D net, B2 high               from one cluster
+==========  ======================================  ==========================================
+
+A gate aims at the mean of the pins that it joins: the registers' pins, the
+drivers of the nets that it taps and its neighbouring gates. The gates whose
+kinds are scarcest are mapped first, each onto the free spare nearest its
+aim, and the aims of the others settle again after each choice. A second
+form costs 2 um more than the first. The old D nets, the new nets and the
+clusters' tie nets whose pins change lose their wires and are routed again by
+the global and detailed router, incrementally. Dont-touch is lifted from the
+used spares and tie nets for the edit only.
+
+Timing and checks
+-----------------
+
+In release 4.0 the eight D pins had +180 to +241 ps of setup slack at SS in
+func (run r33), through the read mux from ``addr_q``. The new path adds the
+bit gate to every read path of those bits and, for a REVISION read, the
+decode and the wire to clusters up to 35 um away. Hold is not at risk, since
+every new gate lengthens a path that starts at a register. The select
+reaches eight gates in four clusters, and a NOR2 drove it with 200 ps of slew
+at SS, so the spare buffer drives it. The stage writes no repair. A timing,
+hold or electrical miss would be mended with further spares in the same way.
+
+Sign-off judges the change as follows:
+
+* ``[frozen]`` with release 4.0's rebuilt layout as start keeps base layers,
+  ports, pins, pin order and outline, and reports the cells added, removed,
+  resized and moved and the nets rerouted.
+* ``equiv`` and ``rtl`` prove the ECO netlist equal to the synthesized 4.1
+  RTL, with the tie levels as constants.
+* ``make check-masks`` compares the 4.1 GDS with release 4.0's layer by layer,
+  lists the layers that differ and fails where a layer below the first metal
+  differs. It must fail on a GDS with one cell moved by a site and on one
+  with two cells swapped (``make check-masks-case``).
+* ``make spares`` with release 4.0's layout as base, and the table of used
+  spares.
+* The abstract must equal release 4.0's byte for byte
+  (``make check-abstract-release``).
 
 Scan
 ====
