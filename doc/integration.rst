@@ -202,7 +202,8 @@ Both columns are without OCV derates (r20). On release 4.0 (r33)
 window is met with 12.6 ps to spare at SS on the late side.
 ``clk_half_out`` keeps toggling
 through a core reset. When the reset ends, the divider's phase is set once,
-so one period may last 3 ns with a low phase of 2 ns, and no short pulse
+so one period may last 3 clk_core cycles with a low phase of 2 (2.67 and
+1.78 ns at 1.125 GHz), and no short pulse
 occurs (*dmu specification*, section *Core reset*). In shift it follows
 scan_clk.
 
@@ -267,8 +268,11 @@ In func, ``scan_mode`` and ``scan_en`` are held low. In shift both are held
 high and every port, functional ports and ``clk_half_out`` included, takes
 40% of the scan_clk period, 4 ns of 10 ns outside the block, counted from
 scan_clk at the registers' mean arrival. On r20 the shift setup slack is above
-5.1 ns on every port, and the worst hold slack is 31.8 ps at SS and 14.4 ps at
-FF (``rx1_*``).
+5.1 ns on every port but ``clk_half_out``, and the worst hold slack is 31.8 ps
+at SS and 14.4 ps at FF (``rx1_*``). ``clk_half_out`` carries scan_clk's
+falling edge to a strobe 4 ns before the next rising edge, so it has about
+1 ns less the uncertainty: +543.1 ps at SS on r20 and +534.3 ps on r33 (the
+specification's Clocks section).
 
 Constraints files
 -----------------

@@ -359,7 +359,7 @@ Port           ``rst_core_n``                     ``rst_rxN_n``                 
 lp_req         ready low, then drain window       unaffected                            unaffected
 lp_rsp         valid low, waiting responses lost  unaffected                            unaffected
 lp_adv         low                                unaffected                            unaffected
-clk_half_out   toggles, one period may be 3 ns    unaffected                            unaffected
+clk_half_out   toggles, a period may be 3 cycles  unaffected                            unaffected
 txN            valid and sof low, flit may be     unaffected                            unaffected
                cut
 rxN            words and buffered flits lost      link N words and buffered flits lost  unaffected

@@ -98,7 +98,7 @@ Timing from sign-off, worst slack in ps:
 ===============  ==========================  ==========================
 Check            Release 1.1 (SS/TT/FF)      Release 2.0 (SS/TT/FF)
 ===============  ==========================  ==========================
-setup, func      +24.5 / +279.3 / +323.7     +36.0 / +285.7 / +324.6
+setup, func      +24.5 / +279.3 / +323.7     +36.0 / +276.2 / +324.6
 hold, func       +48.2 / +30.2 / +15.1       +36.2 / +22.0 / +14.8
 hold, shift      +31.3 / +19.0 / +15.5       +36.2 / +22.0 / +14.8
 ===============  ==========================  ==========================

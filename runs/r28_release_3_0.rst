@@ -174,15 +174,17 @@ Sign-off slack in ps, release 2.0 at 1.0 GHz (r25) and 3.0 at 1.125 GHz
 ===============  ==========================  ==========================
 Check            Release 2.0                 Release 3.0
 ===============  ==========================  ==========================
-setup, func      +36.0 / +285.7 / +324.6     +76.8 / +247.7 / +292.7
+setup, func      +36.0 / +276.2 / +324.6     +76.8 / +247.7 / +292.7
 hold, func       +36.2 / +22.0 / +14.8       +45.9 / +27.7 / +14.6
-setup, shift     +841.1 / +894.2 / +921.9    +551.3 / +599.7 / +629.0
+setup, shift     +530.9 / +587.7 / +618.8    +551.3 / +599.7 / +629.0
 hold, shift      +36.2 / +22.0 / +14.8       +36.1 / +25.9 / +17.3
 ===============  ==========================  ==========================
 
 The worst shift setup path is the forwarded clock's window (scan_clk to
-``clk_half_out``) in both releases, 290 ps less in release 3.0; the cause was
-not analysed. The next are the raw resets of the receive links, whose
+``clk_half_out``) in both releases, 20.4 ps more in release 3.0. The path
+starts at scan_clk's falling edge and the tester strobes the pin 4 ns before
+the next rising edge (review row F1). An earlier copy of this table gave
+release 2.0 +841.1 ps there, which no sign-off of release 2.0 read. The next are the raw resets of the receive links, whose
 synchronisers now sit by the clock pins, 250 um from the reset pins, with
 665.7 ps left of their 1 ns bound.
 
