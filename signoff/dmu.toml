@@ -6,23 +6,24 @@ design = "design.json"
 patience = 2
 
 [vars]
-layout = "build/flow"                 # the flow's build folder
-base = "build/base"                   # release 1.0, rebuilt from its commit
+layout = "build/metal"                # release 4.1: release 4.0 with the spare ECO
+base = "build/base40"                 # release 4.0, rebuilt from its commit
+synth = "build/flow/synth/dmu.v"      # the RTL's synthesis, which the ECO must equal
 
 [files]
-synth = "$layout/synth/dmu.v"
+synth = "$synth"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# OUTLINE AND PINS
-# Release 4.0 is a derivative on a smaller outline for the next chip
-# revision. Its ports and their order along each edge stay those of release
-# 1.0, while the outline and the pin positions are new.
+# METAL-ONLY CHANGE
+# Release 4.1 adds the REVISION register on release 4.0's base layers, with
+# the spare cells. Release 4.0 kept release 1.0's ports and their order along
+# each edge on its own outline.
 
 [frozen]
 start = "$base/final.def"
-keep = ["ports", "pin_order"]
-reason = "the chip's floorplans connect these blocks by their ports, in release 1.0's order along each edge; release 4.0's smaller outline changes the outline and pin positions by design, so those are left out"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 4.1 is a metal-only change, so every cell, fill included, keeps release 4.0's master and place and its masks below the first metal are reused; the chip's floorplan places release 4.0's abstract, so ports, pin shapes, their order and the outline stay"
 
 [[goal]]
 figure = "die_area_um2"
@@ -44,8 +45,8 @@ max = 0.8889
 figure = "power_mw"
 max = 125
 
-# The bench runs at 1.0 ns by default, the only period at which its advance
-# measurement works. The power workload runs at the signed-off period.
+# The bench runs at 1.0 ns by default. The power workload runs at the
+# signed-off period.
 
 [power]
 workload = "test=workload +period_ns=0.8889"
