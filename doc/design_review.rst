@@ -16,7 +16,10 @@ REVISION register, from a clean start against the specification before its
 layout. P1 to P3 were found when every time that the documents give in ns
 was counted again in clk_core cycles at release 3.0's 1.125 GHz. F1
 concerns the shift timing of ``clk_half_out`` in release 4.0's sign-off, read
-against the sign-off reports of releases 1.0 to 4.0. Each serious finding is
+against the sign-off reports of releases 1.0 to 4.0. L1 to L12 come from a
+read of release 4.0's floorplan and release 4.1's ECO plan from a clean
+start. Release 4.0's floorplan was read after its layout, not before, and the
+ECO plan before the release run of the ECO. Each serious finding is
 covered by a testbench run, a model check or a proof.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
@@ -505,3 +508,165 @@ message model and the pipeline model.
        waveform that the check assumes.
      - Sign-off's output setup and output hold items of shift at SS, TT and
        FF.
+   * - L1
+     - ``u_config.result_q`` loads only on a read (``execute_q`` high,
+       ``write_q`` low). Synthesis builds that enable as a hold mux ahead of
+       the flop, so the net at its D pin is the mux output (``AO32`` with
+       the flop's own QN on the hold side), not the read data. The ECO ORs
+       ``select & value`` into that net, so bits 0 and 6 are set in every
+       cycle in which ``addr_q`` holds 0xFF, loading or not. After a ring
+       WRITE to 0xFF the register holds the last read value with 0x41 ORed
+       in, where the 4.1 RTL keeps it. No port shows it, since the ring
+       stage takes the result only on a read's acknowledge and the next read
+       reloads the register with ``addr_q`` away from 0xFF, but a proof that
+       matches registers compares this next-state function and fails.
+     - serious
+     - The select is qualified by the load. A NAND2 of the decode and
+       ``u_config.write_q``'s QN feeds a NOR2 with ``u_config.execute_q``'s
+       QN, whose output is the select ahead of the buffer. This adds two
+       gates on the select path, which had +499 ps at SS in the trial. The
+       specification's gate table and *The change in gates* name the load
+       term, and ``flow/revision.tcl`` gains the two gates.
+     - Sign-off's ``equiv`` and ``rtl`` checks of the mended ECO netlist
+       against the 4.1 RTL, not yet run. The flow's equivalence step on the
+       trial's netlist, with release 4.0's synthesis as hints, ended without
+       a verdict (exit 2) and shows it neither way.
+   * - L2
+     - The eight result flops stand at x = 58 to 60 um, 7 to 16 um from
+       the middles of clusters 2 and 3, which hold two and-or cells each (one mux2, one
+       aoi22). Bits 4 to 7 therefore go to clusters 1 and 4, 29.9 to
+       34.8 um from their aims, beyond the 25 um reach. Every read of bits
+       4 to 7 now crosses that wire twice. In the trial's own extraction the
+       worst D slack at SS fell from +184.3 ps (bit 6, run r33) to +68.2 ps,
+       and bit 4 from +191.4 to +86.2 ps. The specification says only that
+       the bit gate is added to every read path.
+     - risk
+     - The specification gives the trial's slack per bit and says that
+       sign-off's timing on the ECO layout decides. If the margin must
+       grow, the bit takes a third form from one cluster, a NAND2 of the
+       inverted D and a NAND2 of select and value (one inv, two nand2), so
+       that bits can stay in clusters 2 and 3.
+     - Sign-off's timing check on the ECO layout. The trial's
+       ``7_spare_eco_report_func.log`` gives the per-bit figures.
+   * - L3
+     - The ECO uses all four and-or cells near ``u_config`` and most of
+       cluster 2. After it, cluster 2 keeps two delay cells, one inv, one
+       xor2 and the flop, and clusters 1 to 4 keep no mux2 and no aoi22.
+       From the unit's centroid (31.1, 17.5 um) the nearest free mux2 moves
+       from 1 to 19 um and the nearest aoi22 from 3 to 20 um. Within 25 um
+       a patch of release 1.1's size (21 gates, 19 buffers) finds 24 gates
+       and 15 buffers before the ECO, and 15 gates and 12 buffers after it.
+       The ports' clusters are not touched.
+     - risk
+     - The specification states the inventory after 4.1 near ``u_config``
+       and that the buffer kinds fall short of a release 1.1 patch even in
+       release 4.0. The ECO keeps one and-or cell free in each cluster when
+       another form lies within the reach (the third form of L2 serves
+       this).
+     - ``make spares`` on the ECO layout, which prints the reach to the
+       nearest free spare of each kind.
+   * - L4
+     - The specification's known risks do not include the congestion of
+       release 4.0's layout. Its tightest global-route area, (194.9, 18.2)
+       to (197.2, 20.5) um at 108%, lies over the east ROB macro
+       (``g_macro[3]``, x = 190.2 to 198.6 um), not east of the ROB, and
+       367 of the 497 congested cells lie at x = 190 to 200 um, all of them
+       horizontal. Over the macro only M6 runs east and west, and link 1's
+       read-data nets cross there toward its receive registers in the west
+       half.
+     - risk
+     - None for release 4.1, whose new wires lie at x = 30 to 92 um. The
+       specification lists it as a fourth risk, with the figure, and a
+       later base-layer release keeps link 1's receive logic east of the
+       ROB.
+     - The global router's report of release 4.0's layout
+       (``5_1_congestion.rpt``).
+   * - L5
+     - The specification names the old D nets, the new nets and the tie
+       nets as routed again. The stage also strips the eight ``addr_q``
+       QN nets, which start the read mux's paths, since a pin joins them,
+       and every tie net of clusters 1 to 4 with its 23 or 8 pins. The trial
+       routed 44 nets again. Its first detailed pass left two M2 shorts,
+       which the router mended, and one net could not keep its non-default
+       rule over 0.1 um (DRT-9919), which the log does not name.
+     - remark
+     - The specification lists every class of net that loses its wires.
+       The stage prints the net of DRT-9919 and the ECO fails where that net
+       is a clock.
+     - The trial's ``7_spare_eco.log``.
+   * - L6
+     - The specification says that a second form costs 2 um more than the
+       first. ``flow/spare_eco.tcl`` charges 2 um per extra cell, so an oai22
+       as NOR2 or an aoi22 as NAND2 costs the same as the first form. The
+       trial took ``spare_c02_oai22_0`` for ``decode_32``.
+       ``flow/revision.tcl`` says the select reaches three clusters, where
+       the specification and the trial have four.
+     - remark
+     - The stage charges the 2 um per form, and the script's comment says
+       four clusters.
+     - The trial's mapping lines in ``7_spare_eco.log``.
+   * - L7
+     - ``flow/spare_eco_report.tcl`` prints setup, hold and slew for each
+       corner, but takes them from pin properties that hold the worst of all
+       corners. Every ``ECO_NET`` line gives the same figures at SS, TT and
+       FF, and only the load differs.
+     - remark
+     - The report prints those figures once, as the worst of the corners,
+       and leaves the per-corner paths to its ``ECO_PATH`` section.
+     - ``7_spare_eco_report_func.log``.
+   * - L8
+     - The spacing table does not match the layout. The OST and ROB pair
+       channels are 12.072 um (12.216 um in OST bank 3), the gaps between
+       OST pairs 6.184 um (west) and 6.040 um (east), the gap between the
+       OST groups 66.664 um, the ROB gap 0.440 um and the elastic-buffer
+       channels 31.080 um. The pin-edge grid of 0.144 um moves each macro
+       from the table's value, and the two OST groups are not mirror images.
+     - remark
+     - The table gives the layout's values and says that the grid moves
+       each macro by up to 0.072 um. Every channel stays under 14 um or over
+       26 um of rows, so the tap rule is unchanged.
+     - ``make floorplan-check``'s macro figures, read against the table.
+   * - L9
+     - The specification says that no column crosses more than one tall
+       macro tier, but the outer macro of each elastic-buffer pair stands
+       under an OST pair. At x = 72.9 to 81.2 um and 257.9 to 266.3 um a
+       column crosses an OST macro (21.6 um) and an elastic buffer (28.0 um)
+       and keeps 28.2 um of rows between the two halos. The rule that the layout keeps is that no
+       column holds both the ROB and the OST.
+     - remark
+     - The specification states the rule as the layout keeps it and gives
+       the rows that the shared columns keep.
+     - The macro places in release 4.0's DEF.
+   * - L10
+     - The grid points of ten clusters fall on the OST, not eight. Eight
+       stand below it, and clusters 40 and 44 move 9.4 and 9.1 um sideways
+       into the gap between the groups. Three points fall on the ROB, and
+       clusters 7, 8 and 9 move 13.0, 22.6 and 13.9 um, which is more than
+       the 1 um kept for the move. The reach to a cluster's middle still
+       holds, at 24.56 um at worst (a port buffer at the south-west corner),
+       because neighbouring clusters cover the cells.
+     - remark
+     - The specification gives the ten and three clusters, their moves and
+       the worst reach of the layout.
+     - ``make spares``, which checks every cell against 25 um.
+   * - L11
+     - Sign-off's drop percentages are taken against 0.7 V, so 10.5 mV
+       reads 1.50%, while the specification puts the 3% limit at 0.63 V
+       (18.9 mV), where 10.5 mV is 1.67% and 8.2 mV 1.31%. The macro power
+       behind the grid is given at 1 GHz (about 67 mW) and the drop
+       analysis's root buffer power too, although the clock runs at
+       1.125 GHz since release 3.0.
+     - remark
+     - The specification gives the drop in mV and in percent of 0.63 V and
+       scales the macro power to 1.125 GHz. Both drops stay far under
+       18.9 mV.
+     - Sign-off's ``ir`` items.
+   * - L12
+     - The specification says that the change is made in metal alone but
+       not which masks are made again. The trial's mask comparison lists 13
+       layers (M1 to M7 and V1 to V6). The top cell's own M1 shapes are
+       equal (1,080 in both layouts), so M1 differs in the via cells that
+       the router placed, whose landing pads are drawn on M1.
+     - remark
+     - The specification lists the 13 masks and the reason for M1.
+     - ``make check-masks``.
