@@ -348,14 +348,16 @@ message model and the pipeline model.
        power run in Verilator ran the workload at 0.8889 ns on the final
        netlist and printed BENCH PASS.
      - serious
-     - The bench is locked, so its runs keep the periods it was written for:
-       design.json gives clk_core 1.0 ns and the receive clocks 0.9999 ns, the
-       same +100 ppm ratio as the grade, and the grade as ``target_ns``. The
-       RTL is cycle-based, so the bench's results carry over. The timing
-       periods come from the constraints, and the power workload runs at
+     - In release 4.1 the remote link model sets its receive periods in
+       their declarations, so the period that the bench sets holds in either
+       start order. design.json still gives clk_core 1.0 ns and the receive
+       clocks 0.9999 ns for sign-off's bench check, with the grade as
+       ``target_ns``. The RTL is cycle-based, but the remote's bound is a
+       time, so the runs that depend on it are also run at the grade (P2).
+     - All 12 runs pass at 1.0 ns and at ``+period_ns=0.8889`` in the
+       four-state simulator, and at 1.0 ns in sign-off's bench check.
+       ``make check-grade-runs`` runs ``replay`` and ``reset_core`` at
        0.8889 ns.
-     - All 12 locked runs pass at 1.0 ns on release 3.0's RTL, in sign-off's
-       bench check and in the four-state simulator.
    * - V2
      - The bench's routes are all 4 GiB regions, so no run hits base equal to
        limit, base above limit, an odd byte bound or the highest address, and
@@ -456,7 +458,7 @@ message model and the pipeline model.
        cycles (2.67 ns), the clk_core to clk_half path as one clk_core period,
        and the round-trip limits for full rate at both clocks.
      - The arithmetic of the specification's *Replay* and *Core reset*
-       sections. No bench run puts the remote at 1,500 ns at the grade (P2).
+       sections, and the bench runs of P2 and P3.
    * - P2
      - V1 takes the bench's runs at 1.0 ns as valid at the grade because the
        RTL is cycle-based, but the remote's bound is a time. The bench scales
@@ -466,17 +468,19 @@ message model and the pipeline model.
        grade. In the four-state simulator ``replay`` and ``reset_core`` also
        fail at that period, on V1's receive period.
      - moderate
-     - None in the bench, which is locked. It needs two changes: the remote
-       link model must leave its receive period to the bench, and the slow
-       remotes of ``replay`` (1,490 periods) and ``reset_core`` (1,400
-       periods) must answer after a time in ns. A copy of the bench with the
-       receive period fixed and both remotes at 1,500 ns less 10 periods
-       passes ``replay`` and ``reset_core`` at 0.8889 ns in the four-state
-       simulator, and fails ``replay`` at 0.70 ns, where 1,490 ns exceed
-       TIMEOUT_MIN.
-     - ``replay`` and ``reset_core`` at ``+period_ns=0.8889`` pass in
-       Verilator with the bench as it is, which checks the cycles but not the
-       1,500 ns.
+     - Release 4.1's bench gives both slow remotes a time. In ``replay`` the
+       remote at its bound waits 1,500 ns less 10 clk_core periods. A WRITE's
+       data flit and the response's edge wait and two words add 5 to 8
+       periods, so its longest answer is 1,495.5 ns at 0.8889 ns and 1,494.7
+       ns at 1.0 ns, from the edge that samples the header's last word at the
+       TX pins to the edge that captures the response's last word at the RX
+       pins. The run fails if that answer is beyond the bound or more than 10
+       periods short of it. The 200 reads of ``reset_core`` wait 1,400 ns.
+     - ``make check-grade-runs`` runs ``replay`` and ``reset_core`` at
+       0.8889 ns. In ``make check-grade-runs-case`` ``replay`` at 0.70 ns,
+       where 1,500 ns take 2,143 cycles, must fail on an access sent twice
+       while its first send is still live. It passes at 0.74 ns and fails
+       at 0.73 ns.
    * - P3
      - In ``reset_core`` the reads to the slow remote are sent some hundreds of
        cycles before the core reset, so their answers arrive well inside the
@@ -485,9 +489,19 @@ message model and the pipeline model.
        at its edge. With the remote at 1,490 ns the run still passed at a
        clk_core period of 0.55 ns, where the margin is negative.
      - remark
-     - None in the bench, which is locked. The drain margin rests on the
+     - ``reset_core`` now sends four reads to the remote at its bound and
+       starts a minimum core reset in the clk_core cycle after the remote
+       has sampled the last of their headers. The first reads after the
+       drain take the same tags and generation and wait 750 ns at the same
+       remote, so an answer that outlasts the drain completes one of them
+       with the wrong data. The headers leave about one cycle before the
+       reset, where the specification allows up to 6 cycles after it, so
+       the run is about 7 cycles short of the worst case. It passes at
+       0.72 ns and fails at 0.71 ns, against 0.729 ns from the
        specification's arithmetic.
-     - The *Core reset* section only.
+     - ``reset_core`` in every bench run and in ``make check-grade-runs``.
+       In ``make check-grade-runs-case`` it must fail at 0.55 ns with a
+       read answered with the data of a read from before the reset.
    * - F1
      - In shift the worst setup path runs from scan_clk to ``clk_half_out``,
        at +534.3 ps at SS on release 4.0, where the next path on scan_clk
@@ -570,15 +584,16 @@ message model and the pipeline model.
        release 4.0's layout. Its tightest global-route area, (194.9, 18.2)
        to (197.2, 20.5) um at 108%, lies over the east ROB macro
        (``g_macro[3]``, x = 190.2 to 198.6 um), not east of the ROB, and
-       367 of the 497 congested cells lie at x = 190 to 200 um, all of them
+       368 of the 497 congested cells lie at x = 190 to 200 um, 366 of them
        horizontal. Over the macro only M6 runs east and west, and link 1's
        read-data nets cross there toward its receive registers in the west
        half.
      - risk
      - None for release 4.1, whose new wires lie at x = 30 to 92 um. The
-       specification lists it as a fourth risk, with the figure, and a
-       later base-layer release keeps link 1's receive logic east of the
-       ROB.
+       specification's *Known risks* lists it as the fourth risk, with
+       these figures, and says that a later base-layer release should keep
+       link 1's receive logic east of the ROB. Run record r32 carries a
+       note that its congested cells lie over the east ROB pair.
      - The global router's report of release 4.0's layout
        (``5_1_congestion.rpt``).
    * - L5
@@ -622,32 +637,41 @@ message model and the pipeline model.
        channels 31.080 um. The pin-edge grid of 0.144 um moves each macro
        from the table's value, and the two OST groups are not mirror images.
      - remark
-     - The table gives the layout's values and says that the grid moves
+     - The specification's spacing table gives each setting beside the
+       value measured in release 4.0's DEF, and says that the grid moves
        each macro by up to 0.072 um. Every channel stays under 14 um or over
-       26 um of rows, so the tap rule is unchanged.
-     - ``make floorplan-check``'s macro figures, read against the table.
+       26 um of rows, so the tap rule is unchanged. Run record r32 notes
+       that its spacings are the settings.
+     - The macro places and sizes in release 4.0's DEF, read against the
+       table. The flow's macro check at detailed placement holds every pin
+       edge to the 0.144 um grid.
    * - L9
      - The specification says that no column crosses more than one tall
        macro tier, but the outer macro of each elastic-buffer pair stands
        under an OST pair. At x = 72.9 to 81.2 um and 257.9 to 266.3 um a
        column crosses an OST macro (21.6 um) and an elastic buffer (28.0 um)
-       and keeps 28.2 um of rows between the two halos. The rule that the layout keeps is that no
+       and keeps 28.2 um of rows between the two halos. The inner macro of
+       each pair also overlaps an OST macro by 1.2 um (x = 119.5 to 120.7 um
+       and 218.5 to 219.6 um). The rule that the layout keeps is that no
        column holds both the ROB and the OST.
      - remark
-     - The specification states the rule as the layout keeps it and gives
-       the rows that the shared columns keep.
+     - The specification's *Floorplan* section states the rule as the
+       layout keeps it, names the shared columns, the inner overlaps
+       included, and gives the 28.2 um of rows that they keep, against
+       22.6 um in a column with both the ROB and the OST.
      - The macro places in release 4.0's DEF.
    * - L10
      - The grid points of ten clusters fall on the OST, not eight. Eight
-       stand below it, and clusters 40 and 44 move 9.4 and 9.1 um sideways
+       stand below it, and clusters 40 and 44 move 9.6 and 9.4 um sideways
        into the gap between the groups. Three points fall on the ROB, and
-       clusters 7, 8 and 9 move 13.0, 22.6 and 13.9 um, which is more than
+       clusters 7, 8 and 9 move 13.0, 22.7 and 14.0 um, which is more than
        the 1 um kept for the move. The reach to a cluster's middle still
        holds, at 24.56 um at worst (a port buffer at the south-west corner),
        because neighbouring clusters cover the cells.
      - remark
-     - The specification gives the ten and three clusters, their moves and
-       the worst reach of the layout.
+     - The specification's *Clusters and reach* gives the ten and three
+       clusters and their moves in release 4.0's DEF, that ten more move
+       1.0 to 2.2 um, and the worst reach of 24.56 um.
      - ``make spares``, which checks every cell against 25 um.
    * - L11
      - Sign-off's drop percentages are taken against 0.7 V, so 10.5 mV
@@ -657,9 +681,14 @@ message model and the pipeline model.
        analysis's root buffer power too, although the clock runs at
        1.125 GHz since release 3.0.
      - remark
-     - The specification gives the drop in mV and in percent of 0.63 V and
-       scales the macro power to 1.125 GHz. Both drops stay far under
-       18.9 mV.
+     - The specification's *Power grid* and the integration notes give
+       the drop in mV and in percent of both 0.63 V and sign-off's 0.70 V,
+       and state that sign-off's 3% stands for 21.0 mV. The specification
+       gives the macro power at 1.125 GHz (about 75 mW of Liberty power,
+       131 mW with the fixed 56 mW) beside the 1 GHz figure behind the
+       grid, and says that the drop analysis takes its macro and root
+       buffer power at 1 GHz. Both drops stay far under 18.9 mV. Run record
+       r33 notes the percentages of 0.63 V.
      - Sign-off's ``ir`` items.
    * - L12
      - The specification says that the change is made in metal alone but

@@ -128,7 +128,8 @@ Run               Time   Contents
 ``ppm_fast``      0.3 s  workload with both RX clocks 100 ppm fast and answers on random links
 ``ppm_slow``      0.7 s  the same, 100 ppm slow
 ``reset_core``    1.1 s  core resets: response waiting, 200 reads outstanding, flits cut by a
-                         core reset, ring writes across it, mid traffic, long reset
+                         core reset, reads at the remote's bound just before a reset, ring
+                         writes across it, mid traffic, long reset
 ``reset_rx``      1.9 s  link resets with 0 to 63 flits buffered at four phases, answers
                          around the end of a link reset, flits cut by a link reset, mid traffic
 ``reset_all``     2.1 s  random start, ring reset alone and in a burst, first frame after a
@@ -560,8 +561,13 @@ Known weaknesses
   The late case of the *Receive path* table is not swept.
 * Mutant 92 is argued equivalent, not proven, and the argument holds only
   while no receive link presents flits in two cycles in a row.
-* The bench runs only at a clk_core period of 1.0 ns in the four-state
-  simulator (review row V1), not at the 1.125 GHz grade.
+* Only ``replay`` and ``reset_core`` are held at the 1.125 GHz grade by a
+  make target. The other ten runs were run at 0.8889 ns for release 4.1,
+  and sign-off's bench check runs all twelve at 1.0 ns only.
+* The reads that ``reset_core`` sends just before a core reset leave the TX
+  pins about one cycle before the reset falls. The specification allows the
+  last word up to 6 cycles after the fall, so the drain margin is tested
+  about 7 cycles short of its edge.
 * The gate proofs start from an equal all-zero state, not from any pair of
   equal states. Outputs compared only with their valid bit rest on their
   readers using them so, which is proved only inside the ROB. The ROB's
@@ -635,6 +641,22 @@ are these:
 * The link-release sweep of ``reset_rx`` starts its reset 0.3 clk_core
   periods after an edge, as it plans, instead of 0.3 ns, and checks the
   start to 1 ps.
+* The remote at its bound in ``replay`` waits 1,500 ns less 10 clk_core
+  periods, where it waited 1,490 periods, so its answer time no longer
+  shrinks with the period (review row P2). The remote records its longest
+  answer, from the clk_core edge that samples the header's last word at the
+  TX pins to the clk_rxN edge that captures the response's last word. The
+  run fails if that answer is beyond 1,500 ns or more than 10 periods short
+  of it.
+* The 200 reads of ``reset_core`` wait 1,400 ns at their slow remote, where
+  they waited 1,400 periods.
+* ``reset_core`` sends four reads to the remote at its bound and starts a
+  minimum core reset in the cycle after the remote has sampled the last of
+  their headers (review row P3). The first reads after the drain take the
+  same tags in generation 0 and wait 750 ns, so an answer that outlasts the
+  drain completes one of them with the wrong data. The run checks that the
+  reads before the reset were in generation 0 with tags below 16, and that
+  their answers reached the bound.
 
 ==================================  ==============================================  ===========================
 Check                               Bad input and failure                           Where it runs
@@ -644,6 +666,12 @@ REVISION in ``ring``                release 4.0's RTL (commit 223d180), which   
                                     after power-up, expected 00000041``             which also requires
                                                                                     ``BENCH PASS`` of ``ring``
                                                                                     on the current RTL
+``replay`` and ``reset_core`` at    ``replay`` at 0.70 ns, where 1,500 ns exceed    ``make check-grade-runs``
+0.8889 ns                           TIMEOUT_MIN: ``tag 6 sent 2 times with 0 lost   and ``make
+                                    flits``. ``reset_core`` at 0.55 ns, where an    check-grade-runs-case``,
+                                    answer outlasts the drain: ``response for READ  2 s each
+                                    tag 1 ... got ... data cd91126a81791ff6,
+                                    expected ... a738766f9e42e815``
 ==================================  ==============================================  ===========================
 
 With the remote's settings in their declarations, all twelve runs pass at a
@@ -663,11 +691,36 @@ other ten runs    9        8           4        13    8
 The workload accepts 1000 per 1000 offered clk_half cycles at 0.8889 ns, and
 so do the two-link write and one OST bank phases of ``rates``.
 
-At the default period, sign-off's bench, coverage and mutant checks pass.
-Coverage is 875 of 891 lines and 388 of 398 branches, one more of each than
-in release 4.0, since the REVISION case of the read mux is reached. The
-mutants are caught as in release 4.0, 30 of 30 and 19 of 20 in control logic,
-with the same survivor (``prefer_link`` of ``dmu_rob`` stuck at 0).
+With the remotes' times in ns, the twelve runs pass again at 0.8889 ns and
+at 1.0 ns in the four-state simulator. The two runs that the remote's bound
+decides give these results:
+
+===========  ====================  ====================
+Period, ns   ``replay``            ``reset_core``
+===========  ====================  ====================
+1.0          pass, 1,494.7 ns      pass, 1,492.4 ns
+0.8889       pass, 1,495.5 ns      pass, 1,493.6 ns
+0.75         pass                  pass
+0.74         pass                  pass
+0.73         fail                  pass
+0.72         fail                  pass
+0.71         fail                  fail
+0.70         fail                  fail
+0.55         fail                  fail
+===========  ====================  ====================
+
+The times are the longest answers of the remote at its bound. ``replay``
+fails from 0.73 ns down, where its longest send to answer, with empty
+queues, passes TIMEOUT_MIN. The specification's 0.756 ns includes 50 cycles
+of queue wait that the run does not build. ``reset_core`` fails from 0.71 ns
+down, where the specification's arithmetic gives 0.729 ns for a header 6
+cycles after the fall.
+
+At the default period, sign-off's bench, coverage and mutant checks pass,
+also with the remotes' times in ns. Coverage is 875 of 891 lines and 388 of
+398 branches, one more of each than in release 4.0, since the REVISION case
+of the read mux is reached. The mutants are caught as in release 4.0, 30 of
+30 and 19 of 20 in control logic, with the same survivor (``prefer_link`` of ``dmu_rob`` stuck at 0).
 
 At periods far from the grade some reset runs still fail on times that the
 bench gives in ns. At 0.8 ns the power-up release of ``reset_all`` and

@@ -206,6 +206,51 @@ check-revision-case:
 	$(call bench_run,$(REVISION_CASE)/current/files.f,+test=ring,$(REVISION_CASE)/current/run.log)
 	tail -1 $(REVISION_CASE)/current/run.log
 
+# GRADE RUNS
+# The slow remotes of replay and reset_core answer after a time in ns, so only a run at the
+# speed grade's period puts the 1,500 ns bound against TIMEOUT_MIN and the drain window in
+# the cycles of 1.125 GHz.
+GRADE_PERIOD = 0.8889
+GRADE_RUNS = $(CHECKS)/grade_runs
+GRADE_CASE = $(CHECKS)/grade_runs_case
+
+.PHONY: check-grade-runs check-grade-runs-case
+
+check-grade-runs:
+	rm -rf $(GRADE_RUNS)
+	mkdir -p $(GRADE_RUNS)
+	$(call bench_list,$(RTL_FILES),$(BENCH_FILES),$(GRADE_RUNS)/files.f)
+	@failed=""; \
+	for run in replay reset_core; do \
+		log=$(GRADE_RUNS)/$$run.log; \
+		if $(call bench_run,$(GRADE_RUNS)/files.f,+test=$$run +period_ns=$(GRADE_PERIOD),$$log); then \
+			echo "$$run at $(GRADE_PERIOD) ns: pass"; \
+		else \
+			failed="$$failed $$run"; \
+			echo "$$run at $(GRADE_PERIOD) ns: fail, last line '$$(tail -1 $$log)'"; \
+			grep -m 4 "ERROR" $$log | sed 's/^/    /'; \
+		fi; \
+		grep "longest remote answer" $$log | sed 's/^/    /'; \
+	done; \
+	if [ -n "$$failed" ]; then echo "GRADE RUNS FAIL:$$failed"; exit 1; fi; \
+	echo "GRADE RUNS PASS"
+
+# At 0.70 ns the remote's 1,500 ns take 2,143 clk_core cycles, beyond TIMEOUT_MIN, so replay
+# sends accesses again while their first send is still live. At 0.55 ns an answer to a read
+# sent just before a core reset outlasts the drain, and reset_core's first reads after the
+# drain take it as their own.
+check-grade-runs-case:
+	rm -rf $(GRADE_CASE)
+	mkdir -p $(GRADE_CASE)
+	$(call bench_list,$(RTL_FILES),$(BENCH_FILES),$(GRADE_CASE)/files.f)
+	! $(call bench_run,$(GRADE_CASE)/files.f,+test=replay +period_ns=0.70,$(GRADE_CASE)/replay.log)
+	grep -m 4 "ERROR" $(GRADE_CASE)/replay.log
+	grep -q "ERROR model: tag [0-9]* sent 2 times with 0 lost flits" $(GRADE_CASE)/replay.log
+	! $(call bench_run,$(GRADE_CASE)/files.f,+test=reset_core +period_ns=0.55,$(GRADE_CASE)/reset_core.log)
+	grep -m 4 "ERROR" $(GRADE_CASE)/reset_core.log
+	grep -q "ERROR model: response for READ tag [0-9]* addr [0-9a-f]*: got status 0 requester [0-9]* data" \
+		$(GRADE_CASE)/reset_core.log
+
 # POWER TABLE
 # The power table must refuse a cell that it cannot classify and a line of
 # the activity that it cannot read.

@@ -68,6 +68,7 @@ module dmu_remote (
   int requests = 0;
   int responses = 0;
   int injected = 0;
+  realtime longest_answer = 0.0;           // header's last word sampled to response's last word captured
 
   // MEMORY
   logic [63:0] mem [logic [42:0]];
@@ -78,6 +79,7 @@ module dmu_remote (
     realtime answer_at;
     int seq;
     int link;
+    realtime asked;                        // last word of the request's header sampled
     logic [3:0] kind;
     logic [8:0] tag;
     logic [7:0] gen;
@@ -93,6 +95,7 @@ module dmu_remote (
     int link;
     bit good;
     bit cut;                               // word 1 waits for finish_cut
+    realtime asked;                        // header of the answered send, or -1
   } response_t;
 
   work_t pending[$];
@@ -249,6 +252,7 @@ module dmu_remote (
     w.be = payload[68:61];
     w.data = data;
     w.link = link;
+    w.asked = header_at;
     w.seq = dmu_tb.model.observe_request(link, w.kind, w.tag, w.gen, payload[74:69], w.be, payload[60:24],
                                          data, header_at);
     requests++;
@@ -319,6 +323,7 @@ module dmu_remote (
     r.seq = w.seq;
     r.good = 1;
     r.cut = 0;
+    r.asked = w.asked;
     r.ready = w.answer_at;
 
     case (answer_link)
@@ -378,6 +383,7 @@ module dmu_remote (
     r.link = link;
     r.good = 1;
     r.cut = 0;
+    r.asked = -1.0;
     r.ready = ready;
     enqueue(link, r);
   endfunction
@@ -391,6 +397,7 @@ module dmu_remote (
     r.link = link;
     r.good = 1;
     r.cut = 1;
+    r.asked = -1.0;
     r.ready = ready;
     enqueue(link, r);
   endfunction
@@ -449,6 +456,7 @@ module dmu_remote (
   int second_seq [2];
   bit second_good [2];
   bit second_held [2];
+  realtime second_asked [2];
   logic [63:0] sending_word [2];
 
   initial begin
@@ -462,6 +470,8 @@ module dmu_remote (
     second_good[1] = 0;
     second_held[0] = 0;
     second_held[1] = 0;
+    second_asked[0] = -1.0;
+    second_asked[1] = -1.0;
   end
 
   function automatic void finish_cut(input int link);
@@ -478,6 +488,8 @@ module dmu_remote (
     captured = $realtime + rx_period[link];
     certain = !link_down[link];
     responses++;
+    if (second_asked[link] >= 0.0 && captured - second_asked[link] > longest_answer)
+      longest_answer = captured - second_asked[link];
     if (dmu_tb.verbose)
       $display("%.1f ns remote response on link %0d for access %0d, tag %0d gen %0d, good %0d certain %0d", $realtime,
                link, second_seq[link], sending_word[link][59:51], sending_word[link][50:43], second_good[link], certain);
@@ -542,6 +554,7 @@ module dmu_remote (
     second_seq[link] = r.seq;
     second_good[link] = r.good;
     second_held[link] = r.cut;
+    second_asked[link] = r.asked;
     sending_word[link] = r.flit[127:64];
     return {2'b11, r.flit[127:64]};
   endfunction

@@ -1766,6 +1766,21 @@ module dmu_tb;
     check_counters();
   endtask
 
+  // REMOTE AT ITS BOUND
+  // The remote's delay runs from the request's last flit to the first clk_rxN edge that may
+  // carry the answer. A WRITE's data flit follows its header by 2 cycles, and the edge wait and
+  // the two response words add up to 3 receive periods, so a delay of the bound less 10
+  // periods answers 5 to 8 periods short of the bound and never beyond it.
+  localparam real BOUND_SHORTFALL = 10.0;
+
+  function automatic void check_bound_reached(input string phase);
+    $display("%s: longest remote answer %.1f ns, bound %.1f ns", phase, remote.longest_answer, REMOTE_BOUND_NS);
+    if (remote.longest_answer > REMOTE_BOUND_NS)
+      fail($sformatf("bench: %s remote answered after %.1f ns, beyond its bound", phase, remote.longest_answer));
+    if (remote.longest_answer < REMOTE_BOUND_NS - BOUND_SHORTFALL * period)
+      fail($sformatf("bench: %s remote answered within %.1f ns, short of its bound", phase, remote.longest_answer));
+  endfunction
+
   // REPLAY
   task automatic test_replay();
     logic [39:0] addr;
@@ -1792,8 +1807,9 @@ module dmu_tb;
     // timeout written below the minimum, remote at its bound, some write answers lost on link 0
     reg_write(REG_TIMEOUT, 32'd100);
     reg_check(REG_TIMEOUT, 32'd100);
-    remote.delay_min = REMOTE_BOUND_NS * period - 10.0 * period;
+    remote.delay_min = REMOTE_BOUND_NS - BOUND_SHORTFALL * period;
     remote.delay_max = remote.delay_min;
+    remote.longest_answer = 0.0;
     remote.fault_kind = FLIT_WRITE;
     remote.fault_link = 0;
     remote.drop_response_next = 3;
@@ -1807,6 +1823,7 @@ module dmu_tb;
     end
     push_close();
     wait_quiet(40000.0);
+    check_bound_reached("replay");
     remote.fault_kind = 4'd0;
     remote.fault_link = -1;
     remote.drop_response_next = 0;
@@ -2362,6 +2379,8 @@ module dmu_tb;
   task automatic test_reset_core();
     logic [39:0] heads[$];
     int base;
+    int first;
+    int highest;
     start('{0, 3});
     remote.delay_min = 40.0 * period;
     remote.delay_max = remote.delay_min;
@@ -2381,7 +2400,7 @@ module dmu_tb;
     close_and_wait();
 
     // about 200 reads outstanding at a slow remote, minimum core reset, then new reads
-    remote.chip_delay[1] = 1400.0 * period;
+    remote.chip_delay[1] = 1400.0;
     for (int i = 0; i < 40; i++)
       heads.push_back(fresh_address(8'h00, i % 8));
     base = accepted_total;
@@ -2402,6 +2421,38 @@ module dmu_tb;
     // a response flit cut in two by a core reset, on each link
     cut_by_core_reset(0);
     cut_by_core_reset(1);
+
+    // reads at the remote's bound sent just before a minimum core reset
+    // Their tags and generation come back on the reads taken in the first cycles after the
+    // drain. These wait 750 ns at the same remote, long enough to be outstanding when an answer
+    // from before the reset outlasts the drain and short enough to be answered within
+    // TIMEOUT_MIN at any period tried, so such an answer completes one of them.
+    remote.chip_delay[1] = REMOTE_BOUND_NS - BOUND_SHORTFALL * period;
+    remote.longest_answer = 0.0;
+    first = model.acc.size();
+    for (int i = 0; i < 4; i++)
+      push_read(fresh_address(8'h00));
+    wait_sent();
+    for (int i = first; i < first + 4; i++)
+      while (model.acc[i].sends == 0 && $realtime < time_limit)
+        @(posedge clk_core);
+    core_reset(CORE_RESET_MIN, 0.3);
+    highest = 0;
+    for (int i = first; i < first + 4; i++) begin
+      if (model.acc[i].gen != 8'd0 || model.acc[i].tag > 9'd15)
+        fail($sformatf("bench: read before the core reset has tag %0d gen %0d, expected a tag below 16 in gen 0",
+                       model.acc[i].tag, model.acc[i].gen));
+      else if (model.acc[i].tag > highest)
+        highest = model.acc[i].tag;
+    end
+    remote.chip_delay[1] = REMOTE_BOUND_NS / 2.0;
+    for (int t = 0; t <= highest; t++)
+      push_read(fresh_address(8'h00));
+    restore_routes();
+    close_and_wait();
+    remote.chip_delay[1] = -1.0;
+    check_drain_drops();
+    check_bound_reached("reads before a core reset");
 
     // ring writes during a core reset
     ring_writes_in_core_reset();
