@@ -486,8 +486,11 @@ since sign-off's drop holds every strap at the supply.
 
 Power comes from the testbench's workload run at TT, mode func. The memories
 have typical views only, and the specification adds 4 mW per single-port and
-3 mW per 1R1W macro to their Liberty power, so the figures are estimates. The
-static drop is analysed at 0.70 V.
+3 mW per 1R1W macro to their Liberty power, so the figures are estimates.
+Sign-off analyses the static drop at the typical corner's 0.70 V and gives
+its percentages against that supply. The specification's limit of 3% per
+rail is taken at 0.63 V, which is 18.9 mV, so the table also gives the drop
+in mV and in percent of 0.63 V.
 
 ===============================  ============  ============  ============  ============
 Figure                           Release 1.1   Release 2.0   Release 3.0   Release 4.0
@@ -497,8 +500,12 @@ total power                      156.9 mW      80.1 mW       82.5 mW       82.3 
 memories, with the 56 mW added   122.8 mW      66.9 mW       67.9 mW       68.0 mW
 standard cells                   34.1 mW       13.2 mW       14.6 mW       14.3 mW
 leakage, included above          2.2 mW        2.2 mW        2.2 mW        2.2 mW
-VDD drop                         2.39 %        1.27 %        1.28 %        1.50 %
-VSS drop                         2.20 %        1.26 %        1.27 %        1.18 %
+VDD drop                         16.8 mV       8.9 mV        9.0 mV        10.5 mV
+VDD drop, % of 0.63 V            2.66 %        1.41 %        1.42 %        1.67 %
+VDD drop, % of 0.70 V            2.39 %        1.27 %        1.28 %        1.50 %
+VSS drop                         15.4 mV       8.8 mV        8.9 mV        8.2 mV
+VSS drop, % of 0.63 V            2.44 %        1.40 %        1.41 %        1.31 %
+VSS drop, % of 0.70 V            2.20 %        1.26 %        1.27 %        1.18 %
 ===============================  ============  ============  ============  ============
 
 Both rails carry about 118 mA at 0.70 V in releases 3.0 and 4.0. Release

@@ -1105,12 +1105,19 @@ Release 3.0's floorplan stays with its commit.
 Macros block M1 to M4, so wires cross a macro only on M5 to M7 and between
 its power straps. East-west traffic along the strip is heavy (the scoreboard,
 the successor table and both links' data), and each column of the strip
-must keep rows for it. We therefore let no column cross more than one tall
-macro tier. A trial floorplan with the ROB between the OST groups and above
-the elastic buffers walled the strip off at x = 200 um, and global routing
-failed there with 1,882 nets across 1,607 tracks (run r32). With the ROB
-pairs abutting, their obstructions stood 8 nm apart and broke the M1 to M3
-spacing rule, which no routing can mend, so they stand 0.432 um apart.
+must keep rows for it. We therefore let no column hold both the ROB and the
+OST, which would leave 22.6 um of rows between their halos. A trial
+floorplan with the ROB between the OST groups and above the elastic buffers
+walled the strip off at x = 200 um, and global routing failed there with
+1,882 nets across 1,607 tracks (run r32). With the ROB pairs abutting, their
+obstructions stood 8 nm apart and broke the M1 to M3 spacing rule, which no
+routing can mend, so they are placed 0.44 um apart.
+
+The elastic buffers do share columns with the OST. The outer macro of each
+pair stands wholly under an OST macro (x = 72.9 to 81.2 um and 257.9 to
+266.3 um), and the inner macro overlaps one by 1.2 um (x = 119.5 to 120.7 um
+and 218.5 to 219.6 um). Such a column crosses 21.6 um of OST and 28.0 um of
+elastic buffer and keeps 28.2 um of rows between the two halos.
 
 ==================  =====  ==============================  =====================================
 Macros              Count  Place                           Path or net served
@@ -1128,17 +1135,22 @@ elastic buffers     4      south edge, one mirrored pair   RX pins to the pin re
                                                            link's receive logic
 ==================  =====  ==============================  =====================================
 
-==============================  ===========  ==============================================
-Spacing                         um           Reason
-==============================  ===========  ==============================================
-halo, every macro               2.160        row keep-out for pin access and straps
-OST and ROB pair channel        12.096       pin channel, no rows (under 14 um, no taps)
-gap between OST pairs           6.048        back to back, straps between
-gap between the OST groups      66.720       clears the ROB and both halos, so no column
-                                             holds both
-elastic buffer pair channel     31.104       26.8 um of rows over the link's 26.2 um of pins
-gap between the ROB pairs       0.432        back to back, obstructions apart
-==============================  ===========  ==============================================
+==============================  ===========  ===========  ==========================================
+Spacing                         Setting, um  Layout, um   Reason
+==============================  ===========  ===========  ==========================================
+halo, every macro               2.160        2.160        row keep-out for pin access and straps
+OST pair channel                12.096       12.072       pin channel, no rows (under 14 um, no
+                                             (12.216 in   taps)
+                                             OST bank 3)
+ROB pair channel                12.096       12.072       as the OST pair channel
+gap between OST pairs           6.048        6.184 west,  back to back, straps between
+                                             6.040 east
+gap between the OST groups      66.720       66.664       clears the ROB and both halos, so no
+                                                          column holds both
+elastic buffer pair channel     31.104       31.080       26.8 um of rows over the link's 26.2 um
+                                                          of pins
+gap between the ROB pairs       0.432        0.440        back to back, obstructions apart
+==============================  ===========  ===========  ==========================================
 
 The macros' pins are on the left edge on M4. Each pair is mirrored so that
 its pins face the shared channel, and every macro is placed by a script from
@@ -1146,6 +1158,11 @@ the core, the LEF sizes and the pins' positions, found by query. Pin edges
 land on a 0.144 um grid, where M3 and M5 tracks both cross the pins, and
 lower edges on a 2.16 um grid, where rows and M4 tracks meet. The OST top
 edge stands 1.62 um below the core's, since 85.86 um lies off that grid.
+The pin-edge grid moves each macro by up to 0.072 um from the place that the
+settings give, so a spacing in the layout differs from its setting by up
+to 0.144 um, and the two OST groups are not exact mirror images. Every
+channel still keeps under 14 um or over 26 um of rows, so the tap rule holds
+as planned.
 
 The OST groups span x = 39 to 136 um and 203 to 300 um, over link 0's pins
 (84 to 110 um) and link 1's (229 to 255 um). The issue stage and the local-port
@@ -1194,7 +1211,8 @@ Known risks
 
 The requirements name three risks of the narrow strip. At 60% they weigh more
 than on release 3.0's 49% core, so each has a plan that the layout runs
-check.
+check. Release 4.0's layout showed a fourth, the routing over the east ROB
+macro, which is listed last.
 
 * The clk_core tree spans the strip's 335 um and clocks all 16 macros. Its
   root mux, the divider and the clk_half mux stand in the middle, above the
@@ -1216,19 +1234,38 @@ check.
   *Scoreboard*). The path classes at global route (``make path-classes``)
   give the loop's slack for each floorplan, under the class scoreboard to
   successor.
+* Link 1's receive read data crosses the east ROB macro. Link 1's receive
+  registers spread from its elastic buffers toward the ROB and the core's
+  link logic in the west half, so the read-data nets of its buffers run west
+  over the ROB, beside the ROB's own pin nets. The macro blocks M1 to M4, so
+  only M6 runs east and west over it. In release 4.0's layout the global
+  router's tightest area, (194.9, 18.2) to (197.2, 20.5) um, is 108% full
+  and lies over the east ROB macro (``g_macro[3]``, x = 190.2 to 198.6 um).
+  Of the 497 congested cells in its report, 368 lie between x = 190 and
+  200 um, and 366 of those are horizontal. Detailed routing closed there
+  with no violation (run r33). Release 4.1 adds no wire near it, since its
+  change lies at x = 30 to 92 um. A later release that changes the base
+  layers should keep link 1's receive logic east of the ROB.
 
 Power grid
 ==========
 
 Followpins on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 above
 the signal layers, fed at block pins on M9. Sign-off counts each macro's
-Liberty power (about 67 mW at 1 GHz for the 16) plus 4 mW per single-port and
-3 mW per 1R1W macro (56 mW), so the grid is sized for about 125 mW of macros
-plus the standard cells. At 0.63 V the macros alone draw about 198 mA, and 3%
-per rail is 18.9 mV. Grid analysis in the flow checks the drop before the first
-routed run, and sign-off's power and IR checks after it, with the workload
-run's activity. Figures that rest on the macros' typical-only views are
-estimates.
+Liberty power plus 4 mW per single-port and 3 mW per 1R1W macro (56 mW). With
+every memory clock pin toggling, the Liberty power of the 16 macros is about
+67 mW at 1 GHz, so the grid was sized for about 125 mW of macros plus the
+standard cells. At 1.125 GHz the same count gives about 75 mW, so the macros
+take about 131 mW and draw about 208 mA at 0.63 V. The clock gates of release
+2.0 hold the measured Liberty share far lower (12.0 mW in run r33). The limit
+of 3% per rail is 18.9 mV at 0.63 V. Grid analysis in the flow checks the
+drop before the first routed run, and sign-off's power and IR checks after
+it, with the workload run's activity. Figures that rest on the macros'
+typical-only views are estimates.
+
+Sign-off analyses the drop at the typical corner's 0.70 V and gives its
+percentages against that supply, so its 3% stands for 21.0 mV. We therefore
+judge the drop in mV against 18.9 mV, and give both percentages below.
 
 Release 4.0 builds the same grid on its outline. Every stripe is given by
 layer, width, pitch and offset over the core, and the macro grid finds the
@@ -1236,12 +1273,24 @@ memories by master, so the scripts need no change for a new outline. The
 block has 21 M9 straps per rail where release 3.0 had 23, and the same power
 flows through a core 19% smaller. The flow's analysis at placement (``make
 grid-drop``, every net at 20% activity and every memory at its full power,
-119 mW) reads 3.43% on VDD and 3.22% on VSS, against 2.68% and 2.29% for
-release 3.0's layout in the same analysis. That analysis overstates the
-load, so the straps are kept, and sign-off's figure on the workload decides.
-Sign-off reads 1.50% on VDD (10.5 mV, at an OST macro) and 1.18% on VSS
-(8.2 mV, at an elastic buffer) on release 4.0's layout (run r33), against
-1.28% and 1.27% on release 3.0's.
+119 mW) reads 21.6 mV (3.43% of 0.63 V) on VDD and 20.3 mV (3.22%) on VSS,
+against 2.68% and 2.29% for release 3.0's layout in the same analysis. That
+analysis takes each macro's Liberty power and the root muxes' power at
+1 GHz, about 8 mW below their full power at 1.125 GHz, and it still
+overstates the load, so the straps are kept and sign-off's figure on the
+workload decides.
+
+=========================  =====  ============  ======================
+Sign-off's static drop     mV     % of 0.63 V   % of 0.70 V (sign-off)
+=========================  =====  ============  ======================
+VDD, release 3.0 (r30)     9.0    1.42          1.28
+VSS, release 3.0 (r30)     8.9    1.41          1.27
+VDD, release 4.0 (r33)     10.5   1.67          1.50
+VSS, release 4.0 (r33)     8.2    1.31          1.18
+=========================  =====  ============  ======================
+
+Release 4.0's worst VDD drop lies at an OST macro and its worst VSS drop at
+an elastic buffer. Both rails stay far under 18.9 mV.
 
 Power
 =====
@@ -1267,10 +1316,11 @@ total                               156.9
 ==================================  ========
 
 Each memory clock pin costs 1.345 pJ at every edge in the macros' views,
-whether the port is enabled or not, so it draws 2.69 mW at 1 GHz. The
-workload uses a port in 9% (ROB) to 18% (OST word A, elastic buffer) of its
-clock's cycles. A register's clock pin costs 1.21 fJ a cycle, and the large
-banks are written in well under 5% of the cycles (r24, write shares).
+whether the port is enabled or not, so it draws 2.69 mW at 1 GHz and 3.03 mW
+at 1.125 GHz. The workload uses a port in 9% (ROB) to 18% (OST word A, elastic
+buffer) of its clock's cycles. A register's clock pin costs 1.21 fJ a cycle,
+and the large banks are written in well under 5% of the cycles (r24, write
+shares).
 
 We gate every memory port and the banks below. Data and address pins of the
 memories draw 0.09 mW in all, so holding them still would not pay.
@@ -1350,7 +1400,25 @@ Each cluster goes into the free sites nearest its grid point, found in the
 rows after global placement with the macros, their halos and the placed cells
 taken out. Its widest cell goes first and the others are placed nearest to
 that one, so a cluster whose point falls on a memory moves off it in one
-piece. The eight clusters whose points fall on the OST stand just below it.
+piece.
+
+Thirteen grid points fall within the OST or the ROB (on a macro, its halo
+or a pair's channel), where the core has no rows. Their clusters move far
+more than the 1 um kept for the move. In release 4.0's layout, with the move
+counted from the grid point to the mean of the cluster's cell middles:
+
+* Ten points fall on the OST. Clusters 36 to 39 and 45 to 48 stand just
+  below it, 12.1 to 12.7 um from their points, and clusters 40 and 44 move
+  9.6 and 9.4 um sideways into the gap between the OST groups.
+* Three points fall on the ROB. Clusters 7 and 9 move 13.0 um west and
+  14.0 um east of it, and cluster 8 moves 22.7 um north, above it.
+
+Ten other clusters move 1.0 to 2.2 um, four of them (3, 5, 11 and 13) from
+points in an elastic buffer's halo, and the other 28 move at most 1 um. The
+reach holds all the same, because neighbouring clusters cover the cells
+around a cluster that has moved. The farthest standard cell, a port buffer
+at the south-west corner of the core, lies 24.56 um from the middle of its
+nearest cluster. ``make spares`` checks every cell against 25 um.
 
 Mix
 ---

@@ -48,6 +48,11 @@ D. C with the target density set to 0.65: 106% at worst, 0.3% of the die
 E. D with the ROB pairs 0.432 um apart and the OST gap widened to match
    (66.720 um). This is release 4.0's floorplan.
 
+Correction (review row L8): the spacings above are the floorplan's settings.
+The 0.144 um pin-edge grid moves each macro by up to 0.072 um, so release
+4.0's layout has the ROB pairs 0.440 um apart and the OST groups 66.664 um
+apart.
+
 =====  ============  ==========  =========  ===========  ==========  ======================
 Trial  Global route  Tightest    Die over   clk_core     clk_half    Detailed route
                                  100%       setup (ps)   setup (ps)
@@ -92,6 +97,9 @@ counts, per 30 x 20 um window, of trials B and E:
     y  0   0  0  0  0  0  0 415   0  0 ...   0  0  0  0  0  0 235  37  0 ...
 
 The placement pictures of trials B and E are in ``r32_floorplans.png``.
+
+Correction (review row L4): the ROB spans x = 140.6 to 198.6 um, so the
+cells up to x = 198.6 um lie over the east ROB pair, not east of the ROB.
 
 Paths by class
 --------------

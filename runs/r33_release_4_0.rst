@@ -227,6 +227,10 @@ Static IR drop: 1.50% (10.5 mV) on VDD at OST bank 2's word B and 1.18%
 (8.2 mV) on VSS at link 0's first elastic buffer, against 1.28% and 1.27% in
 release 3.0. The limit is 3% per rail.
 
+Correction (review row L11): sign-off's percentages are of its 0.70 V
+supply at TT. As percentages of the specification's 0.63 V the drops are
+1.67% and 1.31%, well under the 3% limit (18.9 mV).
+
 Release run r34
 ---------------
 
