@@ -1530,18 +1530,23 @@ REVISION enters the read mux ahead of ``u_config.result_q``, so the change
 sits between the read data and that register's D pins, bits 7:0 only. Bits
 31:8 of REVISION read 0 and every other address keeps its value, so the
 other 24 bits and the rest of the mux stay as they are. For each bit i the
-register's D becomes ``D | (select & value_i)``, where select decodes
-``addr_q == 0xFF`` and value_i is a tie level. The address flops have only
-QN, so a NOR2 of two QN pins is the AND of two address bits and 0xFF needs no
-inverter.
+register's D becomes ``D | (select & value_i)``, where value_i is a tie level.
+The register has no clock gate: synthesis built its load as a hold mux ahead
+of D, which carries the register's own value back except while a read
+executes. The select is therefore ``addr_q == 0xFF`` while a read loads
+(``execute_q`` high, ``write_q`` low), or a write to 0xFF would set the
+value's bits. The address flops have only QN, so a NOR2 of two QN pins is the
+AND of two address bits and 0xFF needs no inverter.
 
 ========================  ======  ========================================================
 Gate                      Count   Function
 ========================  ======  ========================================================
 first-level decode        4       NOR2 of the QN of two address bits
 second-level decode       2       NAND2 of two first-level outputs
-select                    1       NOR2 of the two second-level outputs
-select driver             1       buffer to the eight bits in four clusters
+address match             1       NOR2 of the two second-level outputs
+read load                 2       inverter of ``write_q``'s QN, NOR2 of it with ``execute_q``'s QN
+select                    2       NAND2 of match and load, then an inverter that drives the
+                                  eight bits in four clusters
 bit                       8       ``D | (select & value)``, value on a tie input
 ========================  ======  ========================================================
 
@@ -1561,6 +1566,7 @@ Function    First form                              Second form
 ==========  ======================================  ==========================================
 NOR2        nor2                                    oai22 with B1 and B2 kept high
 NAND2       nand2                                   aoi22 with B1 and B2 kept low
+inverter    inv                                     nand2 or nor2 with the other input kept
 buffer      buf                                     delay
 bit         mux2 (AO22): A1 select, A2 value,       aoi22 with the same pins and an inv after it,
             B1 the old D net, B2 high               from one cluster
@@ -1569,11 +1575,15 @@ bit         mux2 (AO22): A1 select, A2 value,       aoi22 with the same pins and
 A gate aims at the mean of the pins that it joins: the registers' pins, the
 drivers of the nets that it taps and its neighbouring gates. The gates whose
 kinds are scarcest are mapped first, each onto the free spare nearest its
-aim, and the aims of the others settle again after each choice. A second
-form costs 2 um more than the first. The old D nets, the new nets and the
-clusters' tie nets whose pins change lose their wires and are routed again by
-the global and detailed router, incrementally. Dont-touch is lifted from the
-used spares and tie nets for the edit only.
+aim, and the aims of the others settle again after each choice. A later
+form costs 2 um more than the first, and so does each extra cell of a form,
+so that the and-or kinds are kept for the functions that need them. Every net
+whose pins change loses its wires and is routed again by the global and
+detailed router, incrementally: the new nets, the old D nets, the QN nets of
+the address and control flops, and the tie nets of each cluster used, whole,
+since a pin leaves them. The stage stops if any of them is a clock net or
+has a non-default rule. Dont-touch is lifted from the used spares and tie
+nets for the edit only.
 
 Timing and checks
 -----------------
@@ -1583,9 +1593,10 @@ func (run r33), through the read mux from ``addr_q``. The new path adds the
 bit gate to every read path of those bits and, for a REVISION read, the
 decode and the wire to clusters up to 35 um away. Hold is not at risk, since
 every new gate lengthens a path that starts at a register. The select
-reaches eight gates in four clusters, and a NOR2 drove it with 200 ps of slew
-at SS, so the spare buffer drives it. The stage writes no repair. A timing,
-hold or electrical miss would be mended with further spares in the same way.
+reaches eight gates in four clusters, where a NOR2 gave 200 ps of slew at SS,
+so it is driven by an inverter (93 ps). The stage writes no repair. A
+timing, hold or electrical miss would be mended with further spares in the
+same way.
 
 Sign-off judges the change as follows:
 

@@ -24,9 +24,17 @@ lappend eco_gates {decode_upper nand2 {a {gate decode_76} b {gate decode_54}}}
 lappend eco_gates {decode_lower nand2 {a {gate decode_32} b {gate decode_10}}}
 lappend eco_gates {decode nor2 {a {gate decode_upper} b {gate decode_lower}}}
 
-# The select reaches eight bits across three clusters, which a NOR2x1 drives
-# with 200 ps of slew at SS, so a spare buffer drives it.
-lappend eco_gates {decode_drive buf {a {gate decode}}}
+# READ LOAD
+# result_q has no clock gate: its D pin carries its own value back except
+# while a read executes. The select therefore holds the read's load
+# condition too, or a write to 0xFF would set the value's bits.
+lappend eco_gates {write inv {a {register u_config.write_q QN}}}
+lappend eco_gates {load nor2 {a {register u_config.execute_q QN} b {gate write}}}
+lappend eco_gates {select_n nand2 {a {gate decode} b {gate load}}}
+
+# The select reaches eight bits in four clusters, so it is driven by an
+# inverter rather than a NOR2x1, which gave 200 ps of slew at SS.
+lappend eco_gates {select inv {a {gate select_n}}}
 
 # VALUE
 # Each bit is ANDed with its own tie input and ORed into the read data, so a
@@ -34,6 +42,6 @@ lappend eco_gates {decode_drive buf {a {gate decode}}}
 for {set bit 0} {$bit < 8} {incr bit} {
     set level [expr {($revision_value >> $bit) & 1}]
     lappend eco_gates [list bit_$bit or_and \
-        [list select {gate decode_drive} value [list tie $level] data [list net u_config.result_q\[$bit\] D]] \
+        [list select {gate select} value [list tie $level] data [list net u_config.result_q\[$bit\] D]] \
         [list insert [list u_config.result_q\[$bit\] D]]]
 }

@@ -26,12 +26,17 @@ set eco_forms {
         {{buf {A a}}}
         {{delay {A a}}}
     }
+    inv {
+        {{inv {A a}}}
+        {{nand2 {A a B 1}}}
+        {{nor2 {A a B 0}}}
+    }
     or_and {
         {{mux2 {A1 select A2 value B1 data B2 1}}}
         {{aoi22 {A1 select A2 value B1 data B2 1}} {inv {A previous}}}
     }
 }
-set eco_stage_penalty 2.0                ;# um charged for each extra cell of a form
+set eco_form_penalty 2.0                 ;# um charged for a later form and for each extra cell of a form
 
 proc plain {name} { string map {\\ ""} $name }
 
@@ -166,12 +171,15 @@ set order [lsort -command {apply {{a b} { expr {[scarcity $a] - [scarcity $b]} }
 
 foreach name $order {
     set best {}
-    foreach form [dict get $eco_forms [dict get $gate_function $name]] {
+    set forms [dict get $eco_forms [dict get $gate_function $name]]
+    foreach form $forms {
         set first_kind [lindex $form 0 0]
         if {![dict exists $free $first_kind]} continue
+        set penalty [expr {$eco_form_penalty * ([lsearch -exact $forms $form] > 0)}]
         foreach candidate [dict get $free $first_kind] {
             lassign $candidate inst cluster place
-            set cost [distance $place [dict get $aim $name]]
+            set distance [distance $place [dict get $aim $name]]
+            set cost [expr {$distance + $penalty}]
             set cells [list $inst]
             set complete 1
             foreach cell [lrange $form 1 end] {
@@ -187,14 +195,14 @@ foreach name $order {
                 }
                 if {$partner eq ""} { set complete 0; break }
                 lappend cells $partner
-                set cost [expr {$cost + $eco_stage_penalty}]
+                set cost [expr {$cost + $eco_form_penalty}]
             }
             if {!$complete} continue
-            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $form $cells $cluster] }
+            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $form $cells $cluster $distance] }
         }
     }
     if {![llength $best]} { error "spare eco: no free spares left for $name" }
-    lassign $best cost form cells cluster
+    lassign $best cost form cells cluster distance
     dict set mapped $name [list $form $cells $cluster]
     foreach inst $cells {
         dict for {kind spares} $free {
@@ -203,7 +211,7 @@ foreach name $order {
         }
     }
     puts [format "spare eco: %-12s %-8s on %s, %.1f um from its aim" $name [dict get $gate_function $name] \
-        [join [lmap inst $cells {$inst getName}] " + "] [expr {$cost - $eco_stage_penalty * ([llength $cells] - 1)}]]
+        [join [lmap inst $cells {$inst getName}] " + "] $distance]
     settle_aims
 }
 
@@ -219,6 +227,14 @@ proc touch {net} {
         dict set ::touched [$net getName] $net
         dict set ::kept_nets [$net getName] [$net isDoNotTouch]
         $net setDoNotTouch 0
+    }
+}
+
+# A clock net or a net with a non-default rule is never stripped: the
+# change must not reach the trees.
+proc check_touchable {net} {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        error "spare eco: [$net getName] is a clock net or has a non-default rule"
     }
 }
 
@@ -290,6 +306,7 @@ dict for {name net} $touched {
 }
 
 # ROUTING
+dict for {name net} $touched { check_touchable $net }
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -11,14 +11,12 @@ if {![llength $nets]} { error "spare eco report: the layout has no eco_* nets" }
 foreach corner {SS TT FF} {
     foreach net $nets {
         set name [get_full_name $net]
-        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-        set setup [get_property [get_pins $driver] slack_max]
-        set hold [get_property [get_pins $driver] slack_min]
+        set setup [get_property [find_timing_paths -through $net -path_delay max -corner $corner] slack]
+        set hold [get_property [find_timing_paths -through $net -path_delay min -corner $corner] slack]
         set slew 0.0
         foreach pin [get_pins -of_objects $net] {
-            foreach edge {rise fall} {
-                set slew [expr {max($slew, [get_property $pin slew_max_$edge])}]
-            }
+            with_output_to_variable report { report_slews -corner $corner $pin }
+            foreach value [regexp -all -inline {\d+\.\d+} $report] { set slew [expr {max($slew, $value)}] }
         }
         with_output_to_variable report { report_net -corner $corner -digits 2 $name }
         if {![regexp {Total capacitance:\s+(\S+)} $report -> load]} { error "spare eco report: no capacitance for $name" }
