@@ -422,7 +422,8 @@ bench:
 ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
-	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case
+	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case \
+	check-grade-runs check-grade-runs-case
 
 # The spare inventory and its bad cases on the placed layout.
 spares-placed: $(BUILD)/3_3_place.odb

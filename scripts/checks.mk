@@ -40,7 +40,7 @@ own-checks:
 own-check-cases: check-four-state-case check-scan-case check-clocks-case check-hold-area-case \
 	check-slvt-case hold-table-case check-correlation-case check-random-start-case check-latency-kinds-case \
 	check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case \
-	power-table-case spares-case
+	power-table-case spares-case check-revision-case check-grade-runs-case
 	@echo "OWN CHECK CASES: every check failed on its bad input"
 
 # FOUR-STATE RESET RUN
