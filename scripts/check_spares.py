@@ -363,6 +363,7 @@ def check(dump, reach, margin, spread, mix, free_flops, global_placement, base, 
 def write_used_table(path, rows, kind_of, cluster_of):
     """The used spares as a reStructuredText list table, one row a pin."""
     with open(path, "w") as table:
+        table.write(".. Written by scripts/check_spares.py --used-table (make spares) from the layout's spare dump.\n\n")
         if not rows:
             table.write("No spare cell is used.\n")
             return
