@@ -26,6 +26,32 @@ stand on the same edges in the same order as release 3.0's, at new positions
 (see *Placement and edges*). Release 3.0 stays the release for the present
 chip and is built from its own commit.
 
+Release 4.1 is release 4.0's layout with a metal-only change: a read-only
+REVISION register at 0xFF (*dmu ports and registers*, section *Registers*)
+built from the spare cells (run r35). Its base layers, cells, fill, ports,
+pins, outline and abstract are release 4.0's, and only the masks listed
+under *Masks of release 4.1* are made again. Release 4.0 stays buildable from
+its own commit, and a wafer started on release 4.0's base masks can take
+either release's metal.
+
+Masks of release 4.1
+--------------------
+
+``make check-masks`` compares release 4.1's GDS with release 4.0's layer by
+layer. Every layer below the first metal is equal, so the base masks of
+release 4.0 are reused. These 13 masks differ and are made again:
+
+=========  =================================================================
+Masks      Why they differ
+=========  =================================================================
+M2 to M7   the 49 nets that the change routed again
+V1 to V6   the vias of those nets
+M1         the landing pads of the new V1 vias, drawn in the router's via
+           cells. The top cell's own M1 shapes are equal.
+=========  =================================================================
+
+M8, M9, V7 and V8 carry only the power grid and are unchanged.
+
 Placement and edges
 ===================
 

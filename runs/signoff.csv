@@ -15,11 +15,11 @@ dmu,core_area_um2,28022.8
 dmu,die_area_um2,29849.3
 dmu,excepted_endpoints,254
 dmu,exceptions,16
-dmu,hold_slack_ns,0.013354
+dmu,hold_slack_ns,0.013769
 dmu,max_delays_ns,2.7777
 dmu,period_ns,0.8889
-dmu,power_mw,82.254
+dmu,power_mw,82.2543
 dmu,setup_slack_ns,0.041567
-dmu,synth_cells,67234
+dmu,synth_cells,67462
 dmu,timed_endpoints,78094
-dmu,wire_length_um,699868
+dmu,wire_length_um,700462
