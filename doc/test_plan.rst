@@ -98,7 +98,10 @@ of the header flit (*Request path*, and R9 of *dmu design review*). The first
 word is asserted against the same 10 and printed beside it. A run that never
 measured one of the three kinds fails, and every run begins with single
 accesses on each one-link route it has and on route 0 so that each kind is
-measured.
+measured. A netlist started from random registers can send a flit before its
+reset takes hold, and the answer to it spoils the first design cycle, so
+``ring`` and ``reset_core``, whose later traffic may hold no lone answer,
+repeat the route 0 accesses once that cycle has closed.
 
 Runs
 ====

@@ -1199,6 +1199,9 @@ module dmu_tb;
 
   // Single accesses on the two-link route and on each one-link route of the run: a read
   // whose CLOSE follows at once, then a write whose CLOSE waits until it is done.
+  // A unit started from random registers can send a flit before its reset takes hold, and the
+  // remote's answer to it spoils the first design cycle. Runs whose later traffic may hold no
+  // lone answer therefore call this again with route 0 once start() has closed that cycle.
   task automatic latency_probes(input int routes[$]);
     logic [7:0] spaces[$];
     spaces.push_back(8'h00);
@@ -2162,6 +2165,7 @@ module dmu_tb;
     logic [31:0] value;
     int id;
     start('{0});
+    latency_probes('{0});
     revision_check("after power-up");
 
     // every register kind, then read back
@@ -2382,6 +2386,7 @@ module dmu_tb;
     int first;
     int highest;
     start('{0, 3});
+    latency_probes('{0});
     remote.delay_min = 40.0 * period;
     remote.delay_max = remote.delay_min;
     workload_regions();
