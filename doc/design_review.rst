@@ -430,18 +430,20 @@ message model and the pipeline model.
        bits and no gate at all for the zero bits. Neither the proof nor a
        netlist equivalence check can see the difference.
      - risk
-     - None in the RTL. Only the ECO layout on the spare cells has the tie
-       connections, and its spare cell report must list all eight.
-     - Not covered yet.
+     - None in the RTL. The ECO layout gives each of bits 7:0 its own
+       gate with its A2 pin on a tie net of its cluster (high for bits 0
+       and 6), and the table of used spares lists all eight.
+     - ``runs/r36_spares_used.rst``, written by ``make spares`` (run r36).
+       Not checked by a script.
    * - W5
      - The read path from ``addr_q`` through the read mux to the read-result
        register is a single clk_core cycle with no exception. The ECO builds
        the decode of 0xFF and the terms of bits 0 and 6 from spare cells,
        which sit in clusters away from the register file.
      - risk
-     - None in the RTL. The ECO should take these cells from the clusters
-       nearest the register file.
-     - Sign-off slack of the ECO layout.
+     - None in the RTL. The ECO takes the spares nearest each gate's aim,
+       and the eight D pins keep +100.0 to +189.4 ps of setup at SS.
+     - Sign-off slack of the ECO layout (run r36).
    * - P1
      - The specification's *Replay* table and *Core reset* section, and the
        integration notes' table of fixed times, counted the remote's 1,500 ns
@@ -535,16 +537,15 @@ message model and the pipeline model.
        reloads the register with ``addr_q`` away from 0xFF, but a proof that
        matches registers compares this next-state function and fails.
      - serious
-     - The select is qualified by the load. A NAND2 of the decode and
-       ``u_config.write_q``'s QN feeds a NOR2 with ``u_config.execute_q``'s
-       QN, whose output is the select ahead of the buffer. This adds two
-       gates on the select path, which had +499 ps at SS in the trial. The
-       specification's gate table and *The change in gates* name the load
-       term, and ``flow/revision.tcl`` gains the two gates.
-     - Sign-off's ``equiv`` and ``rtl`` checks of the mended ECO netlist
-       against the 4.1 RTL, not yet run. The flow's equivalence step on the
-       trial's netlist, with release 4.0's synthesis as hints, ended without
-       a verdict (exit 2) and shows it neither way.
+     - The select now also needs the load. An inverter of
+       ``u_config.write_q``'s QN and a NOR2 with ``u_config.execute_q``'s
+       QN give the load, and a NAND2 and an inverter combine it with the
+       address match and drive the eight bits. The specification's gate
+       table and ``flow/revision.tcl`` carry the load. The trial without
+       it failed sign-off's ``equiv`` on ``u_config.result_q[0]`` and
+       ``[6]``.
+     - Sign-off's ``equiv`` (6 of 6) and ``rtl`` (7 of 7) on the ECO
+       netlist against the 4.1 RTL (runs r35b and r36).
    * - L2
      - The eight result flops stand at x = 58 to 60 um, 7 to 16 um from
        the middles of clusters 2 and 3, which hold two and-or cells each (one mux2, one
@@ -555,13 +556,10 @@ message model and the pipeline model.
        and bit 4 from +191.4 to +86.2 ps. The specification says only that
        the bit gate is added to every read path.
      - risk
-     - The specification gives the trial's slack per bit and says that
-       sign-off's timing on the ECO layout decides. If the margin must
-       grow, the bit takes a third form from one cluster, a NAND2 of the
-       inverted D and a NAND2 of select and value (one inv, two nand2), so
-       that bits can stay in clusters 2 and 3.
-     - Sign-off's timing check on the ECO layout. The trial's
-       ``7_spare_eco_report_func.log`` gives the per-bit figures.
+     - None. Sign-off reads +100.0 ps at SS on bit 4, the worst of the
+       eight, against +191.4 in release 4.0, and the run record gives
+       every bit. The third form was not tried.
+     - Sign-off's slack on the ECO layout (run r36).
    * - L3
      - The ECO uses all four and-or cells near ``u_config`` and most of
        cluster 2. After it, cluster 2 keeps two delay cells, one inv, one
@@ -572,13 +570,13 @@ message model and the pipeline model.
        and 15 buffers before the ECO, and 15 gates and 12 buffers after it.
        The ports' clusters are not touched.
      - risk
-     - The specification states the inventory after 4.1 near ``u_config``
-       and that the buffer kinds fall short of a release 1.1 patch even in
-       release 4.0. The ECO keeps one and-or cell free in each cluster when
-       another form lies within the reach (the third form of L2 serves
-       this).
+     - None in release 4.1. The run record and the README give the reach
+       to the nearest free spare of each kind after the ECO. The stage
+       charges 2 um for a later form (L6), so a NOR2 or NAND2 function
+       takes an and-or cell only where no nor2 or nand2 lies within 2 um
+       more.
      - ``make spares`` on the ECO layout, which prints the reach to the
-       nearest free spare of each kind.
+       nearest free spare of each kind (run r36).
    * - L4
      - The specification's known risks do not include the congestion of
        release 4.0's layout. Its tightest global-route area, (194.9, 18.2)
@@ -605,10 +603,12 @@ message model and the pipeline model.
        which the router mended, and one net could not keep its non-default
        rule over 0.1 um (DRT-9919), which the log does not name.
      - remark
-     - The specification lists every class of net that loses its wires.
-       The stage prints the net of DRT-9919 and the ECO fails where that net
-       is a clock.
-     - The trial's ``7_spare_eco.log``.
+     - The specification lists every class of net that loses its wires,
+       and the stage stops if one of them is a clock net or has a
+       non-default rule. The release ECO stripped 49 nets, and the router
+       also moved the wires of one neighbour (``u_config.armed_q``'s QN),
+       so sign-off counts 50 nets rerouted.
+     - Sign-off's frozen check, ``nets_rerouted`` (run r36).
    * - L6
      - The specification says that a second form costs 2 um more than the
        first. ``flow/spare_eco.tcl`` charges 2 um per extra cell, so an oai22
@@ -617,18 +617,20 @@ message model and the pipeline model.
        ``flow/revision.tcl`` says the select reaches three clusters, where
        the specification and the trial have four.
      - remark
-     - The stage charges the 2 um per form, and the script's comment says
-       four clusters.
-     - The trial's mapping lines in ``7_spare_eco.log``.
+     - The stage charges 2 um for a later form and for each extra cell of
+       a form, as the specification now says, and the comment says four
+       clusters.
+     - The mapping lines of ``7_spare_eco.log`` (run r36).
    * - L7
      - ``flow/spare_eco_report.tcl`` prints setup, hold and slew for each
        corner, but takes them from pin properties that hold the worst of all
        corners. Every ``ECO_NET`` line gives the same figures at SS, TT and
        FF, and only the load differs.
      - remark
-     - The report prints those figures once, as the worst of the corners,
-       and leaves the per-corner paths to its ``ECO_PATH`` section.
-     - ``7_spare_eco_report_func.log``.
+     - The report takes each corner's setup and hold from that corner's
+       worst path through the net, and the slew from ``report_slews`` at
+       that corner.
+     - ``7_spare_eco_report_func.log`` and ``_shift.log`` (run r36).
    * - L8
      - The spacing table does not match the layout. The OST and ROB pair
        channels are 12.072 um (12.216 um in OST bank 3), the gaps between
@@ -697,5 +699,6 @@ message model and the pipeline model.
        equal (1,080 in both layouts), so M1 differs in the via cells that
        the router placed, whose landing pads are drawn on M1.
      - remark
-     - The specification lists the 13 masks and the reason for M1.
-     - ``make check-masks``.
+     - The integration notes list the 13 masks and why M1 is among them
+       (section *Masks of release 4.1*).
+     - ``make check-masks`` (run r36).
