@@ -1596,7 +1596,8 @@ every new gate lengthens a path that starts at a register. The select
 reaches eight gates in four clusters, where a NOR2 gave 200 ps of slew at SS,
 so it is driven by an inverter (93 ps). The stage writes no repair. A
 timing, hold or electrical miss would be mended with further spares in the
-same way.
+same way. On the release layout the eight D pins keep +100.0 to +189.4 ps of
+setup at SS and at least +54.5 ps of hold at FF (run r36).
 
 Sign-off judges the change as follows:
 
