@@ -44,3 +44,7 @@ r32d_floorplan_d,"routed layout, density 0.65, abutting reorder buffer pairs",+2
 r32e_floorplan_e,"routed layout of release 4.0's floorplan without spares; sign-off --only slack,electrical",+31.3 (sign-off),0 (sign-off),+14.9 (sign-off),"108% tightest, 0.8% of die over",0,12989.1 (flow),r32_floorplan_4_0.rst
 r33_release_4_0_record,"whole sign-off of release 4.0 with --record (SIGNOFF PASS; die area, period and power goals and frozen judged; Liberty check failed at SS on lp_rsp_ready hold, 5.3 ps)",+41.6 (sign-off),0 (sign-off),+13.4 (sign-off shift FF),"108% tightest, 0.8% of die over (r32 E)",0,13102.1,r33_release_4_0.rst
 r34_release_4_0,"release sign-off of release 4.0 (SIGNOFF PASS from a clean clone of 223d180; frozen, goals and record judged; Liberty check failed at SS on lp_rsp_ready as in r33)",+41.6 (sign-off),0 (sign-off),+13.4 (sign-off shift FF),,0,13102.1,r33_release_4_0.rst
+r35a_spare_eco_trial,"first spare ECO on release 4.0's rebuilt layout (select without the read's load); frozen passed, equiv failed on u_config.result_q[0] and [6]",+68.2 (flow),0 (flow),+12.2 (flow shift FF),none (metal only),0,13102.1,r35_release_4_1.rst
+r35b_spare_eco_load,"spare ECO with the load in the select; sign-off --only frozen,equiv,rtl passed",,,,none (metal only),0,13102.1,r35_release_4_1.rst
+r36_release_4_1_record,"whole sign-off of release 4.1 with --record (SIGNOFF FAIL: gatesim, ring and reset_core at seed 2, latency budget never measured); own checks, Liberty and mask checks passed",+41.6 (sign-off),0 (sign-off),+13.8 (sign-off shift FF),none (metal only),0,13102.1,r35_release_4_1.rst
+r37_release_4_1,"release sign-off of release 4.1 (SIGNOFF PASS from a clean clone of 086df26; frozen base layers, equiv, rtl, gatesim, goals and record judged; own checks, Liberty at SS/TT/FF and mask comparison passed)",+41.6 (sign-off),0 (sign-off),+13.8 (sign-off shift FF),none (metal only),0,13102.1,r35_release_4_1.rst
