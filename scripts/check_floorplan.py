@@ -311,7 +311,9 @@ def trace_chains(design, chains_wanted, failures):
     def step(net):
         """The next element of a chain after this net: (kind, instance, net behind it)."""
         frontier = [net]
-        for _ in range(10):
+        # Setup repair can hang a stitch on a leaf of a long buffer tree of
+        # the previous flop's output: 11 levels were seen.
+        for _ in range(24):
             further = []
             for current in frontier:
                 if current in out_nets:
