@@ -230,7 +230,6 @@ FORMAL_EXPECTED_link_out_slot_first = link_out FAIL rob_bound PASS rob_spaced PA
 # the history), with every read of 0xFF left out by an assumption, and the
 # value that a read of 0xFF returns. The bad case moves REVISION to 0xFE.
 REVISION_BASE = 223d180
-REVISION_CASE = s/REG_REVISION = 8'hFF;/REG_REVISION = 8'hFE;/
 
 # Runs both checks in folder $(1) on the register file of folder $(2).
 define revision_run
@@ -259,7 +258,7 @@ formal-revision-case:
 	@rm -rf $(FORMAL)/revision/case_rtl
 	@mkdir -p $(FORMAL)/revision/case_rtl
 	cp rtl/dmu_pkg.sv rtl/dmu_config.sv $(FORMAL)/revision/case_rtl/
-	sed -i "$(REVISION_CASE)" $(FORMAL)/revision/case_rtl/dmu_pkg.sv
+	sed -i -f tests/cases/formal/revision_at_fe.sed $(FORMAL)/revision/case_rtl/dmu_pkg.sv
 	! cmp -s rtl/dmu_pkg.sv $(FORMAL)/revision/case_rtl/dmu_pkg.sv
 	$(call revision_run,$(FORMAL)/revision/case,$(FORMAL)/revision/case_rtl)
 	@grep -qx "value FAIL equivalence FAIL" $(FORMAL)/revision/case/result || { echo "REVISION CASE FAIL: the case passed a check"; exit 1; }

@@ -270,6 +270,16 @@ Bench changes against release 4.0
 * ``dmu_tb.sv``, ring and reset_core: the latency probes once more after
   start, so the three latency kinds are measured from any random start.
 
+Full flow of the 4.1 RTL
+------------------------
+
+``make ci`` places the 4.1 RTL by the full flow, which is not the release.
+Its first run on a clean clone failed the floorplan check: setup repair had
+hung one scan stitch on a leaf of the previous flop's buffer tree, 11
+buffers and inverters deep, and the check, which followed 10, called chain 4
+cut after 1,089 flops. The chain is whole, and the check now follows up to
+24 levels (8 chains of 2,334 flops, one of 2,330).
+
 Not run
 -------
 

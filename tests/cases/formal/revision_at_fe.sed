@@ -1,0 +1,1 @@
+s/REG_REVISION = 8'hFF;/REG_REVISION = 8'hFE;/
