@@ -219,9 +219,9 @@ layers differing (``make check-masks-case``). The abstract equals release
 4.0's byte for byte (``make check-abstract-release``). The timing models
 differ by the read paths and the corrected ``lp_rsp_ready`` hold tables, and
 the func constraints name ``u_ring.result_q[27]`` in place of
-``u_ring.write_q`` as the ring ports' reference register, since the helper
-takes the register nearest the mean clk_ring arrival at every corner and the
-new extraction moved that mean.
+``u_ring.write_q`` as the ring ports' reference register, since the
+constraints take the register nearest the mean clk_ring arrival at every
+corner and the new extraction moved that mean.
 
 Findings of release 4.0
 -----------------------
