@@ -28,9 +28,10 @@
     "rtl/dmu_scoreboard.sv",
     "rtl/dmu_sram_2p_128x64.sv",
     "rtl/dmu_sram_2p_64x64.sv",
-    "rtl/dmu_sram_sp_128x64.sv",
+    "rtl/dmu_sram_sp_256x64.sv",
     "rtl/dmu_successor.sv",
     "rtl/dmu_sync.sv",
+    "rtl/dmu_tie.sv",
     "rtl/dmu_tx_link.sv"
   ],
   "inc": [],
@@ -113,7 +114,7 @@
   "spec": "doc/plan.rst",
   "model": "tb/dmu_ref_model.sv",
   "macros": [
-    "fakeram7_128x64",
+    "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],

@@ -216,6 +216,19 @@ module dmu_config
     end
   end
 
+  // REVISION
+  // Each bit comes from a tie cell of its own, so that a metal change can
+  // give the register another value.
+  localparam logic [7:0] REVISION = {REVISION_MAJOR, REVISION_MINOR};
+
+  logic [7:0] revision_bits;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    dmu_tie #(.VALUE(REVISION[bit_index])) u_tie (
+      .value (revision_bits[bit_index])
+    );
+  end
+
   // READ MUX
   logic [31:0] route_word;
 
@@ -244,7 +257,7 @@ module dmu_config
         REG_STAT_RESEND: read_word = {16'd0, count_q[2]};
         REG_STAT_OVERFLOW: read_word = {16'd0, count_q[3]};
         REG_STAT_CLOSE_DROP: read_word = {16'd0, count_q[4]};
-        REG_REVISION: read_word = {24'd0, REVISION_MAJOR, REVISION_MINOR};
+        REG_REVISION: read_word = {24'd0, revision_bits};
         default: ;
       endcase
     end

@@ -1,4 +1,4 @@
-// Outstanding-request table in four single-port banks interleaved on tag[1:0].
+// Outstanding-request table in two single-port banks interleaved on tag[0].
 module dmu_ost
   import dmu_pkg::*;
 (
@@ -26,57 +26,66 @@ module dmu_ost
   output logic [63:0]         send_word_b
 );
 
-  logic [3:0]  alloc_here;
-  logic [3:0]  retire_here;
-  logic [3:0]  send_here;
-  logic [3:0]  ce_a;
-  logic [3:0]  ce_b;
-  logic [6:0]  address [4];
-  logic [63:0] read_a [4];
-  logic [63:0] read_b [4];
+  localparam int BANKS = 2;
+  localparam int ROW_BITS = TAG_BITS - 1;
+
+  logic [BANKS-1:0]    alloc_here;
+  logic [BANKS-1:0]    retire_here;
+  logic [BANKS-1:0]    send_here;
+  logic [BANKS-1:0]    bank_taken;
+  logic [BANKS-1:0]    ce;
+  logic [ROW_BITS-1:0] address [BANKS];
+  logic [63:0]         read_a [BANKS];
+  logic [63:0]         read_b [BANKS];
 
   // BANK PORT PRIORITY
+  // Two banks on tag[0], addressed by tag[8:1]. Words A and B of a tag stand
+  // in the same row of the bank's two memories and are read together.
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      alloc_here[bank] = alloc_valid && alloc_tag[1:0] == bank[1:0];
-      retire_here[bank] = retire_request && retire_tag[1:0] == bank[1:0] && !alloc_here[bank];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      alloc_here[bank] = alloc_valid && alloc_tag[0] == bank[0];
+      retire_here[bank] = retire_request && retire_tag[0] == bank[0] && !alloc_here[bank];
     end
   end
 
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      send_here[bank] = send_valid && send_tag[1:0] == bank[1:0];
-      ce_a[bank] = alloc_here[bank] || retire_here[bank] || send_here[bank];
-      ce_b[bank] = alloc_here[bank] || send_here[bank];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      send_here[bank] = send_valid && send_tag[0] == bank[0];
+      ce[bank] = alloc_here[bank] || retire_here[bank] || send_here[bank];
       if (alloc_here[bank]) begin
-        address[bank] = alloc_tag[TAG_BITS-1:2];
+        address[bank] = alloc_tag[TAG_BITS-1:1];
       end else if (retire_here[bank]) begin
-        address[bank] = retire_tag[TAG_BITS-1:2];
+        address[bank] = retire_tag[TAG_BITS-1:1];
       end else begin
-        address[bank] = send_tag[TAG_BITS-1:2];
+        address[bank] = send_tag[TAG_BITS-1:1];
       end
     end
   end
 
-  assign bank_busy = alloc_here | retire_here;
+  // The send arbiter keeps its four candidates on tag[1:0]; candidates 0 and
+  // 2 read bank 0, candidates 1 and 3 bank 1.
+  assign bank_taken = alloc_here | retire_here;
+  assign bank_busy = {bank_taken, bank_taken};
   assign retire_grant = |retire_here;
 
   // MACROS
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    dmu_sram_sp_128x64 u_word_a (
+  // A retire reads word A alone, so word B's memory is enabled only for an
+  // allocate or a send.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    dmu_sram_sp_256x64 u_word_a (
       .clk   (clk),
       .test_enable (test_enable),
-      .ce    (ce_a[bank]),
+      .ce    (ce[bank]),
       .we    (alloc_here[bank]),
       .addr  (address[bank]),
       .wdata (alloc_word_a),
       .rdata (read_a[bank])
     );
 
-    dmu_sram_sp_128x64 u_word_b (
+    dmu_sram_sp_256x64 u_word_b (
       .clk   (clk),
       .test_enable (test_enable),
-      .ce    (ce_b[bank]),
+      .ce    (alloc_here[bank] || send_here[bank]),
       .we    (alloc_here[bank]),
       .addr  (address[bank]),
       .wdata (alloc_word_b),
@@ -85,15 +94,15 @@ module dmu_ost
   end
 
   // READ DATA
-  logic [1:0] retire_bank;
-  logic [1:0] send_bank;
+  logic retire_bank;
+  logic send_bank;
 
   always_ff @(posedge clk) begin
     if (retire_grant) begin
-      retire_bank <= retire_tag[1:0];
+      retire_bank <= retire_tag[0];
     end
     if (send_valid) begin
-      send_bank <= send_tag[1:0];
+      send_bank <= send_tag[0];
     end
   end
 
@@ -104,7 +113,7 @@ module dmu_ost
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(|(send_here & bank_busy)))
+      assert (!(|(send_here & bank_taken)))
         else $error("dmu_ost: send granted into a busy bank");
     end
   end

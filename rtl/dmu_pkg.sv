@@ -77,8 +77,8 @@ package dmu_pkg;
   localparam logic [7:0] REG_REVISION = 8'hFF;
 
   // RELEASE
-  localparam logic [3:0] REVISION_MAJOR = 4'd4;
-  localparam logic [3:0] REVISION_MINOR = 4'd1;
+  localparam logic [3:0] REVISION_MAJOR = 4'd5;
+  localparam logic [3:0] REVISION_MINOR = 4'd0;
 
   // FLIT DESCRIPTOR OF ONE ACCESS
   typedef struct packed {

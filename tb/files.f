@@ -25,15 +25,18 @@ rtl/dmu_sb_bank.sv
 rtl/dmu_scoreboard.sv
 rtl/dmu_sram_2p_128x64.sv
 rtl/dmu_sram_2p_64x64.sv
-rtl/dmu_sram_sp_128x64.sv
+rtl/dmu_sram_sp_256x64.sv
 rtl/dmu_successor.sv
 rtl/dmu_sync.sv
+rtl/dmu_tie.sv
 rtl/dmu_tx_link.sv
 tb/cells/AO22x2_ASAP7_75t_R.sv
 tb/cells/BUFx4_ASAP7_75t_R.sv
 tb/cells/ICGx1_ASAP7_75t_R.sv
 tb/cells/INVx1_ASAP7_75t_R.sv
-tb/macros/fakeram7_128x64.sv
+tb/cells/TIEHIx1_ASAP7_75t_R.sv
+tb/cells/TIELOx1_ASAP7_75t_R.sv
+tb/macros/fakeram_256x64.sv
 tb/macros/fakeregfile_128x64.sv
 tb/macros/fakeregfile_64x64.sv
 tb/dmu_tb_pkg.sv

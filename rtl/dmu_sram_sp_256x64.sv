@@ -1,10 +1,10 @@
-// Single-port 128 x 64 SRAM behind the team's memory interface, clocked only for an access.
-module dmu_sram_sp_128x64 (
+// Single-port 256 x 64 SRAM behind the team's memory interface, clocked only for an access.
+module dmu_sram_sp_256x64 (
   input  logic        clk,
   input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
-  input  logic [6:0]  addr,
+  input  logic [7:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata
 );
@@ -20,7 +20,7 @@ module dmu_sram_sp_128x64 (
     .gclk        (macro_clk)
   );
 
-  fakeram7_128x64 u_macro (
+  fakeram_256x64 u_macro (
     .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
