@@ -20,7 +20,7 @@ for flavor in LVT RVT SLVT; do
     done
     libs="$libs $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib"
 done
-for macro in fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64; do
+for macro in fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64; do
     libs="$libs $PLATFORM_DIR/lib/NLDM/$macro.lib"
 done
 

@@ -12,14 +12,14 @@ foreach flavor {LVT RVT SLVT} {
     }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
-foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
 }
 
@@ -50,6 +50,13 @@ set package rtl/dmu_pkg.sv
 read_rtl -top dmu \
     $package {*}[lsort [lsearch -all -inline -not -exact $sources $package]]
 read_sdc -read_dir /opt/signoff $sdc
+
+# REVISION
+# Each bit of the REVISION register keeps its own tie cell and net, so that
+# a metal change can give the register another value.
+set revision_ties [get_cells -hierarchical {u_config.g_revision*.u_tie}]
+if {[llength $revision_ties] != 8} { error "expected 8 REVISION tie wrappers, found [llength $revision_ties]" }
+set_dont_touch $revision_ties
 set_thread_count 8
 
 synthesize -effort high -stages $out/stages
