@@ -10,6 +10,14 @@ set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
+# REVISION TIE CELLS
+# Each REVISION bit keeps its own tie cell and net through every repair, so
+# that a metal change can move a bit to another tie cell.
+set revision_ties [get_cells u_config.g_revision*.u_tie.*.u_cell]
+if {[llength $revision_ties] != 8} { error "expected 8 REVISION tie cells, found [llength $revision_ties]" }
+set_dont_touch $revision_ties
+set_dont_touch [get_nets u_config.g_revision*.u_tie.value]
+
 # OUTLINE
 set core_left $core_margin
 set core_bottom $core_margin

@@ -27,7 +27,7 @@ def main():
     lefdef = options.lefdef_config
     lefdef.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + sorted(
         glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef")
-    ) + [f"{platform}/lef/{name}.lef" for name in ("fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_64x64")]
+    ) + [f"{platform}/lef/{name}.lef" for name in ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")]
     lefdef.read_lef_with_def = False
     options.lefdef_config = lefdef
 

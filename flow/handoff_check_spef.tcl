@@ -10,7 +10,7 @@ foreach flavor {RVT LVT SLVT} {
     }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
-foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_verilog $netlist

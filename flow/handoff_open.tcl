@@ -17,7 +17,7 @@ proc read_corner_libraries {process {corner ""}} {
         }
         read_liberty {*}$where $::platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
     }
-    foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+    foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
         read_liberty {*}$where $::platform/lib/NLDM/$macro.lib
     }
 }

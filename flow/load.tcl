@@ -7,7 +7,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
 }
 
@@ -18,6 +18,6 @@ foreach flavor {RVT LVT SLVT} {
     }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
-foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }

@@ -58,19 +58,29 @@ proc place_pair {first second left y channel} {
 }
 
 # OUTSTANDING-REQUEST TABLE
-# Four pairs along the router edge, two on each side of the local-port logic,
-# above the links' pins. The middle gap clears the reorder buffer below, so
-# that no column of the strip crosses two macro tiers there.
-set ost [macros_of fakeram7_128x64]
-if {[llength $ost] != 8} { error "expected 8 fakeram7_128x64, found [llength $ost]" }
-lassign [master_size fakeram7_128x64] ost_width ost_height
+# One mirrored pair per bank, words A and B facing a shared channel. A
+# 42 um memory takes half the core's height, so a pair stands only in columns
+# that hold no other macro, and clear of the rows along the side edges.
+set ost [macros_of fakeram_256x64]
+if {[llength $ost] != 4} { error "expected 4 fakeram_256x64, found [llength $ost]" }
+lassign [master_size fakeram_256x64] ost_width ost_height
 set ost_pair_width [expr {2 * $ost_width + $ost_channel}]
-set ost_y [expr {floor(($core_top - $ost_height) / 2.16) * 2.16}]
-set inner_west [expr {$center_x - $ost_center_gap / 2 - $ost_pair_width}]
-set inner_east [expr {$center_x + $ost_center_gap / 2}]
-set ost_lefts [list \
-    [expr {$inner_west - $ost_pair_gap - $ost_pair_width}] $inner_west \
-    $inner_east [expr {$inner_east + $ost_pair_width + $ost_pair_gap}]]
+switch $ost_arrangement {
+    ends_north - ends_south {
+        set ost_lefts [list [expr {$core_left + $ost_end_margin}] \
+            [expr {$core_right - $ost_end_margin - $ost_pair_width}]]
+    }
+    inner_north {
+        set ost_lefts [list [expr {$center_x - $ost_center_gap / 2 - $ost_pair_width}] \
+            [expr {$center_x + $ost_center_gap / 2}]]
+    }
+    default { error "unknown OST arrangement $ost_arrangement" }
+}
+if {$ost_arrangement eq "ends_south"} {
+    set ost_y $core_bottom
+} else {
+    set ost_y [expr {floor(($core_top - $ost_height) / 2.16) * 2.16}]
+}
 foreach {first second} $ost left $ost_lefts {
     place_pair $first $second $left $ost_y $ost_channel
 }
@@ -84,11 +94,18 @@ lassign [master_size fakeregfile_128x64] rob_width rob_height
 set rob_pair_width [expr {2 * $rob_width + $rob_channel}]
 set rob_left [expr {$center_x - $rob_pair_width - $rob_pair_gap / 2}]
 set rob_right [expr {$center_x + $rob_pair_width + $rob_pair_gap / 2}]
-if {$inner_west + $ost_pair_width + 2 * $macro_halo > $rob_left + 0.001} {
-    error "the OST groups stand over the reorder buffer"
+foreach left $ost_lefts {
+    if {$left + $ost_pair_width + 2 * $macro_halo > $rob_left + 0.001 && $left - 2 * $macro_halo < $rob_right - 0.001} {
+        error "an OST pair stands over the reorder buffer"
+    }
+}
+switch $rob_edge {
+    south { set rob_y $core_bottom }
+    north { set rob_y [expr {floor(($core_top - $rob_height) / 2.16) * 2.16}] }
+    default { error "unknown reorder buffer edge $rob_edge" }
 }
 foreach {first second} $rob left [list $rob_left [expr {$rob_left + $rob_pair_width + $rob_pair_gap}]] {
-    place_pair $first $second $left $core_bottom $rob_channel
+    place_pair $first $second $left $rob_y $rob_channel
 }
 
 # ELASTIC BUFFERS
@@ -153,4 +170,47 @@ dict for {clock pair} $eb_links {
         error "the elastic buffers of link $link would meet the reorder buffer"
     }
     place_pair {*}$pair $left $core_bottom $eb_channel
+}
+
+# RECEIVE LOGIC REGIONS
+# Each link's receive logic stays on its own side of the reorder buffer, in
+# the rows from the buffer's edge past the link's elastic buffers and up to
+# the reorder buffer's top. Placed freely, link 1's capture registers spread
+# west over the reorder buffer, and its elastic buffers' 128 read-data nets
+# crossed the buffer's columns, where only M6 runs across. The placer closes
+# a region to all other cells, so the regions are kept small.
+if {$rx_link_regions} {
+    set block [ord::get_db_block]
+    set region_top [expr {$rob_y + $rob_height + $macro_halo}]
+    set region_bounds {}
+    dict for {clock pair} $eb_links {
+        set link [string index $clock end]
+        set xs {}
+        foreach inst $pair {
+            lassign [$inst getLocation] x y
+            lappend xs [expr {double($x) / $dbu}]
+        }
+        if {$link eq "0"} {
+            lappend region_bounds $link [expr {[tcl::mathfunc::min {*}$xs] - $macro_halo}] [expr {$rob_left - $macro_halo}]
+        } else {
+            lappend region_bounds $link [expr {$rob_right + $macro_halo}] [expr {[tcl::mathfunc::max {*}$xs] + $eb_width + $macro_halo}]
+        }
+    }
+    foreach {link low high} $region_bounds {
+        set region [odb::dbRegion_create $block rx_link_$link]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($low * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+            [expr {round($high * $dbu)}] [expr {round($region_top * $dbu)}]
+        set group [odb::dbGroup_create $region rx_link_$link]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            if {[string match "g_link?$link?.u_rx_link.*" [string map [list "\\" ""] [$inst getName]]]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        if {!$members} { error "no receive logic found for link $link" }
+        puts [format "region rx_link_%d: x %.3f to %.3f um, %d cells" $link $low $high $members]
+    }
 }

@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # MEMORIES
 # The macros' supply pins run on M4 across their whole width, so M5 straps
 # over each macro pick them up and join the M6 straps of the core grid.
-set memories {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
+set memories {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 # Its halo is narrower than the rows' keep-out, so that the rails just
 # beyond the keep-out still meet core straps.
 set grid_halo [expr {$macro_halo / 2}]

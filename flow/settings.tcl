@@ -13,12 +13,15 @@ set utilization_floor 0.57
 
 # MACROS
 set macro_halo 2.160                    ;# row keep-out around every macro
+set ost_arrangement ends_south          ;# ends_north, ends_south or inner_north
 set ost_channel 12.096                  ;# shared pin channel inside an OST pair
-set ost_pair_gap 6.048
-set ost_center_gap 66.720               ;# local-port logic and lp_* pins over the reorder buffer, between the OST groups
+set ost_end_margin 17.280               ;# side edge to pair, rows wide enough for taps beside the halo
+set ost_center_gap 66.720               ;# inner_north: local-port logic and lp_* pins over the reorder buffer
+set rob_edge south                      ;# south or north
 set rob_channel 12.096
 set rob_pair_gap 0.432                   ;# back to back, obstructions apart
 set eb_channel 31.104                    ;# the link's pins and pin registers in rows between the pair
+set rx_link_regions 1                    ;# each link's receive logic on its side of the reorder buffer
 
 # PINS
 set pin_layer_vertical M5               ;# north and south edges
@@ -43,8 +46,8 @@ set m9_strap_pitch 16.200
 
 # Power for the drop analysis, in watts. Each memory takes its Liberty power
 # at 1 GHz (about 4.2 mW) plus the specification's 4 mW for a single-port
-# and 3 mW for a 1R1W macro, so the 16 macros take 123 mW together.
-set macro_power {fakeram7_128x64 0.0082 fakeregfile_128x64 0.0072 fakeregfile_64x64 0.0072}
+# and 3 mW for a 1R1W macro, so the 12 macros take 90 mW together.
+set macro_power {fakeram_256x64 0.0082 fakeregfile_128x64 0.0072 fakeregfile_64x64 0.0072}
 set root_mux_power 0.00005               ;# one clock buffer at 1 GHz
 set drop_activity 0.2
 

@@ -14,7 +14,7 @@ proc read_corner_libraries {process with_macros} {
         read_liberty $::platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
     }
     if {!$with_macros} return
-    foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+    foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
         read_liberty $::platform/lib/NLDM/$macro.lib
     }
 }

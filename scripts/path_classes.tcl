@@ -5,7 +5,7 @@ set slack_limit [expr {[info exists ::env(SLACK_LIMIT)] ? $::env(SLACK_LIMIT) : 
 set path_limit [expr {[info exists ::env(PATH_LIMIT)] ? $::env(PATH_LIMIT) : 20000}]
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "path_classes.txt"}]
 set block [ord::get_db_block]
-set macro_masters {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64}
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 
 proc unit_of {name} {
     set parts [split $name .]
