@@ -22,7 +22,7 @@ define layout_stage
 	$(STAGE) $(2) $(LAYOUT) $(1) > $(BUILD)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(3).log; exit 1; }
 endef
 
-.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case ci spares-placed clean-flow
+.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case check-floorplan-scan-case ci spares-placed clean-flow
 
 all: place
 
@@ -181,9 +181,10 @@ $(BASE)/final.def: $(BASE_FLOW)/final.def $(call stamped,flow/base_figures.tcl f
 	cp $(BASE_FLOW)/final.def $@
 
 # RELEASE 4.0
-# Release 4.1 is a metal-only change on release 4.0's base layers, so its
-# start is release 4.0's layout rebuilt from that commit in the same way.
-# That commit's flow reads release 3.0's abstract from the repository.
+# Release 5.0 keeps release 4.0's outline, ports, pins and pin order, which
+# are judged against release 4.0's layout rebuilt from that commit in the
+# same way. That commit's flow reads release 3.0's abstract from the
+# repository.
 BASE40_RELEASE = 4.0
 BASE40_COMMIT = 223d180c58d3bb4ffc4827d35f24acf119550d3c
 BASE40_THREADS = 7
@@ -211,78 +212,6 @@ $(BASE40)/final.def: $(BASE40_FLOW)/final.def $(call stamped,flow/base_figures.t
 	python3 flow/base_check.py --commit $(BASE40_COMMIT) --record runs/signoff.csv --figures $(BASE40)/figures.log \
 		--netlist-dump $(BASE40)/synth.tsv --def $(BASE40_FLOW)/final.def --def-sha256 $(BASE40_DEF_SHA256)
 	cp $(BASE40_FLOW)/final.def $@
-
-# RELEASE 4.1
-# Release 4.1 is release 4.0's rebuilt layout with the REVISION register
-# mapped onto its spare cells, in metal alone. The ECO session writes the
-# final database, and sessions that only extract and report follow it.
-METAL = build/metal
-METAL_STAGE = 7_spare_eco
-METAL_SCRIPTS = flow/spare_eco.tcl flow/revision.tcl flow/spare_eco_report.tcl flow/extract.tcl \
-	flow/load_corners.tcl flow/settings.tcl flow/checks.tcl
-METAL_RUN = STAGE_DIR=$(METAL) SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS)
-metal_stage = $(METAL_RUN) $(2) $(LAYOUT) $(1) > $(METAL)/$(3).log 2>&1 || { tail -40 $(METAL)/$(3).log; exit 1; }
-
-.PHONY: metal
-
-metal: $(METAL)/final.gds $(METAL)/final.png $(METAL)/clock.png $(METAL)/spares.png $(SYNTH_DIR)/dmu.v
-
-$(METAL)/6_eco.odb: $(BASE40)/final.def
-	mkdir -p $(METAL)
-	cp $(BASE40_FLOW)/6_eco.odb $@
-
-$(METAL)/$(METAL_STAGE).odb: $(METAL)/6_eco.odb $(call stamped,$(METAL_SCRIPTS) $(LAYOUT_TOOL_FILES))
-	$(call metal_stage,flow/spare_eco.tcl,FROM_STAGE=6_eco TO_STAGE=$(METAL_STAGE) SDC=$(SDC_FUNC) ECO_CHANGE=flow/revision.tcl,$(METAL_STAGE))
-	for mode in func shift; do \
-		$(call metal_stage,flow/extract.tcl,FROM_STAGE=$(METAL_STAGE) SDC=constraints/dmu_$$mode.sdc \
-			SPEF_OUT=$(METAL)/$(METAL_STAGE).$$mode.spef TITLE=$(METAL_STAGE)_$$mode SLACK_BOUND=$(ECO_REPORT_BOUND),$(METAL_STAGE)_extract_$$mode); \
-		$(call metal_stage,flow/spare_eco_report.tcl,FROM_STAGE=$(METAL_STAGE) MODE=$$mode SDC=constraints/dmu_$$mode.sdc \
-			SPEF_IN=$(METAL)/$(METAL_STAGE).$$mode.spef,$(METAL_STAGE)_report_$$mode); \
-	done
-	cp $(METAL)/$(METAL_STAGE).def $(METAL)/final.def
-	grep -h "^spare eco: .* on \|routed again" $(METAL)/$(METAL_STAGE).log
-	grep -h "^SLACK " $(METAL)/$(METAL_STAGE)_extract_func.log $(METAL)/$(METAL_STAGE)_extract_shift.log
-
-$(METAL)/final.gds: $(METAL)/$(METAL_STAGE).odb $(call stamped,flow/gds.py $(LAYOUT_TOOL_FILES))
-	$(PYTHON_EXE) flow/gds.py --def $(METAL)/final.def --top dmu --allow-empty 'fake(ram|regfile).*' \
-		--output $@ > $(METAL)/gds.log 2>&1 || { tail -20 $(METAL)/gds.log; exit 1; }
-
-$(METAL)/%.png: $(METAL)/$(METAL_STAGE).odb $(call stamped,flow/picture.tcl $(LAYOUT_TOOL_FILES))
-	DEF=$(METAL)/final.def IMAGE=$@ VIEW=$(if $(filter final,$*),layout,$*) RESOLUTION=0.25 $(DRAW) flow/picture.tcl \
-		> $(METAL)/$*_picture.log 2>&1 || { tail -5 $(METAL)/$*_picture.log; exit 1; }
-
-# MASKS
-# Release 4.1 may differ from release 4.0 in the metal and via layers only.
-# The layers that differ are the masks to be made again. A cell moved by a
-# site and two cells swapped in place must each fail the comparison.
-MASK_COMPARE = $(PYTHON_EXE) scripts/compare_masks.py --top dmu --properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	--base $(BASE40_FLOW)/final.gds --base-name "release $(BASE40_RELEASE)"
-MASK_CASES = $(METAL)/mask_cases
-
-.PHONY: check-masks check-masks-case
-
-check-masks: $(METAL)/final.gds
-	$(MASK_COMPARE) --new $(METAL)/final.gds > $(METAL)/masks.txt || { cat $(METAL)/masks.txt; exit 1; }
-	cat $(METAL)/masks.txt
-
-check-masks-case: $(METAL)/final.gds
-	mkdir -p $(MASK_CASES)
-	for case in move swap; do \
-		$(PYTHON_EXE) tests/cases/masks/damage_gds.py $$case $(METAL)/final.gds $(MASK_CASES)/$$case.gds || exit 1; \
-		! $(MASK_COMPARE) --new $(MASK_CASES)/$$case.gds > $(MASK_CASES)/$$case.log 2>&1 || exit 1; \
-		grep -q "MASKS FAIL: .* layers below the first metal differ" $(MASK_CASES)/$$case.log || exit 1; \
-	done
-	grep -h "Active .* differs\|MASKS FAIL" $(MASK_CASES)/move.log $(MASK_CASES)/swap.log
-
-# ABSTRACT AGAINST RELEASE 4.0
-# Outline and pins are frozen at release 4.0, so the abstract must equal
-# that release's committed one.
-.PHONY: check-abstract-release
-check-abstract-release:
-	mkdir -p $(RELEASE)/handoff/base
-	git show $(BASE40_COMMIT):views/dmu.lef > $(RELEASE)/handoff/base/release_4_0.lef
-	cmp $(RELEASE)/handoff/base/release_4_0.lef $(RELEASE_ABSTRACT)
-	@echo "ABSTRACT PASS: the abstract equals release $(BASE40_RELEASE)'s"
 
 # The outline is new in release 4.0, so the abstract is held to release
 # 3.0's pin edges, layers and order, with each bus together at one pitch and
@@ -338,31 +267,28 @@ fixtures:
 	git show e5b078da8229efb3da6981a8766f1055899eb449:rtl/dmu_route.sv > tests/fixtures/release_2_0/rtl/dmu_route.sv
 
 # SIGN-OFF
-# From a clean checkout this rebuilds release 4.0's layout from its commit,
-# applies the spare ECO of release 4.1 to it, synthesizes the RTL for the
-# equivalence check, builds the hand-off views and runs every check of the
-# configuration. The project's own checks run on the final database with the
-# sign-off's extracted parasitics, also when the command itself fails, the
-# hand-off timing models are held to the layout at each corner, and the
-# masks are compared with release 4.0's.
-RELEASE = $(METAL)
-RELEASE_DB = $(RELEASE)/$(METAL_STAGE).odb
+# From a clean checkout this builds the layout from the RTL, rebuilds release
+# 4.0's layout from its commit for the frozen outline and pins, builds the
+# hand-off views and runs every check of the configuration. The project's own
+# checks run on the final database with the sign-off's extracted parasitics,
+# also when the command itself fails, and the hand-off timing models are held
+# to the layout at each corner.
+RELEASE = $(BUILD)
+RELEASE_DB = $(RELEASE)/6_eco.odb
 RELEASE_ABSTRACT ?= $(RELEASE)/handoff/dmu.lef
 RELEASE_HANDOFF = HANDOFF=$(RELEASE)/handoff HANDOFF_DB=$(RELEASE_DB) HANDOFF_GDS=$(RELEASE)/final.gds
 
-signoff: metal
+signoff: gds base40
 	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF)
 	status=0; \
-	$(MAKE) --no-print-directory check-abstract-release || status=1; \
 	$(MAKE) --no-print-directory check-abstract-order || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(RELEASE) -D base=$(BASE40) -D synth=$(SYNTH_DIR)/dmu.v \
 		-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks STAGE_DB=$(RELEASE_DB) SPARE_BASE_DB=$(BASE40_FLOW)/6_eco.odb \
-		SPEF_DIR=build/signoff/dmu/parasitics SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
+	$(MAKE) --no-print-directory own-checks STAGE_DB=$(RELEASE_DB) SPEF_DIR=build/signoff/dmu/parasitics \
+		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
 	$(MAKE) --no-print-directory check-correlation SIGNOFF_DIR=build/signoff/dmu \
-		ECO_LOGS="$(RELEASE)/$(METAL_STAGE)_extract_func.log $(RELEASE)/$(METAL_STAGE)_extract_shift.log" || status=1; \
+		ECO_LOGS="$(RELEASE)/6_eco_extract_func.log $(RELEASE)/6_eco_extract_shift.log" || status=1; \
 	$(MAKE) --no-print-directory check-liberty $(RELEASE_HANDOFF) || status=1; \
-	$(MAKE) --no-print-directory check-masks check-masks-case || status=1; \
 	exit $$status
 
 grid-drop: $(BUILD)/3_3_place.odb flow/grid_drop.tcl
@@ -387,6 +313,23 @@ check-floorplan-case:
 		--floorplan tests/cases/floorplan/macro_faces_edge.def --scan 0 > $(BUILD)/floorplan_case.log
 	grep -q "u_ost_bank0 faces the core edge" $(BUILD)/floorplan_case.log
 	grep -q "lp_req_valid is on the south edge" $(BUILD)/floorplan_case.log
+
+# One stitch of the placed design is lengthened by 20 buffers. The trace must
+# follow it whole, must fail where its last buffer drives nothing, and must
+# fail on 30 buffers, deeper than it follows.
+DEEP_STITCH = python3 tests/cases/floorplan/deep_stitch.py $(BUILD)/3_3_place.def
+SCAN_CASE_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD)/2_floorplan.def --scan 1
+
+check-floorplan-scan-case: $(BUILD)/3_3_place.odb
+	$(DEEP_STITCH) $(BUILD)/deep_stitch_intact.def intact
+	$(SCAN_CASE_CHECK) --placed $(BUILD)/deep_stitch_intact.def > $(BUILD)/floorplan_scan_intact.log \
+		|| { grep FAIL $(BUILD)/floorplan_scan_intact.log; exit 1; }
+	$(DEEP_STITCH) $(BUILD)/deep_stitch_cut.def cut
+	! $(SCAN_CASE_CHECK) --placed $(BUILD)/deep_stitch_cut.def > $(BUILD)/floorplan_scan_cut.log
+	grep "FAIL scan: chain [0-9]* is cut after [0-9]* flops" $(BUILD)/floorplan_scan_cut.log
+	$(DEEP_STITCH) $(BUILD)/deep_stitch_deep.def intact --buffers 30
+	! $(SCAN_CASE_CHECK) --placed $(BUILD)/deep_stitch_deep.def > $(BUILD)/floorplan_scan_deep.log
+	grep "FAIL scan: chain [0-9]* is cut after [0-9]* flops" $(BUILD)/floorplan_scan_deep.log
 
 # Both modes' constraints on the placed design, and a file with a misspelt
 # port, which must fail.
@@ -419,7 +362,7 @@ bench:
 # Continuous integration: the testbench, the flow through placement with
 # the checks of each stage, the floorplan check and its bad case,
 # equivalence of the placed netlist and the early sign-off of the placement.
-ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
+ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan check-floorplan-scan-case equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
 	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case \

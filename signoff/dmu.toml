@@ -6,24 +6,24 @@ design = "design.json"
 patience = 2
 
 [vars]
-layout = "build/metal"                # release 4.1: release 4.0 with the spare ECO
+layout = "build/flow"                 # release 5.0's layout
 base = "build/base40"                 # release 4.0, rebuilt from its commit
-synth = "build/flow/synth/dmu.v"      # the RTL's synthesis, which the ECO must equal
+synth = "build/flow/synth/dmu.v"
 
 [files]
 synth = "$synth"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# METAL-ONLY CHANGE
-# Release 4.1 adds the REVISION register on release 4.0's base layers, with
-# the spare cells. Release 4.0 kept release 1.0's ports and their order along
-# each edge on its own outline.
+# DROP-IN DERIVATIVE
+# Release 5.0 moves the outstanding-request table into four 256-word
+# memories on release 4.0's outline. Release 4.0 kept release 1.0's ports
+# and their order along each edge on its own outline.
 
 [frozen]
 start = "$base/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 4.1 is a metal-only change, so every cell, fill included, keeps release 4.0's master and place and its masks below the first metal are reused; the chip's floorplan places release 4.0's abstract, so ports, pin shapes, their order and the outline stay"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 5.0 replaces release 4.0 in the chip's floorplan, which places release 4.0's abstract, so ports, pin shapes, their order and the outline stay; the cells and the floorplan inside are new"
 
 [[goal]]
 figure = "die_area_um2"
@@ -80,8 +80,8 @@ sdc = ["constraints/dmu_shift.sdc"]
 # MACROS
 
 [[macro]]
-name = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.sv"]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
