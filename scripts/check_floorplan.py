@@ -7,7 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-MEMORIES = ("fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_64x64")
+MEMORIES = ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")
 SUPPLY_LAYERS = {"M8", "M9"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 
@@ -194,7 +194,7 @@ def check_macros(design, sizes, settings, failures):
     counts = defaultdict(int)
     for component in macros.values():
         counts[component["master"]] += 1
-    for master, expected in zip(MEMORIES, (8, 4, 4)):
+    for master, expected in zip(MEMORIES, (4, 4, 4)):
         if counts[master] != expected:
             failures.add("macros", f"{counts[master]} {master}, expected {expected}")
     boxes = {}
@@ -312,8 +312,9 @@ def trace_chains(design, chains_wanted, failures):
         """The next element of a chain after this net: (kind, instance, net behind it)."""
         frontier = [net]
         # Setup repair can hang a stitch on a leaf of a long buffer tree of
-        # the previous flop's output: 11 levels were seen.
-        for _ in range(24):
+        # the previous flop's output: 11 levels were seen. The trace follows
+        # up to 24 buffers, 25 nets.
+        for _ in range(25):
             further = []
             for current in frontier:
                 if current in out_nets:
@@ -323,8 +324,9 @@ def trace_chains(design, chains_wanted, failures):
                         return ("flop", instance, drivers.get((instance, "QN")))
                     if master.startswith("DLL") and pin == "D":
                         return ("latch", instance, drivers.get((instance, "Q")))
+                # Repair also takes the clock inverters (CKINVDC) for data.
                 for instance, pin, master in loads.get(current, []):
-                    if re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                    if re.match(r"(BUF|HB|INV|CKINVDC)", master) and pin == "A":
                         further.append(drivers.get((instance, "Y")))
             frontier = [item for item in further if item]
         return (None, None, None)
@@ -374,7 +376,7 @@ def main():
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     lef_files = arguments.lef or [os.path.join(platform, "lef", name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram7_128x64.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef")]
+        "fakeram_256x64.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef")]
     for path in lef_files:
         if not os.path.exists(path):
             sys.exit(f"check_floorplan: no LEF {path}")

@@ -9,12 +9,12 @@ import sys
 # whatever the enables do.
 CLOCK_EDGE_J = 1.345e-12
 FIXED_MACRO_W = {
-    "fakeram7_128x64": 4e-3,
+    "fakeram_256x64": 4e-3,
     "fakeregfile_128x64": 3e-3,
     "fakeregfile_64x64": 3e-3,
 }
 MACRO_PORTS = {
-    "fakeram7_128x64": [("read and write", "clk", "ce_in", "we_in")],
+    "fakeram_256x64": [("read and write", "clk", "ce_in", "we_in")],
     "fakeregfile_128x64": [("write", "wclk", "wen_in", None), ("read", "rclk", "ren_in", None)],
     "fakeregfile_64x64": [("write", "wclk", "wen_in", None), ("read", "rclk", "ren_in", None)],
 }
@@ -33,6 +33,7 @@ RATE_TOLERANCE = 1e-5
 
 # CELL NAMES
 PHYSICAL_CELL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
+MACRO_CELL = re.compile(r"^fake(ram|regfile)")
 REGISTER_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 GATE_CELL = re.compile(r"^ICG")
 TIE_CELL = re.compile(r"^TIE")
@@ -135,6 +136,9 @@ def classify(instance, cell):
         return "physical"
     if cell in FIXED_MACRO_W:
         return "memory"
+    # A memory without figures would pass as logic by its dotted name.
+    if MACRO_CELL.match(cell):
+        return None
     if SPARE_NAME.match(instance):
         return "spare"
     if REGISTER_CELL.match(cell):

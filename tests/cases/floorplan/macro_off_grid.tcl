@@ -6,7 +6,7 @@ read_db $::env(STAGE_DIR)/2_floorplan.odb
 set block [ord::get_db_block]
 set moved ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
     if {$moved eq ""} {
         set moved $inst
         $inst setPlacementStatus PLACED
