@@ -47,6 +47,7 @@ FORCE:
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/spares.mk
+include scripts/bank_load.mk
 
 # Protocol models, outside CI
 model:
@@ -282,6 +283,7 @@ signoff: gds base40
 	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF)
 	status=0; \
 	$(MAKE) --no-print-directory check-abstract-order || status=1; \
+	$(MAKE) --no-print-directory check-bank-load || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(RELEASE) -D base=$(BASE40) -D synth=$(SYNTH_DIR)/dmu.v \
 		-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE_DB=$(RELEASE_DB) SPEF_DIR=build/signoff/dmu/parasitics \
@@ -366,7 +368,7 @@ ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
 	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case \
-	check-grade-runs check-grade-runs-case
+	check-grade-runs check-grade-runs-case check-bank-load check-bank-load-case check-ost-mutants
 
 # The spare inventory and its bad cases on the placed layout.
 spares-placed: $(BUILD)/3_3_place.odb

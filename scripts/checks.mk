@@ -186,8 +186,9 @@ check-successor-gate-case:
 
 # REVISION REGISTER
 # Release 4.0's RTL reads 0 at 0xFF, like any unlisted address, so the ring
-# run must fail on REVISION there. The same run must pass on the current RTL,
-# so the failure comes from the register and not from the bench.
+# run must fail on REVISION there. It is built from its own file list and
+# memory models. The same run must pass on the current RTL, so the failure
+# comes from the register and not from the bench.
 RELEASE_4_0_COMMIT = 223d180c58d3bb4ffc4827d35f24acf119550d3c
 REVISION_CASE = $(CHECKS)/revision_case
 
@@ -197,11 +198,15 @@ check-revision-case:
 	@git cat-file -e $(RELEASE_4_0_COMMIT)^{commit} 2>/dev/null || { echo "check-revision-case: release 4.0's commit $(RELEASE_4_0_COMMIT) is not in this clone"; exit 1; }
 	rm -rf $(REVISION_CASE)
 	mkdir -p $(REVISION_CASE)/release_4_0 $(REVISION_CASE)/current
-	git archive $(RELEASE_4_0_COMMIT) rtl | tar -x -C $(REVISION_CASE)/release_4_0
-	$(call bench_list,$(addprefix $(REVISION_CASE)/release_4_0/,$(RTL_FILES)),$(BENCH_FILES),$(REVISION_CASE)/release_4_0/files.f)
+	git archive $(RELEASE_4_0_COMMIT) rtl design.json tb/macros | tar -x -C $(REVISION_CASE)/release_4_0
+	cd $(REVISION_CASE)/release_4_0 && printf '%s\n' \
+		$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") > rtl_files.txt
+	test -n "$(BENCH_SIM)" || { echo "no simulator command for bench runs (BENCH_SIM)"; exit 1; }
+	printf '%s\n' $$(sed 's|^|$(REVISION_CASE)/release_4_0/|' $(REVISION_CASE)/release_4_0/rtl_files.txt) tb/cells/*.sv \
+		$(REVISION_CASE)/release_4_0/tb/macros/*.sv $(BENCH_FILES) > $(REVISION_CASE)/release_4_0/files.f
 	! $(call bench_run,$(REVISION_CASE)/release_4_0/files.f,+test=ring,$(REVISION_CASE)/release_4_0/run.log)
 	grep -m 4 "ERROR" $(REVISION_CASE)/release_4_0/run.log
-	grep -q "ERROR: REVISION reads 00000000 after power-up, expected 00000041" $(REVISION_CASE)/release_4_0/run.log
+	grep -q "ERROR: REVISION reads 00000000 after power-up, expected 00000050" $(REVISION_CASE)/release_4_0/run.log
 	$(call bench_list,$(RTL_FILES),$(BENCH_FILES),$(REVISION_CASE)/current/files.f)
 	$(call bench_run,$(REVISION_CASE)/current/files.f,+test=ring,$(REVISION_CASE)/current/run.log)
 	tail -1 $(REVISION_CASE)/current/run.log

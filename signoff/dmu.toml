@@ -45,6 +45,16 @@ max = 0.8889
 figure = "power_mw"
 max = 125
 
+# BANK LOAD RUN
+# The bench check takes at most twelve runs, and release 5.0's bank-load run
+# is the thirteenth. It runs here for coverage and mutants, and make runs it
+# whole, in CI and in make signoff.
+
+[[extra_bench]]
+top = "dmu_tb"
+files = ["tb/dmu_tb_pkg.sv", "tb/dmu_ref_model.sv", "tb/dmu_remote.sv", "tb/dmu_ring_master.sv", "tb/dmu_tb.sv"]
+plusargs = ["+test=bank_load"]
+
 # The bench runs at 1.0 ns by default. The power workload runs at the
 # signed-off period.
 

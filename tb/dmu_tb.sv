@@ -534,6 +534,7 @@ module dmu_tb;
   int advances_total = 0;
   bit rsp_stalled = 0;
   logic [71:0] rsp_stalled_fields = 72'd0;
+  bit load_watch = 0;                      // bank_load names a wrong OST word A at the retire
   realtime last_sample = 0.0;
 
   initial begin : local_port
@@ -609,6 +610,8 @@ module dmu_tb;
         if (verbose)
           $display("%.1f ns response status %0d data %h, %0d due", now, lp_rsp_status, lp_rsp_data,
                    model.expected_responses.size());
+        if (load_watch)
+          load_response(lp_rsp_data, lp_rsp_requester, lp_rsp_status);
         model.check_response(lp_rsp_data, lp_rsp_requester, lp_rsp_status);
         responses_total++;
       end
@@ -1362,8 +1365,9 @@ module dmu_tb;
     return 0;
   endfunction
 
-  // Successors released in ascending tag order within one OST bank must leave in that order,
-  // since each bank's candidate is its lowest pending tag.
+  // Successors released in ascending tag order within one send candidate group (tag[1:0]) must
+  // leave in that order, since each group's candidate is its lowest pending tag. An OST bank
+  // serves two groups, so the order holds only within a group.
   bit order_check = 0;
   int order_last = -1;
 
@@ -1371,7 +1375,8 @@ module dmu_tb;
     realtime earlier;
     if (order_check && is_send && model.acc[s].sends == 1 && s >= turn_first) begin
       if (int'(model.acc[s].tag) < order_last)
-        fail($sformatf("successor tag %0d sent after tag %0d of the same OST bank", model.acc[s].tag, order_last));
+        fail($sformatf("successor tag %0d sent after tag %0d of the same candidate group", model.acc[s].tag,
+                       order_last));
       order_last = int'(model.acc[s].tag);
     end
     if (turn_length[link] > 0 && turn_kind[link] == is_send)
@@ -1423,7 +1428,7 @@ module dmu_tb;
   endtask
 
   // Heads on tags 112 to 127 answered late and in order, successor writes on tags 128 to 188
-  // in OST bank 0, so that several successors of one bank are pending at once.
+  // in candidate group 0, so that several successors of one group are pending at once.
   task automatic lowest_first_sends();
     logic [39:0] heads[$];
     remote.delay_min = 20.0 * period;
@@ -1490,6 +1495,206 @@ module dmu_tb;
     link_turns(0);
     link_turns(1);
     lowest_first_sends();
+  endtask
+
+  // BANK LOAD
+  // The OST banks interleave on tag[0]. Tags are allocated and retired in order, so at full rate
+  // each bank takes every second allocate and retire, and the sends of even tags all read bank 0.
+  // Each round loses the first answer of one even tag and holds the answers of 15 heads whose
+  // successors take even tags. Full-rate traffic starts 500 cycles before the lost answer's
+  // timeout, so the head stalls retirement and more than 256 tags are in flight when it is sent
+  // again, enough for two live tags to share a row if the row is taken from the wrong bits. The
+  // heads are answered 40 cycles before the timeout, so that their successors, the re-send, the
+  // allocates and the retire backlog all meet in bank 0.
+  localparam int LOAD_ROUNDS = 4;
+  localparam int LOAD_HEADS = 15;
+  localparam int LOAD_LEAD = 500;
+  localparam int LOAD_RELEASE_LEAD = 40;
+  localparam int LOAD_COUNT = 1200;
+  localparam int LOAD_WARM_UP = 600;
+
+  int load_offered = 0;
+  int load_accepted = 0;
+
+  // No route covers this space, so the access takes a tag and is never sent.
+  function automatic void push_tag_filler();
+    push_read(40'h20_0000_0000 + 40'(fresh_count++) * 40'd64);
+  endfunction
+
+  // A retire takes the requester, and whether a response is due, from OST word A alone, so a
+  // word A lost or read from the wrong row shows here before the model's own mismatch.
+  function automatic void load_response(input logic [63:0] data, input logic [5:0] requester,
+                                        input logic [1:0] status);
+    int s;
+    int next;
+    if (model.expected_responses.size() == 0)
+      return;
+    s = model.expected_responses[0];
+    if (data === model.acc[s].rsp_data && status === model.acc[s].status && requester !== model.acc[s].requester)
+      fail($sformatf("%s tag %0d retired with requester %0d, accepted from %0d, so its retire read another access's OST word A",
+                     op_name(model.acc[s].op), model.acc[s].tag, requester, model.acc[s].requester));
+    if (model.expected_responses.size() < 2)
+      return;
+    next = model.expected_responses[1];
+    if (data === model.acc[next].rsp_data && status === model.acc[next].status && data !== model.acc[s].rsp_data)
+      fail($sformatf("%s tag %0d retired without its response, so its retire read another access's OST word A",
+                     op_name(model.acc[s].op), model.acc[s].tag));
+  endfunction
+
+  task automatic bank_load_round(input int round);
+    int first;
+    int first_tags;
+    int lost;
+    int s;
+    int successors[$];
+    int groups [4];
+    int peak;
+    int permille;
+    int earliest;
+    int latest;
+    bit write;
+    logic [39:0] heads[$];
+    realtime first_send;
+    realtime expiry;
+    realtime window_start;
+    realtime window_end;
+
+    wait_quiet();
+    remote.delay_min = 20.0 * period;
+    remote.delay_max = remote.delay_min;
+    first = model.acc.size();
+    first_tags = tags_pushed;
+    for (int g = 0; g < 4; g++)
+      groups[g] = 0;
+
+    // access whose first answer is lost, in candidate group 0 or 2
+    while (tags_pushed % 4 != 2 * (round % 2))
+      push_tag_filler();
+    lost = first + tags_pushed - first_tags;
+    write = round >= LOAD_ROUNDS / 2;
+    remote.drop_response_next = 1;
+    remote.hold = 1;
+    if (write)
+      push_write(fresh_address(8'h00, round % 8));
+    else
+      push_read(fresh_address(8'h00, round % 8));
+
+    // heads, two in each scoreboard bank with the lost answer's access counted
+    for (int j = 0; j < LOAD_HEADS; j++) begin
+      heads.push_back(fresh_address(8'h00, (round + 1 + j) % 8));
+      push_read(heads[j]);
+    end
+    while (remote.parked.size() < LOAD_HEADS)
+      wait_cycles(4);
+    remote.hold = 0;
+    if (model.acc[lost].faults != 1)
+      fail($sformatf("bench: the first answer of tag %0d was not the one lost", model.acc[lost].tag));
+
+    // successors on even tags
+    for (int j = 0; j < LOAD_HEADS; j++) begin
+      while (tags_pushed % 2 != 0)
+        push_tag_filler();
+      successors.push_back(first + tags_pushed - first_tags);
+      if (j % 2 == 0)
+        push_write(heads[j]);
+      else
+        push_read(heads[j]);
+    end
+    wait_sent();
+    while (model.acc[lost].sends == 0)
+      @(posedge clk_core);
+    first_send = model.acc[lost].last_send;
+    expiry = first_send + (model.timeout_cycles() - COUNT_START_EDGES) * period;
+
+    // full rate across the timeout
+    wait_until(expiry - LOAD_LEAD * period);
+    traffic(LOAD_COUNT, 500, 0, 0);
+    wait_accepted(20);
+    start_measure();
+    window_start = $realtime;
+    peak = 0;
+    while (requests.size() > 0 || presenting) begin
+      if (remote.parked.size() > 0 && $realtime >= expiry - LOAD_RELEASE_LEAD * period)
+        remote.release_held($realtime);
+      if (model.in_flight() > peak)
+        peak = model.in_flight();
+      wait_cycles(2);
+    end
+    load_offered += offered_cycles;
+    load_accepted += accepted_cycles;
+    permille = stop_measure();
+    window_end = $realtime;
+    push_close();
+    wait_quiet();
+
+    // each successor once and the lost answer's access twice, inside the window
+    if (model.acc[lost].sends != 2)
+      fail($sformatf("tag %0d, whose first answer was lost, was sent %0d times, expected twice", model.acc[lost].tag,
+                     model.acc[lost].sends));
+    else if (model.acc[lost].last_send < window_start || model.acc[lost].last_send > window_end)
+      fail($sformatf("bench: re-send of tag %0d outside the full-rate window", model.acc[lost].tag));
+    earliest = 1000000;
+    latest = -1000000;
+    foreach (successors[i]) begin
+      s = successors[i];
+      if (model.acc[s].prev < 0 || model.acc[s].tag[0] != 1'b0)
+        fail($sformatf("bench: tag %0d is no successor on an even tag", model.acc[s].tag));
+      groups[model.acc[s].tag[1:0]]++;
+      if (model.acc[s].sends != 1) begin
+        fail($sformatf("successor tag %0d was sent %0d times, expected once", model.acc[s].tag, model.acc[s].sends));
+        continue;
+      end
+      if (model.acc[s].last_send < window_start || model.acc[s].last_send > window_end)
+        fail($sformatf("bench: successor tag %0d sent outside the full-rate window", model.acc[s].tag));
+      if ($rtoi((model.acc[s].last_send - expiry) / period) < earliest)
+        earliest = $rtoi((model.acc[s].last_send - expiry) / period);
+      if ($rtoi((model.acc[s].last_send - expiry) / period) > latest)
+        latest = $rtoi((model.acc[s].last_send - expiry) / period);
+    end
+    if (groups[0] == 0 || groups[2] == 0)
+      fail($sformatf("bench: successors in candidate groups 0 and 2 number %0d and %0d", groups[0], groups[2]));
+    if (peak <= 256)
+      fail($sformatf("bench: at most %0d tags in flight around the re-send, the run needs more than 256", peak));
+    $display("bank load round %0d: %s tag %0d sent again %0d cycles after its send, successors on tags %0d to %0d sent %0d to %0d cycles from the timeout, up to %0d tags in flight, %0d permille",
+             round, op_name(model.acc[lost].op), model.acc[lost].tag,
+             $rtoi((model.acc[lost].last_send - first_send) / period), model.acc[successors[0]].tag,
+             model.acc[successors[LOAD_HEADS - 1]].tag, earliest, latest, peak, permille);
+  endtask
+
+  task automatic test_bank_load();
+    int permille;
+    start('{0, 3});
+    workload_regions();
+    load_watch = 1;
+
+    // Every OST row is written once first, so that a lost write leaves an older access's word
+    // behind, which the checks can name, and not an unknown one.
+    remote.delay_min = 20.0 * period;
+    remote.delay_max = remote.delay_min;
+    traffic(LOAD_WARM_UP, 500, 0, 0);
+    push_close();
+
+    for (int round = 0; round < LOAD_ROUNDS; round++)
+      bank_load_round(round);
+
+    // single accesses after the load
+    remote.delay_min = full_rate_delay();
+    remote.delay_max = remote.delay_min;
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0)
+        push_read(next_address());
+      else
+        push_write(next_address());
+      wait_quiet();
+    end
+    close_and_wait();
+    check_counters();
+
+    permille = load_offered == 0 ? 0 : int'((longint'(load_accepted) * 1000) / load_offered);
+    $display("FIGURE accept_permille_bank_load %0d", permille);
+    if (permille < 1000)
+      fail($sformatf("accepted %0d per 1000 offered clk_half cycles with the sends in one OST bank, goal 1000",
+                     permille));
   endtask
 
   // ORDER
@@ -2972,6 +3177,7 @@ module dmu_tb;
       "reset_rx": test_reset_rx();
       "reset_all": test_reset_all();
       "reset_sweep": test_reset_sweep();
+      "bank_load": test_bank_load();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask

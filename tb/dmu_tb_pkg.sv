@@ -50,8 +50,8 @@ package dmu_tb_pkg;
   localparam logic [7:0] REG_REVISION = 8'hFF;
 
   // RELEASE READ FROM REVISION
-  localparam logic [3:0] REVISION_MAJOR = 4'd4;
-  localparam logic [3:0] REVISION_MINOR = 4'd1;
+  localparam logic [3:0] REVISION_MAJOR = 4'd5;
+  localparam logic [3:0] REVISION_MINOR = 4'd0;
 
   // RING COMMANDS
   localparam logic [1:0] RING_NOP = 2'd0;

@@ -1,14 +1,14 @@
-// Simulation model of the 128 x 64 single-port SRAM macro.
-module fakeram7_128x64 (
+// Simulation model of the 256 x 64 single-port SRAM macro.
+module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
   input  logic        we_in,
-  input  logic [6:0]  addr_in,
+  input  logic [7:0]  addr_in,
   input  logic [63:0] wd_in,
   output logic [63:0] rd_out
 );
 
-  logic [63:0] memory [128];
+  logic [63:0] memory [256];
 
   // A write leaves the read port unknown, so no user may rely on it.
   always_ff @(posedge clk) begin
