@@ -48,6 +48,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include scripts/spares.mk
 include scripts/bank_load.mk
+include scripts/census.mk
 
 # Protocol models, outside CI
 model:
