@@ -173,12 +173,13 @@ dict for {clock pair} $eb_links {
 }
 
 # RECEIVE LOGIC REGIONS
-# Each link's receive logic stays on its own side of the reorder buffer, in
-# the rows from the buffer's edge past the link's elastic buffers and up to
-# the reorder buffer's top. Placed freely, link 1's capture registers spread
-# west over the reorder buffer, and its elastic buffers' 128 read-data nets
-# crossed the buffer's columns, where only M6 runs across. The placer closes
-# a region to all other cells, so the regions are kept small.
+# Each link's receive registers and clock gates stay on their side of the
+# reorder buffer, in the rows from the buffer's edge past the link's elastic
+# buffers and up to the reorder buffer's top. Placed freely, link 1's capture
+# registers spread west over the reorder buffer, and its elastic buffers'
+# read-data nets crossed the buffer's columns, where only M6 runs across.
+# The placer closes a region to all other cells. The scan swap moves each
+# flop's group to its scan twin.
 if {$rx_link_regions} {
     set block [ord::get_db_block]
     set region_top [expr {$rob_y + $rob_height + $macro_halo}]
@@ -211,6 +212,6 @@ if {$rx_link_regions} {
             }
         }
         if {!$members} { error "no receive logic found for link $link" }
-        puts [format "region rx_link_%d: x %.3f to %.3f um, %d cells" $link $low $high $members]
+        puts [format "region rx_link_%d: x %.3f to %.3f um, %d named cells" $link $low $high $members]
     }
 }

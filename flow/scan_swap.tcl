@@ -22,8 +22,10 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         lappend connections $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     foreach {pin net} $connections {
         if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
     }
