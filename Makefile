@@ -22,7 +22,7 @@ define layout_stage
 	$(STAGE) $(2) $(LAYOUT) $(1) > $(BUILD)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(3).log; exit 1; }
 endef
 
-.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case check-floorplan-scan-case ci spares-placed clean-flow
+.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case check-floorplan-placed-case ci spares-placed clean-flow
 
 all: place
 
@@ -309,30 +309,43 @@ check-floorplan: $(BUILD)/3_3_place.odb
 		--scan $(SCAN)
 
 # The check must fail on a floorplan whose macro faces the core edge and
-# whose request pin stands on the PHY edge.
+# whose request pin stands on the PHY edge, and on an OST pair over an
+# elastic-buffer pair.
 check-floorplan-case:
 	mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 		--floorplan tests/cases/floorplan/macro_faces_edge.def --scan 0 > $(BUILD)/floorplan_case.log
 	grep -q "u_ost_bank0 faces the core edge" $(BUILD)/floorplan_case.log
 	grep -q "lp_req_valid is on the south edge" $(BUILD)/floorplan_case.log
+	! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+		--floorplan tests/cases/floorplan/ost_over_buffers.def --scan 0 > $(BUILD)/floorplan_columns_case.log
+	grep "FAIL columns: u_core.u_ost.g_bank\[0\].u_word_b.u_macro shares x .* with g_link\[0\].u_rx_link.u_buffer.u_word1.u_macro" \
+		$(BUILD)/floorplan_columns_case.log
 
-# One stitch of the placed design is lengthened by 20 buffers. The trace must
-# follow it whole, must fail where its last buffer drives nothing, and must
-# fail on 30 buffers, deeper than it follows.
+# Bad inputs made from the placed design. One scan stitch is lengthened by
+# 20 buffers: the trace must follow it whole, must fail where its last buffer
+# drives nothing, and must fail on 30 buffers, deeper than it follows. The
+# intact stitch is judged by the scan lines alone, so that a miss of another
+# rule on the layout does not hide the case. Then tx0_data's registers are
+# moved 40 um north, out of the rows over their pins.
 DEEP_STITCH = python3 tests/cases/floorplan/deep_stitch.py $(BUILD)/3_3_place.def
-SCAN_CASE_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD)/2_floorplan.def --scan 1
+PLACED_CASE_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD)/2_floorplan.def --scan 1
 
-check-floorplan-scan-case: $(BUILD)/3_3_place.odb
+check-floorplan-placed-case: $(BUILD)/3_3_place.odb
 	$(DEEP_STITCH) $(BUILD)/deep_stitch_intact.def intact
-	$(SCAN_CASE_CHECK) --placed $(BUILD)/deep_stitch_intact.def > $(BUILD)/floorplan_scan_intact.log \
-		|| { grep FAIL $(BUILD)/floorplan_scan_intact.log; exit 1; }
+	$(PLACED_CASE_CHECK) --placed $(BUILD)/deep_stitch_intact.def > $(BUILD)/floorplan_scan_intact.log || true
+	grep -q "^CHECK_FLOORPLAN" $(BUILD)/floorplan_scan_intact.log
+	grep "^scan: " $(BUILD)/floorplan_scan_intact.log
+	! grep "FAIL scan" $(BUILD)/floorplan_scan_intact.log
 	$(DEEP_STITCH) $(BUILD)/deep_stitch_cut.def cut
-	! $(SCAN_CASE_CHECK) --placed $(BUILD)/deep_stitch_cut.def > $(BUILD)/floorplan_scan_cut.log
+	! $(PLACED_CASE_CHECK) --placed $(BUILD)/deep_stitch_cut.def > $(BUILD)/floorplan_scan_cut.log
 	grep "FAIL scan: chain [0-9]* is cut after [0-9]* flops" $(BUILD)/floorplan_scan_cut.log
 	$(DEEP_STITCH) $(BUILD)/deep_stitch_deep.def intact --buffers 30
-	! $(SCAN_CASE_CHECK) --placed $(BUILD)/deep_stitch_deep.def > $(BUILD)/floorplan_scan_deep.log
+	! $(PLACED_CASE_CHECK) --placed $(BUILD)/deep_stitch_deep.def > $(BUILD)/floorplan_scan_deep.log
 	grep "FAIL scan: chain [0-9]* is cut after [0-9]* flops" $(BUILD)/floorplan_scan_deep.log
+	python3 tests/cases/floorplan/lift_pin_registers.py $(BUILD)/3_3_place.def $(BUILD)/pin_registers_lifted.def
+	! $(PLACED_CASE_CHECK) --placed $(BUILD)/pin_registers_lifted.def > $(BUILD)/floorplan_pin_registers.log
+	grep "FAIL pin registers: tx0_data registers stand a median [0-9.]* um from their pins" $(BUILD)/floorplan_pin_registers.log
 
 # Both modes' constraints on the placed design, and a file with a misspelt
 # port, which must fail.
@@ -365,7 +378,7 @@ bench:
 # Continuous integration: the testbench, the flow through placement with
 # the checks of each stage, the floorplan check and its bad case,
 # equivalence of the placed netlist and the early sign-off of the placement.
-ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan check-floorplan-scan-case equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
+ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan check-floorplan-placed-case equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
 	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case \

@@ -4,12 +4,22 @@ import argparse
 import fnmatch
 import os
 import re
+import statistics
 import sys
 from collections import defaultdict
 
 MEMORIES = ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")
 SUPPLY_LAYERS = {"M8", "M9"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+BUFFER_LIKE = re.compile(r"(BUF|HB|INV|CKINVDC)")
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+LINK_BUSES = ("tx0_data", "tx1_data", "rx0_data", "rx1_data")
+
+# Median straight-line distance from a link bus pin to the centre of its pin
+# register, in um. Release 4.1 kept the registers in the elastic buffers'
+# channel, with medians of 3.8 to 4.2 um on the four buses, and placements
+# that kept them out of the channel put them 19 um or more away.
+PIN_REGISTER_REACH = 8.0
 
 # Pin sides of the plan, first match wins.
 PIN_SIDES = [
@@ -290,6 +300,110 @@ def check_layers(design, settings, failures):
     print(f"layers: signals on {settings['signal_layers']}, {len(design['wiring_layers'])} wired nets checked")
 
 
+def check_columns(design, sizes, settings, failures):
+    # A 42 um memory leaves too few rows above or below it for another tier.
+    halo_default = float(settings["macro_halo"])
+    spans = {}
+    for name, component in design["components"].items():
+        if component["master"] not in MEMORIES or component["place"] is None:
+            continue
+        box = macro_box(component, sizes)
+        halo = component["halo"] or (halo_default,) * 4
+        spans[name] = (box[0] - halo[0], box[2] + halo[2], component["master"])
+    for name, (low, high, master) in sorted(spans.items()):
+        if master != "fakeram_256x64":
+            continue
+        for other, (other_low, other_high, other_master) in sorted(spans.items()):
+            if other == name or (other_master == master and other < name):
+                continue
+            if low < other_high and other_low < high:
+                failures.add("columns", f"{name} shares x {max(low, other_low):.3f} to {min(high, other_high):.3f} um "
+                                        f"with {other}, halos included")
+    print(f"columns: {len(spans)} memories checked for shared columns")
+
+
+def pin_register_distances(design, sizes, bus):
+    components = design["components"]
+    pin_nets = {}
+    drivers = {}
+    loads = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            pin_nets[(instance, pin)] = net
+            if pin in OUTPUT_PINS:
+                drivers[net] = instance
+            else:
+                loads[net].append((instance, pin))
+
+    def master(instance):
+        return components.get(instance, {}).get("master", "")
+
+    def distance(first, second):
+        return ((first[0] - second[0]) ** 2 + (first[1] - second[1]) ** 2) ** 0.5
+
+    def centre(instance):
+        x, y = components[instance]["place"]
+        width, height = sizes[master(instance)]
+        return (x + width / 2, y + height / 2)
+
+    def driving_register(net):
+        for _ in range(25):
+            instance = drivers.get(net)
+            if instance is None:
+                return None
+            if master(instance).startswith("SDFH"):
+                return instance
+            if not BUFFER_LIKE.match(master(instance)):
+                return None
+            net = pin_nets.get((instance, "A"))
+        return None
+
+    def capturing_register(net, place):
+        frontier = [net]
+        for _ in range(25):
+            found = [instance for current in frontier for instance, pin in loads.get(current, [])
+                     if master(instance).startswith("SDFH") and pin == "D"]
+            if found:
+                return min(found, key=lambda instance: distance(place, centre(instance)))
+            frontier = [pin_nets.get((instance, "Y")) for current in frontier
+                        for instance, pin in loads.get(current, []) if BUFFER_LIKE.match(master(instance)) and pin == "A"]
+            frontier = [item for item in frontier if item]
+        return None
+
+    distances = {}
+    for name, pin in design["pins"].items():
+        if not name.startswith(bus + "[") or pin["place"] is None:
+            continue
+        if bus.startswith("tx"):
+            register = driving_register(pin["net"])
+        else:
+            register = capturing_register(pin["net"], pin["place"])
+        distances[name] = distance(pin["place"], centre(register)) if register else None
+    return distances
+
+
+def check_pin_registers(design, sizes, failures):
+    for bus in LINK_BUSES:
+        distances = pin_register_distances(design, sizes, bus)
+        if not distances:
+            failures.add("pin registers", f"{bus} has no placed pins")
+            continue
+        lost = sorted(name for name, value in distances.items() if value is None)
+        if lost:
+            failures.add("pin registers", f"{len(lost)} {bus} pins reach no register through buffers, first {lost[0]}")
+        values = [value for value in distances.values() if value is not None]
+        if not values:
+            continue
+        median = statistics.median(values)
+        print(f"pin registers: {bus} median {median:.1f} um, farthest {max(values):.1f} um "
+              f"over {len(values)} pins (limit {PIN_REGISTER_REACH:.1f} um)")
+        if median > PIN_REGISTER_REACH:
+            failures.add("pin registers", f"{bus} registers stand a median {median:.1f} um from their pins, "
+                                          f"over {PIN_REGISTER_REACH:.1f} um")
+
+
 def trace_chains(design, chains_wanted, failures):
     components = design["components"]
     loads = defaultdict(list)
@@ -386,13 +500,16 @@ def main():
     floorplan = read_def(arguments.floorplan)
     check_utilization(floorplan, sizes, classes, settings, failures)
     check_macros(floorplan, sizes, settings, failures)
+    check_columns(floorplan, sizes, settings, failures)
     check_pins(floorplan, failures)
     check_layers(floorplan, settings, failures)
     if arguments.placed:
         placed = read_def(arguments.placed)
         check_macros(placed, sizes, settings, failures)
+        check_columns(placed, sizes, settings, failures)
         check_pins(placed, failures)
         check_layers(placed, settings, failures)
+        check_pin_registers(placed, sizes, failures)
         if arguments.scan:
             trace_chains(placed, int(settings["scan_chains"]), failures)
     elif arguments.scan:
