@@ -173,13 +173,12 @@ dict for {clock pair} $eb_links {
 }
 
 # RECEIVE LOGIC REGIONS
-# Each link's receive registers and clock gates stay on their side of the
-# reorder buffer, in the rows from the buffer's edge past the link's elastic
-# buffers and up to the reorder buffer's top. Placed freely, link 1's capture
-# registers spread west over the reorder buffer, and its elastic buffers'
-# read-data nets crossed the buffer's columns, where only M6 runs across.
-# The placer closes a region to all other cells. The scan swap moves each
-# flop's group to its scan twin.
+# With rx_link_regions set, each link's receive logic and its TX pin
+# registers are held on their side of the reorder buffer, in the rows from
+# the buffer's edge past the link's elastic buffers and up to the reorder
+# buffer's top. The placer closes a region to all other cells. The scan swap
+# moves each flop's group to its scan twin. Release 5.0 leaves the regions
+# out (run r38, trial K).
 if {$rx_link_regions} {
     set block [ord::get_db_block]
     set region_top [expr {$rob_y + $rob_height + $macro_halo}]
@@ -203,15 +202,45 @@ if {$rx_link_regions} {
         odb::dbBox_create $region [expr {round($low * $dbu)}] [expr {round($core_bottom * $dbu)}] \
             [expr {round($high * $dbu)}] [expr {round($region_top * $dbu)}]
         set group [odb::dbGroup_create $region rx_link_$link]
-        set members 0
+        set members [dict create]
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock]} continue
-            if {[string match "g_link?$link?.u_rx_link.*" [string map [list "\\" ""] [$inst getName]]]} {
-                $group addInst $inst
-                incr members
+            set cell_name [string map [list "\\" ""] [$inst getName]]
+            if {[string match "g_link?$link?.u_rx_link.*" $cell_name]
+                || [regexp "^g_link.$link..u_tx_link.(tx_data|tx_valid|tx_sof)" $cell_name]} {
+                dict set members $inst 1
             }
         }
+        # Synthesis leaves the logic between the registers without names, so
+        # a cell joins when every other cell on its nets is a member.
+        for {set round 0} {$round < 4} {incr round} {
+            set joined 0
+            foreach inst [$block getInsts] {
+                if {[dict exists $members $inst] || [[$inst getMaster] isBlock]} continue
+                if {![string match "_*" [$inst getName]]} continue
+                set inside 1
+                set touched 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    foreach other [$net getITerms] {
+                        set other_inst [$other getInst]
+                        if {$other_inst eq $inst} continue
+                        if {![dict exists $members $other_inst]} { set inside 0; break }
+                        set touched 1
+                    }
+                    if {!$inside} break
+                }
+                if {$inside && $touched} {
+                    dict set members $inst 1
+                    incr joined
+                }
+            }
+            if {!$joined} break
+        }
+        foreach inst [dict keys $members] { $group addInst $inst }
+        set members [dict size $members]
         if {!$members} { error "no receive logic found for link $link" }
-        puts [format "region rx_link_%d: x %.3f to %.3f um, %d named cells" $link $low $high $members]
+        puts [format "region rx_link_%d: x %.3f to %.3f um, %d cells" $link $low $high $members]
     }
 }

@@ -21,7 +21,7 @@ set rob_edge south                      ;# south or north
 set rob_channel 12.096
 set rob_pair_gap 0.432                   ;# back to back, obstructions apart
 set eb_channel 31.104                    ;# the link's pins and pin registers in rows between the pair
-set rx_link_regions 1                    ;# each link's receive logic on its side of the reorder buffer
+set rx_link_regions 0                    ;# 1 fences each link's receive logic east or west of the ROB
 
 # PINS
 set pin_layer_vertical M5               ;# north and south edges
