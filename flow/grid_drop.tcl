@@ -13,10 +13,16 @@ set_clock_transition 40 [all_clocks]
 set_power_activity -global -activity $drop_activity -duty 0.5
 estimate_parasitics -placement
 report_power > $out/3_3_place.power.rpt
-foreach inst [get_cells -filter "is_macro"] {
-    set master [get_property [get_lib_cells -of_objects $inst] name]
-    set_pdnsim_inst_power -inst [get_full_name $inst] -power [dict get $macro_power $master]
+# The memories are found by master, since no cell filter finds them here.
+set memories 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_power $master]} continue
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+    incr memories
 }
+if {$memories != 12} { error "grid drop: $memories memories given power, expected 12" }
+puts "grid drop: $memories memories at their power from the settings"
 foreach inst [get_cells u_reset.u_*_mux.u_mux] {
     set_pdnsim_inst_power -inst [get_full_name $inst] -power $root_mux_power
 }

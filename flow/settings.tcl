@@ -45,9 +45,10 @@ set m9_strap_width 1.600
 set m9_strap_pitch 16.200
 
 # Power for the drop analysis, in watts. Each memory takes its Liberty power
-# at 1 GHz (about 4.2 mW) plus the specification's 4 mW for a single-port
-# and 3 mW for a 1R1W macro, so the 12 macros take 90 mW together.
-set macro_power {fakeram_256x64 0.0082 fakeregfile_128x64 0.0072 fakeregfile_64x64 0.0072}
+# with every clock edge at 1.125 GHz (about 4.7 mW) plus the specification's
+# 4 mW for a single-port and 3 mW for a 1R1W macro, so the 12 macros take
+# 96 mW together.
+set macro_power {fakeram_256x64 0.0087 fakeregfile_128x64 0.0077 fakeregfile_64x64 0.0077}
 set root_mux_power 0.00005               ;# one clock buffer at 1 GHz
 set drop_activity 0.2
 
