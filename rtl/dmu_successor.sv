@@ -49,7 +49,7 @@ module dmu_successor
   localparam int GATES = TAGS / GATE_TAGS;
   localparam int GATE_BITS = TAG_BITS - $clog2(GATE_TAGS);
 
-  // Lowest set bit of one OST bank's pending bits, in two levels of eight
+  // Lowest set bit of one candidate group's pending bits, in two levels of eight
   // and sixteen so that the search stays shallow.
   function automatic logic [INDEX_BITS:0] first_pending(input logic [GROUP_SIZE-1:0] bits);
     logic [15:0] block_any;
@@ -129,7 +129,7 @@ module dmu_successor
     end
   end
 
-  // CANDIDATES PER OST BANK
+  // CANDIDATES PER GROUP
   logic [GROUP_SIZE-1:0] group_bits [4];
   logic [INDEX_BITS:0]   group_first [4];
   logic [3:0]            candidate_valid;
