@@ -19,8 +19,11 @@ concerns the shift timing of ``clk_half_out`` in release 4.0's sign-off, read
 against the sign-off reports of releases 1.0 to 4.0. L1 to L12 come from a
 read of release 4.0's floorplan and release 4.1's ECO plan from a clean
 start. Release 4.0's floorplan was read after its layout, not before, and the
-ECO plan before the release run of the ECO. Each serious finding is
-covered by a testbench run, a model check or a proof.
+ECO plan before the release run of the ECO. M1 to M7 come from a read of
+release 5.0's RTL change, its OST bank budget and its floorplan plan from a
+clean start. The read came after one floorplan trial had been routed for a
+slack check (run r38, trial E) and before the release layout. Each serious
+finding is covered by a testbench run, a model check or a proof.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
 
@@ -702,3 +705,76 @@ message model and the pipeline model.
      - The integration notes list the 13 masks and why M1 is among them
        (section *Masks of release 4.1*).
      - ``make check-masks`` (run r36).
+   * - M1
+     - The receive-logic regions of trial H held only cells named in the
+       receive links, and the placer closes a region to every other cell.
+       The TX pin registers over link 0's pins (x 84 to 110 um) then stood a
+       median 41 um from their pins, the receive logic that synthesis leaves
+       unnamed was pushed into a strip above the regions, and 134 of the 268
+       hold buffers on receive paths stood outside them, one moved 33.9 um
+       by the ECO.
+     - moderate
+     - Release 5.0 uses no regions (trial C). Trial K, regions with the TX
+       pin registers and the unnamed receive logic, moved the congestion to
+       the ROB's middle. The floorplan check now fails a pin bus whose
+       registers stand a median over 8 um from their pins (4.1 and 3.9 um in
+       trial C, 41 um in H). Run record r38 gives H as it was.
+     - ``make check-floorplan`` on the placed layout, and
+       ``make check-floorplan-placed-case``, whose copy lifts tx0_data's
+       registers 40 um north.
+   * - M2
+     - The flow's drop analysis at placement took the memories by a cell
+       filter that matches nothing in the layout tool, so no memory got its
+       power, in release 4.0 too (119 mW there was the cells' alone). With
+       the power added, trial H read 17.6 mV on VDD against 18.9 mV.
+     - moderate
+     - The analysis finds the memories by master and stops unless all 12
+       get their power, at 1.125 GHz (96 mW). The specification's *Power
+       grid* corrects release 4.0's statement. Sign-off's IR check, which
+       adds the specification's macro power itself, is the judge.
+     - ``make grid-drop`` and sign-off's ``ir`` items (run r39).
+   * - M3
+     - Outside the OST section the specification still described release
+       4.1: 16 macros, eight single-port SRAMs, the OST on the router edge,
+       24 memory clock pins, the power of 16 macros and REVISION as 0x41 and
+       a constant in the RTL.
+     - moderate
+     - The specification's summary, unit table, *Registers*, *Area and
+       outline*, *Floorplan* (section *Release 5.0*), *Clock gates* and
+       *Power grid* give release 5.0.
+     - Read against the settings and the placed layout.
+   * - M4
+     - The bank budget said that a drain of the request queue lasts at most
+       9 cycles. With ``sb_ok`` held low for 11 cycles from an even cycle,
+       tags 132 to 141 issue in 10 consecutive cycles (8 queue slots, the
+       head and an access crossing from clk_half).
+     - minor
+     - The bank budget gives 10 cycles.
+     - Not covered by a committed test. The case was run in a harness of
+       ``dmu_req_port`` and ``dmu_issue`` outside the repository.
+   * - M5
+     - The comparison with the organization not taken gave sends into one
+       bank at one in 3 to 4 cycles and twice in six. With allocates and
+       retires every second cycle and 128 even tags pending, the sends leave
+       at gaps of exactly 4, and the four-bank option gives once or twice in
+       eight, by where its retire falls.
+     - minor
+     - The bank budget gives one send in 4 cycles and once or twice in
+       eight for the option not taken.
+     - ``bank_load`` holds acceptance at 1000 permille under that load. The
+       send rate itself is not asserted.
+   * - M6
+     - Nothing checked that an OST pair stands only in columns without
+       another macro. Trial B's floorplan, with the pairs over the elastic
+       buffers and 9 um of rows between the tiers, passed the floorplan
+       check's macro tests.
+     - minor
+     - The floorplan check fails any overlap in x, halos included, between
+       a ``fakeram_256x64`` and another macro.
+     - ``make check-floorplan-case`` with ``ost_over_buffers.def``.
+   * - M7
+     - Two comments in ``dmu_successor`` still spoke of one candidate per
+       OST bank, where the four candidate groups now share two banks.
+     - minor
+     - The comments name candidate groups.
+     - None needed.

@@ -34,6 +34,18 @@ under *Masks of release 4.1* are made again. Release 4.0 stays buildable from
 its own commit, and a wafer started on release 4.0's base masks can take
 either release's metal.
 
+Release 5.0 is a derivative that moves the outstanding-request table from
+eight 128-word memories to four ``fakeram_256x64``, so the block holds 12
+memories. Its layout is new inside release 4.0's outline, with release 4.0's
+ports, pin shapes and pin order (``make check-abstract-order``, and sign-off
+judges them against release 4.0's rebuilt layout). Everything at the ports
+is release 4.1's, except that REVISION reads 0x50, and the order in which two
+waiting sends leave is free, as it was (*dmu ports and registers*). The
+abstract is the same file as release 4.0's, since it is obstructed on every
+layer over the whole die, so the new macro places do not show in it. The
+timing models, the constraints and the power and IR figures are release
+5.0's own. Releases 4.1 and 4.0 stay buildable from their own commits.
+
 Masks of release 4.1
 --------------------
 

@@ -161,9 +161,14 @@ ROUTE_CTRL         valid, links, chip               as above
 TIMEOUT            the stored 20 bits               new timeout, used from the next clk_core cycle
 CYCLE              current cycle, tags in flight    ignored
 STAT_*             the count, saturating at 65535   clears the count, whatever the data
-REVISION           0x41 in release 4.1              ignored
+REVISION           0x50 in release 5.0              ignored
 unlisted           0                                ignored
 =================  ===============================  =====================================================
+
+REVISION read 0x41 in release 4.1. Release 5.0 changes no other behaviour at
+the ports. Its outstanding-request table has two banks where release 4.1 had
+four, which can change the order in which two waiting sends leave, and that
+order is free (see Head of the request queue).
 
 A TIMEOUT below TIMEOUT_MIN is stored and read back as written, and the timer
 uses TIMEOUT_MIN. The tags in flight in CYCLE count each tagged access from
@@ -216,13 +221,14 @@ A failed access at the head waits only for a free tag, and a CLOSE leaves it at
 once. An access waiting at the head holds back all accesses behind it,
 whatever their banks or routes. Accesses to different words go out in any
 order on either link once they have passed the head, and the remote may answer
-them in any order.
+them in any order. The same holds for successor sends and re-sends waiting for
+the OST.
 
 OST banks
 ---------
 
-Each OST bank serves one access per clk_core cycle, first an allocate, then a
-retire, then a send. A retire that meets an allocate in its bank waits one
+The OST has two banks on tag[0]. Each serves one access per clk_core cycle,
+first an allocate, then a retire, then a send. A retire that meets an allocate in its bank waits one
 cycle. A send that loses waits in its pending-send bit and is served in a later
 free cycle. No access is lost and none is sent twice because of a conflict, and
 acceptance and retirement are not delayed by sends.

@@ -7,7 +7,8 @@ reads and writes from the chip's router to the chip that owns the memory, over
 two serial links, and returns read data to the router in request order. The
 interconnect chip carries four of these units, one per pair of links. The block
 is one flat level in ASAP7, closed at 1.125 GHz (release 3.0; 1.0 GHz up to
-release 2.0) at the slow corner (SS, 0.63 V, 100 C), with 16 SRAM macros. The planned size is about 80,350 synthesized and
+release 2.0) at the slow corner (SS, 0.63 V, 100 C), with 12 SRAM macros (16 up to
+release 4.1). The planned size is about 80,350 synthesized and
 96,500 placed cells, corrected from the first estimate of 50,000 under *Area
 and outline*.
 
@@ -32,7 +33,7 @@ Unit                      Clock                  Function
 ``dmu_issue``             clk_core               request queue, head register, tag pool, link choice
 ``dmu_scoreboard``        clk_core               8 banks (``dmu_sb_bank``) of ``SB_ENTRIES`` addresses
 ``dmu_successor``         clk_core               successor table, pending-send bits, send arbiter
-``dmu_ost``               clk_core               request storage in 8 single-port SRAMs
+``dmu_ost``               clk_core               request storage in 4 single-port SRAMs
 ``dmu_link_out`` (x2)     clk_core               core-side link queue, header and data flits
 ``dmu_tx_link`` (x2)      clk_core               flit queue, CRC-32, 64-bit words to the PHY
 ``dmu_rx_link`` (x2)      clk_rx0/1, clk_core    word pairing, elastic buffer, CRC check
@@ -288,8 +289,9 @@ generation differs from its in-flight tag's is dropped.
 Outstanding-request table
 =========================
 
-The OST has 4 banks interleaved on tag[1:0] and addressed by tag[8:2]. Each
-bank is two ``fakeram7_128x64``, one for word A and one for word B.
+The OST has 2 banks interleaved on tag[0] and addressed by tag[8:1]. Each
+bank is two ``fakeram_256x64``, one for word A and one for word B, and the
+two memories of a bank are read together.
 
 ============  ======  ==================================
 Word A bits   Width   Field
@@ -307,13 +309,52 @@ Word B holds the write data, 0 for reads.
 
 Each bank serves one access per clk_core cycle, with fixed priority:
 allocate write, then retire read, then send read. Words A and B are written in
-the cycle after the issue register loads. At full rate a bank sees one allocate
-and one retire in every eight clk_core cycles.
+the cycle after the issue register loads. A retire reads word A alone.
+
+Bank budget
+-----------
+
+Tags are allocated and retired in order, and a failed access takes the next
+tag as well, so allocates alternate between the banks whatever the traffic,
+and so do retires. At full rate a bank sees one allocate and one retire in
+every four clk_core cycles, which leaves it two free cycles for sends. The
+head register can issue in consecutive cycles while the request queue drains
+after a stall, for at most 10 cycles (the 8 queue slots, the head and an
+access crossing from clk_half). A bank then sees an allocate in every second
+cycle, and a retire can take the other cycles. A retire that meets an allocate waits one cycle,
+and the next cycle of that bank holds no allocate.
+
+The send arbiter starts at most one send in 3 cycles. Under a burst of sends
+into one bank (released successors or re-sends on even tags), the bank is free
+in two of every four cycles at full rate, and the burst leaves at one send in
+4 cycles. Sends into one bank stop only while the request queue drains, for
+at most 10 cycles. Acceptance never waits for a send, since the allocate wins
+its bank. The request path is unchanged, because the header flit is built from
+the issue register, and the advance path does not pass the OST. The 10-cycle
+and 5-cycle budgets hold with the same 9 and 3 or 4 cycles.
+
+Each memory's 64 read-data pins span 18.2 um of its 42 um pin edge, and its
+64 write-data pins the next 18.1 um. A bank's read data passes one 2-to-1
+select on the registered tag[0] before the send slot or the retire path.
+
+Four banks on tag[1:0], with words A and B of a tag in two rows of one
+memory, were not taken. An allocate would hold its bank for two cycles, with
+word B held a cycle longer in 64 more flops, and a send would read for two
+cycles and reach the send slot a cycle later. A send could then start only
+where its bank had two free cycles in a row with no second write of an
+allocate in the next one, so the arbiter would have to see the issue register
+a cycle ahead. Into one bank at full rate, sends would leave once or twice in
+eight cycles, depending on where the retire falls, instead of twice. Both
+organizations use four memories.
+
+Send arbiter
+------------
 
 A pending-send bit per tag marks a released successor or a timed-out access.
-Each OST bank keeps a registered candidate, its lowest-index pending tag. The
-send arbiter takes the candidates round robin over the banks that allocate and
-retire leave free in that cycle. Only one send is in the read stage or the send
+The pending bits form four groups on tag[1:0], and each group keeps a
+registered candidate, its lowest-index pending tag. Groups 0 and 2 read bank 0,
+and groups 1 and 3 read bank 1. The send arbiter takes the candidates round
+robin over the groups whose bank allocate and retire leave free in that cycle. Only one send is in the read stage or the send
 slot at a time, so at most one send starts in 3 clk_core cycles. A send reads
 words A and B together, and is dropped when its tag is done, or answered in the
 same cycle. On a link, the send slot and new accesses take turns when both
@@ -586,13 +627,14 @@ write. Route entries reset to 0, TIMEOUT to 2048 and the counters to 0. Each
 route word is written through its own clock gate, with ``scan_en`` as the
 test enable.
 
-REVISION reads 0x41 in release 4.1 (major 4, minor 1), and bits 31:8 read 0.
+REVISION reads 0x50 in release 5.0 (major 5, minor 0), and bits 31:8 read 0.
 Writes to it are ignored. It is read with the same timing as every other
 register, since the value enters the read mux ahead of the read-result
-register. The value is a constant in the RTL. In the layout each of bits 7:0
-comes from its own gate input on a tie cell, so a later metal-only release can
-change the value without new base masks. Release 4.0 and earlier read 0 at
-0xFF, like any unlisted address.
+register. Each of bits 7:0 comes from a tie cell of its own behind the wrapper
+``dmu_tie``, which synthesis and every repair keep, so a later metal-only
+release can change the value by moving a bit's net to another tie cell.
+Release 4.1 read 0x41, with the value mapped onto spare cells, and release
+4.0 and earlier read 0 at 0xFF, like any unlisted address.
 
 Resets
 ======
@@ -998,6 +1040,9 @@ total                                                      13,567 um2
 ==============================  =========  ==============  =============
 
 At 52% the core would need 26,090 um2, which at 4:1 is 323.0 x 80.8 um.
+Release 5.0's OST takes four ``fakeram_256x64`` of 702.24 um2 each
+(2,809 um2) in place of the eight 128-word memories (2,889 um2), so its 12
+macros take 4,869 um2, 17.4% of release 4.0's core.
 
 The first synthesis replaced the estimate. With ``SB_ENTRIES`` = 6 it gives
 80,665 cells, of which 18,662 are flops, in 11,573 um2. Counting each flop as
@@ -1037,7 +1082,7 @@ The table by unit comes from a synthesis that keeps the border of each unit.
 Logic is then not optimized across units, so its total is 748 cells (0.9%)
 above the flat netlist, while the flops match it one for one. Wrappers count
 in the unit that holds them. The 16 macros (8 in the OST, 4 in the ROB and 2 in
-each receive link) are not counted as cells.
+each receive link; 4 in release 5.0's OST) are not counted as cells.
 
 ========================  =========  ========
 Unit                      Cells      Flops
@@ -1206,6 +1251,41 @@ Signals route on M1 to M7. The clk_core trunk runs east and west along the
 strip from a root at mid-strip, where the divider sits. Macro clock pins hang
 on the register tree. The RX trees stay within their link.
 
+Release 5.0
+-----------
+
+Release 5.0 keeps release 4.0's core, pins, ROB and elastic buffers, and
+places the four 42 um memories of the OST anew. A memory takes half the
+core's height, so an OST pair that shared its columns with the elastic
+buffers, as release 4.0's groups did, would leave about 9 um of rows between
+the two halos. Each bank's pair therefore stands at one end of the PHY edge,
+17.280 um from the side edge, in columns that hold no other macro, with its
+pins facing the 12.096 um channel between words A and B. The router edge
+then holds no macro, and the logic spreads along the whole strip above the
+PHY-edge tier.
+
+==================  =====  ==============================  =====================================
+Macros              Count  Place                           Path or net served
+==================  =====  ==============================  =====================================
+OST words A and B   4      south edge, one mirrored pair   allocate write from the issue stage;
+                           per bank at each end of the     send reads to the send slot and the
+                           strip, beside the outer         links' flit buses, retire reads to
+                           elastic buffers                 the ROB's answer path
+ROB                 4      as in release 4.0               as in release 4.0
+elastic buffers     4      as in release 4.0               as in release 4.0
+==================  =====  ==============================  =====================================
+
+The congestion over the east ROB pair (section *Known risks*) stays, but
+lower. Eleven floorplans were judged at placement and global route before
+the first detailed route of the release (run r38). This one left 448 tracks
+of overflow against release 4.0's 588, and 275 of them over the east ROB pair
+against 436. Placement regions that held each link's receive logic on its
+side of the ROB cleared that pair but moved the overflow to the ROB's middle,
+where both links' write data meet its channels, and cost 20 ps of setup, so
+release 5.0 has none. The floorplan check holds every tx and rx data bus
+within a median 8 um of its registers, and fails any overlap in x between a
+256x64 memory and another macro.
+
 Known risks
 -----------
 
@@ -1214,10 +1294,10 @@ than on release 3.0's 49% core, so each has a plan that the layout runs
 check. Release 4.0's layout showed a fourth, the routing over the east ROB
 macro, which is listed last.
 
-* The clk_core tree spans the strip's 335 um and clocks all 16 macros. Its
-  root mux, the divider and the clk_half mux stand in the middle, above the
-  ROB and under the ``clk_core`` pin, so that the tree spreads about 167 um
-  each way. Each memory clock pin has its own gate, placed at the memory's
+* The clk_core tree spans the strip's 335 um and clocks every macro (16 in
+  release 4.0, 12 in release 5.0). Its root mux, the divider and the clk_half
+  mux stand in the middle, above the ROB and under the ``clk_core`` pin, so
+  that the tree spreads about 167 um each way. Each memory clock pin has its own gate, placed at the memory's
   pin edge, fed from the tree net of its nearest register's leaf, and balanced
   to the registers that drive and take its pins (section *Clocks*). The own
   clock check measures skew and insertion in both modes against 80 ps and
@@ -1244,8 +1324,10 @@ macro, which is listed last.
   Of the 497 congested cells in its report, 368 lie between x = 190 and
   200 um, and 366 of those are horizontal. Detailed routing closed there
   with no violation (run r33). Release 4.1 adds no wire near it, since its
-  change lies at x = 30 to 92 um. A later release that changes the base
-  layers should keep link 1's receive logic east of the ROB.
+  change lies at x = 30 to 92 um. In release 5.0's floorplan the overflow
+  over the east ROB pair falls from 436 to 275 tracks, and the tightest cell,
+  108% as before, lies in the rows on the ROB's top edge (section *Release
+  5.0* above).
 
 Power grid
 ==========
@@ -1292,6 +1374,14 @@ VSS, release 4.0 (r33)     8.2    1.31          1.18
 Release 4.0's worst VDD drop lies at an OST macro and its worst VSS drop at
 an elastic buffer. Both rails stay far under 18.9 mV.
 
+The flow's analysis at placement gave the memories no power of their own
+up to release 4.1, since its cell filter found no macro, so the 119 mW
+above held no memory adder. Release 5.0 finds the memories by master and
+stops unless all 12 get their power. Its 12 macros take 96 mW in that
+analysis (each memory's Liberty power with every clock edge at 1.125 GHz,
+about 4.7 mW, plus the specification's 4 mW or 3 mW), 40 mW of it the fixed
+adders, where the 16 macros of release 4.0 took 56 mW of adders.
+
 Power
 =====
 
@@ -1328,7 +1418,8 @@ memories draw 0.09 mW in all, so holding them still would not pay.
 ===============================  ===================  =====  ======================================
 Unit and bank                    Flops                Gates  Enable
 ===============================  ===================  =====  ======================================
-memory clock pins                16 macros, 24 pins   24     the port's own enable
+memory clock pins                16 macros, 24 pins   24     the port's own enable (12 macros, 20
+                                                            pins and gates in release 5.0)
 ``dmu_successor`` table          4,608                8      a link to one of 64 entries
 ``dmu_successor`` read, slot     151                  2      send, OST read
 ``dmu_sb_bank`` entries          2,208                96     allocation, same-address hit

@@ -116,6 +116,7 @@ Run               Time   Contents
                          pairs (``FIGURE accept_permille``), and a run beyond the round trip
 ``rates``         0.5 s  writes on a two-link route, one-link writes and half writes, sends
                          in one OST bank, link turns on both links, lowest pending tag first
+                         in a candidate group
 ``order``         0.6 s  same-address chains, the hit sweep around the ROB write, held
                          accesses on every tag, full banks, 512 tags in flight
 ``errors``        1.0 s  status codes, lowest route index, wrong CLOSE, stale write behind a
@@ -140,6 +141,36 @@ Run               Time   Contents
                          handshake sweeps
 ``reset_sweep``   2.7 s  random start, then resets swept over every transfer between clocks
 ================  =====  ===============================================================
+
+Bank load
+---------
+
+Sign-off's bench check takes twelve runs, so the thirteenth, ``bank_load``
+(0.8 s), runs from make (``make check-bank-load``, in CI and in
+``make signoff``) and as sign-off's extra bench, where it counts for coverage
+and mutants. It loads OST bank 0 as hard as release 5.0's organization
+allows. After every OST row has been written once, four rounds each lose the
+first answer of one even tag and hold 15 heads whose successors take even
+tags in candidate groups 0 and 2. Full-rate traffic starts 500 cycles before
+the timeout with more than 256 tags in flight, and the heads are answered 40
+cycles before it, so that released successors and the re-send meet the
+allocates and retires in bank 0. The run asserts 1000 accepted per 1000
+clk_half cycles over the four windows (``FIGURE accept_permille_bank_load``),
+each successor sent once and each lost answer's access sent twice inside its
+window, and the latency budgets. A retire that reads another access's word A
+is named.
+
+``make check-bank-load-case`` runs it on a copy of the RTL whose send takes
+its bank from an allocate. The allocate's write is lost, and the run fails on
+the retire that reads another access's word A, while the RTL's busy-bank
+assertion stays silent. ``make check-ost-mutants`` applies eight mutants of
+the OST's bank select and priority (bank on tag[1], retire over allocate,
+busy flags swapped, a send not blocked by a busy bank, the retire or send
+bank register on the wrong bit, word B not read on a send, the row taken from
+tag[7:0]), and ``bank_load`` catches each. Four of them are caught only
+through unknown read data in the four-state simulator. A retire that waits
+one cycle behind a send passes every run, and the specification gives no
+retire latency to hold it to, so it is not in the set.
 
 Worst latency figures of the last sign-off bench run, in clk_core cycles:
 
