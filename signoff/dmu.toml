@@ -93,6 +93,11 @@ sdc = ["constraints/dmu_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# Release 4.0's OST memory, which the frozen start still holds, so that
+# the start layout can be read.
+[[macro]]
+name = "fakeram7_128x64"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
