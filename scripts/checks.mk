@@ -31,7 +31,7 @@ endef
 
 own-checks:
 	@failed=""; \
-	for target in check-four-state check-scan check-clocks check-hold-area check-slvt hold-table spares; do \
+	for target in check-four-state check-scan check-clocks check-hold-area check-slvt hold-table spares check-revision-ties; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target STAGE_DB=$(STAGE_DB) SPEF=$(SPEF) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed on $(STAGE_DB)"; exit 1; fi; \
@@ -40,7 +40,7 @@ own-checks:
 own-check-cases: check-four-state-case check-scan-case check-clocks-case check-hold-area-case \
 	check-slvt-case hold-table-case check-correlation-case check-random-start-case check-latency-kinds-case \
 	check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case \
-	power-table-case spares-case check-revision-case check-grade-runs-case
+	power-table-case spares-case check-revision-case check-grade-runs-case check-revision-ties-case
 	@echo "OWN CHECK CASES: every check failed on its bad input"
 
 # FOUR-STATE RESET RUN
@@ -210,6 +210,27 @@ check-revision-case:
 	$(call bench_list,$(RTL_FILES),$(BENCH_FILES),$(REVISION_CASE)/current/files.f)
 	$(call bench_run,$(REVISION_CASE)/current/files.f,+test=ring,$(REVISION_CASE)/current/run.log)
 	tail -1 $(REVISION_CASE)/current/run.log
+
+# REVISION TIE CELLS
+# Each REVISION bit has its own tie cell of the value's kind in the final
+# layout, driving a net of its own. A copy with bit 4's cell of the other
+# kind must fail.
+REVISION_DEF ?= build/flow/final.def
+.PHONY: check-revision-ties check-revision-ties-case
+
+check-revision-ties:
+	test -f $(REVISION_DEF) || { echo "no layout $(REVISION_DEF)"; exit 1; }
+	mkdir -p $(CHECKS)/revision_ties
+	python3 scripts/check_revision_ties.py --def $(REVISION_DEF) > $(CHECKS)/revision_ties/check.log \
+		|| { cat $(CHECKS)/revision_ties/check.log; exit 1; }
+	tail -1 $(CHECKS)/revision_ties/check.log
+
+check-revision-ties-case:
+	test -f $(REVISION_DEF) || { echo "no layout $(REVISION_DEF)"; exit 1; }
+	mkdir -p $(CHECKS)/revision_ties
+	python3 tests/cases/checks/revision_tie_swapped.py $(REVISION_DEF) $(CHECKS)/revision_ties/swapped.def
+	! python3 scripts/check_revision_ties.py --def $(CHECKS)/revision_ties/swapped.def > $(CHECKS)/revision_ties/swapped.log
+	grep "REVISION TIES FAIL: bit 4: TIELOx1_ASAP7_75t_R" $(CHECKS)/revision_ties/swapped.log
 
 # GRADE RUNS
 # The slow remotes of replay and reset_core answer after a time in ns, so only a run at the
