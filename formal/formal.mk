@@ -69,8 +69,17 @@ eq_rob_mask_2_0_qualify = $(eq_rob_qualify)
 eq_rob_mask_2_0_gold = current
 eq_rob_mask_2_0_gate_mask = $(ROB_MASK)
 
-eq_sram_sp_128x64_top = dmu_sram_sp_128x64
-eq_sram_sp_128x64_files = dmu_sram_sp_128x64 fakeram7_128x64
+# The OST and its memory wrapper have no release 1.1 form, so each is
+# compared with its own committed RTL with every gate held open. The OST's
+# four memories are too large for the miter, so its wrappers are cut out.
+eq_sram_sp_256x64_top = dmu_sram_sp_256x64
+eq_sram_sp_256x64_files = dmu_sram_sp_256x64 fakeram_256x64
+eq_sram_sp_256x64_gold = open
+
+eq_ost_top = dmu_ost
+eq_ost_files = dmu_ost dmu_sram_sp_256x64 fakeram_256x64
+eq_ost_cut = dmu_sram_sp_256x64
+eq_ost_gold = open
 
 eq_sram_2p_128x64_top = dmu_sram_2p_128x64
 eq_sram_2p_128x64_files = dmu_sram_2p_128x64 fakeregfile_128x64
@@ -81,7 +90,7 @@ eq_sram_2p_64x64_files = dmu_sram_2p_64x64 fakeregfile_64x64
 eq_sram_2p_64x64_clocks = on
 
 EQUIVALENCE_PROOFS = eq_sram_2p_128x64 eq_rob eq_rob_mask_2_0 eq_rob_mask_1_1 eq_successor \
-	eq_sram_sp_128x64 eq_sram_2p_64x64 eq_scoreboard eq_link_out eq_rx_link eq_tx_link eq_issue \
+	eq_sram_sp_256x64 eq_ost eq_sram_2p_64x64 eq_scoreboard eq_link_out eq_rx_link eq_tx_link eq_issue \
 	eq_sb_bank eq_fifo eq_req_port
 
 # BAD INPUTS
@@ -97,7 +106,8 @@ case_req_port_access_behind_stage_gate = eq_req_port dmu_req_port
 case_rx_link_capture_behind_rx_gate = eq_rx_link dmu_rx_link
 case_rob_answer_behind_check_gate = eq_rob dmu_rob
 case_rob_mask_answer_read_unqualified = eq_rob_mask_2_0 dmu_rob
-case_sram_sp_gate_on_write = eq_sram_sp_128x64 dmu_sram_sp_128x64
+case_sram_sp_gate_on_write = eq_sram_sp_256x64 dmu_sram_sp_256x64
+case_ost_word_b_on_allocate = eq_ost dmu_ost
 case_sram_2p_128_read_gate_on_write = eq_sram_2p_128x64 dmu_sram_2p_128x64
 case_sram_2p_64_read_clock_from_write_gate = eq_sram_2p_64x64 dmu_sram_2p_64x64
 
@@ -111,11 +121,15 @@ $(FORMAL)/release_1_1/rtl/%.sv: tests/fixtures/release_1_1/rtl/%.sv
 	head -1 $< | grep -q '^// ' || { echo "$<: no release 1.1 source"; exit 1; }
 	cp $< $@
 
-# Files of one side: release 1.1, the current RTL, or a copy with a case applied.
-formal_side = $(foreach file,dmu_pkg $($(1)_files),$(if $(filter fake%,$(file)),tb/macros/$(file).sv,$(2)/$(file).sv)) \
-	$(if $(filter $(FORMAL)/release_1_1/rtl,$(2)),,formal/dmu_clock_gate.sv)
+# Files of one side of proof $(1) in mode $(2), with the RTL of folder $(3)
+# for the current mode: release 1.1 as it was, the current RTL or a case
+# with its gates as enables, or the committed RTL with every gate held open.
+# An open side never takes a case, so that a case changes the gated side alone.
 formal_release = $(FORMAL)/release_1_1/rtl
-formal_dir = $(if $(filter current,$($(1)_$(2))),$(4),$(if $(filter release,$($(1)_$(2))),$(formal_release),$(3)))
+formal_files = $(foreach file,dmu_pkg $($(1)_files),$(if $(filter fake%,$(file)),tb/macros/$(file).sv,$(2)/$(file).sv))
+formal_side = $(if $(filter release,$(2)),$(call formal_files,$(1),$(formal_release)), \
+	$(if $(filter open,$(2)),$(call formal_files,$(1),rtl) formal/dmu_clock_gate_open.sv, \
+	$(call formal_files,$(1),$(3)) formal/dmu_clock_gate.sv))
 
 # Builds the miter of proof $(1) in folder $(2), with the gate side from $(3),
 # and runs it in mode $(4) with engine $(5).
@@ -123,8 +137,8 @@ define formal_run
 	@rm -rf $(2)
 	@mkdir -p $(2)
 	FORMAL_TOP=$($(1)_top) FORMAL_OUT=$(2) FORMAL_CUT="$($(1)_cut)" FORMAL_QUALIFY="$($(1)_qualify)" \
-	GOLD_FILES="$(call formal_side,$(1),$(call formal_dir,$(1),gold,$(formal_release),$(3)))" \
-	GATE_FILES="$(call formal_side,$(1),$(call formal_dir,$(1),gate,$(3),$(3)))" \
+	GOLD_FILES="$(strip $(call formal_side,$(1),$(or $($(1)_gold),release),$(3)))" \
+	GATE_FILES="$(strip $(call formal_side,$(1),$(or $($(1)_gate),current),$(3)))" \
 	GOLD_MASK="$($(1)_gold_mask)" GATE_MASK="$($(1)_gate_mask)" \
 		yosys -q -l $(2)/miter.log -c formal/miter.tcl > /dev/null || { tail -5 $(2)/miter.log; exit 1; }
 	sed -e 's/@MODE@/$(4)/' -e 's/@MULTICLOCK@/$(or $($(1)_clocks),off)/' -e 's/@ENGINE@/$(5)/' \
@@ -134,7 +148,7 @@ endef
 
 FORMAL_RELEASE_FILES = $(addprefix $(FORMAL)/release_1_1/rtl/,dmu_pkg.sv dmu_fifo.sv dmu_sb_bank.sv dmu_scoreboard.sv \
 	dmu_successor.sv dmu_tx_link.sv dmu_crc32.sv dmu_link_out.sv dmu_issue.sv dmu_req_port.sv dmu_rx_link.sv \
-	dmu_elastic_buffer.sv dmu_sync.sv dmu_rob.sv dmu_sram_sp_128x64.sv dmu_sram_2p_128x64.sv dmu_sram_2p_64x64.sv)
+	dmu_elastic_buffer.sv dmu_sync.sv dmu_rob.sv dmu_sram_2p_128x64.sv dmu_sram_2p_64x64.sv)
 
 $(FORMAL)/proofs/%.result: $(FORMAL_RELEASE_FILES) FORCE
 	@start=$$(date +%s); \
@@ -161,14 +175,15 @@ formal-case-%:
 	$(call formal_run,$(word 1,$(case_$*)),$(FORMAL)/cases/$*/miter,$(FORMAL)/cases/$*/rtl,prove,abc scorr; pdr)
 
 # GATE CHECKS OF THE RECEIVE LINK AND TURN-TAKING
-# Both run on the clock gate with its latch, on the RTL of rtl/ or of a case.
+# Both run on the clock gate with its latch, on the RTL of rtl/ or of a case,
+# with every task of the file or those given in the fourth argument.
 FORMAL_TASK_FILES = formal/rx_link_gates.sby formal/turns.sby
 
 define formal_tasks
 	@rm -rf $(2)
 	@mkdir -p $(2)
 	sed -e 's|^RTL/|$(CURDIR)/$(3)/|' -e 's|^tb/|$(CURDIR)/tb/|' -e 's|^formal/|$(CURDIR)/formal/|' formal/$(1).sby > $(2)/$(1).sby
-	cd $(2) && $(FORMAL_ENV) sby -f $(1).sby > sby.log 2>&1 || true
+	cd $(2) && $(FORMAL_ENV) sby -f $(1).sby $(4) > sby.log 2>&1 || true
 	@sed -n 's/.*\[$(1)_\([a-z_]*\)\] DONE (\([A-Z]*\).*/\1 \2/p' $(2)/sby.log | sort > $(2)/tasks
 endef
 
@@ -226,10 +241,13 @@ FORMAL_EXPECTED_rx_first_word_sof_stuck = checks FAIL start_word PASS
 FORMAL_EXPECTED_link_out_slot_first = link_out FAIL rob_bound PASS rob_spaced PASS
 
 # REVISION REGISTER
-# Release 4.1's register file against release 4.0's (commit 223d180, read from
-# the history), with every read of 0xFF left out by an assumption, and the
-# value that a read of 0xFF returns. The bad case moves REVISION to 0xFE.
-REVISION_BASE = 223d180
+# Release 5.0's register file against release 4.1's (commit 086df26, read
+# from the history), with every read of 0xFF left out by an assumption, and
+# the value that a read of 0xFF returns through the tie cells. The bad case
+# moves REVISION to 0xFE.
+REVISION_BASE = 086df26
+REVISION_VALUE = 50
+REVISION_CELLS = rtl/dmu_tie.sv formal/TIEHIx1_ASAP7_75t_R.sv formal/TIELOx1_ASAP7_75t_R.sv
 
 # Runs both checks in folder $(1) on the register file of folder $(2).
 define revision_run
@@ -239,7 +257,7 @@ define revision_run
 		git show $(REVISION_BASE):rtl/$$file.sv > $(1)/gold/$$file.sv || exit 1; \
 	done
 	REVISION_OUT=$(1) GOLD_FILES="$(1)/gold/dmu_pkg.sv $(1)/gold/dmu_config.sv rtl/dmu_sync.sv" \
-	GATE_FILES="$(2)/dmu_pkg.sv $(2)/dmu_config.sv rtl/dmu_sync.sv" \
+	GATE_FILES="$(2)/dmu_pkg.sv $(2)/dmu_config.sv rtl/dmu_sync.sv $(REVISION_CELLS)" REVISION_VALUE=$(REVISION_VALUE) \
 		yosys -q -l $(1)/miter.log -c formal/revision.tcl > /dev/null || { tail -5 $(1)/miter.log; exit 1; }
 	@mkdir -p $(1)/run
 	cp $(1)/miter.il $(1)/run/
@@ -252,7 +270,7 @@ endef
 formal-revision:
 	$(call revision_run,$(FORMAL)/revision/proof,rtl)
 	@grep -qx "value PASS equivalence PASS" $(FORMAL)/revision/proof/result || { echo "REVISION FAIL"; exit 1; }
-	@echo "REVISION PASS: 0xFF reads 0x41, every other access as in release 4.0"
+	@echo "REVISION PASS: 0xFF reads 0x$(REVISION_VALUE), every other access as in release 4.1"
 
 formal-revision-case:
 	@rm -rf $(FORMAL)/revision/case_rtl
@@ -263,6 +281,44 @@ formal-revision-case:
 	$(call revision_run,$(FORMAL)/revision/case,$(FORMAL)/revision/case_rtl)
 	@grep -qx "value FAIL equivalence FAIL" $(FORMAL)/revision/case/result || { echo "REVISION CASE FAIL: the case passed a check"; exit 1; }
 	@echo "REVISION CASE PASS: REVISION at 0xFE fails both checks"
+
+# OST READ-BACK
+# Words A and B of a symbolic tag read back as written under any order of
+# allocates, retires and sends that keeps the port rules. The proof task is
+# unbounded and needs the tag's place in the table as helper assertions.
+# Each case places the tag wrongly and must fail the bounded task, which has
+# no helpers, on a read-back assertion.
+.PHONY: formal-ost-readback formal-ost-readback-case
+OST_READBACK_CASES = ost_bank_on_tag1 ost_row_from_tag_7_0
+
+formal-ost-readback:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f formal/formal.mk formal-ost-readback-run && \
+	echo "ost_readback $$(tr '\n' ' ' < $(FORMAL)/ost_readback/proof/tasks)$$(( $$(date +%s) - start ))s"
+	@test "$$(tr '\n' ' ' < $(FORMAL)/ost_readback/proof/tasks)" = "bmc PASS cover PASS prove PASS " || \
+		{ echo "OST READBACK FAIL"; exit 1; }
+	@echo "OST READBACK PASS: every tag reads back words A and B as written"
+
+formal-ost-readback-run:
+	$(call formal_tasks,ost_readback,$(FORMAL)/ost_readback/proof,rtl)
+
+$(FORMAL)/ost_readback/%.result: FORCE
+	@rm -rf $(FORMAL)/ost_readback/$*
+	@mkdir -p $(FORMAL)/ost_readback/$*/rtl
+	@cp rtl/*.sv $(FORMAL)/ost_readback/$*/rtl/
+	sed -i -f tests/cases/formal/$*.sed $(FORMAL)/ost_readback/$*/rtl/dmu_ost.sv
+	@! cmp -s rtl/dmu_ost.sv $(FORMAL)/ost_readback/$*/rtl/dmu_ost.sv || \
+		{ echo "$* ERROR: the case changes nothing" > $@; cat $@; exit 0; }
+	$(call formal_tasks,ost_readback,$(FORMAL)/ost_readback/$*/run,$(FORMAL)/ost_readback/$*/rtl,bmc prove)
+	@echo "$* $$(tr '\n' ' ' < $(FORMAL)/ost_readback/$*/run/tasks)$$(grep -o 'failed assertion .* at ost_readback.sv[^ ]*' $(FORMAL)/ost_readback/$*/run/sby.log | sed 's/.* at //' | head -1)" > $@; cat $@
+
+formal-ost-readback-case: $(patsubst %,$(FORMAL)/ost_readback/%.result,$(OST_READBACK_CASES))
+	@failed=""; \
+	for case in $(OST_READBACK_CASES); do \
+		grep -q "^$$case bmc FAIL prove FAIL ost_readback.sv:" $(FORMAL)/ost_readback/$$case.result || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OST READBACK CASES FAIL:$$failed"; exit 1; fi; \
+	echo "OST READBACK CASES PASS: every misplaced tag fails a read-back assertion"
 
 # TARGETS
 formal-proofs: $(patsubst %,$(FORMAL)/proofs/%.result,$(EQUIVALENCE_PROOFS) $(FORMAL_TASK_PROOFS))

@@ -40,12 +40,23 @@ proc elaborate {side files masks} {
   opt_clean
 
   # Scan enable is 0 in functional mode, so every gate opens on its enable alone.
-  if {[lsearch -glob $files *formal/dmu_clock_gate.sv] >= 0} {
+  if {[lsearch -glob $files *formal/dmu_clock_gate*.sv] >= 0} {
     delete -port $top/w:test_enable
     yosys cd $top
     connect -set test_enable 1'b0
     yosys cd ..
     opt_expr
+  }
+
+  # A unit whose gates all stand in blocks cut out keeps none of its own.
+  set gated [expr {[lsearch -glob $files *formal/dmu_clock_gate.sv] >= 0}]
+  if {$gated && [llength $cuts] > 0} {
+    select -write $out/${side}_gates.txt $top/t:dmu_clock_gate
+    set handle [open $out/${side}_gates.txt]
+    set gated [expr {[string length [string trim [read $handle]]] > 0}]
+    close $handle
+  }
+  if {$gated} {
     dffunmap
     opt_clean
     setundef -zero

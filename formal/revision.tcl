@@ -40,7 +40,7 @@ hierarchy -top dmu_config
 procs
 flatten
 delete t:dmu_clock_gate
-tee -q -o $out/value.log sat -seq 1 -set addr_q 8'hFF -prove read_word 32'h00000041 -show read_word
+tee -q -o $out/value.log sat -seq 1 -set addr_q 8'hFF -prove read_word 32'h$::env(REVISION_VALUE) -show read_word
 set handle [open $out/value.log]
 set value [expr {[string match "*no model found: SUCCESS*" [read $handle]] ? "PASS" : "FAIL"}]
 close $handle

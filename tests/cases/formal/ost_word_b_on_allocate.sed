@@ -1,0 +1,1 @@
+s/^      \.ce    (alloc_here\[bank\] || send_here\[bank\]),$/      .ce    (alloc_here[bank]),/
