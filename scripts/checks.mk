@@ -232,6 +232,32 @@ check-revision-ties-case:
 	! python3 scripts/check_revision_ties.py --def $(CHECKS)/revision_ties/swapped.def > $(CHECKS)/revision_ties/swapped.log
 	grep "REVISION TIES FAIL: bit 4: TIELOx1_ASAP7_75t_R" $(CHECKS)/revision_ties/swapped.log
 
+# STATIC DROP
+# Sign-off's own drop check stops on the locked limits, which list the
+# memory power of release 4.0's 128x64 OST memory that release 5.0 no longer
+# holds. This check stands in: sign-off's workload power per instance, each
+# memory's adder from the limits, the M9 straps as sources and 3% of the slow
+# corner's 0.63 V as the bar. At four times the power it must fail.
+INSTANCE_POWER ?= build/signoff/dmu/power/instances.tsv
+IR_RUN = STAGE_DB=$(STAGE_DB) LIMITS=signoff/dmu.limits.toml INSTANCE_POWER=$(INSTANCE_POWER) $(CHECK_LAYOUT) scripts/ir_drop.tcl
+.PHONY: check-ir check-ir-case
+
+check-ir:
+	$(stage_present)
+	test -f $(INSTANCE_POWER) || { echo "IR FAIL: no instance power $(INSTANCE_POWER)"; exit 1; }
+	mkdir -p $(CHECKS)/ir
+	OUT=$(CHECKS)/ir $(IR_RUN) > $(CHECKS)/ir/drop.log 2>&1 || { tail -20 $(CHECKS)/ir/drop.log; exit 1; }
+	grep "^ir drop:" $(CHECKS)/ir/drop.log
+	python3 scripts/ir_verdict.py --folder $(CHECKS)/ir
+
+check-ir-case:
+	$(stage_present)
+	test -f $(INSTANCE_POWER) || { echo "IR FAIL: no instance power $(INSTANCE_POWER)"; exit 1; }
+	mkdir -p $(CHECKS)/ir_case
+	POWER_SCALE=4 OUT=$(CHECKS)/ir_case $(IR_RUN) > $(CHECKS)/ir_case/drop.log 2>&1 || { tail -20 $(CHECKS)/ir_case/drop.log; exit 1; }
+	! python3 scripts/ir_verdict.py --folder $(CHECKS)/ir_case > $(CHECKS)/ir_case/verdict.log
+	grep "IR FAIL: VDD drops" $(CHECKS)/ir_case/verdict.log
+
 # GRADE RUNS
 # The slow remotes of replay and reset_core answer after a time in ns, so only a run at the
 # speed grade's period puts the 1,500 ns bound against TIMEOUT_MIN and the drain window in
