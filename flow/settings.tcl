@@ -80,7 +80,7 @@ set cts_max_slew 60
 set cts_cluster_size 24
 set register_clock_gate ICGx3_ASAP7_75t_SL
 set memory_clock_gate ICGx5_ASAP7_75t_SL
-set memory_gate_reach 30.0                ;# um from the memory pin to the driver of its gate's feed at most
+set memory_gate_reach 45.0                ;# um from the memory pin to the driver of its gate's feed at most
 set memory_gate_wire 0.5                  ;# ps of arrival error that one um of that feed is worth
 set divider_flop SDFHx4_ASAP7_75t_SL
 set divider_clock_inverter INVx3_ASAP7_75t_SL
