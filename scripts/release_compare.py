@@ -827,6 +827,7 @@ def main():
     print(title)
     print("=" * len(title))
     print()
+    paragraph("Written by scripts/release_compare.py (make release-compare) from the folders below.")
     print_sources(old, new)
     print_memories(old, new, platform)
     print_power(old, new)
