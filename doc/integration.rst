@@ -530,21 +530,29 @@ its percentages against that supply. The specification's limit of 3% per
 rail is taken at 0.63 V, which is 18.9 mV, so the table also gives the drop
 in mV and in percent of 0.63 V.
 
-===============================  ============  ============  ============  ============
-Figure                           Release 1.1   Release 2.0   Release 3.0   Release 4.0
-===============================  ============  ============  ============  ============
-clock                            1.0 GHz       1.0 GHz       1.125 GHz     1.125 GHz
-total power                      156.9 mW      80.1 mW       82.5 mW       82.3 mW
-memories, with the 56 mW added   122.8 mW      66.9 mW       67.9 mW       68.0 mW
-standard cells                   34.1 mW       13.2 mW       14.6 mW       14.3 mW
-leakage, included above          2.2 mW        2.2 mW        2.2 mW        2.2 mW
-VDD drop                         16.8 mV       8.9 mV        9.0 mV        10.5 mV
-VDD drop, % of 0.63 V            2.66 %        1.41 %        1.42 %        1.67 %
-VDD drop, % of 0.70 V            2.39 %        1.27 %        1.28 %        1.50 %
-VSS drop                         15.4 mV       8.8 mV        8.9 mV        8.2 mV
-VSS drop, % of 0.63 V            2.44 %        1.40 %        1.41 %        1.31 %
-VSS drop, % of 0.70 V            2.20 %        1.26 %        1.27 %        1.18 %
-===============================  ============  ============  ============  ============
+===============================  ============  ============  ============  ============  ============
+Figure                           Release 1.1   Release 2.0   Release 3.0   Release 4.0   Release 5.0
+===============================  ============  ============  ============  ============  ============
+clock                            1.0 GHz       1.0 GHz       1.125 GHz     1.125 GHz     1.125 GHz
+total power                      156.9 mW      80.1 mW       82.5 mW       82.3 mW       65.4 mW
+memories, with the adders        122.8 mW      66.9 mW       67.9 mW       68.0 mW       51.5 mW
+standard cells                   34.1 mW       13.2 mW       14.6 mW       14.3 mW       13.9 mW
+leakage, included above          2.2 mW        2.2 mW        2.2 mW        2.2 mW        1.7 mW
+VDD drop                         16.8 mV       8.9 mV        9.0 mV        10.5 mV       10.2 mV
+VDD drop, % of 0.63 V            2.66 %        1.41 %        1.42 %        1.67 %        1.62 %
+VDD drop, % of 0.70 V            2.39 %        1.27 %        1.28 %        1.50 %        1.46 %
+VSS drop                         15.4 mV       8.8 mV        8.9 mV        8.2 mV        9.6 mV
+VSS drop, % of 0.63 V            2.44 %        1.40 %        1.41 %        1.31 %        1.52 %
+VSS drop, % of 0.70 V            2.20 %        1.26 %        1.27 %        1.18 %        1.36 %
+===============================  ============  ============  ============  ============  ============
+
+The adders are the specification's 4 mW per single-port and 3 mW per 1R1W
+macro: 56 mW for the 16 memories up to release 4.1, 40 mW for release 5.0's
+12. Sign-off's own power and drop checks stop on
+the locked limits, which still list release 4.0's 128x64 memory, so release
+5.0's figures come from ``make check-power`` and ``make check-ir`` on the
+same workload power per instance (run r39). The drop there is taken with the
+power at 0.63 V, and its worst lies at link 0's first elastic buffer.
 
 Both rails carry about 118 mA at 0.70 V in releases 3.0 and 4.0. Release
 3.0's worst drop is 9.0 mV on VDD and 8.9 mV on VSS, both at an OST macro.
