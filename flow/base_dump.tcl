@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 
+# Release 4.0's layout holds the 128x64 OST memory of its own release.
+read_lef $platform/lef/fakeram7_128x64.lef
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+
 # Either the routed layout or a synthesized netlist, written in one form so
 # that the release check can count its cells.
 if {[info exists ::env(NETLIST)]} {

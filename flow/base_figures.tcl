@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
+
+# Release 4.0's layout holds the 128x64 OST memory of its own release.
+read_lef $platform/lef/fakeram7_128x64.lef
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_db $::env(LAYOUT_DB)
 
 # Figures of a routed layout in sign-off's terms: standard cells without

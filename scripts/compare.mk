@@ -39,7 +39,7 @@ release-compare:
 # A small complete release passes against itself. The same release without
 # its shift-mode hold log must then fail and name that file alone.
 COMPARE_CASE = $(COMPARE)/case
-case_release = --$(1) $(2) --$(1)-def $(3)/flow/final.def --$(1)-signoff $(3)/signoff/dmu --$(1)-checks $(3)/checks
+compare_release_args = --$(1) $(2) --$(1)-def $(3)/flow/final.def --$(1)-signoff $(3)/signoff/dmu --$(1)-checks $(3)/checks
 
 release-compare-case:
 	rm -rf $(COMPARE_CASE)
@@ -47,10 +47,10 @@ release-compare-case:
 	cp -r tests/cases/checks/release_compare $(COMPARE_CASE)/whole
 	cp -r tests/cases/checks/release_compare $(COMPARE_CASE)/cut
 	rm $(COMPARE_CASE)/cut/checks/hold/shift.log
-	$(RELEASE_COMPARE_BASE) $(call case_release,old,a,$(COMPARE_CASE)/whole) \
-		$(call case_release,new,b,$(COMPARE_CASE)/whole) > $(COMPARE_CASE)/whole.rst
-	! $(RELEASE_COMPARE_BASE) $(call case_release,old,a,$(COMPARE_CASE)/whole) \
-		$(call case_release,new,b,$(COMPARE_CASE)/cut) > $(COMPARE_CASE)/cut.rst 2> $(COMPARE_CASE)/cut.err
+	$(RELEASE_COMPARE_BASE) $(call compare_release_args,old,a,$(COMPARE_CASE)/whole) \
+		$(call compare_release_args,new,b,$(COMPARE_CASE)/whole) > $(COMPARE_CASE)/whole.rst
+	! $(RELEASE_COMPARE_BASE) $(call compare_release_args,old,a,$(COMPARE_CASE)/whole) \
+		$(call compare_release_args,new,b,$(COMPARE_CASE)/cut) > $(COMPARE_CASE)/cut.rst 2> $(COMPARE_CASE)/cut.err
 	cat $(COMPARE_CASE)/cut.err
 	grep -q "^release_compare: $(COMPARE_CASE)/cut/checks/hold/shift.log: missing$$" $(COMPARE_CASE)/cut.err
 	test "$$(wc -l < $(COMPARE_CASE)/cut.err)" -eq 1
