@@ -1419,7 +1419,7 @@ memories draw 0.09 mW in all, so holding them still would not pay.
 Unit and bank                    Flops                Gates  Enable
 ===============================  ===================  =====  ======================================
 memory clock pins                16 macros, 24 pins   24     the port's own enable (12 macros, 20
-                                                            pins and gates in release 5.0)
+                                                             pins and gates in release 5.0)
 ``dmu_successor`` table          4,608                8      a link to one of 64 entries
 ``dmu_successor`` read, slot     151                  2      send, OST read
 ``dmu_sb_bank`` entries          2,208                96     allocation, same-address hit

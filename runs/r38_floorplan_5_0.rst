@@ -29,7 +29,8 @@ A. ``ost_arrangement ends_north``: one mirrored pair per bank at each end
    of the router edge, 17.280 um from the side edge, in columns with no
    other macro. Every OST net ran from the ends toward the middle, where the
    local port, the ROB and the issue logic stand, and the middle columns
-   overflowed at every height.
+   overflowed at every height. The TX pin registers also left their rows
+   (20.6 um).
 B. ``inner_north``: the pairs where release 4.0 had its inner groups, either
    side of the local port and over the elastic buffers, 9 um of rows between
    the two tiers. The router found the most overflow of all.
@@ -73,22 +74,22 @@ overflow in tracks over the east ROB pair (x 180 to 210 um, y 0 to 40 um,
 ``scripts/congestion_map.py``) and the median distance from the tx0_data
 and rx0_data pins to their registers (the floorplan check).
 
-=====  =====  =============  =============  ===========  ====================  =====  ========  ===========
-Trial  Util.  Placed setup   Routed setup   Overflow     Tightest cell         Die    East ROB  Pin regs
-              core / half    core / half    first/last                         >100%  (tracks)  tx0 / rx0
-=====  =====  =============  =============  ===========  ====================  =====  ========  ===========
-A      60.0%  +20.9 / +20.0  +23.6 / +12.2  1727 / 1495  115% (194.9, 2.3)    3.4%   598       not read
-B      60.0%  +37.2 / +20.0  -1.9 / +23.6   3084 / 2611  122% (194.9, 2.3)    2.7%   1,176     not read
-C      60.5%  -87.6 / +20.0  +40.8 / +27.0  557 / 448    108% (194.9, 38.8)   0.6%   275       4.1 / 3.9
-D      60.5%  +30.7 / +20.0  +47.1 / +7.1   1047 / 904   113% (224.6, 38.8)   1.5%   7         not read
-E      72.7%  +58.6 / +20.0  +22.4 / +3.4   188 / 141    113% (193.8, 39.9)   0.7%   30        41.7 / 39.8
-F      65.9%  +47.6 / +20.0  +20.2 / +11.1  1170 / 1030  111% (221.2, 33.1)   1.4%   26        not read
-G      64.6%  +8.0 / +20.0   +19.3 / +8.7   456 / 345    113% (194.9, 42.2)   0.8%   227       not read
-H      69.6%  +46.9 / +20.0  +35.6 / -2.3   602 / 446    109% (176.7, 37.6)   1.1%   26        41.1 / 10.1
-I      62.1%  -24.1 / +20.0  +15.3 / +8.3   2385 / 1918  114% (175.6, 28.5)   3.5%   16        4.1 / 3.9
-J      66.3%  +34.8 / +20.0  -9.0 / -8.8    2257 / 2372  114% (142.5, 42.2)   4.9%   64        3.9 / 3.6
-K      69.2%  +27.3 / +20.0  +19.9 / +13.4  657 / 453    108% (167.6, 45.6)   1.6%   21        5.2 / 8.1
-=====  =====  =============  =============  ===========  ====================  =====  ========  ===========
+=====  =====  =============  =============  ===========  ==================  =========  ========  ===========
+Trial  Util.  Placed setup   Routed setup   Overflow     Tightest cell       Die        East ROB  Pin regs
+              core / half    core / half    first/last                       over 100%  (tracks)  tx0 / rx0
+=====  =====  =============  =============  ===========  ==================  =========  ========  ===========
+A      60.0%  +20.9 / +20.0  +23.6 / +12.2  1727 / 1495  115% (194.9, 2.3)   3.4%       598       20.6 / 3.6
+B      60.0%  +37.2 / +20.0  -1.9 / +23.6   3084 / 2611  122% (194.9, 2.3)   2.7%       1,176     4.3 / 3.6
+C      60.5%  -87.6 / +20.0  +40.8 / +27.0  557 / 448    108% (194.9, 38.8)  0.6%       275       4.1 / 3.9
+D      60.5%  +30.7 / +20.0  +47.1 / +7.1   1047 / 904   113% (224.6, 38.8)  1.5%       7         3.9 / 4.2
+E      72.7%  +58.6 / +20.0  +22.4 / +3.4   188 / 141    113% (193.8, 39.9)  0.7%       30        41.7 / 39.8
+F      65.9%  +47.6 / +20.0  +20.2 / +11.1  1170 / 1030  111% (221.2, 33.1)  1.4%       26        36.5 / 34.1
+G      64.6%  +8.0 / +20.0   +19.3 / +8.7   456 / 345    113% (194.9, 42.2)  0.8%       227       20.8 / 19.9
+H      69.6%  +46.9 / +20.0  +35.6 / -2.3   602 / 446    109% (176.7, 37.6)  1.1%       26        41.1 / 10.1
+I      62.1%  -24.1 / +20.0  +15.3 / +8.3   2385 / 1918  114% (175.6, 28.5)  3.5%       16        4.1 / 3.9
+J      66.3%  +34.8 / +20.0  -9.0 / -8.8    2257 / 2372  114% (142.5, 42.2)  4.9%       64        3.9 / 3.6
+K      69.2%  +27.3 / +20.0  +19.9 / +13.4  657 / 453    108% (167.6, 45.6)  1.6%       21        5.2 / 8.1
+=====  =====  =============  =============  ===========  ==================  =========  ========  ===========
 
 Release 4.0's final global route had 564 edges over (588 tracks), 108% in
 its tightest cell at (194.9, 18.2), over the east ROB macro, and 436 tracks
