@@ -154,6 +154,25 @@ of each figure; ``make release-compare`` writes it from release 4.1's release
 run and this run's folders (release 4.1's workload power and drop are
 sign-off's, release 5.0's the own stand-ins').
 
-Not run in r39: a chip floorplan that places the abstract. The hand-off
+Run r40
+-------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit ``2e15dca``
+with an empty build folder and the locked limits beside it (55 min) rebuilt
+release 4.0 from its commit (``BASE PASS``), built the layout from the RTL
+and wrote the same DEF as r39 (sha256 ``08f0a371...``). A release run allows
+no open item, so sign-off printed::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF FAIL dmu (not signed off): 28 passed; failed: power, ir, goals; not applicable: antenna, levels, faults
+
+with power, ir and goals failing on the locked entry as in r39. The own
+checks, the stand-ins (65.39 mW, 10.2 and 9.6 mV), the bank-load run, the
+abstract order, the slack correlation and the Liberty check at SS, TT and FF
+passed after it, and the make command ended with sign-off's error. Release
+5.0 is therefore not signed off, and release 4.1 stays the signed-off
+release.
+
+Not run in r39 or r40: a chip floorplan that places the abstract. The hand-off
 views were rebuilt from this layout; the abstract is the same file as
 release 4.0's.

@@ -50,3 +50,4 @@ r36_release_4_1_record,"whole sign-off of release 4.1 with --record (SIGNOFF FAI
 r37_release_4_1,"release sign-off of release 4.1 (SIGNOFF PASS from a clean clone of 086df26; frozen base layers, equiv, rtl, gatesim, goals and record judged; own checks, Liberty at SS/TT/FF and mask comparison passed)",+41.6 (sign-off),0 (sign-off),+13.8 (sign-off shift FF),none (metal only),0,13102.1,r35_release_4_1.rst
 r38_floorplan_5_0,"eleven floorplans of release 5.0 at placement and global route (4 threads); trial C chosen: OST pairs at the ends of the PHY edge, no placement regions, 448 tracks over",+40.8 (global route),0 (global route),,448 tracks over after incremental global route,not routed,,r38_floorplan_5_0.rst
 r39_release_5_0_record,"whole sign-off of release 5.0 with --record (SIGNOFF OPEN: power, ir and goals on tool: rows, the locked 128x64 memory entry); own checks, power and drop stand-ins, bank load, Liberty at SS/TT/FF passed",+28.7 (sign-off),0 (sign-off),+13.9 (sign-off shift FF),,0,12979.0,r39_release_5_0.rst
+r40_release_5_0,"release sign-off of release 5.0 from a clean clone of 2e15dca (SIGNOFF FAIL on power, ir and goals only, the locked 128x64 memory entry; record judged, same DEF as r39); own checks, stand-ins, Liberty at SS/TT/FF passed",+28.7 (sign-off),0 (sign-off),+13.9 (sign-off shift FF),,0,12979.0,r39_release_5_0.rst

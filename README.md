@@ -43,7 +43,11 @@ Every other check passed. Release 4.1 stays the signed-off release.
 
 The figures below come from run r39, `make signoff SIGNOFF_ARGS=--record` on
 commit `4ec87ba` (27 passed; open: power, ir, goals; N/A: antenna, levels,
-faults, record), and the make command ended without error. The run record is
+faults, record), and the make command ended without error. The release run
+r40, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit
+`2e15dca`, wrote the same DEF and printed `SIGNOFF FAIL` on power, ir and
+goals alone (28 passed, record judged), since a release run takes no open
+item; the own checks and stand-ins passed after it. The run record is
 [runs/r39_release_5_0.rst](runs/r39_release_5_0.rst), with the comparison to
 release 4.1 in [runs/r39_compare.rst](runs/r39_compare.rst).
 
