@@ -290,7 +290,6 @@ signoff: gds base40
 		-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE_DB=$(RELEASE_DB) SPEF_DIR=build/signoff/dmu/parasitics \
 		SIGNOFF_TIMING=build/signoff/dmu/timing/shift/FF/sta.tsv || status=1; \
-	$(MAKE) --no-print-directory check-power check-power-case check-ir check-ir-case STAGE_DB=$(RELEASE_DB) || status=1; \
 	$(MAKE) --no-print-directory check-correlation SIGNOFF_DIR=build/signoff/dmu \
 		ECO_LOGS="$(RELEASE)/6_eco_extract_func.log $(RELEASE)/6_eco_extract_shift.log" || status=1; \
 	$(MAKE) --no-print-directory check-liberty $(RELEASE_HANDOFF) || status=1; \

@@ -232,48 +232,6 @@ check-revision-ties-case:
 	! python3 scripts/check_revision_ties.py --def $(CHECKS)/revision_ties/swapped.def > $(CHECKS)/revision_ties/swapped.log
 	grep "REVISION TIES FAIL: bit 4: TIELOx1_ASAP7_75t_R" $(CHECKS)/revision_ties/swapped.log
 
-# WORKLOAD POWER AND STATIC DROP
-# Sign-off's power and drop checks stop on the locked limits, which list the
-# memory power of release 4.0's 128x64 OST memory that release 5.0 no longer
-# holds. Its power run still writes the workload power of every instance
-# before the check stops, and these checks stand in with that table: the
-# power goal with each memory's adder from the limits, and the drop with the
-# M9 straps as sources and 3% of the slow corner's 0.63 V as the bar. The
-# table without one memory, and four times the power, must fail them.
-POWER_GOAL_MW = 125
-INSTANCE_POWER ?= build/signoff/dmu/power/instances.tsv
-IR_RUN = STAGE_DB=$(STAGE_DB) LIMITS=signoff/dmu.limits.toml INSTANCE_POWER=$(INSTANCE_POWER) $(CHECK_LAYOUT) scripts/ir_drop.tcl
-.PHONY: check-power check-power-case check-ir check-ir-case
-
-check-power:
-	test -f $(INSTANCE_POWER) || { echo "POWER FAIL: no instance power $(INSTANCE_POWER)"; exit 1; }
-	python3 scripts/power_verdict.py --table $(INSTANCE_POWER) --limits signoff/dmu.limits.toml --limit-mw $(POWER_GOAL_MW)
-
-check-power-case:
-	test -f $(INSTANCE_POWER) || { echo "POWER FAIL: no instance power $(INSTANCE_POWER)"; exit 1; }
-	mkdir -p $(CHECKS)/power_case
-	awk 'NR == 1 || !/fakeram_256x64/ || ++seen > 1' $(INSTANCE_POWER) > $(CHECKS)/power_case/instances.tsv
-	! python3 scripts/power_verdict.py --table $(CHECKS)/power_case/instances.tsv --limits signoff/dmu.limits.toml \
-		--limit-mw $(POWER_GOAL_MW) > $(CHECKS)/power_case/verdict.log 2>&1
-	grep "POWER FAIL: 11 memories" $(CHECKS)/power_case/verdict.log
-
-check-ir:
-	$(stage_present)
-	test -f $(INSTANCE_POWER) || { echo "IR FAIL: no instance power $(INSTANCE_POWER)"; exit 1; }
-	mkdir -p $(CHECKS)/ir
-	OUT=$(CHECKS)/ir $(IR_RUN) > $(CHECKS)/ir/drop.log 2>&1 || { tail -20 $(CHECKS)/ir/drop.log; exit 1; }
-	grep "^ir drop:" $(CHECKS)/ir/drop.log
-	python3 scripts/ir_verdict.py --folder $(CHECKS)/ir > $(CHECKS)/ir/verdict.log || { cat $(CHECKS)/ir/verdict.log; exit 1; }
-	cat $(CHECKS)/ir/verdict.log
-
-check-ir-case:
-	$(stage_present)
-	test -f $(INSTANCE_POWER) || { echo "IR FAIL: no instance power $(INSTANCE_POWER)"; exit 1; }
-	mkdir -p $(CHECKS)/ir_case
-	POWER_SCALE=4 OUT=$(CHECKS)/ir_case $(IR_RUN) > $(CHECKS)/ir_case/drop.log 2>&1 || { tail -20 $(CHECKS)/ir_case/drop.log; exit 1; }
-	! python3 scripts/ir_verdict.py --folder $(CHECKS)/ir_case > $(CHECKS)/ir_case/verdict.log
-	grep "IR FAIL: VDD drops" $(CHECKS)/ir_case/verdict.log
-
 # GRADE RUNS
 # The slow remotes of replay and reset_core answer after a time in ns, so only a run at the
 # speed grade's period puts the 1,500 ns bound against TIMEOUT_MIN and the drain window in

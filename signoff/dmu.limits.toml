@@ -9,8 +9,7 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 [power]
-macro_mw.fakeram7_128x64 = 4.0      # single-port
-macro_mw.fakeram_256x64 = 4.0       # single-port
+macro_mw.fakeram_256x64 = 4.0       # single-port, the outstanding-request table
 macro_mw.fakeregfile_128x64 = 3.0   # 1R1W
 macro_mw.fakeregfile_64x64 = 3.0    # 1R1W
 
