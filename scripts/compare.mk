@@ -15,10 +15,13 @@ RELEASE_NEW_CHECKS ?= $(RELEASE_NEW)/checks
 UNIT_COMPARISON ?= build/units/compare.rst
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 COMPARE = build/compare
-# Release 5.0's power and drop come from the own stand-in checks (see signoff/pending).
-STAND_IN_LIMITS ?= signoff/dmu.limits.toml
-RELEASE_COMPARE_BASE = python3 scripts/release_compare.py --platform $(PLATFORM_DIR)
-RELEASE_COMPARE = $(RELEASE_COMPARE_BASE) $(if $(STAND_IN_LIMITS),--new-stand-in-limits $(STAND_IN_LIMITS))
+RELEASE_COMPARE = python3 scripts/release_compare.py --platform $(PLATFORM_DIR)
+
+# The earlier release's folder lies outside this checkout, so the record
+# names its files from that folder, with the release and the commit that
+# built it.
+RELEASE_OLD_COMMIT ?= $(shell git -C $(RELEASE_OLD) rev-parse --short=7 HEAD 2>/dev/null)
+RELEASE_OLD_SOURCE = release $(RELEASE_OLD_NAME), commit $(RELEASE_OLD_COMMIT)
 
 .PHONY: release-compare release-compare-case
 
@@ -26,9 +29,11 @@ RELEASE_COMPARE = $(RELEASE_COMPARE_BASE) $(if $(STAND_IN_LIMITS),--new-stand-in
 # another layout, so that a partial comparison is never taken for the record.
 release-compare:
 	test -n "$(RELEASE_OLD)" || { echo "release-compare: set RELEASE_OLD to a build folder"; exit 1; }
+	test -n "$(RELEASE_OLD_COMMIT)" || { echo "release-compare: no commit for $(RELEASE_OLD), set RELEASE_OLD_COMMIT"; exit 1; }
 	mkdir -p $(COMPARE)
 	$(RELEASE_COMPARE) --units $(UNIT_COMPARISON) \
 		--old $(RELEASE_OLD_NAME) --old-def $(RELEASE_OLD_DEF) \
+		--old-build $(RELEASE_OLD) --old-source "$(RELEASE_OLD_SOURCE)" \
 		--old-signoff $(RELEASE_OLD_SIGNOFF) --old-checks $(RELEASE_OLD_CHECKS) \
 		--new $(RELEASE_NEW_NAME) --new-def $(RELEASE_NEW_DEF) \
 		--new-signoff $(RELEASE_NEW_SIGNOFF) --new-checks $(RELEASE_NEW_CHECKS) \
@@ -47,11 +52,21 @@ release-compare-case:
 	cp -r tests/cases/checks/release_compare $(COMPARE_CASE)/whole
 	cp -r tests/cases/checks/release_compare $(COMPARE_CASE)/cut
 	rm $(COMPARE_CASE)/cut/checks/hold/shift.log
-	$(RELEASE_COMPARE_BASE) $(call compare_release_args,old,a,$(COMPARE_CASE)/whole) \
+	$(RELEASE_COMPARE) $(call compare_release_args,old,a,$(COMPARE_CASE)/whole) \
 		$(call compare_release_args,new,b,$(COMPARE_CASE)/whole) > $(COMPARE_CASE)/whole.rst
-	! $(RELEASE_COMPARE_BASE) $(call compare_release_args,old,a,$(COMPARE_CASE)/whole) \
+	! $(RELEASE_COMPARE) $(call compare_release_args,old,a,$(COMPARE_CASE)/whole) \
 		$(call compare_release_args,new,b,$(COMPARE_CASE)/cut) > $(COMPARE_CASE)/cut.rst 2> $(COMPARE_CASE)/cut.err
 	cat $(COMPARE_CASE)/cut.err
 	grep -q "^release_compare: $(COMPARE_CASE)/cut/checks/hold/shift.log: missing$$" $(COMPARE_CASE)/cut.err
 	test "$$(wc -l < $(COMPARE_CASE)/cut.err)" -eq 1
 	grep -q "^scan stitches .* missing " $(COMPARE_CASE)/cut.rst
+
+# The same release named by an absolute path must fail, and pass again once
+# its build folder and commit are given.
+	! $(RELEASE_COMPARE) $(call compare_release_args,old,a,$(abspath $(COMPARE_CASE)/whole)) \
+		$(call compare_release_args,new,b,$(COMPARE_CASE)/whole) > $(COMPARE_CASE)/outside.rst 2> $(COMPARE_CASE)/outside.err
+	grep "outside the project" $(COMPARE_CASE)/outside.err
+	$(RELEASE_COMPARE) $(call compare_release_args,old,a,$(abspath $(COMPARE_CASE)/whole)) \
+		--old-build $(abspath $(COMPARE_CASE)/whole) --old-source "release a, commit 0000000" \
+		$(call compare_release_args,new,b,$(COMPARE_CASE)/whole) > $(COMPARE_CASE)/named.rst
+	grep -q "^a  *flow/final.def (release a, commit 0000000) " $(COMPARE_CASE)/named.rst

@@ -262,47 +262,6 @@ def read_macro_power(signoff, macro_masters):
     return {"total_mw": 1e3 * total, "leakage_uw": 1e6 * leakage, "count": found, "path": path}
 
 
-def read_stand_in_power(signoff, limits_path):
-    """Sign-off's per-instance workload power with each memory's adder from the limits, where sign-off's
-    own power check did not run."""
-    path = require(os.path.join(signoff, "power", "instances.tsv"))
-    adders = {}
-    for line in open(require(limits_path)):
-        match = re.match(r"macro_mw\.(\S+)\s*=\s*([0-9.]+)", line)
-        if match:
-            adders[match[1]] = float(match[2])
-    if not adders:
-        raise InputError(f"{limits_path}: no macro_mw")
-    total = macro = leakage = 0.0
-    for line_number, line in enumerate(open(path), 1):
-        fields = line.rstrip("\n").split("\t")
-        if line_number == 1:
-            if fields[:2] != ["instance", "cell"]:
-                raise InputError(f"{path}:1: not an instance power table")
-            continue
-        if len(fields) != 6:
-            raise InputError(f"{path}:{line_number}: {len(fields)} fields, 6 expected")
-        power = 1e3 * number(fields[5], path, line_number)
-        leakage += 1e3 * number(fields[4], path, line_number)
-        if fields[1] in adders:
-            power += adders[fields[1]]
-            macro += power
-        total += power
-    return {"power_mw": total, "macro_power_mw": macro, "leakage_power_mw": leakage}
-
-
-STAND_IN_IR = re.compile(r"^ir: (VDD|VSS) worst drop ([0-9.]+) mV, ([0-9.]+)% of 0\.63 V, ([0-9.]+)% of 0\.70 V")
-
-
-def read_stand_in_ir(checks, rail):
-    path = require(os.path.join(checks, "ir", "verdict.log"))
-    for line in open(path):
-        match = STAND_IN_IR.match(line.strip())
-        if match and match[1] == rail:
-            return {"mv": float(match[2]), "percent": float(match[4]), "path": path}
-    raise InputError(f"{path}: no drop for {rail}")
-
-
 def read_ir(signoff, rail):
     path = require(os.path.join(signoff, "ir", f"{rail}.log"))
     values = {}
@@ -418,10 +377,20 @@ def read_census(checks):
 
 # ONE RELEASE
 class Release:
-    def __init__(self, name, layout, signoff, checks, stand_in_limits=None):
+    def __init__(self, name, layout, signoff, checks, build=None, source=None):
         self.name, self.layout_path, self.signoff, self.checks = name, layout, signoff, checks
-        self.stand_in_limits = stand_in_limits
+        self.build, self.source = build, source
         self.problems = []
+
+    def shown(self, path):
+        """A path as the record names it: from the project's root, or from
+        the release's own build folder with the release and commit named."""
+        if self.build and self.source:
+            return f"{os.path.relpath(path, self.build)} ({self.source})"
+        inside = os.path.relpath(path)
+        if os.path.isabs(path) or inside.startswith(os.pardir):
+            raise InputError(f"{path}: outside the project, so name release {self.name}'s build folder and commit")
+        return inside
 
     def load(self, reader, *args):
         try:
@@ -449,9 +418,7 @@ class Release:
                 self.problems.append(f"{self.report_path}: the sign-off read another {self.layout_path} "
                                      f"(sha256 {self.recorded[:12]}, the file has {self.layout['sha256'][:12]})")
         self.power = {}
-        if self.stand_in_limits:
-            self.power = self.load(read_stand_in_power, self.signoff, self.stand_in_limits) or {}
-        elif self.report:
+        if self.report:
             for key in ("power_mw", "macro_power_mw", "leakage_power_mw"):
                 value = self.load(figure, self.report, self.report_path, key)
                 if value is not None:
@@ -459,10 +426,7 @@ class Release:
         self.macro_power = self.load(read_macro_power, self.signoff, set(self.memories)) if self.memories else None
         self.ir = {}
         for rail in RAILS:
-            if self.stand_in_limits:
-                self.ir[rail] = self.load(read_stand_in_ir, self.checks, rail)
-            else:
-                self.ir[rail] = self.load(read_ir, self.signoff, rail)
+            self.ir[rail] = self.load(read_ir, self.signoff, rail)
         self.timing = {}
         self.clocks = {}
         for mode in MODES:
@@ -585,8 +549,10 @@ def print_sources(old, new):
         recorded = release.recorded[:12] if release.recorded else MISSING
         database = release.census["database"] if release.census else MISSING
         agreement = {True: "census matches DEF", False: "census differs", None: "census unread"}[release.checks_match]
-        rows.append([release.name, release.layout_path, layout, recorded, release.signoff,
-                     verdict, release.checks, f"{database}, {agreement}"])
+        names = [release.load(release.shown, path) or MISSING
+                 for path in (release.layout_path, release.signoff, release.checks)]
+        rows.append([release.name, names[0], layout, recorded, names[1], verdict, names[2],
+                     f"{database}, {agreement}"])
     paragraph("Every figure below is read from these files. The sign-off must have read the same DEF, and the "
               "cell census of the own checks must list exactly the DEF's instances.")
     table(["Release", "Layout DEF", "DEF sha256", "Sign-off's DEF", "Sign-off", "Verdict", "Checks",
@@ -665,9 +631,6 @@ def print_power(old, new):
                      f"sign-off {source}"])
     paragraph("The workload runs at TT on the final netlist with its parasitics. The sign-off adds a fixed "
               "power to every memory instance on top of its Liberty power, and the macro figure holds both.")
-    if new.stand_in_limits:
-        paragraph(f"Release {new.name}'s figures are the own check-power's: sign-off's per-instance table "
-                  f"with the adders of {new.stand_in_limits}, since sign-off's power check did not run.")
     table(["Figure", old.name, new.name, "Change", "Source"], rows)
 
 
@@ -754,9 +717,6 @@ def print_ir(old, new):
                      show(get(before, "percent"), 2), show(get(after, "percent"), 2),
                      both(get(before, "path"), get(after, "path"), old.signoff, new.signoff, "sign-off")])
     paragraph("The worst static drop on each rail at the workload's power, in mV and in percent of the supply.")
-    if new.stand_in_limits:
-        paragraph(f"Release {new.name}'s figures are the own check-ir's (checks/ir/verdict.log), in percent of "
-                  "sign-off's 0.70 V, since sign-off's drop check did not run.")
     table(["Rail", f"{old.name} mV", f"{new.name} mV", "Change", f"{old.name} %", f"{new.name} %", "Source"], rows)
 
 
@@ -805,10 +765,11 @@ def main():
         parser.add_argument(f"--{which}-def", required=True, metavar="DEF", help="the layout's final DEF")
         parser.add_argument(f"--{which}-signoff", required=True, metavar="DIR", help="sign-off folder of the level")
         parser.add_argument(f"--{which}-checks", required=True, metavar="DIR", help="own checks folder")
+        parser.add_argument(f"--{which}-build", metavar="DIR",
+                            help="build folder outside the project, whose files are then named from it")
+        parser.add_argument(f"--{which}-source", metavar="TEXT",
+                            help="the release and commit that built that folder, as 'release 4.1, commit 086df26'")
     parser.add_argument("--units", help="unit census comparison to include where present")
-    parser.add_argument("--new-stand-in-limits", metavar="TOML",
-                        help="take the new release's power and drop from the own stand-in checks, with this "
-                             "limits file's memory adders, where sign-off's own checks did not run")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     arguments = parser.parse_args()
 
@@ -817,9 +778,10 @@ def main():
         outputs = read_cell_pins(platform)
     except InputError as error:
         sys.exit(f"release_compare: {error}")
-    old = Release(arguments.old, arguments.old_def, arguments.old_signoff, arguments.old_checks)
+    old = Release(arguments.old, arguments.old_def, arguments.old_signoff, arguments.old_checks,
+                  arguments.old_build, arguments.old_source)
     new = Release(arguments.new, arguments.new_def, arguments.new_signoff, arguments.new_checks,
-                  arguments.new_stand_in_limits)
+                  arguments.new_build, arguments.new_source)
     for release in (old, new):
         release.read(outputs)
 
