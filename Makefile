@@ -22,7 +22,7 @@ define layout_stage
 	$(STAGE) $(2) $(LAYOUT) $(1) > $(BUILD)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(3).log; exit 1; }
 endef
 
-.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case check-floorplan-placed-case ci spares-placed clean-flow
+.PHONY: all FORCE model synth outline floorplan gplace resize place tree shift-clock cts grt route eco gds signoff grid-drop picture equiv early bench check-sdc check-macros-case check-floorplan check-floorplan-case check-floorplan-placed-case ci spares-placed revision-ties-placed clean-flow
 
 all: place
 
@@ -383,12 +383,16 @@ ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
 	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case formal-ost-readback formal-ost-readback-case \
-	check-grade-runs check-grade-runs-case check-bank-load check-bank-load-case check-ost-mutants
+	check-grade-runs check-grade-runs-case check-bank-load check-bank-load-case check-ost-mutants revision-ties-placed
 
 # The spare inventory and its bad cases on the placed layout.
 spares-placed: $(BUILD)/3_3_place.odb
 	$(MAKE) --no-print-directory spares STAGE_DB=$(BUILD)/3_3_place.odb
 	$(MAKE) --no-print-directory spares-case STAGE_DB=$(BUILD)/3_3_place.odb
+
+# The REVISION tie cells and their bad case on the placed layout.
+revision-ties-placed: $(BUILD)/3_3_place.odb
+	$(MAKE) --no-print-directory check-revision-ties check-revision-ties-case REVISION_DEF=$(BUILD)/placed.def
 
 clean-flow:
 	rm -rf $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/placed.def $(BUILD)/equiv
