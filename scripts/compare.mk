@@ -17,11 +17,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 COMPARE = build/compare
 RELEASE_COMPARE = python3 scripts/release_compare.py --platform $(PLATFORM_DIR)
 
-# The earlier release's folder lies outside this checkout, so the record
-# names its files from that folder, with the release and the commit that
-# built it.
+# A release folder outside this checkout, such as a release run's clone, is
+# named in the record by the release and the commit that built it, and its
+# files from that folder.
 RELEASE_OLD_COMMIT ?= $(shell git -C $(RELEASE_OLD) rev-parse --short=7 HEAD 2>/dev/null)
-RELEASE_OLD_SOURCE = release $(RELEASE_OLD_NAME), commit $(RELEASE_OLD_COMMIT)
+RELEASE_NEW_COMMIT ?= $(shell git -C $(RELEASE_NEW) rev-parse --short=7 HEAD 2>/dev/null)
 
 .PHONY: release-compare release-compare-case
 
@@ -30,12 +30,14 @@ RELEASE_OLD_SOURCE = release $(RELEASE_OLD_NAME), commit $(RELEASE_OLD_COMMIT)
 release-compare:
 	test -n "$(RELEASE_OLD)" || { echo "release-compare: set RELEASE_OLD to a build folder"; exit 1; }
 	test -n "$(RELEASE_OLD_COMMIT)" || { echo "release-compare: no commit for $(RELEASE_OLD), set RELEASE_OLD_COMMIT"; exit 1; }
+	test -n "$(RELEASE_NEW_COMMIT)" || { echo "release-compare: no commit for $(RELEASE_NEW), set RELEASE_NEW_COMMIT"; exit 1; }
 	mkdir -p $(COMPARE)
 	$(RELEASE_COMPARE) --units $(UNIT_COMPARISON) \
 		--old $(RELEASE_OLD_NAME) --old-def $(RELEASE_OLD_DEF) \
-		--old-build $(RELEASE_OLD) --old-source "$(RELEASE_OLD_SOURCE)" \
+		--old-build $(RELEASE_OLD) --old-source "release $(RELEASE_OLD_NAME), commit $(RELEASE_OLD_COMMIT)" \
 		--old-signoff $(RELEASE_OLD_SIGNOFF) --old-checks $(RELEASE_OLD_CHECKS) \
 		--new $(RELEASE_NEW_NAME) --new-def $(RELEASE_NEW_DEF) \
+		--new-build $(RELEASE_NEW) --new-source "release $(RELEASE_NEW_NAME), commit $(RELEASE_NEW_COMMIT)" \
 		--new-signoff $(RELEASE_NEW_SIGNOFF) --new-checks $(RELEASE_NEW_CHECKS) \
 		> $(COMPARE)/release.rst.new || { echo "release-compare: tables so far in $(COMPARE)/release.rst.new"; exit 1; }
 	mv $(COMPARE)/release.rst.new $(COMPARE)/release.rst

@@ -385,12 +385,12 @@ class Release:
     def shown(self, path):
         """A path as the record names it: from the project's root, or from
         the release's own build folder with the release and commit named."""
+        inside = os.path.relpath(path)
+        if not os.path.isabs(path) and not inside.startswith(os.pardir):
+            return inside
         if self.build and self.source:
             return f"{os.path.relpath(path, self.build)} ({self.source})"
-        inside = os.path.relpath(path)
-        if os.path.isabs(path) or inside.startswith(os.pardir):
-            raise InputError(f"{path}: outside the project, so name release {self.name}'s build folder and commit")
-        return inside
+        raise InputError(f"{path}: outside the project, so name release {self.name}'s build folder and commit")
 
     def load(self, reader, *args):
         try:
@@ -754,7 +754,10 @@ def print_units(path):
     for line in body:
         print(line)
     print()
-    print(f"Source: {path}")
+    inside = os.path.relpath(path)
+    if inside.startswith(os.pardir):
+        raise InputError(f"{path}: outside the project")
+    print(f"Source: {inside}")
     print()
 
 
