@@ -24,7 +24,7 @@ define verdict
 	grep -q "$(3) PASS" $(1) || { grep -q "$(3) FAIL" $(1) || echo "$(3) FAIL: no verdict in $(1)"; exit 1; }
 endef
 
-.PHONY: own-checks own-check-cases check-four-state check-four-state-case check-scan check-scan-case \
+.PHONY: own-checks clock-paths own-check-cases check-four-state check-four-state-case check-scan check-scan-case \
 	check-clocks check-clocks-case check-hold-area check-hold-area-case check-slvt check-slvt-case \
 	hold-table hold-table-case scan-netlist census check-correlation check-correlation-case \
 	check-random-start check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case power-table-case path-classes check-route-compare check-route-compare-case
@@ -448,6 +448,22 @@ check-route-compare-case: $(CHECKS)/route/previous.sv
 	! cmp -s rtl/dmu_route.sv $(CHECKS)/route/swapped.sv
 	! ROUTE_CHECKED=$(CHECKS)/route/swapped.sv $(ROUTE_PROOF) > $(CHECKS)/route/swapped.log 2>&1
 	grep -q "unproven" $(CHECKS)/route/swapped.log
+
+# CLOCK PATH OF A PIN
+# The tree stage by stage up to each of CLOCK_PINS (clock pins of registers or
+# memories), in one mode and corner, for reading where an insertion comes from.
+CLOCK_PINS ?=
+CLOCK_MODE ?= shift
+CLOCK_CORNER ?= SS
+
+clock-paths:
+	$(stage_present)
+	test -n "$(CLOCK_PINS)" || { echo "clock-paths: name the clock pins in CLOCK_PINS"; exit 1; }
+	mkdir -p $(CHECKS)/clock_paths
+	$(TIMING) SPEF_DIR=$(SPEF_DIR) CORNER=$(CLOCK_CORNER) MODE=$(CLOCK_MODE) SDC=constraints/dmu_$(CLOCK_MODE).sdc \
+		CLOCK_PINS='$(CLOCK_PINS)' $(CHECK_LAYOUT) scripts/clock_path.tcl \
+		> $(CHECKS)/clock_paths/$(CLOCK_MODE)_$(CLOCK_CORNER).log 2>&1 || { tail -20 $(CHECKS)/clock_paths/$(CLOCK_MODE)_$(CLOCK_CORNER).log; exit 1; }
+	sed -n '/^CLOCK PIN/,/data arrival time/p' $(CHECKS)/clock_paths/$(CLOCK_MODE)_$(CLOCK_CORNER).log
 
 # PATH CLASSES
 # A report, not a check: every setup endpoint within PATH_SLACK ps of failing,
