@@ -8,4 +8,5 @@ CHECK_LAYOUT = laypnr -exit
 
 # the bench in four states, and a random start of the unit's registers for a seed
 BENCH_SIM = poppy sim --top dmu_tb --threads 4 --build-threads 4 -f
+DRAIN_SIM = poppy sim --top dmu_drain_tb --threads 4 --build-threads 4 -f
 random_start = --two-state-module dmu --two-state=random:$(1)
