@@ -383,7 +383,8 @@ ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan
 	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
 	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case formal-ost-readback formal-ost-readback-case \
-	check-grade-runs check-grade-runs-case check-bank-load check-bank-load-case check-ost-mutants revision-ties-placed
+	check-grade-runs check-grade-runs-case check-bank-load check-bank-load-case check-ost-mutants revision-ties-placed \
+	check-bank-rate-case check-drain check-drain-case
 
 # The spare inventory and its bad cases on the placed layout.
 spares-placed: $(BUILD)/3_3_place.odb

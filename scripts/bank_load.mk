@@ -7,7 +7,9 @@ BANK_LOAD_CASE = $(CHECKS)/bank_load_case
 OST_MUTANTS = $(CHECKS)/ost_mutants
 OST_MUTANT_RUNS = bank_load
 
-.PHONY: check-bank-load check-bank-load-case check-ost-mutants
+BANK_RATE_CASE = $(CHECKS)/bank_rate_case
+
+.PHONY: check-bank-load check-bank-load-case check-bank-rate-case check-ost-mutants
 
 check-bank-load:
 	rm -rf $(BANK_LOAD)
@@ -33,6 +35,20 @@ check-bank-load-case:
 	grep -q "ERROR: [A-Z]* tag [0-9]* retired .*, so its retire read another access's OST word A" $(BANK_LOAD_CASE)/run.log
 	! grep -q "send granted into a busy bank" $(BANK_LOAD_CASE)/run.log
 	test "$$(tail -1 $(BANK_LOAD_CASE)/run.log)" = "BENCH FAIL"
+
+# Bank 0 takes a send in only one cycle of eight. Acceptance, order and
+# data stay right, and only the rate of the sends into bank 0 shows it.
+check-bank-rate-case:
+	rm -rf $(BANK_RATE_CASE)
+	mkdir -p $(BANK_RATE_CASE)
+	cp -r rtl $(BANK_RATE_CASE)/
+	patch -s -p1 -d $(BANK_RATE_CASE) < tests/cases/bench/ost_bank_0_sends_one_in_8.patch
+	$(call bench_list,$(addprefix $(BANK_RATE_CASE)/,$(RTL_FILES)),$(BENCH_FILES),$(BANK_RATE_CASE)/files.f)
+	! $(call bench_run,$(BANK_RATE_CASE)/files.f,+test=bank_load,$(BANK_RATE_CASE)/run.log)
+	grep -m 4 "ERROR" $(BANK_RATE_CASE)/run.log
+	grep -q "ERROR: bank load round [0-9]*: sends [0-9]* to [0-9]* into OST bank 0 left the TX pins [0-9]* cycles apart, [0-9]* behind one send in 4 cycles, limit 30" $(BANK_RATE_CASE)/run.log
+	test "$$(grep -c "ERROR" $(BANK_RATE_CASE)/run.log)" = "$$(grep -c "ERROR: bank load round" $(BANK_RATE_CASE)/run.log)"
+	test "$$(tail -1 $(BANK_RATE_CASE)/run.log)" = "BENCH FAIL"
 
 # Each mutant counts as caught only where the bench itself ends with BENCH
 # FAIL. A copy that does not patch, build or finish is a miss.
@@ -69,3 +85,40 @@ check-ost-mutants:
 	if [ $$count -eq 0 ]; then echo "OST MUTANTS FAIL: no mutant in tests/cases/bench"; exit 1; fi; \
 	if [ -n "$$missed" ]; then echo "OST MUTANTS FAIL:$$missed"; exit 1; fi; \
 	echo "OST MUTANTS PASS: $$count of $$count caught"
+
+# REQUEST QUEUE DRAIN
+# A unit bench of the request port and the issue unit holds the scoreboard
+# answer low for 1 to 16 cycles at both clk_half phases under full-rate
+# traffic.
+DRAIN = $(CHECKS)/drain
+DRAIN_CASE = $(CHECKS)/drain_case
+DRAIN_RTL = rtl/dmu_pkg.sv rtl/dmu_clock_divider.sv rtl/dmu_clock_gate.sv rtl/dmu_fifo.sv rtl/dmu_req_port.sv rtl/dmu_issue.sv
+DRAIN_BENCH = tb/units/dmu_drain_tb.sv
+
+.PHONY: check-drain check-drain-case
+
+check-drain check-drain-case: BENCH_SIM = $(DRAIN_SIM)
+
+check-drain:
+	test -n "$(DRAIN_SIM)" || { echo "no simulator command for the drain bench (DRAIN_SIM)"; exit 1; }
+	rm -rf $(DRAIN)
+	mkdir -p $(DRAIN)
+	$(call bench_list,$(DRAIN_RTL),$(DRAIN_BENCH),$(DRAIN)/files.f)
+	$(call bench_run,$(DRAIN)/files.f,,$(DRAIN)/run.log) \
+		|| { grep -m 4 "ERROR" $(DRAIN)/run.log; echo "drain: last line '$$(tail -1 $(DRAIN)/run.log)'"; exit 1; }
+	grep " 10 consecutive issues\|^accepted" $(DRAIN)/run.log
+	tail -1 $(DRAIN)/run.log
+
+# The request queue gets a ninth slot and a ninth credit, which lengthens the
+# drain beyond the specification's 10 cycles.
+check-drain-case:
+	test -n "$(DRAIN_SIM)" || { echo "no simulator command for the drain bench (DRAIN_SIM)"; exit 1; }
+	rm -rf $(DRAIN_CASE)
+	mkdir -p $(DRAIN_CASE)
+	cp -r rtl $(DRAIN_CASE)/
+	patch -s -p1 -d $(DRAIN_CASE) < tests/cases/bench/request_queue_nine_slots.patch
+	$(call bench_list,$(addprefix $(DRAIN_CASE)/,$(DRAIN_RTL)),$(DRAIN_BENCH),$(DRAIN_CASE)/files.f)
+	! $(call bench_run,$(DRAIN_CASE)/files.f,,$(DRAIN_CASE)/run.log)
+	grep -m 4 "ERROR" $(DRAIN_CASE)/run.log
+	grep -q "ERROR: the head issued in 11 consecutive clk_core cycles (tags [0-9]* to [0-9]*) after sb_ok was low for [0-9]* cycles from .*, limit 10" $(DRAIN_CASE)/run.log
+	test "$$(tail -1 $(DRAIN_CASE)/run.log)" = "BENCH FAIL"

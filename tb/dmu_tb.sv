@@ -1516,6 +1516,15 @@ module dmu_tb;
   int load_offered = 0;
   int load_accepted = 0;
 
+  // A burst into one OST bank leaves at one send in 4 cycles, and stops for at most 10 cycles
+  // while the request queue drains. The bench sees each send at the TX pins, behind the link's
+  // TX queue (8 flits, 16 cycles) and a new write that takes its turn (4 cycles). Two sends k
+  // apart must therefore leave the pins within 4k + 10 + 20 cycles, which allows one drain
+  // between them.
+  localparam int LOAD_SEND_GAP = 4;
+  localparam int LOAD_DRAIN_MAX = 10;
+  localparam int LOAD_TX_WAIT = 20;
+
   // No route covers this space, so the access takes a tag and is never sent.
   function automatic void push_tag_filler();
     push_read(40'h20_0000_0000 + 40'(fresh_count++) * 40'd64);
@@ -1541,6 +1550,58 @@ module dmu_tb;
                      op_name(model.acc[s].op), model.acc[s].tag));
   endfunction
 
+  // Every pair of sends of the round into OST bank 0 is held to the rate, so that a slow
+  // stretch shows even where the rest of the burst is fast.
+  function automatic void load_send_rate(input int round, input int sends[$]);
+    realtime times[$];
+    int cycles[$];
+    int gaps [int];
+    int longest;
+    int worst;
+    int worst_first;
+    int worst_last;
+    int excess;
+    string histogram;
+    if (sends.size() < 2) begin
+      fail($sformatf("bench: bank load round %0d has %0d sends into OST bank 0", round, sends.size()));
+      return;
+    end
+    foreach (sends[i])
+      times.push_back(model.acc[sends[i]].last_send);
+    times.sort();
+    foreach (times[i])
+      cycles.push_back($rtoi((times[i] - times[0]) / period + 0.5));
+    longest = 0;
+    worst = -1000000;
+    worst_first = 0;
+    worst_last = 0;
+    for (int k = 1; k < cycles.size(); k++) begin
+      if (gaps.exists(cycles[k] - cycles[k - 1]))
+        gaps[cycles[k] - cycles[k - 1]]++;
+      else
+        gaps[cycles[k] - cycles[k - 1]] = 1;
+      if (cycles[k] - cycles[k - 1] > longest)
+        longest = cycles[k] - cycles[k - 1];
+      for (int j = 0; j < k; j++) begin
+        excess = cycles[k] - cycles[j] - LOAD_SEND_GAP * (k - j);
+        if (excess > worst) begin
+          worst = excess;
+          worst_first = j;
+          worst_last = k;
+        end
+      end
+    end
+    histogram = "";
+    foreach (gaps[gap])
+      histogram = {histogram, $sformatf(" %0d:%0d", gap, gaps[gap])};
+    $display("bank load round %0d sends into OST bank 0: %0d within %0d cycles at the TX pins, gaps (cycles:count)%s, longest %0d, at most %0d cycles behind one send in %0d",
+             round, cycles.size(), cycles[cycles.size() - 1], histogram, longest, worst, LOAD_SEND_GAP);
+    if (worst > LOAD_DRAIN_MAX + LOAD_TX_WAIT)
+      fail($sformatf("bank load round %0d: sends %0d to %0d into OST bank 0 left the TX pins %0d cycles apart, %0d behind one send in %0d cycles, limit %0d",
+                     round, worst_first + 1, worst_last + 1, cycles[worst_last] - cycles[worst_first], worst,
+                     LOAD_SEND_GAP, LOAD_DRAIN_MAX + LOAD_TX_WAIT));
+  endfunction
+
   task automatic bank_load_round(input int round);
     int first;
     int first_tags;
@@ -1548,6 +1609,7 @@ module dmu_tb;
     int s;
     int successors[$];
     int groups [4];
+    int bank_sends[$];
     int peak;
     int permille;
     int earliest;
@@ -1659,6 +1721,15 @@ module dmu_tb;
              round, op_name(model.acc[lost].op), model.acc[lost].tag,
              $rtoi((model.acc[lost].last_send - first_send) / period), model.acc[successors[0]].tag,
              model.acc[successors[LOAD_HEADS - 1]].tag, earliest, latest, peak, permille);
+
+    // the re-send and each successor sent once, all on even tags
+    bank_sends = {};
+    foreach (successors[i])
+      if (model.acc[successors[i]].sends == 1 && model.acc[successors[i]].tag[0] == 1'b0)
+        bank_sends.push_back(successors[i]);
+    if (model.acc[lost].sends == 2 && model.acc[lost].tag[0] == 1'b0)
+      bank_sends.push_back(lost);
+    load_send_rate(round, bank_sends);
   endtask
 
   task automatic test_bank_load();
