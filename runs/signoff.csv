@@ -18,6 +18,7 @@ dmu,exceptions,16
 dmu,hold_slack_ns,0.013887
 dmu,max_delays_ns,2.7777
 dmu,period_ns,0.8889
+dmu,power_mw,65.3912
 dmu,setup_slack_ns,0.028739
 dmu,synth_cells,66739
 dmu,timed_endpoints,77518
