@@ -2,7 +2,7 @@ FORMAL = build/formal
 FORMAL_JOBS ?= 4
 FORMAL_ENV = TMPDIR=/tmp
 
-.PHONY: formal formal-cases formal-proofs formal-bad-inputs formal-revision formal-revision-case
+.PHONY: formal formal-cases formal-proofs formal-bad-inputs formal-revision formal-revision-case formal-ost-full
 
 # GATE EQUIVALENCE AGAINST RELEASE 1.1
 # Each unit of release 2.0 is compared with its release 1.1 unit from one
@@ -70,16 +70,21 @@ eq_rob_mask_2_0_gold = current
 eq_rob_mask_2_0_gate_mask = $(ROB_MASK)
 
 # The OST and its memory wrapper have no release 1.1 form, so each is
-# compared with its own committed RTL with every gate held open. The OST's
-# four memories are too large for the miter, so its wrappers are cut out.
+# compared with its own committed RTL with every gate held open. The OST
+# keeps its four wrappers and their gates. With eight full memories its
+# proof takes about 15 minutes, so CI runs it on a four-row memory model
+# and make formal-ost-full runs it at full depth.
 eq_sram_sp_256x64_top = dmu_sram_sp_256x64
 eq_sram_sp_256x64_files = dmu_sram_sp_256x64 fakeram_256x64
 eq_sram_sp_256x64_gold = open
 
 eq_ost_top = dmu_ost
-eq_ost_files = dmu_ost dmu_sram_sp_256x64 fakeram_256x64
-eq_ost_cut = dmu_sram_sp_256x64
+eq_ost_files = dmu_ost dmu_sram_sp_256x64 formal/fakeram_256x64_small
 eq_ost_gold = open
+
+eq_ost_full_top = dmu_ost
+eq_ost_full_files = dmu_ost dmu_sram_sp_256x64 fakeram_256x64
+eq_ost_full_gold = open
 
 eq_sram_2p_128x64_top = dmu_sram_2p_128x64
 eq_sram_2p_128x64_files = dmu_sram_2p_128x64 fakeregfile_128x64
@@ -108,6 +113,7 @@ case_rob_answer_behind_check_gate = eq_rob dmu_rob
 case_rob_mask_answer_read_unqualified = eq_rob_mask_2_0 dmu_rob
 case_sram_sp_gate_on_write = eq_sram_sp_256x64 dmu_sram_sp_256x64
 case_ost_word_b_on_allocate = eq_ost dmu_ost
+case_ost_gate_on_read = eq_ost dmu_sram_sp_256x64
 case_sram_2p_128_read_gate_on_write = eq_sram_2p_128x64 dmu_sram_2p_128x64
 case_sram_2p_64_read_clock_from_write_gate = eq_sram_2p_64x64 dmu_sram_2p_64x64
 
@@ -125,8 +131,9 @@ $(FORMAL)/release_1_1/rtl/%.sv: tests/fixtures/release_1_1/rtl/%.sv
 # for the current mode: release 1.1 as it was, the current RTL or a case
 # with its gates as enables, or the committed RTL with every gate held open.
 # An open side never takes a case, so that a case changes the gated side alone.
+# A file named under formal/ is a model that both sides take as it is.
 formal_release = $(FORMAL)/release_1_1/rtl
-formal_files = $(foreach file,dmu_pkg $($(1)_files),$(if $(filter fake%,$(file)),tb/macros/$(file).sv,$(2)/$(file).sv))
+formal_files = $(foreach file,dmu_pkg $($(1)_files),$(if $(filter formal/%,$(file)),$(file).sv,$(if $(filter fake%,$(file)),tb/macros/$(file).sv,$(2)/$(file).sv)))
 formal_side = $(if $(filter release,$(2)),$(call formal_files,$(1),$(formal_release)), \
 	$(if $(filter open,$(2)),$(call formal_files,$(1),rtl) formal/dmu_clock_gate_open.sv, \
 	$(call formal_files,$(1),$(3)) formal/dmu_clock_gate.sv))
@@ -319,6 +326,11 @@ formal-ost-readback-case: $(patsubst %,$(FORMAL)/ost_readback/%.result,$(OST_REA
 	done; \
 	if [ -n "$$failed" ]; then echo "OST READBACK CASES FAIL:$$failed"; exit 1; fi; \
 	echo "OST READBACK CASES PASS: every misplaced tag fails a read-back assertion"
+
+# OST GATES AT FULL DEPTH
+formal-ost-full: $(FORMAL)/proofs/eq_ost_full.result
+	@grep -q "^eq_ost_full PASS " $< || { echo "OST FULL FAIL"; exit 1; }
+	@echo "OST FULL PASS: the OST's gates with 256-row memories"
 
 # TARGETS
 formal-proofs: $(patsubst %,$(FORMAL)/proofs/%.result,$(EQUIVALENCE_PROOFS) $(FORMAL_TASK_PROOFS))

@@ -1,0 +1,1 @@
+s/^    \.enable      (ce),$/    .enable      (ce \&\& !we),/
