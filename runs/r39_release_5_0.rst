@@ -148,11 +148,13 @@ wire length                        700,462 um                  694,953 um
 
 The worst setup path at SS is inside the ROB (``retire_sequence`` to
 ``head_done``); the OST's worst is its retire read into the ROB's return
-slots. ``r39_compare.rst`` holds every comparison that the issue of release
-5.0 asks for, per mode and corner, with the path names and the source file
-of each figure; ``make release-compare`` writes it from release 4.1's release
-run and this run's folders (release 4.1's workload power and drop are
-sign-off's, release 5.0's the own stand-ins').
+slots. The comparison with release 4.1, per mode and corner, with the path
+names and the source file of each figure, is ``r43_compare.rst``. ``make
+release-compare`` first wrote it from release 4.1's release run and this
+run's folders, with release 5.0's workload power and drop from the own
+stand-ins, and wrote it again from release 5.0's release run r43 on the same
+DEF, with both releases' power and drop from sign-off (run record r41 to
+r43).
 
 Run r40
 -------

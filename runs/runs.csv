@@ -51,3 +51,6 @@ r37_release_4_1,"release sign-off of release 4.1 (SIGNOFF PASS from a clean clon
 r38_floorplan_5_0,"eleven floorplans of release 5.0 at placement and global route (4 threads); trial C chosen: OST pairs at the ends of the PHY edge, no placement regions, 448 tracks over",+40.8 (global route),0 (global route),,448 tracks over after incremental global route,not routed,,r38_floorplan_5_0.rst
 r39_release_5_0_record,"whole sign-off of release 5.0 with --record (SIGNOFF OPEN: power, ir and goals on tool: rows, the locked 128x64 memory entry); own checks, power and drop stand-ins, bank load, Liberty at SS/TT/FF passed",+28.7 (sign-off),0 (sign-off),+13.9 (sign-off shift FF),,0,12979.0,r39_release_5_0.rst
 r40_release_5_0,"release sign-off of release 5.0 from a clean clone of 2e15dca (SIGNOFF FAIL on power, ir and goals only, the locked 128x64 memory entry; record judged, same DEF as r39); own checks, stand-ins, Liberty at SS/TT/FF passed",+28.7 (sign-off),0 (sign-off),+13.9 (sign-off shift FF),,0,12979.0,r39_release_5_0.rst
+r41_power_ir_5_0,"sign-off --only power,ir,goals on release 5.0's layout with the corrected locked limits (power 6 of 6, 65.39 mW; ir 2 of 2, 8.70 and 8.41 mV; goals need a whole run)",,,,,,,r41_signoff_5_0.rst
+r42_record_power_5_0,"sign-off --only power,ir --record on release 5.0's layout (power_mw 65.3912 added to signoff.csv)",,,,,,,r41_signoff_5_0.rst
+r43_release_5_0_signoff,"release sign-off of release 5.0 from a clean clone of 0e9b338 (SIGNOFF PASS, 31 passed, pending empty; same DEF as r39); own checks, bank load with its rate check, correlation, Liberty at SS/TT/FF passed",+28.7 (sign-off),0 (sign-off),+13.9 (sign-off shift FF),,0,12979.0,r41_signoff_5_0.rst

@@ -11,12 +11,12 @@ Every figure below is read from these files. The sign-off must have read the
 same DEF, and the cell census of the own checks must list exactly the DEF's
 instances.
 
-=======  ==================================================  ============  ==============  ==============================================  ===============  =========================================  ===============================================
-Release  Layout DEF                                          DEF sha256    Sign-off's DEF  Sign-off                                        Verdict          Checks                                     Checks read
-=======  ==================================================  ============  ==============  ==============================================  ===============  =========================================  ===============================================
-4.1      /var/cache/dolerite/ci/rel41/build/metal/final.def  ab2618a7296b  ab2618a7296b    /var/cache/dolerite/ci/rel41/build/signoff/dmu  PASS, 0 not run  /var/cache/dolerite/ci/rel41/build/checks  build/metal/7_spare_eco.odb, census matches DEF
-5.0      build/flow/final.def                                08f0a37115f4  08f0a37115f4    build/signoff/dmu                               OPEN, 0 not run  build/checks                               build/flow/6_eco.odb, census matches DEF
-=======  ==================================================  ============  ==============  ==============================================  ===============  =========================================  ===============================================
+=======  =============================================  ============  ==============  =========================================  ===============  ====================================  ===============================================
+Release  Layout DEF                                     DEF sha256    Sign-off's DEF  Sign-off                                   Verdict          Checks                                Checks read
+=======  =============================================  ============  ==============  =========================================  ===============  ====================================  ===============================================
+4.1      metal/final.def (release 4.1, commit 086df26)  ab2618a7296b  ab2618a7296b    signoff/dmu (release 4.1, commit 086df26)  PASS, 0 not run  checks (release 4.1, commit 086df26)  build/metal/7_spare_eco.odb, census matches DEF
+5.0      flow/final.def (release 5.0, commit 0e9b338)   08f0a37115f4  08f0a37115f4    signoff/dmu (release 5.0, commit 0e9b338)  PASS, 0 not run  checks (release 5.0, commit 0e9b338)  build/flow/6_eco.odb, census matches DEF
+=======  =============================================  ============  ==============  =========================================  ===============  ====================================  ===============================================
 
 Memories
 --------
@@ -53,10 +53,6 @@ Workload power
 The workload runs at TT on the final netlist with its parasitics. The sign-off
 adds a fixed power to every memory instance on top of its Liberty power, and
 the macro figure holds both.
-
-Release 5.0's figures are the own check-power's: sign-off's per-instance table
-with the adders of signoff/dmu.limits.toml, since sign-off's power check did
-not run.
 
 ======================================  =======  =======  ======  =========================================
 Figure                                  4.1      5.0      Change  Source
@@ -217,15 +213,12 @@ Static IR drop
 The worst static drop on each rail at the workload's power, in mV and in
 percent of the supply.
 
-Release 5.0's figures are the own check-ir's (checks/ir/verdict.log), in
-percent of sign-off's 0.70 V, since sign-off's drop check did not run.
-
-====  ======  ======  ======  =====  =====  ================================================
+====  ======  ======  ======  =====  =====  ===================
 Rail  4.1 mV  5.0 mV  Change  4.1 %  5.0 %  Source
-====  ======  ======  ======  =====  =====  ================================================
-VDD   10.50   10.20   -0.30   1.50   1.46   sign-off ../../checks/ir/verdict.log, ir/VDD.log
-VSS   8.23    9.60    +1.37   1.18   1.36   sign-off ../../checks/ir/verdict.log, ir/VSS.log
-====  ======  ======  ======  =====  =====  ================================================
+====  ======  ======  ======  =====  =====  ===================
+VDD   10.50   8.70    -1.80   1.50   1.24   sign-off ir/VDD.log
+VSS   8.23    8.41    +0.18   1.18   1.20   sign-off ir/VSS.log
+====  ======  ======  ======  =====  =====  ===================
 
 Threshold flavors
 -----------------
