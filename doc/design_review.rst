@@ -22,7 +22,8 @@ start. Release 4.0's floorplan was read after its layout, not before, and the
 ECO plan before the release run of the ECO. M1 to M7 come from a read of
 release 5.0's RTL change, its OST bank budget and its floorplan plan from a
 clean start. The read came after one floorplan trial had been routed for a
-slack check (run r38, trial E) and before the release layout. Each serious
+slack check (run r38, trial E) and before the release layout. N1 to N3 were
+found while release 5.0 was signed off on its built layout. Each serious
 finding is covered by a testbench run, a model check or a proof.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
@@ -750,8 +751,9 @@ message model and the pipeline model.
        head and an access crossing from clk_half).
      - minor
      - The bank budget gives 10 cycles.
-     - Not covered by a committed test. The case was run in a harness of
-       ``dmu_req_port`` and ``dmu_issue`` outside the repository.
+     - ``make check-drain``, a unit bench of ``dmu_req_port`` and
+       ``dmu_issue`` that must reach the 10-cycle drain and fails on a
+       longer one, and ``check-drain-case`` (a ninth queue slot, 11 cycles).
    * - M5
      - The comparison with the organization not taken gave sends into one
        bank at one in 3 to 4 cycles and twice in six. With allocates and
@@ -761,8 +763,11 @@ message model and the pipeline model.
      - minor
      - The bank budget gives one send in 4 cycles and once or twice in
        eight for the option not taken.
-     - ``bank_load`` holds acceptance at 1000 permille under that load. The
-       send rate itself is not asserted.
+     - ``bank_load`` holds acceptance at 1000 permille under that load, and
+       each round's sends into bank 0 to one in 4 cycles as seen at the TX
+       pins (any two sends k apart within 4k + 30 cycles, one drain and the
+       TX queue allowed). ``make check-bank-rate-case``: bank 0 taking a
+       send in one cycle of eight fails on the rate alone.
    * - M6
      - Nothing checked that an OST pair stands only in columns without
        another macro. Trial B's floorplan, with the pairs over the elastic
@@ -778,3 +783,38 @@ message model and the pipeline model.
      - minor
      - The comments name candidate groups.
      - None needed.
+   * - N1
+     - Sign-off stopped its power and ir checks on release 5.0 with
+       "power.macro_mw: fakeram7_128x64 must be a macro of the layout, with a
+       power above zero". The locked limits gave a memory power to release
+       4.0's 128x64 OST memory, which release 5.0 does not hold. The open
+       rows called it a fault of sign-off (``tool:``), which it was not.
+     - moderate
+     - The locked limits give power only to the three masters of the
+       layout. The rows and the own stand-ins are gone, and sign-off's power
+       and ir checks judge release 5.0 (run r41).
+     - Sign-off's ``power``, ``ir`` and ``goals`` items (runs r41, r43).
+   * - N2
+     - Release 5.0's shift insertion from scan_clk to clk_core is 343.7 ps at
+       SS against 350 ps, 13.5 ps more than release 4.1's on a tree built the
+       same way. 10.2 ps lie before the clk_core root mux: one buffer beside
+       the scan_clk pin drives all five root muxes wherever placement puts
+       them, and the ring's and clk_half's muxes moved away. The other 3.3 ps
+       are a memory gate behind a BUFx4f with 9 loads.
+     - remark
+     - Not changed in release 5.0, whose layout is signed off as built. The
+       next layout should place the five root muxes before the scan clock
+       stage, near the scan_clk pin, or give the clk_core mux its own
+       source buffer, and feed the memory gates from buffers with fewer loads.
+     - ``make check-clocks`` (6.3 ps of margin) and ``make clock-paths``
+       (run record r41 to r43).
+   * - N3
+     - Release 5.0's OST gate proof cut the four memory wrappers out of the
+       OST. The OST holds no gate of its own, so the proof compared the OST
+       with itself and said nothing about gating.
+     - moderate
+     - The proof keeps the wrappers, their gates and memories, against the
+       committed OST with every gate held open, on a four-row memory model
+       in CI and with the full memories in ``make formal-ost-full``.
+     - ``make formal`` and ``make formal-cases`` (a wrapper gate that opens
+       on reads alone, and word B enabled on allocate alone).

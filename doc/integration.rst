@@ -44,7 +44,8 @@ waiting sends leave is free, as it was (*dmu ports and registers*). The
 abstract is the same file as release 4.0's, since it is obstructed on every
 layer over the whole die, so the new macro places do not show in it. The
 timing models, the constraints and the power and IR figures are release
-5.0's own. Releases 4.1 and 4.0 stay buildable from their own commits.
+5.0's own. Release 5.0 is signed off by its release run r43, and releases
+4.1 and 4.0 stay buildable from their own commits.
 
 Masks of release 4.1
 --------------------
@@ -538,21 +539,18 @@ total power                      156.9 mW      80.1 mW       82.5 mW       82.3 
 memories, with the adders        122.8 mW      66.9 mW       67.9 mW       68.0 mW       51.5 mW
 standard cells                   34.1 mW       13.2 mW       14.6 mW       14.3 mW       13.9 mW
 leakage, included above          2.2 mW        2.2 mW        2.2 mW        2.2 mW        1.7 mW
-VDD drop                         16.8 mV       8.9 mV        9.0 mV        10.5 mV       10.2 mV
-VDD drop, % of 0.63 V            2.66 %        1.41 %        1.42 %        1.67 %        1.62 %
-VDD drop, % of 0.70 V            2.39 %        1.27 %        1.28 %        1.50 %        1.46 %
-VSS drop                         15.4 mV       8.8 mV        8.9 mV        8.2 mV        9.6 mV
-VSS drop, % of 0.63 V            2.44 %        1.40 %        1.41 %        1.31 %        1.52 %
-VSS drop, % of 0.70 V            2.20 %        1.26 %        1.27 %        1.18 %        1.36 %
+VDD drop                         16.8 mV       8.9 mV        9.0 mV        10.5 mV       8.7 mV
+VDD drop, % of 0.63 V            2.66 %        1.41 %        1.42 %        1.67 %        1.38 %
+VDD drop, % of 0.70 V            2.39 %        1.27 %        1.28 %        1.50 %        1.24 %
+VSS drop                         15.4 mV       8.8 mV        8.9 mV        8.2 mV        8.4 mV
+VSS drop, % of 0.63 V            2.44 %        1.40 %        1.41 %        1.31 %        1.33 %
+VSS drop, % of 0.70 V            2.20 %        1.26 %        1.27 %        1.18 %        1.20 %
 ===============================  ============  ============  ============  ============  ============
 
 The adders are the specification's 4 mW per single-port and 3 mW per 1R1W
 macro: 56 mW for the 16 memories up to release 4.1, 40 mW for release 5.0's
-12. Sign-off's own power and drop checks stop on
-the locked limits, which still list release 4.0's 128x64 memory, so release
-5.0's figures come from ``make check-power`` and ``make check-ir`` on the
-same workload power per instance (run r39). The drop there is taken with the
-power at 0.63 V, and its worst lies at link 0's first elastic buffer.
+12. Release 5.0's figures are sign-off's, from its release run r43. Its worst
+drop lies at link 0's first elastic buffer on both rails.
 
 Both rails carry about 118 mA at 0.70 V in releases 3.0 and 4.0. Release
 3.0's worst drop is 9.0 mV on VDD and 8.9 mV on VSS, both at an OST macro.
@@ -561,7 +559,8 @@ first elastic buffer, through a grid of 21 straps per rail over a core 19%
 smaller.
 
 Release 1.1's figures are those of run r22 on the release 1.0 layout, release
-2.0's of run r25, release 3.0's of run r30 and release 4.0's of run r33.
+2.0's of run r25, release 3.0's of run r30, release 4.0's of run r33 and
+release 5.0's of run r43.
 
 The drops of the levels add. The block takes its share of the 3% per rail at
 its own pins, and the chip's grid drop up to those pins must stay within what

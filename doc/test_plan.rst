@@ -172,6 +172,31 @@ through unknown read data in the four-state simulator. A retire that waits
 one cycle behind a send passes every run, and the specification gives no
 retire latency to hold it to, so it is not in the set.
 
+Each round also holds its sends into bank 0 (the 15 successors and the
+re-send) to the bank budget's one send in 4 cycles. The bench sees a send
+only when its header leaves the TX pins, behind the link's TX queue (8
+flits, 16 cycles) and a write's turn (4 cycles), so two sends k apart must
+leave within 4k + 10 + 20 cycles, which allows one queue drain between them.
+The run prints each round's gaps; on the RTL the rounds stay 4 to 8 cycles
+behind one send in 4. This does not hold each gap to 4 cycles, which only
+the bank itself shows. ``make check-bank-rate-case`` runs a copy whose bank
+0 takes a send in one cycle of eight, which the other checks pass, and it
+fails on the rate alone.
+
+Request-queue drain
+-------------------
+
+The bank budget allows the head register to issue in consecutive cycles for
+at most 10 cycles while the request queue drains after a stall. ``make
+check-drain`` runs a unit bench of ``dmu_req_port`` and ``dmu_issue`` (top
+``dmu_drain_tb``, 0.1 s) with full-rate reads and ``sb_ok`` held low for 1
+to 16 cycles, starting on and between clk_half edges. It checks the issue
+order against acceptance, fails on any run of more than 10 issue cycles, and
+fails as well where no run reaches 10, so that the case stays covered.
+Stalls of 9 to 16 cycles give exactly 10. ``make check-drain-case`` gives
+the queue a ninth slot, and the bench fails on 11 issues in a row. Both run
+in CI; the drain bench is not part of sign-off's bench.
+
 Worst latency figures of the last sign-off bench run, in clk_core cycles:
 
 ================  =======  ==========  =======  ====  =====
@@ -523,6 +548,12 @@ Both copies start from all registers at 0 with every input free, and
 scorr``, in multiclock mode for the units with two clocks. Outputs that their
 readers take only with a valid bit are compared while it is set. The memory
 wrappers are cut out of the ROB and the receive link and proved on their own.
+The OST of release 5.0 has no release 1.1 form and no gate of its own, so it
+is proved with its four wrappers, their gates and memories, against the
+committed OST with every gate held open. CI runs it on a four-row model of
+``fakeram_256x64`` that only the proof uses, since the proof is about the
+edges on which a memory is clocked, and ``make formal-ost-full`` runs it
+with the full memories (857 s at one job, run record r41 to r43).
 
 ======================  ======  ====================================================
 Unit                    Time    Bad input in ``tests/cases/formal/``, which fails
@@ -540,6 +571,8 @@ Unit                    Time    Bad input in ``tests/cases/formal/``, which fail
 ``dmu_rob``, masking    362 s   the answer tag read without its valid bit
 memory wrappers (3)     244 s   a gate that opens on the write enable, and a read
                                 clock from the write gate
+``dmu_ost``             5 s     a wrapper's gate that opens on reads alone, and word
+                                B's memory enabled on allocate alone
 ======================  ======  ====================================================
 
 Every proof is decided, and ``make formal-cases`` passes only if each bad

@@ -32,54 +32,58 @@ The floorplan is new: each bank's pair stands at one end of the PHY edge,
 chosen from eleven floorplans judged at placement and global route
 ([runs/r38_floorplan_5_0.rst](runs/r38_floorplan_5_0.rst)).
 
-**Release 5.0 is not signed off: sign-off prints `SIGNOFF OPEN`, with power,
-ir and the power goal open on `tool:` rows.** The locked limits still give
-the power of release 4.0's 128x64 OST memory, which release 5.0 does not
-hold, and sign-off stops its power and drop checks on that entry ("must be
-a macro of the layout"). `make check-power` and `make check-ir` stand in
-with the per-instance workload power that sign-off's power run writes, the
-locked adders of the 12 memories and the requirements' bars, and both pass.
-Every other check passed. Release 4.1 stays the signed-off release.
+**Release 5.0 is signed off: the release run r43, `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of commit `0e9b338` with an empty
+build folder, printed `SIGNOFF PASS`** (31 passed; not applicable: antenna, levels, faults; 58.5 min), with
+`signoff/pending` empty, and the own checks, the bank-load run, the slack
+correlation, the abstract order and the Liberty check at SS, TT and FF
+passed after it. It wrote the same DEF as run r39 (sha256 `08f0a371...`),
+the layout of commit `4ec87ba`. Release 5.0 replaces release 4.1 as the
+signed-off release.
 
-The figures below come from run r39, `make signoff SIGNOFF_ARGS=--record` on
-commit `4ec87ba` (27 passed; open: power, ir, goals; N/A: antenna, levels,
-faults, record), and the make command ended without error. The release run
-r40, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of commit
-`2e15dca`, wrote the same DEF and printed `SIGNOFF FAIL` on power, ir and
-goals alone (28 passed, record judged), since a release run takes no open
-item; the own checks and stand-ins passed after it. The run record is
-[runs/r39_release_5_0.rst](runs/r39_release_5_0.rst), with the comparison to
-release 4.1 in [runs/r39_compare.rst](runs/r39_compare.rst).
+Release 5.0's first sign-off (runs r39 and r40) left power, ir and the power
+goal open, since the locked limits then gave a memory power to
+`fakeram7_128x64`, the OST memory of release 4.0 that release 5.0 does not
+hold, and sign-off refused it ("power.macro_mw: fakeram7_128x64 must be a
+macro of the layout, with a power above zero"). That was a fault of the
+limits, not of sign-off. The corrected limits give power only to the three
+memories of the layout, and sign-off's own power and ir checks now judge
+the block; the own stand-ins are gone.
+
+The figures below come from r43 (commit `0e9b338`), whose layout is
+r39's; its records are [runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst)
+and [runs/r39_release_5_0.rst](runs/r39_release_5_0.rst), with the
+comparison to release 4.1 in [runs/r43_compare.rst](runs/r43_compare.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| outline, ports, pins, pin order | release 4.0's | 0 changes each | sign-off frozen, r39 |
-| abstract | release 4.0's pins, order and outline | same file as release 4.0's; pin order passes | own abstract order check, r39 |
-| memories | OST in four `fakeram_256x64` | 12 memories, 4,869 um2 (16 and 4,949 um2 in release 4.1) | layout, r39 |
-| netlist against the RTL | equal | equiv 6 of 6, rtl 7 of 7 | sign-off equiv and rtl, r39 |
-| die area | at most 30,000 um2 (goal), 36,553 (locked) | 29,849.3 um2 (339.120 x 88.020 um) | sign-off goals, r39 |
-| clk_core period | at most 0.8889 ns (goal) | 0.8889 ns, 1.125 GHz | sign-off goals, r39 |
-| power at TT (workload activity at 0.8889 ns) | at most 125 mW | 65.39 mW, of which 51.47 mW memories (40.0 mW the adders) | own check-power, r39 (sign-off's power check open, `tool:`) |
-| setup, func, SS / TT / FF | >= 0 | +28.7 / +210.6 / +269.4 ps | sign-off slack, r39 |
-| hold, func, SS / TT / FF | >= 0 | +42.2 / +28.4 / +15.2 ps | sign-off slack, r39 |
-| setup, shift, SS / TT / FF | >= 0 | +493.9 / +594.2 / +621.8 ps | sign-off slack, r39 |
-| hold, shift, SS / TT / FF | >= 0 | +32.1 / +22.5 / +13.9 ps | sign-off slack, r39 |
-| skew within each domain, func, worst corner | 80 ps | clk_core 63.2, clk_half 22.8, rx0 45.2, rx1 43.5, ring 8.9 | own clock check, r39 |
-| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 293.9, clk_half 313.2, rx0 135.7, rx1 150.3, ring 140.8 | own clock check, r39 |
-| skew within each tree, shift, worst corner | 80 ps | 63.2 (clk_core) | own clock check, r39 |
-| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 343.7 (clk_core), 323.7 (clk_half) | own clock check, r39 |
-| electrical (slew, capacitance) | Liberty and SDC | pass at SS, TT and FF in both modes | sign-off electrical, r39 |
-| hold buffers and delay cells | under 10% of cell area | 2.64% | own hold table, r39 |
-| SLVT cells | at most 32% | 9.14% | own cell census, r39 |
-| static IR drop | 3% per rail | 10.2 mV VDD, 9.6 mV VSS: 1.62% and 1.52% of 0.63 V | own check-ir, r39 (sign-off's ir check open, `tool:`) |
-| spare cells | 51 clusters, all free, every cell within about 25 um | 816 free, 0 used; every standard cell within 24.53 um of a cluster | own spare inventory, r39 |
-| accesses accepted per 1000 clk_half cycles | 1000 | 1000, and 1000 in the bank-load run | bench `test=workload`, r39; `make check-bank-load` |
-| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r39 |
-| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (14 from the rx pins, bound 17) | bench latency monitors, r39 |
-| coverage, lines / branches | 90% / 90% | 98.2% / 97.5% | sign-off coverage, r39 |
-| mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r39 |
-| routing, DRC, LVS | no marker, M1 to M7 | 0 router markers, DRC and LVS pass | sign-off, r39 |
-| Liberty models against the layout | 5 ps | pass at every port and corner | own Liberty check, r39 |
+| outline, ports, pins, pin order | release 4.0's | 0 changes each | sign-off frozen, r43 |
+| abstract | release 4.0's pins, order and outline | same file as release 4.0's; pin order passes | own abstract order check, r43 |
+| memories | OST in four `fakeram_256x64` | 12 memories, 4,869 um2 (16 and 4,949 um2 in release 4.1) | layout, r43 |
+| netlist against the RTL | equal | equiv 6 of 6, rtl 7 of 7 | sign-off equiv and rtl, r43 |
+| die area | at most 30,000 um2 (goal), 36,553 (locked) | 29,849.3 um2 (339.120 x 88.020 um) | sign-off goals, r43 |
+| clk_core period | at most 0.8889 ns (goal) | 0.8889 ns, 1.125 GHz | sign-off goals, r43 |
+| power at TT (workload activity at 0.8889 ns) | at most 125 mW | 65.39 mW, of which 51.47 mW memories (40.0 mW the adders) | sign-off power and goals, r43 |
+| setup, func, SS / TT / FF | >= 0 | +28.7 / +210.6 / +269.4 ps | sign-off slack, r43 |
+| hold, func, SS / TT / FF | >= 0 | +42.2 / +28.4 / +15.2 ps | sign-off slack, r43 |
+| setup, shift, SS / TT / FF | >= 0 | +493.9 / +594.2 / +621.8 ps | sign-off slack, r43 |
+| hold, shift, SS / TT / FF | >= 0 | +32.1 / +22.5 / +13.9 ps | sign-off slack, r43 |
+| skew within each domain, func, worst corner | 80 ps | clk_core 63.2, clk_half 22.8, rx0 45.2, rx1 43.5, ring 8.9 | own clock check, r43 |
+| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 293.9, clk_half 313.2, rx0 135.7, rx1 150.3, ring 140.8 | own clock check, r43 |
+| skew within each tree, shift, worst corner | 80 ps | 63.2 (clk_core) | own clock check, r43 |
+| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 343.7 (clk_core), 323.7 (clk_half) | own clock check, r43 |
+| electrical (slew, capacitance) | Liberty and SDC | pass at SS, TT and FF in both modes | sign-off electrical, r43 |
+| hold buffers and delay cells | under 10% of cell area | 2.64% | own hold table, r43 |
+| SLVT cells | at most 32% | 9.14% | own cell census, r43 |
+| static IR drop | 3% per rail | 8.70 mV VDD, 8.41 mV VSS: 1.24% and 1.20% of sign-off's 0.70 V | sign-off ir, r43 |
+| spare cells | 51 clusters, all free, every cell within about 25 um | 816 free, 0 used; every standard cell within 24.53 um of a cluster | own spare inventory, r43 |
+| accesses accepted per 1000 clk_half cycles | 1000 | 1000, and 1000 in the bank-load run | bench `test=workload`, r43; `make check-bank-load` |
+| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r43 |
+| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (14 from the rx pins, bound 17) | bench latency monitors, r43 |
+| coverage, lines / branches | 90% / 90% | 98.2% / 97.5% | sign-off coverage, r43 |
+| mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r43 |
+| routing, DRC, LVS | no marker, M1 to M7 | 0 router markers, DRC and LVS pass | sign-off, r43 |
+| Liberty models against the layout | 5 ps | pass at every port and corner | own Liberty check, r43 |
 
 Release 4.1 is built by `make signoff` in a checkout of its commit `086df26`
 ([runs/r35_release_4_1.rst](runs/r35_release_4_1.rst)), release 4.0 by
@@ -100,7 +104,7 @@ per unit with release 4.1's.
 
 ### Hold fixes by class
 
-Own hold table on r39 with sign-off's extracted FF parasitics, worst FF hold
+Own hold table on r43 with sign-off's extracted FF parasitics, worst FF hold
 slack in the mode that times each class (func for the first two, shift for
 the scan stitches), against release 4.1 (r37):
 
@@ -127,14 +131,21 @@ the OST has four memories where it had eight.
   on tag[1] and with the row from tag[7:0]. `make formal-revision` proves that
   0xFF reads 0x50 and every other access equals release 4.1's. The ring run's
   REVISION check fails on release 4.0's RTL (`make check-revision-case`), and
-  `make check-revision-ties` finds each bit's own tie cell in the layout. All
-  but the last run in CI. Release 3.0's route table compare is proved equal to
-  release 2.0's (`make check-route-compare`, in CI).
+  `make check-revision-ties` finds each bit's own tie cell in the layout and
+  fails with bit 4's cell of the other kind. All run in CI, the tie check on
+  the placed layout (`make revision-ties-placed`). Release 3.0's route table
+  compare is proved equal to release 2.0's (`make check-route-compare`, in
+  CI).
 - The bench's `bank_load` run keeps acceptance at 1000 permille while
-  successors and re-sends on even tags load OST bank 0, fails on a send that
-  takes its bank from an allocate, and catches eight OST mutants of bank
-  select and priority (`make check-bank-load`, `check-bank-load-case`,
-  `check-ost-mutants`, in CI and in `make signoff`).
+  successors and re-sends on even tags load OST bank 0, holds those sends to
+  the bank budget's one in 4 cycles as seen at the TX pins, fails on a send
+  that takes its bank from an allocate and on a bank that takes a send in one
+  cycle of eight, and catches eight OST mutants of bank select and priority
+  (`make check-bank-load`, `check-bank-load-case`, `check-bank-rate-case`,
+  `check-ost-mutants`, in CI and in `make signoff`). A unit bench of the
+  request port and the issue unit reaches the bank budget's 10-cycle drain
+  of the request queue and fails on an 11-cycle one (`make check-drain`,
+  `check-drain-case`, in CI).
 - Floorplan for the 334.800 x 83.700 um core, planned from the data flow
   with each choice and the requirements' three known risks in the
   specification. Release 5.0's was judged in eleven floorplans at placement
@@ -155,8 +166,11 @@ the OST has four memories where it had eight.
   placed layout).
 - The gates: each gated unit and memory wrapper is proved sequentially equal
   to its release 1.1 unit with the gates taken as enables (the 256x64 wrapper
-  to itself with its gate as an enable), and each of 20 bad inputs (a register behind a wrong gate, a wrong or late enable) fails its
-  proof (`make formal` and `make formal-cases`, both in CI). The receive
+  to itself with its gate as an enable), the OST with its four wrappers and
+  their gates to itself with every gate held open, and each of 21 bad inputs
+  (a register behind a wrong gate, a wrong or late enable, a memory gate that
+  opens on reads alone) fails its proof (`make formal` and `make
+  formal-cases`, both in CI). The receive
   link's `first_word` gate, which no locked run reaches, has a proof that
   fails on the mutants of its enable. Mutant 9 (link turn-taking after an
   idle cycle) is proved to keep the specification's turn-taking. Each gated
@@ -193,14 +207,13 @@ the OST has four memories where it had eight.
   unit pair in each mode and corner, `make release-compare` compares two
   releases' layouts, sign-off and own checks, and `make unit-census-release`
   compares synthesized cells per unit with release 4.1's.
-- Workload power and static drop stand-ins (`make check-power`, `check-ir`),
-  each with a bad input, for the sign-off checks that the locked limits stop.
 
 ![clk_core tree](doc/clock_tree.png)
 
 ![spare cells](doc/spares.png)
 
-The pictures are written by `flow/picture.tcl` in `make gds` on r39: the
+The pictures are written by `flow/picture.tcl` in `make gds` on r39 (the
+layout of r43): the
 layout with its macros, cells and supply straps (top), the clk_core tree
 (trunk nets yellow, leaf nets green, buffers red) over the macros, and the
 spare clusters, numbered, all free (above). The clock gates are marked in the
@@ -208,10 +221,8 @@ first two.
 
 ### Open and known weaknesses
 
-Open in sign-off: power, ir and the power goal, on `tool:` rows of
-`signoff/pending`. The locked limits give the adder of a memory that
-release 5.0 does not hold, and sign-off refuses it; the own stand-ins pass.
-Release 5.0 leaves these weaknesses:
+Nothing is open in sign-off, and `signoff/pending` is empty. Release 5.0
+leaves these weaknesses:
 
 - Setup at SS has 28.7 ps where release 4.1 had 41.6 ps. The worst path lies
   inside the ROB (`retire_sequence` to `head_done`).
@@ -220,21 +231,37 @@ Release 5.0 leaves these weaknesses:
   108% in the tightest cell, on the ROB's top edge. Fences that cleared it
   moved it to the ROB's middle (run r38).
 - Shift-mode insertion from scan_clk to clk_core is 343.7 ps at SS, 6.3 ps
-  under its 350 ps target, 13.5 ps more than in release 4.1.
+  under its 350 ps target and 13.5 ps more than in release 4.1. 10.2 ps of
+  it come from the one buffer that drives the scan inputs of all five root
+  muxes wherever placement puts them, and 3.3 ps from a memory gate behind a
+  heavily loaded buffer (review row N2, run record r41 to r43). The layout
+  was not changed for it.
 - The clean read came after a floorplan trial had been routed for a slack
-  check, not before every full layout (review rows M1 to M7). Review row M4
-  (the 10-cycle drain of the request queue) has no committed test, and the
-  send rate into one bank (row M5) is not asserted.
-- The OST gate proof compares the OST with its wrappers cut out to the
-  committed OST, which holds no gate of its own, so it proves no gating; the
-  wrapper's proof and the read-back proof cover the gates.
+  check, not before every full layout (review rows M1 to M7).
+- The send rate into one OST bank is asserted at the TX pins, where the
+  link's TX queue jitters the sends, as any two sends k apart within 4k + 30
+  cycles. It catches a bank that takes one send in eight, but not each gap
+  of more than 4 cycles at the bank. The drain bench runs from make only,
+  since sign-off's bench takes benches of the whole block.
+- CI proves the OST's memory gates on a four-row memory model that only the
+  proof uses; `make formal-ost-full` proves them with the full memories in
+  about 16 minutes, outside CI and the release run (run r43's record). The
+  OST gives each wrapper one enable for its gate and its memory, so the
+  gating-only bad input lies in the wrapper.
 - Sign-off's bench check takes twelve runs, so `bank_load` runs from make and
   as sign-off's extra bench, which a release run leaves out.
 - The abstract and pin positions of release 4.0 were not placed in a chip
   floorplan. The abstract is obstructed over the whole die, so release 5.0's
   new macro places do not show in it.
-- The REVISION tie check and the power and drop stand-ins run on the final
-  layout in `make signoff`, not in CI.
+- Checks that need the routed layout run only in `make signoff`, since CI
+  builds through placement: the clock check (the tree is built after
+  placement), the hold area, hold table and Vt census (hold is repaired on
+  the routed layout), the slack correlation, the Liberty check and the
+  abstract order (the hand-off views come from the routed layout), with the
+  bad cases of the clock, hold and Vt checks. The spare inventory, the
+  REVISION ties and the four-state and scan runs, each with its bad case,
+  run in CI on the placed layout, and so do the bad cases of the slack
+  correlation and the abstract order.
 
 These weaknesses stay from release 3.0:
 
@@ -281,8 +308,8 @@ Every result is rebuilt from the committed files and the installed tools.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench with coverage and mutants, the bank-load run with its bad input and mutants, the flow through detailed placement from the current RTL with its checks, equivalence of the placed netlist, the early sign-off, the own checks and bad-input cases that run on RTL and placement, and the proofs with their bad inputs |
-| `make signoff` | builds the layout from the RTL, rebuilds release 4.0 from its commit for the frozen outline and pins, builds the hand-off views, holds the abstract to release 3.0's pin order, runs the bank-load run and the sign-off command, then the project's own checks (the spare inventory and the REVISION ties among them), the power and drop stand-ins with their bad inputs, the slack correlation and the Liberty check |
+| `make ci` | the test command: testbench with coverage and mutants, the bank-load run with its bad inputs and mutants, the drain bench, the flow through detailed placement from the current RTL with its checks, equivalence of the placed netlist, the early sign-off, the own checks and bad-input cases that run on RTL and placement (the spare inventory and the REVISION ties among them), and the proofs with their bad inputs |
+| `make signoff` | builds the layout from the RTL, rebuilds release 4.0 from its commit for the frozen outline and pins, builds the hand-off views, holds the abstract to release 3.0's pin order, runs the bank-load run and the sign-off command, then the project's own checks on the final layout (the spare inventory and the REVISION ties among them), the slack correlation and the Liberty check |
 | `make base40` | release 4.0 rebuilt into `build/base40/` and held to its DEF digest |
 | `make release-compare`, `unit-census-release` | the comparison of two releases' layouts, sign-off and checks (`RELEASE_OLD` names the earlier build folder); synthesized cells per unit against release 4.1's |
 | `make spares`, `spares-case`, `spares-stages` | the spare inventory on a layout, its bad layouts, and every stage from global placement on |
@@ -290,8 +317,8 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make base` | release 1.0 rebuilt into `build/base/` and held to its record |
 | `make handoff`, `views`, `check-liberty` | hand-off views, their copy into `views/`, the Liberty models against the layout |
 | `make model` | the protocol models (outside CI) |
-| `make formal`, `formal-cases`, `check-route-compare`, `formal-revision`, `formal-ost-readback` | the gated units against release 1.1, the turn-taking and `first_word` proofs, the route table against release 2.0, the register file against release 4.1, the OST's read-back, and their bad inputs |
-| `make path-classes` | setup endpoints near failing by class and unit pair, each mode and corner, on a given layout and extraction |
+| `make formal`, `formal-cases`, `check-route-compare`, `formal-revision`, `formal-ost-readback`, `formal-ost-full` | the gated units against release 1.1, the turn-taking and `first_word` proofs, the route table against release 2.0, the register file against release 4.1, the OST's read-back, the OST's gates with full memories, and their bad inputs |
+| `make path-classes`, `clock-paths` | setup endpoints near failing by class and unit pair, each mode and corner, on a given layout and extraction; the clock tree stage by stage up to chosen pins |
 | `make fixtures` | rewrites the earlier releases' RTL that the proofs compare with, from their commits |
 | `make synth`, `place`, `cts`, `route`, `eco`, `gds` | single stages of the full flow from the current RTL, into `build/flow/` |
 
