@@ -52,7 +52,7 @@ the same per-instance table. The drops differ by more than 2%, for two
 reasons. The stand-in fed the grid at 0.63 V, so the same power drew 11%
 more current than at sign-off's 0.70 V. The stand-in's script run again at
 0.70 V (outside the repository, on the same table) gives 9.19 mV and
-8.60 mV, 5.3% and 2.2% over sign-off's. The rest comes from the grid model:
+8.60 mV, 5.6% and 2.3% over sign-off's. The rest comes from the grid model:
 the stand-in took the platform's layer resistances and every M9 strap whole
 as a source, sign-off its own sheet resistances (0.401 ohm a square on M7
 to M9) and the 21 pin shapes of each rail. Both put the worst drop at link
@@ -84,7 +84,9 @@ Send rate into one bank (row M5)
     cycles behind one send in 4 (gaps of 2 to 10 cycles at the pins). A copy
     whose bank 0 takes a send in one cycle of eight passed the bench before,
     and now fails on the rate alone, 60 to 76 cycles behind
-    (``check-bank-rate-case``).
+    (``check-bank-rate-case``). Round 0 of r43's run::
+
+        bank load round 0 sends into OST bank 0: 16 within 68 cycles at the TX pins, gaps (cycles:count) 2:3 4:7 6:3 8:2, longest 8, at most 8 cycles behind one send in 4
 
 OST gate proof (review row N3)
     The proof cut the four wrappers out of the OST, which holds no gate of
@@ -94,8 +96,8 @@ OST gate proof (review row N3)
     memory would have done nothing. CI proves it on a four-row model of the
     memory that only the proof uses (rows on ``addr_in[1:0]``, 5 s, 4 gates
     and 20 registers moved onto their enables), and ``make formal-ost-full``
-    with the full memories (``eq_ost_full PASS 857s``). A new bad input opens the
-    wrapper's gate on reads alone while the memory's own enable stays
+    with the full memories (``eq_ost_full PASS 857s``). A new bad input
+    opens the wrapper's gate on reads alone while the memory's own enable stays
     (``ost_gate_on_read``), so only gating is wrong, and fails at step 2;
     word B enabled on allocate alone still fails at step 2. ``make formal
     formal-cases`` passed at four jobs in 12 min 56 s.
@@ -148,9 +150,10 @@ Shift-mode insertion
 
 The shift insertion from scan_clk to clk_core at SS rose from 330.2 ps
 (release 4.1) to 343.7 ps, 6.3 ps under its 350 ps limit. Both releases'
-latest pin is an OST memory of bank 1. ``make clock-paths`` on both
-layouts with sign-off's SS extraction (release 4.1's through its own
-checkout's timing set-up) gives the stages:
+latest pin is an OST memory of bank 1. ``make clock-paths`` on release
+5.0's layout, and the same script in release 4.1's release-run checkout with
+that checkout's timing set-up, both on sign-off's SS extraction, give the
+stages:
 
 =====================================  =============  =============  ======
 Stage (shift, SS)                      Release 4.1    Release 5.0    Change
@@ -173,9 +176,9 @@ into the clk_core mux from 38.8 to 43.1 ps. The other 3.3 ps lie in the
 memory gate of bank 1: the last tree buffer ahead of it, a BUFx4f, drives 9
 loads where release 4.1's drove 6, and its 79.8 ps of slew (65.2 ps in
 release 4.1) slows the gate by 11.1 ps, while the gate's net to the memory
-is 6.1 ps and the tree above it 1.6 ps faster. The flow fixes neither the root muxes' places nor the scan_clk
-net's buffering, which is listed for the next layout in the review table
-(row N2). The layout is unchanged here.
+is 6.1 ps and the tree above it 1.6 ps faster. The flow fixes neither the
+root muxes' places nor the scan_clk net's buffering, which is listed for the
+next layout in the review table (row N2). The layout is unchanged here.
 
 Run r43
 -------
