@@ -20,6 +20,15 @@ behaviour [doc/interface.rst](doc/interface.rst), the plan review
 
 ## Status
 
+**Release 5.0 is signed off: the release run r43, `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of commit `0e9b338` with an empty
+build folder, printed `SIGNOFF PASS`** (31 passed; not applicable: antenna,
+levels, faults; 58.5 min), with `signoff/pending` empty, and the own checks,
+the bank-load run, the slack correlation, the abstract order and the Liberty
+check at SS, TT and FF passed after it, and make ended without error. It wrote the same DEF as run r39 (sha256 `08f0a371...`),
+the layout of commit `4ec87ba`. Release 5.0 replaces release 4.1 as the
+signed-off release.
+
 **Release 5.0 moves the outstanding-request table from eight 128-word
 memories to four `fakeram_256x64`, on release 4.0's outline, ports, pins
 and pin order.** The block now holds 12 memories. The OST has two banks on
@@ -32,15 +41,6 @@ The floorplan is new: each bank's pair stands at one end of the PHY edge,
 chosen from eleven floorplans judged at placement and global route
 ([runs/r38_floorplan_5_0.rst](runs/r38_floorplan_5_0.rst)).
 
-**Release 5.0 is signed off: the release run r43, `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone of commit `0e9b338` with an empty
-build folder, printed `SIGNOFF PASS`** (31 passed; not applicable: antenna, levels, faults; 58.5 min), with
-`signoff/pending` empty, and the own checks, the bank-load run, the slack
-correlation, the abstract order and the Liberty check at SS, TT and FF
-passed after it. It wrote the same DEF as run r39 (sha256 `08f0a371...`),
-the layout of commit `4ec87ba`. Release 5.0 replaces release 4.1 as the
-signed-off release.
-
 Release 5.0's first sign-off (runs r39 and r40) left power, ir and the power
 goal open, since the locked limits then gave a memory power to
 `fakeram7_128x64`, the OST memory of release 4.0 that release 5.0 does not
@@ -51,7 +51,8 @@ memories of the layout, and sign-off's own power and ir checks now judge
 the block; the own stand-ins are gone.
 
 The figures below come from r43 (commit `0e9b338`), whose layout is
-r39's; its records are [runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst)
+r39's; the later commits change only the proofs, the documents and the
+records. The run records are [runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst)
 and [runs/r39_release_5_0.rst](runs/r39_release_5_0.rst), with the
 comparison to release 4.1 in [runs/r43_compare.rst](runs/r43_compare.rst).
 
