@@ -286,6 +286,7 @@ module dmu
 
   // CONFIGURATION RING
   logic        stage_req;
+  logic        stage_open;
   logic        stage_write;
   logic [7:0]  stage_addr;
   logic [31:0] stage_data;
@@ -302,6 +303,7 @@ module dmu
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .stage_req      (stage_req),
+    .stage_open     (stage_open),
     .stage_write    (stage_write),
     .stage_addr     (stage_addr),
     .stage_data     (stage_data),
@@ -315,6 +317,7 @@ module dmu
     .core_rst        (core_rst),
     .scan_en         (scan_en),
     .stage_req       (stage_req),
+    .stage_open      (stage_open),
     .stage_write     (stage_write),
     .stage_addr      (stage_addr),
     .stage_data      (stage_data),

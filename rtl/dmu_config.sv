@@ -7,6 +7,7 @@ module dmu_config
   input  logic                    scan_en,
 
   input  logic                    stage_req,      // clk_ring
+  input  logic                    stage_open,     // clk_ring
   input  logic                    stage_write,    // clk_ring, held while stage_req is high
   input  logic [7:0]              stage_addr,
   input  logic [31:0]             stage_data,
@@ -32,11 +33,14 @@ module dmu_config
 
   // HANDSHAKE
   logic        req_seen;
+  logic        open_seen;
   logic        active_seen;
   logic        armed_q;
   logic        request;
   logic        execute_q;
   logic        ack_q;
+  logic        replay_q;
+  logic        redo_q;
   logic        write_q;
   logic [7:0]  addr_q;
   logic [31:0] data_q;
@@ -47,6 +51,12 @@ module dmu_config
     .clk (clk_core),
     .d   (stage_req),
     .q   (req_seen)
+  );
+
+  dmu_sync #(.WIDTH(1)) u_open_sync (
+    .clk (clk_core),
+    .d   (stage_open),
+    .q   (open_seen)
   );
 
   dmu_sync #(.WIDTH(1)) u_active_sync (
@@ -105,10 +115,30 @@ module dmu_config
   logic [3:0] entry_select;
   logic [2:0] word_select;
 
-  assign write_strobe = execute_q & write_q & armed_q;
+  assign write_strobe = (execute_q & write_q & armed_q) | (redo_q & ~core_rst);
   assign route_write = write_strobe & ~addr_q[7];
   assign entry_select = addr_q[6:3];
   assign word_select = addr_q[2:0];
+
+  // WRITE REPLAY
+  // A core reset clears the registers, also one written by a handshake that
+  // is still open, and the ring may close that handshake while the core is in
+  // reset. So a write is held for replay until the ring is seen closed, and
+  // runs again from the held access in the first cycle after the reset. The
+  // ring's own reset drops the replay, as it drops the frame.
+  always_ff @(posedge clk_core) begin
+    if (!active_seen) begin
+      replay_q <= 1'b0;
+    end else if (write_strobe) begin
+      replay_q <= 1'b1;
+    end else if (!open_seen && !core_rst && !redo_q) begin
+      replay_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    redo_q <= core_rst & replay_q;
+  end
 
   // ROUTE TABLE
   // Each word has its own clock gate. The gate is also open during reset, because the table

@@ -12,6 +12,7 @@ module dmu_ring
   output logic        ring_out_valid,
 
   output logic        stage_req,
+  output logic        stage_open,     // from the request until the acknowledge is seen low
   output logic        stage_write,
   output logic [7:0]  stage_addr,
   output logic [31:0] stage_data,
@@ -62,6 +63,7 @@ module dmu_ring
   logic       stage_taken_q;
   logic       fetch_taken_q;
   logic       req_q;
+  logic       open_q;
   logic       write_q;
   logic [31:0] result_q;
   logic       result_valid_q;
@@ -130,6 +132,20 @@ module dmu_ring
     end
   end
 
+  // OPEN HANDSHAKE
+  // The core side runs a write again after a core reset while this is high,
+  // because the reset can clear the register after the write but before the
+  // handshake closes. It falls one edge after the acknowledge is seen low.
+  always_ff @(posedge clk_ring) begin
+    if (ring_rst) begin
+      open_q <= 1'b0;
+    end else if (stage_taken_q && last_byte) begin
+      open_q <= 1'b1;
+    end else if (!req_q && !ack_seen) begin
+      open_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_ring) begin
     if (req_q && ack_seen && !write_q) begin
       result_q <= stage_result;
@@ -145,6 +161,7 @@ module dmu_ring
 
   assign ring_active = active_q;
   assign stage_req = req_q;
+  assign stage_open = open_q;
   assign stage_write = write_q;
   assign stage_addr = addr_q;
   assign stage_data = data_q;
