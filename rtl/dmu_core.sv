@@ -352,6 +352,7 @@ module dmu_core
   dmu_cycle u_cycle (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (test_enable),
     .close_valid     (close_valid),
     .close_match     (close_match),
     .close_busy      (close_busy),

@@ -4,6 +4,7 @@ module dmu_cycle
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       test_enable,    // read by the checks only
 
   // CLOSE FROM THE HEAD REGISTER
   input  logic       close_valid,
@@ -68,8 +69,16 @@ module dmu_cycle
   end
 
   // CHECKS
+  // Scan shift leaves any state, so the checks wait for the reset after it.
+  bit shifted;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (test_enable) begin
+      shifted <= 1'b1;
+    end else if (rst) begin
+      shifted <= 1'b0;
+    end
+    if (!rst && !shifted && !test_enable) begin
       assert (!(answered && undone == 0 && !issued))
         else $error("dmu_cycle: answer with no access outstanding");
       assert (!(close_valid && close_busy))

@@ -193,8 +193,16 @@ module dmu_elastic_buffer (
   end
 
   // CHECKS
+  // Scan shift leaves any state, so the check waits for the core reset after it.
+  bit shifted;
+
   always_ff @(posedge clk) begin
-    if (read_enable) begin
+    if (test_enable) begin
+      shifted <= 1'b1;
+    end else if (core_rst) begin
+      shifted <= 1'b0;
+    end
+    if (read_enable && !shifted && !test_enable) begin
       assert (read_available);
     end
   end

@@ -268,20 +268,26 @@ module dmu_issue
 
   // CHECKS
   // The gate checks wait for the first reset, because the state before it may
-  // be random.
+  // be random. Scan shift leaves any state, so every check waits for the reset
+  // after it.
   bit reset_seen;
+  bit shifted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+      shifted <= 1'b0;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
+      shifted <= 1'b1;
     end
-    if (!rst) begin
+    if (!rst && !shifted && !test_enable) begin
       assert (!(in_valid && queue_push && queue_count == REQ_CREDITS[$clog2(REQ_CREDITS+1)-1:0]))
         else $error("dmu_issue: access arrived without a credit");
       assert (!(retire && tags_in_flight == 0))
         else $error("dmu_issue: retire with no tag in flight");
     end
-    if (reset_seen && !rst) begin
+    if (reset_seen && !rst && !test_enable) begin
       assert (!(pop && !head.close) || issue_enable)
         else $error("dmu_issue: issue register written behind a closed gate");
       assert (!issue_enable || (pop && !head.close))

@@ -138,15 +138,17 @@ module dmu_link_out
   end
 
   // CHECKS
-  // The checks wait for the first reset, because the state before it may be
-  // random.
+  // The checks wait for a reset, because the state before the first one may
+  // be random and scan shift leaves any state.
   bit reset_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
     end
-    if (reset_seen && !rst) begin
+    if (reset_seen && !rst && !test_enable) begin
       assert (!(load && (data_pending || slot_take || take_access)) || payload_enable)
         else $error("dmu_link_out: flit payload written behind a closed gate");
       assert (!payload_enable || (load && (data_pending || slot_take || take_access)))

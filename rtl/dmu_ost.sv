@@ -111,8 +111,16 @@ module dmu_ost
   assign send_word_b = read_b[send_bank];
 
   // CHECKS
+  // Scan shift leaves any state, so the check waits for the reset after it.
+  bit shifted;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (test_enable) begin
+      shifted <= 1'b1;
+    end else if (rst) begin
+      shifted <= 1'b0;
+    end
+    if (!rst && !shifted && !test_enable) begin
       assert (!(|(send_here & bank_taken)))
         else $error("dmu_ost: send granted into a busy bank");
     end

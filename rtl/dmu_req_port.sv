@@ -173,15 +173,17 @@ module dmu_req_port
   assign in_valid = in_valid_q;
 
   // CHECKS
-  // The checks wait for the first reset, because the state before it may be
-  // random.
+  // The checks wait for a reset, because the state before the first one may
+  // be random and scan shift leaves any state.
   bit core_reset_seen;
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       core_reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      core_reset_seen <= 1'b0;
     end
-    if (core_reset_seen && !core_rst) begin
+    if (core_reset_seen && !core_rst && !test_enable) begin
       assert (!(half_phase && capture_valid_q) || stage_enable)
         else $error("dmu_req_port: stage data written behind a closed gate");
       assert (!stage_enable || (half_phase && capture_valid_q))

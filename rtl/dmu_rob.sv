@@ -319,9 +319,10 @@ module dmu_rob
   assign ret_status = ret_head[1:0];
 
   // CHECKS
-  // The checks wait for the first reset, because the state before it may be
-  // random. A bit starts at 0 in simulation, and synthesis removes the flag
-  // because only the checks read it.
+  // The checks wait for a reset, because the state before the first one may
+  // be random and scan shift leaves any state. A bit starts at 0 in
+  // simulation, and synthesis removes the flag because only the checks read
+  // it.
   bit                reset_seen;
   logic [GROUPS-1:0] status_written;
 
@@ -339,8 +340,10 @@ module dmu_rob
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
     end
-    if (reset_seen && !rst) begin
+    if (reset_seen && !rst && !test_enable) begin
       assert (!(answer_valid && fail_valid && answer_tag == fail_tag))
         else $error("dmu_rob: answer for a failed tag");
       assert (!(retire_grant && !done[retire_tag]))

@@ -193,16 +193,18 @@ module dmu_rx_link (
   assign rsp_crc_ok = output_queue[output_read_pointer][0];
 
   // CHECKS
-  // The checks wait for the first reset of each domain, because the state
-  // before it may be random.
+  // The checks wait for a reset of each domain, because the state before the
+  // first one may be random and scan shift leaves any state.
   bit rx_reset_seen;
   bit core_reset_seen;
 
   always_ff @(posedge clk_rx) begin
     if (rx_rst) begin
       rx_reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      rx_reset_seen <= 1'b0;
     end
-    if (rx_reset_seen && !rx_rst) begin
+    if (rx_reset_seen && !rx_rst && !test_enable) begin
       assert (!(rx_valid_q && rx_sof_q) || first_word_enable)
         else $error("dmu_rx_link: first word written behind a closed gate");
       assert (!first_word_enable || (rx_valid_q && rx_sof_q))
@@ -213,8 +215,10 @@ module dmu_rx_link (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       core_reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      core_reset_seen <= 1'b0;
     end
-    if (core_reset_seen && !core_rst) begin
+    if (core_reset_seen && !core_rst && !test_enable) begin
       assert (!macro_valid || capture_enable)
         else $error("dmu_rx_link: capture flit written behind a closed gate");
       assert (!capture_enable || macro_valid)

@@ -113,9 +113,10 @@ module dmu_sb_bank
   end
 
   // CHECKS
-  // The checks wait for the first reset, because the state before it may be
-  // random. A bit starts at 0 in simulation, and synthesis removes the flag
-  // because only the checks read it.
+  // The checks wait for a reset, because the state before the first one may
+  // be random and scan shift leaves any state. A bit starts at 0 in
+  // simulation, and synthesis removes the flag because only the checks read
+  // it.
   bit                    reset_seen;
   logic [SB_ENTRIES-1:0] allocated;
   logic [SB_ENTRIES-1:0] linked;
@@ -135,8 +136,10 @@ module dmu_sb_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
     end
-    if (reset_seen && !rst) begin
+    if (reset_seen && !rst && !test_enable) begin
       assert ((addr_match & (addr_match - 1'b1)) == '0)
         else $error("dmu_sb_bank: address held in two entries");
       assert ((tail_match & (tail_match - 1'b1)) == '0)

@@ -103,16 +103,19 @@ module dmu_scoreboard
   end
 
   // CHECKS
-  // The checks wait for the first reset, because the state before it may be
-  // random. A bit starts at 0 in simulation, and synthesis removes the flag
-  // because only the checks read it.
+  // The checks wait for a reset, because the state before the first one may
+  // be random and scan shift leaves any state. A bit starts at 0 in
+  // simulation, and synthesis removes the flag because only the checks read
+  // it.
   bit reset_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
     end
-    if (reset_seen && !rst) begin
+    if (reset_seen && !rst && !test_enable) begin
       assert (!(access_valid && bank_hit[access_bank]) || link_enable)
         else $error("dmu_scoreboard: link word written behind a closed gate");
       assert (!link_enable || access_valid)

@@ -292,9 +292,10 @@ module dmu_successor
   end
 
   // CHECKS
-  // The checks wait for the first reset, because the state before it may be
-  // random. A bit starts at 0 in simulation, and synthesis removes the flag
-  // because only the checks read it.
+  // The checks wait for a reset, because the state before the first one may
+  // be random and scan shift leaves any state. A bit starts at 0 in
+  // simulation, and synthesis removes the flag because only the checks read
+  // it.
   bit               reset_seen;
   logic [GATES-1:0] successor_written;
 
@@ -311,8 +312,10 @@ module dmu_successor
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
     end
-    if (reset_seen && !rst) begin
+    if (reset_seen && !rst && !test_enable) begin
       assert (!release_now || successor_valid[release_tag])
         else $error("dmu_successor: release of tag %0d finds no successor", release_tag);
       assert (!(link_valid && successor_valid[link_pred]))

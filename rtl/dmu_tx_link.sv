@@ -126,15 +126,17 @@ module dmu_tx_link
   end
 
   // CHECKS
-  // The checks wait for the first reset, because the state before it may be
-  // random.
+  // The checks wait for a reset, because the state before the first one may
+  // be random and scan shift leaves any state.
   bit reset_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end else if (test_enable) begin
+      reset_seen <= 1'b0;
     end
-    if (reset_seen && !rst) begin
+    if (reset_seen && !rst && !test_enable) begin
       for (int entry = 0; entry < TX_QUEUE_DEPTH; entry++) begin
         assert (!(flit_valid && flit_ready && write_pointer == entry) || entry_enable[entry])
           else $error("dmu_tx_link: entry %0d written behind a closed gate", entry);
