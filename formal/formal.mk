@@ -248,12 +248,12 @@ FORMAL_EXPECTED_rx_first_word_sof_stuck = checks FAIL start_word PASS
 FORMAL_EXPECTED_link_out_slot_first = link_out FAIL rob_bound PASS rob_spaced PASS
 
 # REVISION REGISTER
-# Release 5.0's register file against release 4.1's (commit 086df26, read
-# from the history), with every read of 0xFF left out by an assumption, and
-# the value that a read of 0xFF returns through the tie cells. The bad case
-# moves REVISION to 0xFE.
+# The register file against release 4.1's (commit 086df26, read from the
+# history), with every read of 0xFF left out by an assumption and the write
+# replay after a core reset held off, and the value that a read of 0xFF
+# returns through the tie cells. The bad case moves REVISION to 0xFE.
 REVISION_BASE = 086df26
-REVISION_VALUE = 50
+REVISION_VALUE = 51
 REVISION_CELLS = rtl/dmu_tie.sv formal/TIEHIx1_ASAP7_75t_R.sv formal/TIELOx1_ASAP7_75t_R.sv
 
 # Runs both checks in folder $(1) on the register file of folder $(2).

@@ -15,6 +15,19 @@ proc elaborate {side files} {
   yosys cd dmu_config
   connect -set scan_en 1'b0
   yosys cd ..
+
+  # Release 5.1 runs a write again after a core reset while the ring holds
+  # its handshake open. The replay register is held at 0 here, so the proof
+  # compares everything else, and the bench's ring_reset_write run checks the
+  # replay.
+  if {$side eq "gate"} {
+    delete -port dmu_config/w:stage_open
+    delete dmu_config/w:redo_q %ci1 dmu_config/t:\$dff %i
+    yosys cd dmu_config
+    connect -set stage_open 1'b0
+    connect -set redo_q 1'b0
+    yosys cd ..
+  }
   opt_expr
   dffunmap
   opt_clean

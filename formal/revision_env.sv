@@ -1,4 +1,4 @@
-// Release 4.1 and 5.0 register files side by side, with every read of 0xFF left out.
+// Release 4.1's register file and the current one side by side, with every read of 0xFF left out.
 module revision_env (
   input logic        clk_core,
   input logic        core_rst,

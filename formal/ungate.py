@@ -100,6 +100,8 @@ def main():
         if number <= skip_until:
             continue
         if number in gate_starts:
+            while output and output[-1].startswith("  attribute "):
+                output.pop()
             skip_until = gate_starts[number]["end"]
             continue
         if number in edits:

@@ -206,7 +206,7 @@ check-revision-case:
 		$(REVISION_CASE)/release_4_0/tb/macros/*.sv $(BENCH_FILES) > $(REVISION_CASE)/release_4_0/files.f
 	! $(call bench_run,$(REVISION_CASE)/release_4_0/files.f,+test=ring,$(REVISION_CASE)/release_4_0/run.log)
 	grep -m 4 "ERROR" $(REVISION_CASE)/release_4_0/run.log
-	grep -q "ERROR: REVISION reads 00000000 after power-up, expected 00000050" $(REVISION_CASE)/release_4_0/run.log
+	grep -q "ERROR: REVISION reads 00000000 after power-up, expected 00000051" $(REVISION_CASE)/release_4_0/run.log
 	$(call bench_list,$(RTL_FILES),$(BENCH_FILES),$(REVISION_CASE)/current/files.f)
 	$(call bench_run,$(REVISION_CASE)/current/files.f,+test=ring,$(REVISION_CASE)/current/run.log)
 	tail -1 $(REVISION_CASE)/current/run.log
