@@ -627,14 +627,15 @@ write. Route entries reset to 0, TIMEOUT to 2048 and the counters to 0. Each
 route word is written through its own clock gate, with ``scan_en`` as the
 test enable.
 
-REVISION reads 0x50 in release 5.0 (major 5, minor 0), and bits 31:8 read 0.
+REVISION reads 0x51 in release 5.1 (major 5, minor 1), and bits 31:8 read 0.
 Writes to it are ignored. It is read with the same timing as every other
 register, since the value enters the read mux ahead of the read-result
 register. Each of bits 7:0 comes from a tie cell of its own behind the wrapper
 ``dmu_tie``, which synthesis and every repair keep, so a later metal-only
 release can change the value by moving a bit's net to another tie cell.
-Release 4.1 read 0x41, with the value mapped onto spare cells, and release
-4.0 and earlier read 0 at 0xFF, like any unlisted address.
+Release 5.0 read 0x50. Release 4.1 read 0x41, with the value mapped onto
+spare cells, and release 4.0 and earlier read 0 at 0xFF, like any unlisted
+address.
 
 Resets
 ======
@@ -1005,16 +1006,16 @@ gate, so the chains and the memories see every scan_clk edge.
 Crossings
 =========
 
-=====================================  ======================================================
+=====================================  ===================================================================
 Crossing                               Scheme
-=====================================  ======================================================
+=====================================  ===================================================================
 elastic buffer write pointer, to core  Gray code, two-flop ``dmu_sync``, macro data qualified
 read pointer, back to clk_rxN          Gray code, ``dmu_sync``
-ring staging to clk_core and back      request and acknowledge through ``dmu_sync``, data held
+ring staging to clk_core and back      request, open flag and acknowledge through ``dmu_sync``, data held
 reset state of one domain in another   ``dmu_sync``
 reset pins                             ``dmu_reset_sync`` per domain
 clk_core and clk_half                  synchronous, timed both ways in one clk_core period
-=====================================  ======================================================
+=====================================  ===================================================================
 
 Every clk_core signal that a clk_half register samples comes from a copy that
 is loaded only on the clk_core edge between two clk_half edges. It is then
