@@ -184,7 +184,7 @@ $(BASE)/final.def: $(BASE_FLOW)/final.def $(call stamped,flow/base_figures.tcl f
 	cp $(BASE_FLOW)/final.def $@
 
 # RELEASE 4.0
-# Release 5.0 keeps release 4.0's outline, ports, pins and pin order, which
+# Releases 5.0 and 5.1 keep release 4.0's outline, ports, pins and pin order, which
 # are judged against release 4.0's layout rebuilt from that commit in the
 # same way. That commit's flow reads release 3.0's abstract from the
 # repository.

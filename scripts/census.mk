@@ -6,7 +6,7 @@
 UNITS = build/units
 UNIT_RELEASE = 086df26
 UNIT_RELEASE_NAME = 4.1
-UNIT_CURRENT_NAME = 5.0
+UNIT_CURRENT_NAME = 5.1
 UNIT_RELEASE_SOURCE = $(UNITS)/release/source
 
 .PHONY: unit-census unit-census-release

@@ -6,7 +6,7 @@ design = "design.json"
 patience = 2
 
 [vars]
-layout = "build/flow"                 # release 5.0's layout
+layout = "build/flow"                 # release 5.1's layout
 base = "build/base40"                 # release 4.0, rebuilt from its commit
 synth = "build/flow/synth/dmu.v"
 
@@ -17,13 +17,14 @@ gds = "$layout/final.gds"
 
 # DROP-IN DERIVATIVE
 # Release 5.0 moves the outstanding-request table into four 256-word
-# memories on release 4.0's outline. Release 4.0 kept release 1.0's ports
+# memories on release 4.0's outline, and release 5.1 corrects its RTL on a
+# new layout inside the same outline. Release 4.0 kept release 1.0's ports
 # and their order along each edge on its own outline.
 
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 5.0 replaces release 4.0 in the chip's floorplan, which places release 4.0's abstract, so ports, pin shapes, their order and the outline stay; the cells and the floorplan inside are new"
+reason = "releases 5.0 and 5.1 replace release 4.0 in the chip's floorplan, which places release 4.0's abstract, so ports, pin shapes, their order and the outline stay; the cells and the floorplan inside are new"
 
 [[goal]]
 figure = "die_area_um2"
@@ -46,7 +47,7 @@ figure = "power_mw"
 max = 125
 
 # BANK LOAD RUN
-# The bench check takes at most twelve runs, and release 5.0's bank-load run
+# The bench check takes at most twelve runs, and the bank-load run
 # is the thirteenth. It runs here for coverage and mutants, and make runs it
 # whole, in CI and in make signoff.
 
@@ -163,9 +164,9 @@ reason = "elastic buffer reset handshake levels and the overflow toggle, each a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.req_q", "u_ring.active_q", "u_config.ack_q", "u_reset.core_rst_q"]
+from = ["u_ring.req_q", "u_ring.open_q", "u_ring.active_q", "u_config.ack_q", "u_reset.core_rst_q"]
 modes = ["func"]
-reason = "ring request and acknowledge of the four-phase handshake, the ring's reset state and the core's reset state, each a single level"
+reason = "ring request and acknowledge of the four-phase handshake, the ring's open-handshake flag, the ring's reset state and the core's reset state, each a single level"
 
 [[crossing]]
 scheme = "qualified"
