@@ -185,9 +185,9 @@ message model and the pipeline model.
      - No change to the rule, because the remote may execute different
        addresses out of order and the rule keeps re-sends from repeating
        anything. The specification counts held accesses in flight and derives
-       the round trip for same-address pairs, 512 ns from the tags and 128 ns
-       from the scoreboard at ``SB_ENTRIES`` = 8 (96 ns at the chosen 6),
-       which binds first.
+       the round trip for same-address pairs, 512 ns from the tags and about
+       123 ns from the scoreboard at ``SB_ENTRIES`` = 8 (91 ns at the chosen
+       6, 80.9 ns at 1.125 GHz), which binds first.
      - ``test=workload`` with adjacent same-address pairs within that round
        trip at 1000 permille, and a run beyond it recorded with its figure.
    * - R14

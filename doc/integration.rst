@@ -147,10 +147,12 @@ chip should balance ``clk_ring`` to the four units well inside that.
 The master keeps these rules:
 
 * A frame that returns with TAKEN clear, returns cut short, or does not return
-  is sent again.
+  is sent again, apart from the FETCH cases of the next rule.
 * A register read is a READ frame, then FETCH frames until one returns with
-  TAKEN set. A FETCH that does not return may have taken the result, so the
-  read is repeated from its READ frame.
+  TAKEN set. A FETCH that returns cut short or does not return may have taken
+  the result, and a ring reset clears it, so in those cases, and for every
+  unfinished read after a ring reset of any unit, the read is repeated from its
+  READ frame.
 * After a ring reset of any unit, the master sends at least one idle byte
   before its next frame.
 * After a core reset of a unit, the master rewrites that unit's routes and
@@ -175,8 +177,8 @@ Clock          Frequency             Source
 
 clk_rx0, clk_rx1 and clk_ring are asynchronous to each other and to
 clk_core. The clocks of a domain must run while its reset is held, and each
-receive clock must toggle for the whole minimum time of its link reset and of
-a core reset.
+receive clock must toggle for the whole minimum time of its link reset, and of
+a core reset except as *Resets* below allows.
 
 Insertion delay
 ---------------
@@ -415,15 +417,16 @@ passing through it are lost. Routes, TIMEOUT and the counters survive link and
 ring resets. The full effect of each reset alone is listed in *dmu ports and
 registers*, section *Resets*.
 
-At power-up all four resets are asserted together with all clocks running.
-If a PHY has no recovered clock yet, its ``rst_rxN_n`` is held low until that
-clock has run for the minimum time. The resets may then be released in any
-order, except that ``rst_core_n`` must not be released before ``rst_ring_n``
-has been low for its minimum time, so that no ring state from before the ring
-reset can reach the register file (*dmu specification*, section *Ring
-reset*). We release ``rst_ring_n``
-first, so that the master can program the unit as soon as its core leaves
-reset.
+At power-up all four resets are asserted together, with ``clk_core`` and
+``clk_ring`` running. If a PHY has no recovered clock yet, its ``rst_rxN_n``
+is held low until that clock has run for the minimum time. A core reset may
+end while a receive clock is stopped, as long as that link's ``rst_rxN_n`` is
+held low in this way. The resets may be released in any order, except that
+``rst_core_n`` must not be released before ``rst_ring_n`` has been low for its
+minimum time, so that no ring state from before the ring reset can reach the
+register file (*dmu specification*, section *Ring reset*). We release
+``rst_ring_n`` first, so that the master can program the unit as soon as its
+core leaves reset.
 
 After ``rst_core_n`` rises, the unit drains its links for 2048 clk_core
 cycles. ``lp_req_ready`` first rises at the 2,061st clk_core edge after the

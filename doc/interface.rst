@@ -54,7 +54,9 @@ Responses leave in the order in which their accesses were accepted, failed
 accesses included. A successful WRITE and a CLOSE give no response and take
 no place in the order.
 
-Holding ``lp_rsp_ready`` low stops retirement. Done accesses then stay in
+Holding ``lp_rsp_ready`` low stops retirement once 7 responses wait for the
+port (2 in the ROB's return queue, 4 in the port's queue and 1 in its output
+register). Successful WRITEs retire until then. Done accesses then stay in
 flight and are not timed or re-sent. Accesses accepted after the stalled one
 are still sent, answered and written to the ROB, and the design cycle can
 still advance. Acceptance stops once 512 accesses are in flight.
@@ -79,7 +81,9 @@ Link TX ports
 Each link has ``txN_data``, ``txN_valid`` and ``txN_sof`` on clk_core, with no
 ready from the PHY. The PHY takes each word with ``txN_valid`` high. A flit is
 two words in consecutive cycles, with ``sof`` on the first, and a link sends
-at most one flit per clk_half cycle. Idle words are all zero.
+at most one flit per clk_half cycle. Idle words are all zero, except in the
+first cycle of a core reset, when ``txN_data`` may still hold the word that
+the reset cut.
 
 A READ leaves as one flit, and a WRITE as its header followed by its WDATA flit
 on the same link with no other flit between them. A re-send repeats the same
@@ -337,11 +341,15 @@ Ring frames and the staging register
 ------------------------------------
 
 The staging register is busy from the last byte of the frame that filled it
-until its handshake with clk_core has closed, a few clk_ring cycles later. A
-WRITE or READ to the same unit that arrives in that time comes back with TAKEN
-clear, and the master repeats it.
+until its handshake with clk_core has closed. The next WRITE or READ to the
+same unit is taken if its command byte arrives 6 clk_ring cycles or more after
+that last byte, or 8 or more where the synchronizers resolve late. A WRITE or
+READ that arrives while the register is busy comes back with TAKEN clear, and
+the master repeats it.
 
-A READ's result waits in the read-result register until a FETCH takes it.
+A READ's result waits in the read-result register until a FETCH takes it. It
+is ready for a FETCH whose command byte arrives 4 clk_ring cycles or more after
+the READ's last byte, or 5 or more where the synchronizer resolves late.
 Another READ clears the waiting result when its own frame has arrived, and sets
 it again when its value returns. A FETCH that arrives in between finds no
 result and comes back with TAKEN clear. A WRITE leaves the waiting result
@@ -351,10 +359,11 @@ result read before a core reset can still be fetched during it.
 Scan
 ====
 
-In the functional mode ``scan_mode`` and ``scan_en`` are held low. In the shift
-mode both are high, all domains are clocked by ``scan_clk``, and ``scan_in[i]``
-shifts through chain i to ``scan_out[i]``. Shift does not keep the unit's
-state, so a core reset, both link resets and a ring reset must follow it.
+In the functional mode ``scan_mode`` and ``scan_en`` are held low, and
+``scan_clk`` may run or stop. In the shift mode both are high, all domains are
+clocked by ``scan_clk``, and ``scan_in[i]`` shifts through chain i to
+``scan_out[i]``. Shift does not keep the unit's state, so a core reset, both
+link resets and a ring reset must follow it.
 
 Resets
 ======
@@ -393,11 +402,11 @@ Link reset alone
 ----------------
 
 The link's elastic buffer and its read pipeline are emptied and both pointers
-restart. Words that arrive during the reset are lost, and so may be flits whose
-last word arrives within 20 ns after the release. Responses lost this way come
-back through replay, so each access still completes with the right data. TX,
-the other link and the local port are unaffected. An access accepted in the
-first cycle after the release is handled as at any other time.
+restart. Words that arrive during the reset are lost, and so may be any flit
+with a word that arrives within 20 ns after the release. Responses lost this
+way come back through replay, so each access still completes with the right
+data. TX, the other link and the local port are unaffected. An access accepted
+in the first cycle after the release is handled as at any other time.
 
 Ring reset alone
 ----------------

@@ -400,8 +400,9 @@ its payload.
 
 On a TX link, word 0 is flit[127:64] with ``sof`` high and word 1 is
 flit[63:0] with ``sof`` low, in consecutive clk_core cycles, both with
-``valid`` high. An idle cycle has ``valid``, ``sof`` and ``data`` all 0. A
-link carries at most one flit per clk_half cycle.
+``valid`` high. An idle cycle has ``valid``, ``sof`` and ``data`` all 0,
+except that in the first cycle of a core reset ``data`` may still hold the
+word that the reset cut. A link carries at most one flit per clk_half cycle.
 
 ==========================  ===============================================
 Example                     Value
@@ -465,7 +466,10 @@ order once the oldest tag is done. The done bit of the head is looked up one
 cycle ahead, with that cycle's ROB writes bypassed. Each retire reads OST word
 A at the second bank priority, that of a successful WRITE included, although it
 returns nothing. Retired responses wait in a 2-entry return queue, which allows
-2 retires in 3 clk_core cycles, more than ``lp_rsp`` takes. A READ retires as a
+2 retires in 3 clk_core cycles, more than ``lp_rsp`` takes, and then in the
+response port's 4-entry queue and its output register. A retire, that of a
+successful WRITE included, waits while the return queue is full, so retirement
+stops once 7 responses wait for ``lp_rsp``. A READ retires as a
 response, with the requester from OST word A. A successful WRITE retires
 silently. A failed access retires as a response with its status.
 
@@ -595,7 +599,10 @@ it is passed on as it is.
 * Any other frame passes with only the hop decremented. An addressed frame that
   the unit could not take leaves with hop 255 and TAKEN clear, so no unit
   further on takes it. The ring master repeats each frame that returns with
-  TAKEN clear, returns cut short, or does not return.
+  TAKEN clear, returns cut short, or does not return. A FETCH that returns cut
+  short or does not return may have taken the result, and a ring reset clears
+  it, so in those cases, and for every read left unfinished by a ring reset of
+  any unit, the master repeats the read from its READ frame.
 
 Register map
 ============
@@ -670,7 +677,10 @@ what the RTL needs:
 * Ring: 4 clk_ring cycles, 3 to assert and 1 to clear.
 
 The clocks of a domain must run while its reset is held. ``clk_rxN`` must toggle
-for the whole minimum time of a link or core reset.
+for the whole minimum time of a link reset. A core reset may end while
+``clk_rxN`` is stopped, as long as ``rst_rxN_n`` is held low until ``clk_rxN``
+has run for that time, because the core side of the link's elastic buffer
+stays in reset until the buffer's handshake has completed.
 
 Core reset
 ----------
@@ -738,9 +748,11 @@ the read side is seen released, so a pointer never moves by more than one code
 across the crossing. Every flit that the core has not yet taken, in the buffer
 or its read pipeline, is flushed, and ``rsp_valid`` stays low during the core
 reset and the buffer reset. Words that arrive during the reset are lost, and so
-may be flits whose last word arrives within 20 ns after the later of the two
-resets is released. The core, the other link and the local port carry on, and
-lost responses come back through replay.
+may be any flit with a word that arrives within 20 ns after ``rst_rxN_n`` is
+released, because the write side stays held until the buffer's handshake has
+run both ways. After a core reset the drain window drops every flit for longer.
+The core, the other link and the local port carry on, and lost responses come
+back through replay.
 
 Ring reset
 ----------
@@ -813,28 +825,34 @@ chains of k adjacent accesses         about 910 / k ns           about 1024 / k 
 
 A single pair is enough to reach the limit, so it does not depend on f.
 
-*Scoreboard.* Each access holds its address's entry for one round trip, and
-the accesses of one chain hold it one after another. At full rate the banks
-together therefore hold about T / (2 ns) pending addresses, whatever the
-pairing. With addresses spread evenly over the 8 banks this is T / (16 ns) per
-bank, so the limit is T <= 16 ns x ``SB_ENTRIES``.
+*Scoreboard.* An entry is taken when its address is allocated and is free
+from the cycle after the ROB write of the last access to that address. Here T
+is the round trip of the slowest access in clk_core cycles, its wait in the
+link queues included. With addresses that visit the banks in turn, a bank sees
+a new address every 16 cycles. With ``SB_ENTRIES`` = 6 the seventh address of
+a bank therefore arrives 96 cycles after the first, and finds a free entry only
+if the first access's ROB write came at least one cycle earlier. Single
+accesses keep full rate while T <= 16 x ``SB_ENTRIES`` - 1.
 
-==============  =====================  ===================
-``SB_ENTRIES``  Limit on T, 1.125 GHz  Limit on T, 1.0 GHz
-==============  =====================  ===================
-6               85.3 ns                96 ns
-8               113.8 ns               128 ns
-12              170.7 ns               192 ns
-==============  =====================  ===================
+A pair holds its entry for both round trips and about 9 cycles between them,
+for the held access's release, send arbitration, OST read and send. Adjacent
+pairs with every access paired (f = 1/2) bring a bank a new address every 32
+cycles, so they keep full rate while about 2T + 9 <= 32 x ``SB_ENTRIES``.
 
-The scoreboard binds first. A workload with same-address pairs keeps full rate
-up to a round trip of 96 ns (85.3 ns at 1.125 GHz) with ``SB_ENTRIES`` = 6 and
-addresses that visit the banks in turn, for the bench's adjacent pairs and for
-f = 1/2 alike. With random addresses the fullest bank exceeds the mean, so such
-a workload needs a shorter round trip, for example 48 ns for a mean of 3 per
-bank. Beyond the limit the rate falls to about 96 ns / T of full rate, which is
-160 permille at T = 600 ns. The tag limit binds first only for chains of 8 or
-more, or while the router holds ``lp_rsp_ready`` low.
+==============  ==============  =========  =======  ==============  =========  =======
+``SB_ENTRIES``  Single, cycles  1.125 GHz  1.0 GHz  Pairs, cycles   1.125 GHz  1.0 GHz
+==============  ==============  =========  =======  ==============  =========  =======
+6               95              84.4 ns    95 ns    about 91        80.9 ns    91 ns
+8               127             112.9 ns   127 ns   about 123       109.3 ns   123 ns
+12              191             169.8 ns   191 ns   about 187       166.2 ns   187 ns
+==============  ==============  =========  =======  ==============  =========  =======
+
+The scoreboard binds first. With random addresses the fullest bank exceeds the
+mean, so a workload needs a shorter round trip than the table gives, for
+example 48 cycles for a mean of 3 per bank. Beyond the limit the rate falls to
+about 16 x ``SB_ENTRIES`` / T of full rate, which is 160 permille at T = 600
+cycles with ``SB_ENTRIES`` = 6. The tag limit binds first only for chains of 8
+or more, or while the router holds ``lp_rsp_ready`` low.
 
 Latency
 =======
