@@ -789,6 +789,11 @@ The unit accepts one access per clk_half cycle (``FIGURE accept_permille
   half writes).
 * Fewer than 512 accesses are in flight, held and failed ones included.
 
+Chains of three or more adjacent accesses to one address stay below full
+rate even where all three conditions hold, because the sends of their held
+accesses take at least 3 clk_core cycles each (section *Round trip at full
+rate*, *Chains*).
+
 A CLOSE stops acceptance until the cycle's accesses are done, so the rate
 figure is taken within a design cycle.
 
@@ -851,8 +856,19 @@ The scoreboard binds first. With random addresses the fullest bank exceeds the
 mean, so a workload needs a shorter round trip than the table gives, for
 example 48 cycles for a mean of 3 per bank. Beyond the limit the rate falls to
 about 16 x ``SB_ENTRIES`` / T of full rate, which is 160 permille at T = 600
-cycles with ``SB_ENTRIES`` = 6. The tag limit binds first only for chains of 8
-or more, or while the router holds ``lp_rsp_ready`` low.
+cycles with ``SB_ENTRIES`` = 6. The tag limit binds first only while the
+router holds ``lp_rsp_ready`` low.
+
+*Chains.* Chains of three or more adjacent accesses to one address stay below
+full rate at any round trip. Every held access leaves through the successor
+send arbiter, which starts a send at most every third clk_core cycle, since
+the OST read and the send slot must both be empty, and a chain of k needs
+k - 1 such sends in its 2k clk_core cycles. The rate is therefore at most
+2k / (3(k - 1)) of full rate, with no margin at k = 3, 889 permille at k = 4
+and 667 permille for long chains. Sends that wait for an OST bank taken by an
+allocation or a retire, or for a WRITE's data flit, lower it further. Such
+chains need few scoreboard entries, so the first condition of *Throughput*
+does not catch them, and we list the send path as a known shortfall.
 
 Latency
 =======
