@@ -10,3 +10,7 @@ CHECK_LAYOUT = laypnr -exit
 BENCH_SIM = poppy sim --top dmu_tb --threads 4 --build-threads 4 -f
 DRAIN_SIM = poppy sim --top dmu_drain_tb --threads 4 --build-threads 4 -f
 random_start = --two-state-module dmu --two-state=random:$(1)
+
+# the bench ended at the first error, so that its own last line reports an error of the
+# RTL's checks
+BENCH_SIM_FIRST_ERROR = poppy sim --top dmu_tb --threads 4 --build-threads 4 --stop-after-errors 1 -f
