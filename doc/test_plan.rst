@@ -797,3 +797,155 @@ expects an answer captured 20 ns after the release to be taken, which is
 only 10 cycles there. Also at 2.0 ns, a read of 0x0C in the ring reset phase
 of ``reset_all`` returns route 0's control word (0x107), which we have not
 traced further. All runs pass at 0.95 and 1.05 ns.
+
+Release 5.1
+===========
+
+Release 5.1 changes the RTL in two places. A ring write whose handshake is
+open when a core reset starts is written again after the reset (*dmu
+specification*, section *Core reset*), and the units' own checks are off in
+scan shift until the reset of their domain that follows it (*dmu ports and
+registers*, section *Scan*). Two new runs cover the changes. Sign-off's bench
+check already holds twelve runs, so both run from make, like ``bank_load``,
+in CI and in ``make signoff`` (``scripts/reset_runs.mk``).
+
+Ring write across a core reset
+------------------------------
+
+``ring_reset_write`` runs at a clk_core period of 0.8889 ns. L is the clk_ring
+edge that takes the last byte of a WRITE frame, which the ring master reports.
+The run first sends pairs of WRITEs with 0 to 10 idle bytes between them and
+finds the first edge after L at which the unit takes the second one. On the
+RTL this is L+6, so the handshake counts as open up to L+5.
+
+Each step then writes TIMEOUT with a value of its own, starts a minimum core
+reset (16 clk_core cycles) at its offset after L, waits for the drain window
+and reads TIMEOUT back over the ring. The offsets run from 0 to 280 ns in
+5 ns steps. These 57 steps meet every clk_ring cycle of the handshake at four
+phases, while the clk_core phase moves from step to step. A start within a
+tenth of a period of a clk_core edge is moved clear of it. The sweep is then
+repeated on ROUTE_CTRL of entry 0. After each read the entry's limit is
+written again (its base is 0 after the reset), and a read to its range must
+complete, or fail with NO_ROUTE where the word was lost, as the model
+predicts from the value read.
+
+======================  ================================================
+Reset start after L     Required
+======================  ================================================
+before L+5 (100 ns)     the written value
+100 ns to 177.5 ns      either value, printed but not judged
+177.5 ns and later      the reset value (2048, or 0 for the route word)
+======================  ================================================
+
+The last limit is the boundary measured below plus 3 clk_ring cycles. Each
+step prints its offset, the value read and the verdict, and the run prints
+``FIGURE ring_staging_free_edge`` and the boundary of each sweep
+(``FIGURE ring_reset_write_boundary_ns_timeout`` and ``..._route``).
+
+We measured the boundary on both registers with ``+ring_step_ns=0.25``:
+
+==========  ===================  ===================
+Period, ns  Last written value   First reset value
+==========  ===================  ===================
+1.0         117.3 ns             117.5 ns
+0.8889      118.5 ns             117.8 ns
+==========  ===================  ===================
+
+At 0.8889 ns the two overlap, because the outcome depends on the clk_core
+phase. A reset that starts more than 3 clk_core cycles before L+6 is
+followed by the write, and one that starts at L+6 or later leaves the reset
+value. In 5 ns steps the last written value comes at 115 ns and the reset
+value from 120 ns, at both periods. Note that the resets from L+5 to about
+117 ns start after the last edge at which the unit refuses another WRITE,
+and the write still lands after them.
+
+Scan shift in traffic
+---------------------
+
+``scan_shift`` starts with routes 0 and 3, which both links reach, and the
+remote at the full-rate round trip. Once 600 of 3000 accesses offered at full
+rate have been accepted, shift starts 2 ns after a clk_ring edge. The run
+requires at least 16 accesses in flight (64 to 90 were seen) and a word on
+each TX link in the last 40 cycles. For 400 scan_clk cycles of 10 ns,
+``scan_mode`` and ``scan_en`` are high, ``scan_in`` takes random bits and the
+functional clocks keep running, while the local port offers nothing. As shift
+ends, all four resets fall within one clk_core period, each at its minimum
+length. The run then sends an access that waits for the drain window, writes
+routes 0 and 3 again, runs 600 accesses at full rate, writes and reads back
+TIMEOUT and reads route 0's control word.
+
+The outputs are arbitrary from the start of shift to the end of the last
+reset (the ring reset, 80 ns), so these bench checks are off exactly then:
+
+* the port checks: ports in reset, the local port, ``clk_half_out`` and
+  ``ring_out`` idle,
+* the exact assert and release checks of the core reset, which would start
+  inside the window, so ``lp_req_ready`` is held only to the drain window by
+  the local port checks,
+* the TX header probe of the latency monitors,
+* the remote's reading of the TX pins, as by a PHY whose link is down,
+* the ring master's checks, which return 8 clk_ring cycles after the ring
+  reset.
+
+The model treats the answers that arrive in the window as uncertain and
+abandons the accesses in flight at the core reset, as after any core reset.
+The RTL's own checks stay on throughout. The RTL has no scan chains, which
+are stitched in the layout, so ``scan_in`` reaches nothing, and the state
+after shift is what the logic makes of 400 scan_clk edges with every gate
+open and the resets ignored. The chains are checked on the netlist by ``make
+check-scan``.
+
+Bad inputs and release 5.0
+--------------------------
+
+Both cases are patches in ``tests/cases/bench/`` applied to a copy of the RTL,
+and both targets require ``BENCH FAIL`` as the last line. The scan case runs
+the simulator with its stop at the first error (``BENCH_SIM_FIRST_ERROR``),
+and the bench's final block prints ``BENCH FAIL`` for a run that ends before
+the bench's own end.
+
+=========================================  =================================  ==================================================
+Case                                       Make target                        Change and failure
+=========================================  =================================  ==================================================
+``ring_write_replay_removed.patch``        ``check-ring-reset-write-case``    The write strobe loses its replay term. Every step
+                                                                              from 40 to 95 ns fails in both sweeps, 24 errors
+                                                                              and no other, such as ``TIMEOUT reads 2048 after
+                                                                              a core reset 40.00 ns after the last byte of its
+                                                                              WRITE, inside the handshake, written 3008``
+``sb_bank_checks_armed_in_shift.patch``    ``check-scan-shift-case``          The scoreboard banks' checks are armed in shift
+                                                                              as in release 5.0. The run stops on
+                                                                              ``dmu_sb_bank: address held in two entries`` at
+                                                                              the second scan_clk edge of shift
+=========================================  =================================  ==================================================
+
+We ran both runs once on release 5.0's RTL (commit d979d48):
+
+======================  ====================================================================
+Run                     Release 5.0
+======================  ====================================================================
+``ring_reset_write``    ``BENCH FAIL``. The written value stays for resets up to 35 ns after
+                        L and is lost from 40 ns on, so the 12 judged steps from 40 to
+                        95 ns fail in each sweep
+``scan_shift``          exit 1 with ``BENCH PASS`` as the last line. The bench's own checks
+                        pass, and the RTL's checks report ``dmu_sb_bank: address held in two
+                        entries`` 3224 times from the second scan_clk edge of shift, and
+                        ``dmu_successor: release of tag N finds no successor`` twice
+======================  ====================================================================
+
+Both runs pass on release 5.1's RTL, in the four-state simulator (1.9 s and
+0.8 s) and in a Verilator build of the bench (11.6 s and 0.5 s). They were
+also run at 1.0 ns and with seeds 1 to 8 (``scan_shift``) and 1 to 3
+(``ring_reset_write``), and passed.
+
+Known weaknesses of the two runs:
+
+* The boundary that the sweep holds to (117.5 ns) is measured on this RTL,
+  since the specification does not give it yet.
+* The handshake close is placed from the ports, to within one clk_ring edge,
+  so the resets from L+5 to L+6 are not judged as inside the handshake.
+* After shift the resets are at their minimum lengths, so ``rst_core_n`` rises
+  before ``rst_ring_n`` has been low for its minimum time, which the
+  integration notes ask for at power-up. Shift loads no chain data into the
+  RTL, so the ring stage and its reset synchronizer leave shift in a state
+  that the logic made, and the run cannot show a write from a random ring
+  state, which the netlist could.

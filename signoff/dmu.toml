@@ -46,15 +46,15 @@ max = 0.8889
 figure = "power_mw"
 max = 125
 
-# BANK LOAD RUN
-# The bench check takes at most twelve runs, and the bank-load run
-# is the thirteenth. It runs here for coverage and mutants, and make runs it
-# whole, in CI and in make signoff.
+# RUNS BEYOND TWELVE
+# The bench check takes at most twelve runs. The bank-load, ring reset write
+# and scan shift runs are the others. They run here for coverage and mutants,
+# and make runs them whole, in CI and in make signoff.
 
 [[extra_bench]]
 top = "dmu_tb"
 files = ["tb/dmu_tb_pkg.sv", "tb/dmu_ref_model.sv", "tb/dmu_remote.sv", "tb/dmu_ring_master.sv", "tb/dmu_tb.sv"]
-plusargs = ["+test=bank_load"]
+plusargs = ["+test=bank_load", "+test=ring_reset_write +period_ns=0.8889", "+test=scan_shift"]
 
 # The bench runs at 1.0 ns by default. The power workload runs at the
 # signed-off period.

@@ -24,6 +24,7 @@ module dmu_remote (
 
   // SETTINGS
   bit check_tx = 0;                        // judge the TX pins
+  bit ignore_tx = 0;                       // TX pins not read, as by a PHY whose link is down
   real delay_min = 40.0;                   // request to response, ns
   real delay_max = 40.0;
   real chip_delay [64];                    // per-chip override when positive
@@ -158,6 +159,10 @@ module dmu_remote (
 
   // TX DECODE
   function automatic void receive_word(input int link, input logic valid, input logic sof, input logic [63:0] data);
+    if (ignore_tx) begin
+      open[link] = 0;
+      return;
+    end
     if (check_tx && ($isunknown(valid) || $isunknown(sof) || (valid && $isunknown(data))))
       fail($sformatf("tx%0d valid, sof or data unknown", link));
     if (valid !== 1'b1) begin

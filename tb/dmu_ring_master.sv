@@ -33,6 +33,7 @@ module dmu_ring_master (
   bit result_taken [int];
   bit dut_taken [int];
   realtime take_time [int];                // command byte seen at ring_out
+  realtime last_byte_at [int];             // edge that drives byte 6; the unit takes it on the next edge
   realtime taken_at [logic [7:0]];         // last burst frame taken, per address
   logic [31:0] result_data [int];
   int next_id = 0;
@@ -147,6 +148,8 @@ module dmu_ring_master (
     if (!driven_valid && !scramble && cycle >= blind_until)
       waiting_idle = 0;
     if (driven_valid && !scramble) begin
+      if (byte_index == 6)
+        last_byte_at[current.id] = $realtime;
       byte_index++;
       if (byte_index == 7)
         gap_left = current.gap;

@@ -187,6 +187,7 @@ module dmu_tb;
   // RESET STATE SEEN BY THE CHECKS
   bit core_held = 0;                       // core reset has had time to act
   bit port_check = 0;
+  bit shift_window = 0;                    // from the start of scan shift to the end of the resets after it
   realtime core_fall = -1.0e9;
   realtime core_release = -1.0e9;
   bit ready_seen = 1;
@@ -369,7 +370,7 @@ module dmu_tb;
   function automatic void observe_tx(input int link, input logic valid, input logic sof, input logic [63:0] data);
     int s;
     bit idle;
-    if (valid !== 1'b1) begin
+    if (valid !== 1'b1 || shift_window) begin
       tx_open[link] = 0;
       return;
     end
@@ -822,6 +823,8 @@ module dmu_tb;
   task automatic check_reset_assert();
     int assert_edge;
     assert_edge = 0;
+    if (shift_window)
+      return;
     for (int edge_count = 1; edge_count <= 9; edge_count++) begin
       @(posedge clk_core);
       if (rst_core_n !== 1'b0)
@@ -847,6 +850,8 @@ module dmu_tb;
     bit ready_found;
     released = $realtime;
     ready_found = 0;
+    if (shift_window)
+      return;
     for (int edge_count = 1; edge_count <= READY_EDGE + 8; edge_count++) begin
       @(posedge clk_core);
       if (rst_core_n !== 1'b1 || core_release != released || scan_mode)
@@ -1141,6 +1146,10 @@ module dmu_tb;
       end while (remote.mem.next(key));
   endtask
 
+  // A run that the simulator ends early, as at the first error of the RTL's own checks when
+  // it is told to stop there, is a failed run.
+  bit finished = 0;
+
   task automatic finish_run();
     model.final_check();
     compare_memory();
@@ -1164,8 +1173,13 @@ module dmu_tb;
       $display("%0d errors", total_errors());
       $display("BENCH FAIL");
     end
+    finished = 1;
     $finish;
   endtask
+
+  final
+    if (!finished)
+      $display("BENCH FAIL");
 
   initial begin : watchdog
     wait (clocks_on);
@@ -3231,6 +3245,263 @@ module dmu_tb;
     close_and_wait();
   endtask
 
+  // RING WRITE ACROSS A CORE RESET
+  // L is the clk_ring edge that takes a WRITE's last byte. The frame returns with TAKEN set in
+  // every step, so a core reset that starts while its handshake is open must not lose the
+  // write, even where the write ran before the reset cleared the register. The handshake
+  // counts as open up to the edge before the first one at which the unit takes another WRITE.
+  // Resets from RING_UNJUDGED_CYCLES after the measured boundary on must leave the reset
+  // value, and the steps in between may give either value.
+  localparam real RING_CYCLE_NS = 20.0;
+  localparam int RING_SWEEP_CYCLES = 14;
+  localparam real RING_WRITE_BOUNDARY_NS = 117.5;   // earliest reset start seen to clear the write
+  localparam int RING_UNJUDGED_CYCLES = 3;
+
+  real ring_step_ns = 5.0;                 // from +ring_step_ns
+
+  // First clk_ring edge after L at which the unit takes another WRITE. The second frame's hop
+  // byte follows the idle gap, and its command byte, on which the unit decides, comes one
+  // edge later.
+  task automatic staging_free_edge(output int free_edge);
+    int first;
+    int second;
+    free_edge = -1;
+    for (int gap = 0; gap <= 10 && free_edge < 0; gap++) begin
+      ring.wait_idle();
+      first = ring.send_frame(8'd0, RING_WRITE, REG_TIMEOUT, 32'(2600 + gap), gap);
+      second = ring.send_frame(8'd0, RING_WRITE, REG_TIMEOUT, 32'(2600 + gap), 1);
+      ring.wait_frame(first);
+      ring.wait_frame(second);
+      if (!ring.frame_taken(first))
+        fail($sformatf("bench: WRITE after an idle ring not taken (gap %0d)", gap));
+      if (ring.frame_taken(second))
+        free_edge = gap + 2;
+      ring.wait_idle();
+      model.write_register(REG_TIMEOUT, 32'(2600 + gap));
+    end
+    if (free_edge < 0)
+      fail("bench: a WRITE 12 clk_ring edges after another was still refused");
+  endtask
+
+  // A reset pin that moves within a tenth of a period of a clk_core edge races the first
+  // synchronizer stage, so such a start is moved to a tenth of a period after the edge.
+  function automatic realtime away_from_core_edge(input realtime moment);
+    real phase;
+    phase = moment / period - 0.5 - $floor(moment / period - 0.5);
+    if (phase < 0.1)
+      return moment + (0.1 - phase) * period;
+    if (phase > 0.9)
+      return moment + (1.1 - phase) * period;
+    return moment;
+  endfunction
+
+  // One step: the WRITE, a minimum core reset starting offset ns after L, the drain, and the
+  // register read back over the ring. The model takes the value read, and began gives the
+  // reset's real start after L.
+  task automatic ring_write_step(input logic [7:0] address, input logic [31:0] written, input real offset,
+                                 output logic [31:0] value, output real began);
+    int id;
+    realtime last_edge;
+    realtime fall;
+    realtime edge_before;
+    ring.wait_idle();
+    id = ring.send_frame(8'd0, RING_WRITE, address, written, 1);
+    while (!ring.last_byte_at.exists(id)) begin
+      @(posedge clk_ring);
+      #1.0;
+    end
+    last_edge = ring.last_byte_at[id] + RING_CYCLE_NS;
+    fall = away_from_core_edge(last_edge + offset);
+    began = fall - last_edge;
+    edge_before = core_edge_after(fall - period);
+    wait_until(edge_before - 0.5 * period);
+    core_reset(CORE_RESET_MIN, fall - edge_before);
+    if (core_fall < fall - 0.001 || core_fall > fall + 0.001)
+      fail($sformatf("bench: core reset started at %.3f ns, planned %.3f ns", core_fall, fall));
+    ring.wait_frame(id);
+    if (!ring.frame_taken(id))
+      fail($sformatf("bench: WRITE of %h to register %h not taken", written, address));
+    wait_drain();
+    ring.read_reg(0, address, value);
+    model.write_register(address, value);
+  endtask
+
+  function automatic string register_text(input logic [7:0] address, input logic [31:0] value);
+    if (address == REG_TIMEOUT)
+      return $sformatf("%0d", value);
+    return $sformatf("0x%0h", value);
+  endfunction
+
+  // The route word is read back and then used by a read in its range, once the entry's limit
+  // is written again after the drain. Its base is 0 after the reset.
+  task automatic ring_write_sweep(input string name, input logic [7:0] address, input logic [31:0] reset_value,
+                                  input int free_edge, input bit use_route);
+    logic [31:0] written;
+    logic [31:0] value;
+    real began;
+    real inside_ns;
+    real cleared_ns;
+    real boundary;
+    real last_written;
+    string verdict;
+    inside_ns = (free_edge - 1) * RING_CYCLE_NS;
+    cleared_ns = RING_WRITE_BOUNDARY_NS + RING_UNJUDGED_CYCLES * RING_CYCLE_NS;
+    boundary = -1.0;
+    last_written = -1.0;
+    for (int step = 0; step * ring_step_ns <= RING_SWEEP_CYCLES * RING_CYCLE_NS + 0.001; step++) begin
+      written = use_route ? route_control(6'(1 + step % 63), 2'b11, 1'b1) : 32'(3000 + step);
+      ring_write_step(address, written, step * ring_step_ns, value, began);
+      if (began < inside_ns) begin
+        verdict = "inside the handshake";
+        if (value !== written)
+          fail($sformatf("%s reads %s after a core reset %.2f ns after the last byte of its WRITE, inside the handshake, written %s",
+                         name, register_text(address, value), began, register_text(address, written)));
+      end else if (began >= cleared_ns) begin
+        verdict = "after the handshake";
+        if (value !== reset_value)
+          fail($sformatf("%s reads %s after a core reset %.2f ns after the last byte of its WRITE, after the handshake, reset value %s",
+                         name, register_text(address, value), began, register_text(address, reset_value)));
+      end else begin
+        verdict = "not judged";
+        if (value !== written && value !== reset_value)
+          fail($sformatf("%s reads %s after a core reset %.2f ns after the last byte of its WRITE, neither %s nor %s",
+                         name, register_text(address, value), began, register_text(address, written),
+                         register_text(address, reset_value)));
+      end
+      $display("ring reset write %s step %0d: reset %.2f ns after L (clk_ring cycle %0d), reads %s, written %s, %s",
+               name, step, began, $rtoi(began / RING_CYCLE_NS), register_text(address, value),
+               register_text(address, written), verdict);
+      if (value === written) begin
+        last_written = began;
+        boundary = -1.0;
+      end else if (boundary < 0.0)
+        boundary = began;
+
+      if (use_route) begin
+        reg_write(address - 8'd2, 32'hFFFF_FFFF);
+        push_read(fresh_address(8'h00));
+        close_and_wait();
+      end
+    end
+    $display("ring reset write %s: last written value at %.2f ns after L, reset value from %.2f ns on", name,
+             last_written, boundary);
+    if (use_route)
+      $display("FIGURE ring_reset_write_boundary_ns_route %.2f", boundary);
+    else
+      $display("FIGURE ring_reset_write_boundary_ns_timeout %.2f", boundary);
+    if (boundary < 0.0)
+      fail($sformatf("%s kept its written value after every reset of the sweep", name));
+  endtask
+
+  task automatic test_ring_reset_write();
+    int free_edge;
+    void'($value$plusargs("ring_step_ns=%f", ring_step_ns));
+    time_limit = 200000.0 + 8000.0 * RING_SWEEP_CYCLES * RING_CYCLE_NS / ring_step_ns;
+    start('{0});
+    staging_free_edge(free_edge);
+    $display("ring reset write: the unit takes a WRITE from clk_ring edge L+%0d, so the handshake is open until L+%0d",
+             free_edge, free_edge - 1);
+    $display("FIGURE ring_staging_free_edge %0d", free_edge);
+    ring_write_sweep("TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET, free_edge, 0);
+    ring_write_sweep("ROUTE_CTRL0", 8'h04, 32'd0, free_edge, 1);
+    restore_routes();
+    traffic(200, 500, 100, 0);
+    close_and_wait();
+  endtask
+
+  // SCAN SHIFT IN TRAFFIC
+  // The outputs are arbitrary from the start of shift to the end of the last reset after it,
+  // so the port checks, the remote's reading of the TX pins and the ring checks are off
+  // exactly then. The RTL's own checks stay on. The RTL has no scan chains, which are
+  // stitched in the layout, so scan_in is not read, and the state after shift is what the
+  // logic makes of scan_clk with every gate open and the resets ignored.
+  localparam int SHIFT_CYCLES = 400;
+  localparam real SCAN_PERIOD = 10.0;
+
+  task automatic scan_shift(input int cycles);
+    shift_window = 1;
+    port_check = 0;
+    ring.check_enable = 0;
+    remote.ignore_tx = 1;
+    remote.link_down[0] = 1;
+    remote.link_down[1] = 1;
+    model.reset_window = 1;
+    requests.delete();
+    presenting = 0;
+    lp_req_valid = 0;
+    scan_mode = 1;
+    scan_en = 1;
+    for (int i = 0; i < cycles; i++) begin
+      scan_in = 8'(random32());
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 0;
+    end
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = 8'd0;
+  endtask
+
+  // The four resets fall within one clk_core period of each other.
+  task automatic resets_after_shift();
+    fork
+      core_reset(CORE_RESET_MIN, 0.3 * period);
+      rx_reset(0, RX_RESET_MIN, 0.3 * period);
+      rx_reset(1, RX_RESET_MIN, 0.3 * period);
+      begin
+        rst_ring_n = 0;
+        #(RING_RESET_MIN * RING_CYCLE_NS);
+        rst_ring_n = 1;
+      end
+    join
+    port_check = 1;
+    remote.clear_decode();
+    remote.ignore_tx = 0;
+    shift_window = 0;
+    repeat (8)
+      @(posedge clk_ring);
+    ring.check_enable = 1;
+  endtask
+
+  task automatic test_scan_shift();
+    int in_flight;
+    start('{0, 3});
+    remote.delay_min = full_rate_delay();
+    remote.delay_max = remote.delay_min;
+    workload_regions();
+
+    // full-rate traffic on both links
+    traffic(3000, 500, 100, 0);
+    wait_accepted(600);
+
+    // Shift starts 2 ns after a clk_ring edge and lasts 200 clk_ring cycles, so that the ring
+    // reset can fall as it ends without racing the ring's reset synchronizer.
+    @(posedge clk_ring);
+    #2.0;
+    in_flight = model.in_flight();
+    $display("scan shift starts at %.1f ns with %0d accesses in flight, last TX words %.1f and %.1f ns before",
+             $realtime, in_flight, $realtime - tx_link_word[0], $realtime - tx_link_word[1]);
+    if (in_flight < 16)
+      fail($sformatf("bench: only %0d accesses in flight when shift starts", in_flight));
+    for (int link = 0; link < 2; link++)
+      if (tx_link_word[link] < $realtime - 40.0 * period)
+        fail($sformatf("bench: no word on link %0d in the 40 clk_core cycles before shift", link));
+
+    scan_shift(SHIFT_CYCLES);
+    resets_after_shift();
+    $display("scan shift and the resets after it end at %.1f ns", $realtime);
+
+    // from the reset state
+    push_read(next_address());
+    restore_routes();
+    traffic(600, 500, 100, 0);
+    close_and_wait();
+    reg_write(REG_TIMEOUT, 32'd2700);
+    reg_check(REG_TIMEOUT, 32'd2700);
+    reg_check(8'h04, model.read_value(8'h04, 0));
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": begin
@@ -3249,6 +3520,8 @@ module dmu_tb;
       "reset_all": test_reset_all();
       "reset_sweep": test_reset_sweep();
       "bank_load": test_bank_load();
+      "ring_reset_write": test_ring_reset_write();
+      "scan_shift": test_scan_shift();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
