@@ -136,8 +136,10 @@ module dmu_config
     end
   end
 
+  // The held access can be a READ taken after the kept write's handshake
+  // closed, while a long core reset kept the core from seeing it close.
   always_ff @(posedge clk_core) begin
-    redo_q <= core_rst & replay_q;
+    redo_q <= core_rst & replay_q & write_q;
   end
 
   // ROUTE TABLE
