@@ -156,7 +156,9 @@ The master keeps these rules:
 * After a ring reset of any unit, the master sends at least one idle byte
   before its next frame.
 * After a core reset of a unit, the master rewrites that unit's routes and
-  TIMEOUT.
+  TIMEOUT. A WRITE taken shortly before the reset may land again after it
+  (*dmu ports and registers*, section *Core reset alone*), and the rewrite
+  replaces it.
 
 Register writes are idempotent, so a write that was taken and then lost
 further round the ring can be repeated without harm.
@@ -576,3 +578,7 @@ The block has 8 chains, from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge, of about 2,330 flops each. In shift,
 ``scan_mode`` and ``scan_en`` are high and every domain runs on scan_clk at
 100 MHz. Shift is the only scan mode that the block is timed in.
+
+Shift leaves every register in any state, so all four resets must follow it,
+with the order that power-up needs (*Resets*): ``rst_core_n`` is released only
+after ``rst_ring_n`` has been low for its minimum time.

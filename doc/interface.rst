@@ -363,7 +363,8 @@ In the functional mode ``scan_mode`` and ``scan_en`` are held low, and
 ``scan_clk`` may run or stop. In the shift mode both are high, all domains are
 clocked by ``scan_clk``, and ``scan_in[i]`` shifts through chain i to
 ``scan_out[i]``. Shift does not keep the unit's state, so a core reset, both
-link resets and a ring reset must follow it.
+link resets and a ring reset must follow it, with ``rst_core_n`` released only
+after ``rst_ring_n`` has been low for its minimum time, as at power-up.
 
 Resets
 ======
@@ -392,6 +393,12 @@ WDATA, on a TX link. After the release the drain window keeps
 ``lp_req_ready`` low and drops every received flit, so an answer to an access
 from before the reset cannot match a new tag. All routes are invalid after the
 reset, and they can be written again over the ring during the drain window.
+
+A ring WRITE whose handshake is still open when the reset starts lands after
+the reset, possibly for a second time. Counting from the clk_ring edge that
+takes the frame's last byte, this holds for every ``rst_core_n`` fall up to
+117 ns after it, and a fall 160 ns or more after it leaves the register at its
+reset value (*dmu specification*, section *Core reset*).
 
 The first access after a core reset is accepted at the first clk_half edge
 with ``lp_req_ready`` high. It takes tag 0 with generation 0 and must carry

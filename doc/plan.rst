@@ -738,6 +738,22 @@ before the ring stage sees it, and any handshake open when the reset starts,
 complete after the reset ends, so the write lands after the reset, possibly for
 a second time.
 
+The ring stage holds ``stage_open`` from its request until one clk_ring edge
+after it sees the acknowledge low. The clk_core side keeps each write that it
+has run for replay until it sees ``stage_open`` low outside reset, and in the
+first clk_core cycle after a core reset it runs a kept write again from the
+held access, also where the ring closed the handshake during the reset. A held
+READ is never run as a write, so a READ never changes a register.
+
+Let L be the clk_ring edge that takes the last byte of a WRITE that the unit
+has taken. A single core reset whose ``rst_core_n`` falls no later than 117 ns
+after L lands the write after the reset, possibly for a second time. One whose
+``rst_core_n`` falls 160 ns or more after L leaves the register at its reset
+value. Between the two either can happen, depending on the synchronizers and
+the clock phases. With every synchronizer resolving late the write still lands
+for a fall up to 159 ns after L. A ring reset that the clk_core side sees
+before the core reset ends drops the kept write (section *Ring reset*).
+
 Link reset
 ----------
 
@@ -772,7 +788,11 @@ reset. A request that is unknown or left over at power-up therefore writes
 nothing. In the first two clk_ring edges of power-up, before the ring's reset
 synchronizer has filled, a random ring state could still arm it, so the
 integration notes ask for ``rst_core_n`` to be held until ``rst_ring_n`` has
-been low for its minimum time.
+been low for its minimum time. A write kept for replay (section *Core reset*)
+is dropped while the clk_core side sees the ring stage in reset, so the same
+order also keeps a kept write in a random state from running. Scan shift
+leaves every register in any state, so the resets after it keep this order
+too.
 
 Throughput
 ==========
