@@ -23,7 +23,12 @@ ECO plan before the release run of the ECO. M1 to M7 come from a read of
 release 5.0's RTL change, its OST bank budget and its floorplan plan from a
 clean start. The read came after one floorplan trial had been routed for a
 slack check (run r38, trial E) and before the release layout. N1 to N3 were
-found while release 5.0 was signed off on its built layout. Each serious
+found while release 5.0 was signed off on its built layout. N4 and N5 are
+faults of release 5.0's RTL found after its sign-off and mended in release
+5.1. N6 and N7 come from a read of release 5.1's RTL change from a clean
+start, after one layout of the change had been built for a sign-off trial and
+before the release layout. N8 was found while the full-rate limit was counted
+again in clk_core cycles. Each serious
 finding is covered by a testbench run, a model check or a proof.
 Bench runs are named by their ``test=`` plusarg, and ``make model`` runs the
 message model and the pipeline model.
@@ -818,3 +823,63 @@ message model and the pipeline model.
        in CI and with the full memories in ``make formal-ost-full``.
      - ``make formal`` and ``make formal-cases`` (a wrapper gate that opens
        on reads alone, and word B enabled on allocate alone).
+   * - N4
+     - A ring WRITE to TIMEOUT of 3009 whose last byte arrives at clk_ring
+       edge L, with ``rst_core_n`` falling 1 to 3 clk_ring cycles after L
+       for the minimum core reset, reads 2048 after the drain window at
+       1.125 GHz, although the frame returned with TAKEN set. The register
+       file ran the write before the ring closed the handshake, the reset
+       cleared it, and the ring closed the handshake on an acknowledge seen
+       before the reset or during it. Route words are lost the same way.
+     - serious
+     - Release 5.1: the ring stage drives ``stage_open`` until one edge
+       after it sees the acknowledge low, and the clk_core side keeps a
+       write that it has run until it sees that flag low outside reset and
+       runs it again in the first cycle after a core reset.
+     - ``ring_reset_write`` (``make check-ring-reset-write``), which fails
+       on release 5.0's RTL and on the bad input without the replay.
+   * - N5
+     - Scan shift entered with accesses in flight stops the simulation in
+       its first scan_clk cycles on "dmu_sb_bank: address held in two
+       entries". The units' checks armed on the first reset and judged the
+       state that shift may lose, with the reset synchronizers held inactive
+       and every clock gate open.
+     - moderate
+     - Release 5.1: every check is off in a cycle with ``test_enable`` high
+       and stays off until the reset of its domain that follows shift.
+     - ``scan_shift`` (``make check-scan-shift``), and its bad input that
+       arms the scoreboard banks' checks in shift.
+   * - N6
+     - After a WRITE, a core reset of about 130 clk_core cycles or more
+       falling 98 to 118 ns after the WRITE's last byte kept the clk_core
+       side from seeing the handshake close, so the kept write stayed while
+       the ring took a READ of ROUTE_CTRL[5] with data bytes 0x00003F07. A
+       second, minimum core reset during the READ's handshake replayed the
+       held READ as a write, and route 5 became valid.
+     - moderate
+     - The replay runs only where the held access is a WRITE.
+     - The READ case of ``ring_reset_write`` and its bad input.
+   * - N7
+     - Resets after scan shift released with ``rst_core_n`` first and
+       ``rst_ring_n`` later let a random ring request, or a random kept
+       write, write a register (TIMEOUT of 418239 in one of 40 random
+       starts of a unit bench). The documents gave the power-up order but
+       none after shift.
+     - remark
+     - The specification, the port description and the integration notes
+       give the power-up order after shift too.
+     - None in the bench, whose RTL has no chains to load a random state.
+   * - N8
+     - Chains of three or more adjacent accesses to one address stay below
+       full rate at any round trip (896 to 923 permille for chains of 3 and
+       716 to 760 for chains of 4 in short runs at 1.125 GHz), although no
+       scoreboard bank is over ``SB_ENTRIES``. The successor's send arbiter
+       starts a send at most every third clk_core cycle. Release 4.1 shows
+       the same, a little higher with four OST banks.
+     - moderate
+     - Not changed in release 5.1. The specification's *Throughput* and
+       *Round trip at full rate* state the bound 2k / (3(k - 1)) and its
+       cause.
+     - None in the bench. The figures come from study runs outside the
+       bench, described in run record r44.
+
