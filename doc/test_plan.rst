@@ -803,11 +803,15 @@ Release 5.1
 
 Release 5.1 changes the RTL in two places. A ring write whose handshake is
 open when a core reset starts is written again after the reset (*dmu
-specification*, section *Core reset*), and the units' own checks are off in
-scan shift until the reset of their domain that follows it (*dmu ports and
-registers*, section *Scan*). Two new runs cover the changes. Sign-off's bench
-check already holds twelve runs, so both run from make, like ``bank_load``,
-in CI and in ``make signoff`` (``scripts/reset_runs.mk``).
+specification*, section *Core reset*), and only a held WRITE is written
+again, never a held READ. The units' own checks are off in scan shift until
+the reset of their domain that follows it (*dmu ports and registers*, section
+*Scan*). Two new runs cover the changes. Sign-off's bench check already
+holds twelve runs, so both run from make, like ``bank_load``, in CI and in
+``make signoff`` (``scripts/reset_runs.mk``). ``scan_shift`` is also one of
+sign-off's extra bench runs, which count for coverage and mutants.
+``ring_reset_write`` takes about 30 s in Verilator, more than sign-off's
+bench allows for all runs together, so it is not.
 
 Ring write across a core reset
 ------------------------------
@@ -816,7 +820,7 @@ Ring write across a core reset
 edge that takes the last byte of a WRITE frame, which the ring master reports.
 The run first sends pairs of WRITEs with 0 to 10 idle bytes between them and
 finds the first edge after L at which the unit takes the second one. On the
-RTL this is L+6, so the handshake counts as open up to L+5.
+RTL this is L+6, and the READ case below puts its READ there.
 
 Each step then writes TIMEOUT with a value of its own, starts a minimum core
 reset (16 clk_core cycles) at its offset after L, waits for the drain window
@@ -829,18 +833,25 @@ written again (its base is 0 after the reset), and a read to its range must
 complete, or fail with NO_ROUTE where the word was lost, as the model
 predicts from the value read.
 
-======================  ================================================
-Reset start after L     Required
-======================  ================================================
-before L+5 (100 ns)     the written value
-100 ns to 177.5 ns      either value, printed but not judged
-177.5 ns and later      the reset value (2048, or 0 for the route word)
-======================  ================================================
+The limits are the specification's (section *Core reset*). A reset that
+falls no later than 117 ns after L lands the write, and one that falls
+160 ns or more after L leaves the reset value. The bench judges the real fall
+time, after any move away from a clk_core edge.
 
-The last limit is the boundary measured below plus 3 clk_ring cycles. Each
-step prints its offset, the value read and the verdict, and the run prints
-``FIGURE ring_staging_free_edge`` and the boundary of each sweep
-(``FIGURE ring_reset_write_boundary_ns_timeout`` and ``..._route``).
+=========================  ================================================
+Reset start after L        Required
+=========================  ================================================
+up to 117 ns               the written value
+over 117 ns, under 160 ns  either value, printed but not judged
+160 ns and later           the reset value (2048, or 0 for the route word)
+=========================  ================================================
+
+On the 5 ns grid the written value is required from 0 to 115 ns (24 steps),
+the 8 steps from 120 to 155 ns are not judged, and the reset value is
+required from 160 to 280 ns (25 steps), in each sweep. Each step prints its
+offset, the value read and the verdict, and the run prints ``FIGURE
+ring_staging_free_edge`` and the measured boundary of each sweep (``FIGURE
+ring_reset_write_boundary_ns_timeout`` and ``..._route``).
 
 We measured the boundary on both registers with ``+ring_step_ns=0.25``:
 
@@ -855,9 +866,54 @@ At 0.8889 ns the two overlap, because the outcome depends on the clk_core
 phase. A reset that starts more than 3 clk_core cycles before L+6 is
 followed by the write, and one that starts at L+6 or later leaves the reset
 value. In 5 ns steps the last written value comes at 115 ns and the reset
-value from 120 ns, at both periods. Note that the resets from L+5 to about
-117 ns start after the last edge at which the unit refuses another WRITE,
-and the write still lands after them.
+value from 120 ns, at both periods. Both measured boundaries lie inside the
+specification's window from 117 to 160 ns.
+
+READ across two core resets
+---------------------------
+
+A READ changes no register, whatever its data bytes hold (*dmu ports and
+registers*, section *Registers*). The same run checks this where a long core
+reset keeps the core from seeing a WRITE's handshake close. Each step sends a
+WRITE of 0x1234 to ROUTE_BASE_LO of entry 0 and then a READ of ROUTE_CTRL of
+entry 5 (0x2C) with data bytes 0x00003F07, its command byte at L+6. A core
+reset R1 of 300 clk_core cycles falls 98 to 118 ns after L, early enough that
+the unit takes the READ after R1 has fallen. The case needs about 130 cycles
+of R1. A minimum core reset R2 then falls while the READ's handshake is open.
+
+R1 and R2 move together, R1 in 4 ns steps and R2 in 18 ns steps, because
+each step reads 88 registers back over the ring, two frames each:
+
+====  =================  ======================  ================================
+Step  R1 fall after L    R2 fall after R1 rises  READ
+====  =================  ======================  ================================
+0     98 ns              10.67 ns                ROUTE_CTRL of entry 5, 0x3F07
+1     102 ns             28.83 ns                ROUTE_CTRL of entry 5, 0x3F07
+2     106 ns             46.67 ns                ROUTE_CTRL of entry 5, 0x3F07
+3     110 ns             64.67 ns                ROUTE_CTRL of entry 5, 0x3F07
+4     114 ns             82.67 ns                ROUTE_CTRL of entry 5, 0x3F07
+5     118 ns             100.67 ns               ROUTE_CTRL of entry 5, 0x3F07
+6     108 ns             55.67 ns                TIMEOUT, data bytes 0
+====  =================  ======================  ================================
+
+R2 starts 12 clk_core cycles after R1 rises (10.67 ns), when the core logic
+has left R1 (section *Core reset*), and its last step is 90 ns later, before
+the READ's handshake has closed. An earlier R2 joins R1 in the core, and the
+WRITE then lands after both as after a single reset, so ROUTE_BASE_LO of
+entry 0 reads 0x1234 (seen for R2 at 0 and 5 ns).
+
+After R2 and its drain window every register must read its reset value. The
+step reads every route word, TIMEOUT, the counters and REVISION. Each step
+prints one line with R1, R2 and the count of registers away from their reset
+values, and the run prints ``ring replay of read: 7 steps, 0 with a register
+away from its reset value``. All 7 steps pass on release 5.1's RTL, at
+0.8889 ns and at 1.0 ns.
+
+Before the mend (commit c7b7681), 6 of the 7 steps fail. ROUTE_CTRL of entry 5
+reads 0x3f07 (route 5 valid, links 3, chip 63) in steps 0 to 4, and TIMEOUT
+reads 0 instead of 2048 in step 6. Step 5 passes there, because at R1 118 ns
+the outcome depends on the clk_core phase. On a finer grid of 5 R1 by 3 R2
+values (10.67, 55.67 and 100.67 ns), 13 of 15 ROUTE_CTRL steps failed.
 
 Scan shift in traffic
 ---------------------
@@ -898,8 +954,8 @@ check-scan``.
 Bad inputs and release 5.0
 --------------------------
 
-Both cases are patches in ``tests/cases/bench/`` applied to a copy of the RTL,
-and both targets require ``BENCH FAIL`` as the last line. The scan case runs
+The cases are patches in ``tests/cases/bench/`` applied to a copy of the RTL,
+and every target requires ``BENCH FAIL`` as the last line. The scan case runs
 the simulator with its stop at the first error (``BENCH_SIM_FIRST_ERROR``),
 and the bench's final block prints ``BENCH FAIL`` for a run that ends before
 the bench's own end.
@@ -908,10 +964,21 @@ the bench's own end.
 Case                                       Make target                        Change and failure
 =========================================  =================================  ==================================================
 ``ring_write_replay_removed.patch``        ``check-ring-reset-write-case``    The write strobe loses its replay term. Every step
-                                                                              from 40 to 95 ns fails in both sweeps, 24 errors
+                                                                              from 40 to 115 ns fails in both sweeps, 32 errors
                                                                               and no other, such as ``TIMEOUT reads 2048 after
                                                                               a core reset 40.00 ns after the last byte of its
-                                                                              WRITE, inside the handshake, written 3008``
+                                                                              WRITE, which must land, written 3008``. The bench
+                                                                              prints the first 30
+``ring_replay_of_read.patch``              ``check-ring-replay-read-case``    The replay no longer needs the held access to be
+                                                                              a WRITE, as in commit c7b7681. The 6 READ steps
+                                                                              above fail, 6 errors and no other, among them
+                                                                              ``ROUTE_CTRL5 reads 0x3f07 after a READ of
+                                                                              ROUTE_CTRL5 and two core resets, R1 98.00 ns
+                                                                              after L and R2 10.67 ns after R1 ends, reset
+                                                                              value 0x0`` and ``TIMEOUT reads 0 after a READ
+                                                                              of TIMEOUT and two core resets, R1 108.00 ns
+                                                                              after L and R2 55.67 ns after R1 ends, reset
+                                                                              value 2048``
 ``sb_bank_checks_armed_in_shift.patch``    ``check-scan-shift-case``          The scoreboard banks' checks are armed in shift
                                                                               as in release 5.0. The run stops on
                                                                               ``dmu_sb_bank: address held in two entries`` at
@@ -924,25 +991,33 @@ We ran both runs once on release 5.0's RTL (commit d979d48):
 Run                     Release 5.0
 ======================  ====================================================================
 ``ring_reset_write``    ``BENCH FAIL``. The written value stays for resets up to 35 ns after
-                        L and is lost from 40 ns on, so the 12 judged steps from 40 to
-                        95 ns fail in each sweep
+                        L and is lost from 40 ns on, so the 16 judged steps from 40 to
+                        115 ns fail in each sweep. Every READ step fails only on
+                        REVISION, which reads 0x50 there (39 errors)
 ``scan_shift``          exit 1 with ``BENCH PASS`` as the last line. The bench's own checks
                         pass, and the RTL's checks report ``dmu_sb_bank: address held in two
                         entries`` 3224 times from the second scan_clk edge of shift, and
                         ``dmu_successor: release of tag N finds no successor`` twice
 ======================  ====================================================================
 
-Both runs pass on release 5.1's RTL, in the four-state simulator (1.9 s and
-0.8 s) and in a Verilator build of the bench (11.6 s and 0.5 s). They were
-also run at 1.0 ns and with seeds 1 to 8 (``scan_shift``) and 1 to 3
-(``ring_reset_write``), and passed.
+Both runs pass on release 5.1's RTL, in the four-state simulator (3.0 s and
+1.0 s through make) and in a Verilator build of the bench (29.0 s and 0.6 s).
+The READ case takes ``ring_reset_write`` from 324 to 588 us of simulated
+time. Without it the runs were also run at 1.0 ns and with seeds 1 to 8
+(``scan_shift``) and 1 to 3 (``ring_reset_write``), and passed. With it,
+``ring_reset_write`` passed at 1.0 ns and with seeds 2 and 3.
 
 Known weaknesses of the two runs:
 
-* The boundary that the sweep holds to (117.5 ns) is measured on this RTL,
-  since the specification does not give it yet.
-* The handshake close is placed from the ports, to within one clk_ring edge,
-  so the resets from L+5 to L+6 are not judged as inside the handshake.
+* The window in which either value may be read comes from the specification
+  and is wide (117 to 160 ns), so the 8 steps from 120 to 155 ns in each sweep
+  are printed and not judged. With ``+ring_step_ns=0.25`` the steps above
+  117 ns and below 160 ns are the unjudged ones.
+* The RTL's synchronizers never resolve late in simulation. Where they do,
+  the READ case's window for R1 moves to 116 to 158 ns after L, which the run
+  does not reach.
+* The READ case moves R1 and R2 together in 7 steps to keep the run short,
+  so it does not meet every R1 with every R2.
 * After shift the resets are at their minimum lengths, so ``rst_core_n`` rises
   before ``rst_ring_n`` has been low for its minimum time, which the
   integration notes ask for at power-up. Shift loads no chain data into the

@@ -47,14 +47,15 @@ figure = "power_mw"
 max = 125
 
 # RUNS BEYOND TWELVE
-# The bench check takes at most twelve runs. The bank-load, ring reset write
-# and scan shift runs are the others. They run here for coverage and mutants,
-# and make runs them whole, in CI and in make signoff.
+# The bench check takes at most twelve runs. The bank-load and scan shift
+# runs also run here for coverage and mutants. The ring reset write run takes
+# about 30 s in Verilator, more than the bench's time for all runs together,
+# so make alone runs it. Make runs all three whole, in CI and in make signoff.
 
 [[extra_bench]]
 top = "dmu_tb"
 files = ["tb/dmu_tb_pkg.sv", "tb/dmu_ref_model.sv", "tb/dmu_remote.sv", "tb/dmu_ring_master.sv", "tb/dmu_tb.sv"]
-plusargs = ["+test=bank_load", "+test=ring_reset_write +period_ns=0.8889", "+test=scan_shift"]
+plusargs = ["+test=bank_load", "+test=scan_shift"]
 
 # The bench runs at 1.0 ns by default. The power workload runs at the
 # signed-off period.

@@ -3247,15 +3247,14 @@ module dmu_tb;
 
   // RING WRITE ACROSS A CORE RESET
   // L is the clk_ring edge that takes a WRITE's last byte. The frame returns with TAKEN set in
-  // every step, so a core reset that starts while its handshake is open must not lose the
-  // write, even where the write ran before the reset cleared the register. The handshake
-  // counts as open up to the edge before the first one at which the unit takes another WRITE.
-  // Resets from RING_UNJUDGED_CYCLES after the measured boundary on must leave the reset
-  // value, and the steps in between may give either value.
+  // every step. A core reset that falls no later than RING_WRITE_LANDS_NS after L must leave the
+  // written value, even where the write ran before the reset cleared the register, and one
+  // that falls RING_WRITE_CLEARED_NS or more after L must leave the reset value. Between the two
+  // either value may be read.
   localparam real RING_CYCLE_NS = 20.0;
   localparam int RING_SWEEP_CYCLES = 14;
-  localparam real RING_WRITE_BOUNDARY_NS = 117.5;   // earliest reset start seen to clear the write
-  localparam int RING_UNJUDGED_CYCLES = 3;
+  localparam real RING_WRITE_LANDS_NS = 117.0;
+  localparam real RING_WRITE_CLEARED_NS = 160.0;
 
   real ring_step_ns = 5.0;                 // from +ring_step_ns
 
@@ -3335,31 +3334,27 @@ module dmu_tb;
   // The route word is read back and then used by a read in its range, once the entry's limit
   // is written again after the drain. Its base is 0 after the reset.
   task automatic ring_write_sweep(input string name, input logic [7:0] address, input logic [31:0] reset_value,
-                                  input int free_edge, input bit use_route);
+                                  input bit use_route);
     logic [31:0] written;
     logic [31:0] value;
     real began;
-    real inside_ns;
-    real cleared_ns;
     real boundary;
     real last_written;
     string verdict;
-    inside_ns = (free_edge - 1) * RING_CYCLE_NS;
-    cleared_ns = RING_WRITE_BOUNDARY_NS + RING_UNJUDGED_CYCLES * RING_CYCLE_NS;
     boundary = -1.0;
     last_written = -1.0;
     for (int step = 0; step * ring_step_ns <= RING_SWEEP_CYCLES * RING_CYCLE_NS + 0.001; step++) begin
       written = use_route ? route_control(6'(1 + step % 63), 2'b11, 1'b1) : 32'(3000 + step);
       ring_write_step(address, written, step * ring_step_ns, value, began);
-      if (began < inside_ns) begin
-        verdict = "inside the handshake";
+      if (began <= RING_WRITE_LANDS_NS) begin
+        verdict = "written value required";
         if (value !== written)
-          fail($sformatf("%s reads %s after a core reset %.2f ns after the last byte of its WRITE, inside the handshake, written %s",
+          fail($sformatf("%s reads %s after a core reset %.2f ns after the last byte of its WRITE, which must land, written %s",
                          name, register_text(address, value), began, register_text(address, written)));
-      end else if (began >= cleared_ns) begin
-        verdict = "after the handshake";
+      end else if (began >= RING_WRITE_CLEARED_NS) begin
+        verdict = "reset value required";
         if (value !== reset_value)
-          fail($sformatf("%s reads %s after a core reset %.2f ns after the last byte of its WRITE, after the handshake, reset value %s",
+          fail($sformatf("%s reads %s after a core reset %.2f ns after the last byte of its WRITE, which must be cleared, reset value %s",
                          name, register_text(address, value), began, register_text(address, reset_value)));
       end else begin
         verdict = "not judged";
@@ -3393,17 +3388,149 @@ module dmu_tb;
       fail($sformatf("%s kept its written value after every reset of the sweep", name));
   endtask
 
+  // READ AFTER A KEPT WRITE, ACROSS TWO CORE RESETS
+  // A long core reset R1 falls 98 to 118 ns after L of a WRITE to ROUTE_BASE_LO0, and the unit
+  // takes a READ whose command byte comes in the first slot after its staging register frees.
+  // A minimum core reset R2 then falls while the READ's handshake is open. A READ changes no
+  // register, whatever its data bytes hold, so after R2 and its drain window every register
+  // must read its reset value. R1 is held for 300 clk_core cycles, and the case needs about 130.
+  // Each of the 88 registers takes two frames to read back, so R1 and R2 move together to keep
+  // the run short.
+  localparam int READ_R1_CYCLES = 300;
+  localparam int READ_STEPS = 6;
+  localparam real READ_R1_FIRST_NS = 98.0;
+  localparam real READ_R1_STEP_NS = 4.0;
+
+  // R2 falls no earlier than 12 clk_core cycles after R1 ends, when the core logic has left R1.
+  // An earlier R2 joins R1 in the core, and the WRITE then lands after both, as after one reset.
+  localparam int READ_R2_FIRST_CYCLES = 12;
+  localparam real READ_R2_STEP_NS = 18.0;
+
+  function automatic string register_name(input logic [7:0] address);
+    string words [5] = '{"ROUTE_BASE_LO", "ROUTE_BASE_HI", "ROUTE_LIMIT_LO", "ROUTE_LIMIT_HI", "ROUTE_CTRL"};
+    case (address)
+      REG_TIMEOUT: return "TIMEOUT";
+      REG_CYCLE: return "CYCLE";
+      REG_STAT_CRC_ERR: return "STAT_CRC_ERR";
+      REG_STAT_DROP: return "STAT_DROP";
+      REG_STAT_RESEND: return "STAT_RESEND";
+      REG_STAT_OVERFLOW: return "STAT_OVERFLOW";
+      REG_STAT_CLOSE_DROP: return "STAT_CLOSE_DROP";
+      REG_REVISION: return "REVISION";
+      default: return $sformatf("%s%0d", words[address[2:0]], address[6:3]);
+    endcase
+  endfunction
+
+  // Route words, TIMEOUT, the counters and REVISION.
+  function automatic void register_list(ref logic [7:0] addresses[$]);
+    addresses.delete();
+    for (int entry = 0; entry < 16; entry++)
+      for (int word = 0; word < 5; word++)
+        addresses.push_back(8'(8 * entry + word));
+    for (int address = int'(REG_TIMEOUT); address <= int'(REG_STAT_CLOSE_DROP); address++)
+      addresses.push_back(8'(address));
+    addresses.push_back(REG_REVISION);
+  endfunction
+
+  task automatic read_replay_step(input logic [7:0] address, input logic [31:0] data_bytes, input int free_edge,
+                                  input real first_offset, input real second_offset, output real first_began,
+                                  output real second_began, output int wrong);
+    logic [7:0] addresses[$];
+    logic [31:0] value;
+    int write_id;
+    int read_id;
+    realtime last_edge;
+    realtime fall;
+    realtime edge_before;
+    ring.wait_idle();
+    write_id = ring.send_frame(8'd0, RING_WRITE, 8'h00, 32'h0000_1234, free_edge - 2);
+    read_id = ring.send_frame(8'd0, RING_READ, address, data_bytes, 1);
+    while (!ring.last_byte_at.exists(write_id)) begin
+      @(posedge clk_ring);
+      #1.0;
+    end
+    last_edge = ring.last_byte_at[write_id] + RING_CYCLE_NS;
+
+    // R1
+    fall = away_from_core_edge(last_edge + first_offset);
+    first_began = fall - last_edge;
+    edge_before = core_edge_after(fall - period);
+    wait_until(edge_before - 0.5 * period);
+    core_reset(READ_R1_CYCLES, fall - edge_before);
+
+    // R2
+    fall = away_from_core_edge(core_release + second_offset);
+    second_began = fall - core_release;
+    edge_before = core_edge_after(fall - period);
+    wait_until(edge_before - 0.5 * period);
+    core_reset(CORE_RESET_MIN, fall - edge_before);
+
+    ring.wait_frame(write_id);
+    ring.wait_frame(read_id);
+    if (!ring.frame_taken(write_id))
+      fail("bench: WRITE before the READ not taken");
+    if (!ring.frame_taken(read_id))
+      fail($sformatf("bench: READ in clk_ring slot L+%0d not taken with R1 %.2f ns after L", free_edge,
+                     first_began));
+    wait_drain();
+    register_list(addresses);
+    wrong = 0;
+    foreach (addresses[i]) begin
+      ring.read_reg(0, addresses[i], value);
+      if (value !== model.read_value(addresses[i], 0)) begin
+        wrong++;
+        fail($sformatf("%s reads %s after a READ of %s and two core resets, R1 %.2f ns after L and R2 %.2f ns after R1 ends, reset value %s",
+                       register_name(addresses[i]), register_text(addresses[i], value), register_name(address),
+                       first_began, second_began, register_text(addresses[i], model.read_value(addresses[i], 0))));
+        model.write_register(addresses[i], value);
+      end
+    end
+  endtask
+
+  function automatic void read_replay_line(input logic [7:0] address, input int step, input real first_began,
+                                           input real second_began, input int wrong);
+    logic [7:0] addresses[$];
+    register_list(addresses);
+    $display("ring replay of read %s step %0d: R1 %.2f ns after L, R2 %.2f ns after R1 ends, %0s",
+             register_name(address), step, first_began, second_began,
+             wrong == 0 ? "every register at its reset value" : $sformatf("%0d of %0d registers wrong", wrong, addresses.size()));
+  endfunction
+
+  // The last step reads TIMEOUT with data bytes of 0.
+  task automatic read_replay_sweep(input int free_edge);
+    real first_began;
+    real second_began;
+    real second_first;
+    int wrong;
+    int failed_steps;
+    int step;
+    failed_steps = 0;
+    second_first = READ_R2_FIRST_CYCLES * period;
+    for (step = 0; step < READ_STEPS; step++) begin
+      read_replay_step(8'h2C, 32'h0000_3F07, free_edge, READ_R1_FIRST_NS + step * READ_R1_STEP_NS,
+                       second_first + step * READ_R2_STEP_NS, first_began, second_began, wrong);
+      read_replay_line(8'h2C, step, first_began, second_began, wrong);
+      failed_steps += wrong > 0;
+    end
+    read_replay_step(REG_TIMEOUT, 32'd0, free_edge, READ_R1_FIRST_NS + 10.0, second_first + 45.0, first_began,
+                     second_began, wrong);
+    read_replay_line(REG_TIMEOUT, step, first_began, second_began, wrong);
+    failed_steps += wrong > 0;
+    $display("ring replay of read: %0d steps, %0d with a register away from its reset value", step + 1, failed_steps);
+  endtask
+
   task automatic test_ring_reset_write();
     int free_edge;
     void'($value$plusargs("ring_step_ns=%f", ring_step_ns));
-    time_limit = 200000.0 + 8000.0 * RING_SWEEP_CYCLES * RING_CYCLE_NS / ring_step_ns;
+    time_limit = 500000.0 + 8000.0 * RING_SWEEP_CYCLES * RING_CYCLE_NS / ring_step_ns;
     start('{0});
     staging_free_edge(free_edge);
     $display("ring reset write: the unit takes a WRITE from clk_ring edge L+%0d, so the handshake is open until L+%0d",
              free_edge, free_edge - 1);
     $display("FIGURE ring_staging_free_edge %0d", free_edge);
-    ring_write_sweep("TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET, free_edge, 0);
-    ring_write_sweep("ROUTE_CTRL0", 8'h04, 32'd0, free_edge, 1);
+    ring_write_sweep("TIMEOUT", REG_TIMEOUT, TIMEOUT_RESET, 0);
+    ring_write_sweep("ROUTE_CTRL0", 8'h04, 32'd0, 1);
+    read_replay_sweep(free_edge);
     restore_routes();
     traffic(200, 500, 100, 0);
     close_and_wait();
