@@ -54,3 +54,5 @@ r40_release_5_0,"release sign-off of release 5.0 from a clean clone of 2e15dca (
 r41_power_ir_5_0,"sign-off --only power,ir,goals on release 5.0's layout with the corrected locked limits (power 6 of 6, 65.39 mW; ir 2 of 2, 8.70 and 8.41 mV; goals need a whole run)",,,,,,,r41_signoff_5_0.rst
 r42_record_power_5_0,"sign-off --only power,ir --record on release 5.0's layout (power_mw 65.3912 added to signoff.csv)",,,,,,,r41_signoff_5_0.rst
 r43_release_5_0_signoff,"release sign-off of release 5.0 from a clean clone of 0e9b338 (SIGNOFF PASS, 31 passed, pending empty; same DEF as r39); own checks, bank load with its rate check, correlation, Liberty at SS/TT/FF passed",+28.7 (sign-off),0 (sign-off),+13.9 (sign-off shift FF),,0,12979.0,r41_signoff_5_0.rst
+r44_release_5_1_trial,"whole sign-off of the first release 5.1 layout (commit 7f2b82f, before the READ replay mend); every check reached passed but coverage (the bench's REVISION constant still 0x50); stopped",not read,not read,,,0,,r44_release_5_1.rst
+r45_release_5_1_record,"whole sign-off of release 5.1 with --record, layout of commit 1943d1f (SIGNOFF PASS, 30 passed); own checks, ring reset write, scan shift, bank load, correlation, Liberty at SS/TT/FF passed",+78.9 (sign-off),0 (sign-off),+16.1 (sign-off func and shift FF),,0,12973.7,r44_release_5_1.rst
