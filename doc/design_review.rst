@@ -807,8 +807,9 @@ message model and the pipeline model.
        them, and the ring's and clk_half's muxes moved away. The other 3.3 ps
        are a memory gate behind a BUFx4f with 9 loads.
      - remark
-     - Not changed in release 5.0, whose layout is signed off as built. The
-       next layout should place the five root muxes before the scan clock
+     - Not changed in release 5.0, whose layout is signed off as built, nor
+       in release 5.1, whose new layout gives 332.2 ps to clk_core and
+       335.1 ps to clk_rx1 on the same scripts. A later layout should place the five root muxes before the scan clock
        stage, near the scan_clk pin, or give the clk_core mux its own
        source buffer, and feed the memory gates from buffers with fewer loads.
      - ``make check-clocks`` (6.3 ps of margin) and ``make clock-paths``
