@@ -47,6 +47,15 @@ timing models, the constraints and the power and IR figures are release
 5.0's own. Release 5.0 is signed off by its release run r43, and releases
 4.1 and 4.0 stay buildable from their own commits.
 
+Release 5.1 is release 5.0 with two RTL mends on a new layout with release
+5.0's floorplan, inside the same outline with the same ports, pin shapes,
+pin order and abstract. A ring WRITE whose handshake is open when a core
+reset starts lands after the reset (*dmu ports and registers*, section *Core
+reset alone*), and the RTL's simulation checks are off in scan shift.
+REVISION reads 0x51. Nothing else changes at the ports. The timing models,
+the constraints and the power and IR figures are release 5.1's own, and
+release 5.0 stays buildable from its own commit.
+
 Masks of release 4.1
 --------------------
 
