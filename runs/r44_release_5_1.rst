@@ -112,6 +112,18 @@ The worst setup path at SS is now link 1's TX CRC, from ``read_pointer`` to
 control survivor is mutant 93, the ROB's tie order between links
 (``prefer_link`` stuck at 0), the case argued equivalent in the test plan.
 
+r46 is the release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh
+clone of commit ``806ff73`` with an empty build folder, an empty HOME and
+the locked limits beside it (96 minutes). It built the same DEF as r45
+(sha256 ``f1b7e07b...``) and printed::
+
+    SIGNOFF PASS dmu: 31 passed; not applicable: antenna, levels, faults; record 26 of 26
+
+The own checks, the bank-load, ring reset write and scan shift runs with
+their bad inputs, the abstract order, the slack correlation and the Liberty
+check at SS, TT and FF passed after it, and make ended without error. Its
+figures are r45's.
+
 Studies outside the bench
 -------------------------
 

@@ -56,3 +56,4 @@ r42_record_power_5_0,"sign-off --only power,ir --record on release 5.0's layout 
 r43_release_5_0_signoff,"release sign-off of release 5.0 from a clean clone of 0e9b338 (SIGNOFF PASS, 31 passed, pending empty; same DEF as r39); own checks, bank load with its rate check, correlation, Liberty at SS/TT/FF passed",+28.7 (sign-off),0 (sign-off),+13.9 (sign-off shift FF),,0,12979.0,r41_signoff_5_0.rst
 r44_release_5_1_trial,"whole sign-off of the first release 5.1 layout (commit 7f2b82f, before the READ replay mend); every check reached passed but coverage (the bench's REVISION constant still 0x50); stopped",not read,not read,,,0,,r44_release_5_1.rst
 r45_release_5_1_record,"whole sign-off of release 5.1 with --record, layout of commit 1943d1f (SIGNOFF PASS, 30 passed); own checks, ring reset write, scan shift, bank load, correlation, Liberty at SS/TT/FF passed",+78.9 (sign-off),0 (sign-off),+16.1 (sign-off func and shift FF),,0,12973.7,r44_release_5_1.rst
+r46_release_5_1,"release sign-off of release 5.1 from a clean clone of 806ff73 (SIGNOFF PASS, 31 passed; not applicable: antenna, levels, faults; record 26 of 26; same DEF as r45); own checks, ring reset write, scan shift, bank load, correlation, Liberty at SS/TT/FF passed",+78.9 (sign-off),0 (sign-off),+16.1 (sign-off func and shift FF),,0,12973.7,r44_release_5_1.rst

@@ -20,73 +20,76 @@ behaviour [doc/interface.rst](doc/interface.rst), the plan review
 
 ## Status
 
-**Release 5.0 is signed off: the release run r43, `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone of commit `0e9b338` with an empty
-build folder, printed `SIGNOFF PASS`** (31 passed; not applicable: antenna,
-levels, faults; 58.5 min), with `signoff/pending` empty, and the own checks,
-the bank-load run, the slack correlation, the abstract order and the Liberty
-check at SS, TT and FF passed after it, and make ended without error. It wrote the same DEF as run r39 (sha256 `08f0a371...`),
-the layout of commit `4ec87ba`. Release 5.0 replaces release 4.1 as the
-signed-off release.
+**Release 5.1 is signed off: the release run r46, `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of commit `806ff73` with an empty
+build folder, printed `SIGNOFF PASS`** (31 passed; not applicable: antenna, levels, faults; record 26 of 26; 96 min), with `signoff/pending`
+empty, and the own checks, the bank-load, ring reset write and scan shift
+runs with their bad inputs, the slack correlation, the abstract order and the
+Liberty check at SS, TT and FF passed after it, and make ended without error.
+It wrote the same DEF as run r45 (sha256 `f1b7e07b...`), the layout of
+commit `1943d1f`. Release 5.1 replaces release 5.0 as the signed-off
+release.
 
-**Release 5.0 moves the outstanding-request table from eight 128-word
-memories to four `fakeram_256x64`, on release 4.0's outline, ports, pins
-and pin order.** The block now holds 12 memories. The OST has two banks on
-tag[0], each two 256-word memories (words A and B) read together, chosen
-from the specification's bank budget over four banks of one memory read in
-two cycles (the specification's Outstanding-request table section).
-Everything at the ports is release 4.1's except REVISION, which reads 0x50,
-each bit from its own tie cell so that a later metal release can change it.
-The floorplan is new: each bank's pair stands at one end of the PHY edge,
-chosen from eleven floorplans judged at placement and global route
-([runs/r38_floorplan_5_0.rst](runs/r38_floorplan_5_0.rst)).
+**Release 5.1 mends two faults of release 5.0's RTL on a new layout**, with
+release 5.0's floorplan and scripts and release 4.0's outline, ports, pins
+and pin order. A ring WRITE whose handshake with clk_core is still open when
+a core reset starts is run again after the reset. Release 5.0 lost it
+although the frame had returned with TAKEN set (the specification's Core
+reset section gives the window). The units' own simulation checks are off in
+scan shift until the reset of their domain that follows it. Release 5.0's
+stopped the simulation in the first scan_clk cycles. REVISION reads
+0x51. Nothing else changes at the ports. A clean-start read of the change
+found that its first form could replay a held READ as a write after two core
+resets, which was mended before the release layout (review rows N4 to N7).
 
-Release 5.0's first sign-off (runs r39 and r40) left power, ir and the power
-goal open, since the locked limits then gave a memory power to
-`fakeram7_128x64`, the OST memory of release 4.0 that release 5.0 does not
-hold, and sign-off refused it ("power.macro_mw: fakeram7_128x64 must be a
-macro of the layout, with a power above zero"). That was a fault of the
-limits, not of sign-off. The corrected limits give power only to the three
-memories of the layout, and sign-off's own power and ir checks now judge
-the block; the own stand-ins are gone.
+Release 5.0 moved the outstanding-request table from eight 128-word memories
+to four `fakeram_256x64`, so the block holds 12 memories. The OST has two
+banks on tag[0], each two 256-word memories (words A and B) read together,
+chosen from the specification's bank budget (the specification's
+Outstanding-request table section). Each REVISION bit comes from its own tie
+cell, so that a later metal release can change it. The floorplan, chosen
+from eleven judged at placement and global route, stands each bank's pair
+at one end of the PHY edge ([runs/r38_floorplan_5_0.rst](runs/r38_floorplan_5_0.rst)).
 
-The figures below come from r43 (commit `0e9b338`), whose layout is
-r39's; the later commits change only the proofs, the documents and the
-records. The run records are [runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst)
-and [runs/r39_release_5_0.rst](runs/r39_release_5_0.rst), with the
-comparison to release 4.1 in [runs/r43_compare.rst](runs/r43_compare.rst).
+The figures below come from r46 (commit `806ff73`), whose layout is
+r45's; the later commits change only the documents and the records. The run
+record is [runs/r44_release_5_1.rst](runs/r44_release_5_1.rst), with release
+5.0's figures beside release 5.1's. Release 5.0's record is
+[runs/r39_release_5_0.rst](runs/r39_release_5_0.rst) and
+[runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| outline, ports, pins, pin order | release 4.0's | 0 changes each | sign-off frozen, r43 |
-| abstract | release 4.0's pins, order and outline | same file as release 4.0's; pin order passes | own abstract order check, r43 |
-| memories | OST in four `fakeram_256x64` | 12 memories, 4,869 um2 (16 and 4,949 um2 in release 4.1) | layout, r43 |
-| netlist against the RTL | equal | equiv 6 of 6, rtl 7 of 7 | sign-off equiv and rtl, r43 |
-| die area | at most 30,000 um2 (goal), 36,553 (locked) | 29,849.3 um2 (339.120 x 88.020 um) | sign-off goals, r43 |
-| clk_core period | at most 0.8889 ns (goal) | 0.8889 ns, 1.125 GHz | sign-off goals, r43 |
-| power at TT (workload activity at 0.8889 ns) | at most 125 mW | 65.39 mW, of which 51.47 mW memories (40.0 mW the adders) | sign-off power and goals, r43 |
-| setup, func, SS / TT / FF | >= 0 | +28.7 / +210.6 / +269.4 ps | sign-off slack, r43 |
-| hold, func, SS / TT / FF | >= 0 | +42.2 / +28.4 / +15.2 ps | sign-off slack, r43 |
-| setup, shift, SS / TT / FF | >= 0 | +493.9 / +594.2 / +621.8 ps | sign-off slack, r43 |
-| hold, shift, SS / TT / FF | >= 0 | +32.1 / +22.5 / +13.9 ps | sign-off slack, r43 |
-| skew within each domain, func, worst corner | 80 ps | clk_core 63.2, clk_half 22.8, rx0 45.2, rx1 43.5, ring 8.9 | own clock check, r43 |
-| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 293.9, clk_half 313.2, rx0 135.7, rx1 150.3, ring 140.8 | own clock check, r43 |
-| skew within each tree, shift, worst corner | 80 ps | 63.2 (clk_core) | own clock check, r43 |
-| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 343.7 (clk_core), 323.7 (clk_half) | own clock check, r43 |
-| electrical (slew, capacitance) | Liberty and SDC | pass at SS, TT and FF in both modes | sign-off electrical, r43 |
-| hold buffers and delay cells | under 10% of cell area | 2.64% | own hold table, r43 |
-| SLVT cells | at most 32% | 9.14% | own cell census, r43 |
-| static IR drop | 3% per rail | 8.70 mV VDD, 8.41 mV VSS: 1.24% and 1.20% of sign-off's 0.70 V | sign-off ir, r43 |
-| spare cells | 51 clusters, all free, every cell within about 25 um | 816 free, 0 used; every standard cell within 24.53 um of a cluster | own spare inventory, r43 |
-| accesses accepted per 1000 clk_half cycles | 1000 | 1000, and 1000 in the bank-load run | bench `test=workload`, r43; `make check-bank-load` |
-| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r43 |
-| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (14 from the rx pins, bound 17) | bench latency monitors, r43 |
-| coverage, lines / branches | 90% / 90% | 98.2% / 97.5% | sign-off coverage, r43 |
-| mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r43 |
-| routing, DRC, LVS | no marker, M1 to M7 | 0 router markers, DRC and LVS pass | sign-off, r43 |
-| Liberty models against the layout | 5 ps | pass at every port and corner | own Liberty check, r43 |
+| outline, ports, pins, pin order | release 4.0's | 0 changes each | sign-off frozen, r46 |
+| abstract | release 4.0's pins, order and outline | same file as release 4.0's; pin order passes | own abstract order check, r46 |
+| memories | OST in four `fakeram_256x64` | 12 memories, 4,869 um2 | layout, r46 |
+| netlist against the RTL | equal | equiv 6 of 6, rtl 7 of 7 | sign-off equiv and rtl, r46 |
+| die area | at most 30,000 um2 (goal), 36,553 (locked) | 29,849.3 um2 (339.120 x 88.020 um) | sign-off goals, r46 |
+| clk_core period | at most 0.8889 ns (goal) | 0.8889 ns, 1.125 GHz | sign-off goals, r46 |
+| power at TT (workload activity at 0.8889 ns) | at most 125 mW | 65.65 mW, of which 51.54 mW memories | sign-off power and goals, r46 |
+| setup, func, SS / TT / FF | >= 0 | +78.9 / +186.8 / +233.6 ps | sign-off slack, r46 |
+| hold, func, SS / TT / FF | >= 0 | +37.0 / +24.4 / +16.1 ps | sign-off slack, r46 |
+| setup, shift, SS / TT / FF | >= 0 | +547.0 / +594.0 / +622.1 ps | sign-off slack, r46 |
+| hold, shift, SS / TT / FF | >= 0 | +33.8 / +24.4 / +16.1 ps | sign-off slack, r46 |
+| skew within each domain, func, worst corner | 80 ps | clk_core 74.7, clk_half 15.1, rx0 51.5, rx1 67.6, ring 9.3 | own clock check, r46 |
+| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 267.8, clk_half 267.0, rx0 173.9, rx1 180.2, ring 144.8 | own clock check, r46 |
+| skew within each tree, shift, worst corner | 80 ps | 74.8 (clk_core) | own clock check, r46 |
+| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 335.1 (clk_rx1), 332.2 (clk_core), 332.3 (clk_half) | own clock check, r46 |
+| electrical (slew, capacitance) | Liberty and SDC | pass at SS, TT and FF in both modes | sign-off electrical, r46 |
+| hold buffers and delay cells | under 10% of cell area | 3.03% | own hold table, r46 |
+| SLVT cells | at most 32% | 9.20% | own cell census, r46 |
+| static IR drop | 3% per rail | 8.72 mV VDD, 8.43 mV VSS: 1.25% and 1.20% of sign-off's 0.70 V | sign-off ir, r46 |
+| spare cells | 51 clusters, all free, every cell within about 25 um | 816 free, 0 used; every standard cell within 24.48 um of a cluster | own spare inventory, r46 |
+| accesses accepted per 1000 clk_half cycles | 1000 | 1000, and 1000 in the bank-load run | bench `test=workload`, r46; `make check-bank-load` |
+| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r46 |
+| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (14 from the rx pins, bound 17) | bench latency monitors, r46 |
+| coverage, lines / branches | 90% / 90% | 95.2% / 94.4% by the twelve runs (98.3% / 97.7% with the extra runs in r45) | sign-off coverage, r46 |
+| mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r46 |
+| routing, DRC, LVS | no marker, M1 to M7 | 0 router markers, DRC and LVS pass | sign-off, r46 |
+| Liberty models against the layout | 5 ps | pass at every port and corner | own Liberty check, r46 |
 
-Release 4.1 is built by `make signoff` in a checkout of its commit `086df26`
+Release 5.0 is built by `make signoff` in a checkout of its commit `0e9b338`
+([runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst)), release 4.1 in a checkout of its commit `086df26`
 ([runs/r35_release_4_1.rst](runs/r35_release_4_1.rst)), release 4.0 by
 `make base40` (its own commit's `make gds` at 7 threads, into
 `build/base40/`) or by `make signoff` in a checkout of `223d180`
@@ -105,19 +108,18 @@ per unit with release 4.1's.
 
 ### Hold fixes by class
 
-Own hold table on r43 with sign-off's extracted FF parasitics, worst FF hold
+Own hold table on r46 with sign-off's extracted FF parasitics, worst FF hold
 slack in the mode that times each class (func for the first two, shift for
-the scan stitches), against release 4.1 (r37):
+the scan stitches), against release 5.0 (r43):
 
-| class | hold cells | hold-fix area | share of cell area | worst FF hold slack | release 4.1 |
+| class | hold cells | hold-fix area | share of cell area | worst FF hold slack | release 5.0 |
 |---|---|---|---|---|---|
-| core to half | 234 | 20.1 um2 | 0.15% | +28.4 ps | 324, 27.2 um2, +27.5 ps |
-| macro pins | 1,159 | 101.7 um2 | 0.78% | +20.1 ps | 1,456, 123.6 um2, +18.6 ps |
-| scan stitches | 1,852 | 136.6 um2 | 1.05% | +17.6 ps | 2,191, 162.2 um2, +17.8 ps |
+| core to half | 110 | 8.8 um2 | 0.07% | +31.9 ps | 234, 20.1 um2, +28.4 ps |
+| macro pins | 1,349 | 116.3 um2 | 0.90% | +21.5 ps | 1,159, 101.7 um2, +20.1 ps |
+| scan stitches | 2,178 | 160.4 um2 | 1.24% | +16.1 ps | 1,852, 136.6 um2, +17.6 ps |
 
-All hold buffers together take 342.8 um2, 2.64% of the standard-cell area.
-The macro-pin class has 920 endpoints where release 4.1 had 1,200, since
-the OST has four memories where it had eight.
+All hold buffers together take 392.5 um2, 3.03% of the standard-cell area
+(342.8 um2 and 2.64% in release 5.0).
 
 ### Closed
 
@@ -130,13 +132,25 @@ the OST has four memories where it had eight.
   before the release layout. `make formal-ost-readback` proves by k-induction
   that every tag's words A and B read back as written, and fails with the bank
   on tag[1] and with the row from tag[7:0]. `make formal-revision` proves that
-  0xFF reads 0x50 and every other access equals release 4.1's. The ring run's
+  0xFF reads 0x51 and, with release 5.1's write replay held off, every other
+  access equals release 4.1's. The ring run's
   REVISION check fails on release 4.0's RTL (`make check-revision-case`), and
   `make check-revision-ties` finds each bit's own tie cell in the layout and
   fails with bit 4's cell of the other kind. All run in CI, the tie check on
   the placed layout (`make revision-ties-placed`). Release 3.0's route table
   compare is proved equal to release 2.0's (`make check-route-compare`, in
   CI).
+- Release 5.1's two mends have bench runs of their own, in CI and in `make
+  signoff`. `ring_reset_write` starts a minimum core reset at 5 ns steps
+  over a WRITE's handshake at 1.125 GHz, on TIMEOUT and on a route word,
+  and requires the written value up to 117 ns after the last byte and the
+  reset value from 160 ns, and a READ across two core resets must leave
+  every register at its reset value. It fails on release 5.0's RTL, without
+  the replay (`check-ring-reset-write-case`) and with a held READ replayed
+  (`check-ring-replay-read-case`). `scan_shift` shifts 400 scan_clk cycles
+  with 64 to 90 accesses in flight and the RTL's checks on, then resets and
+  runs traffic again, and fails with the scoreboard banks' checks armed in
+  shift (`check-scan-shift-case`).
 - The bench's `bank_load` run keeps acceptance at 1000 permille while
   successors and re-sends on even tags load OST bank 0, holds those sends to
   the bank budget's one in 4 cycles as seen at the TX pins, fails on a send
@@ -213,8 +227,8 @@ the OST has four memories where it had eight.
 
 ![spare cells](doc/spares.png)
 
-The pictures are written by `flow/picture.tcl` in `make gds` on r39 (the
-layout of r43): the
+The pictures are written by `flow/picture.tcl` in `make gds` on the layout
+of commit `1943d1f` (r45, the layout of r46): the
 layout with its macros, cells and supply straps (top), the clk_core tree
 (trunk nets yellow, leaf nets green, buffers red) over the macros, and the
 spare clusters, numbered, all free (above). The clock gates are marked in the
@@ -222,23 +236,39 @@ first two.
 
 ### Open and known weaknesses
 
-Nothing is open in sign-off, and `signoff/pending` is empty. Release 5.0
+Nothing is open in sign-off, and `signoff/pending` is empty. Release 5.1
 leaves these weaknesses:
 
-- Setup at SS has 28.7 ps where release 4.1 had 41.6 ps. The worst path lies
-  inside the ROB (`retire_sequence` to `head_done`).
-- The congestion over the east ROB pair (review row L4) is lower but not
-  gone: 275 tracks of global-route overflow there against 436 in release 4.0,
-  108% in the tightest cell, on the ROB's top edge. Fences that cleared it
-  moved it to the ROB's middle (run r38).
-- Shift-mode insertion from scan_clk to clk_core is 343.7 ps at SS, 6.3 ps
-  under its 350 ps target and 13.5 ps more than in release 4.1. 10.2 ps of
-  it come from the one buffer that drives the scan inputs of all five root
-  muxes wherever placement puts them, and 3.3 ps from a memory gate behind a
-  heavily loaded buffer (review row N2, run record r41 to r43). The layout
+- Chains of three or more adjacent accesses to one address stay below full
+  rate at any round trip, although no scoreboard bank is over `SB_ENTRIES`:
+  896 to 923 permille for chains of 3 and 716 to 760 for chains of 4 in
+  study runs at 1.125 GHz (run record r44). The successor's send arbiter
+  starts a send at most every third clk_core cycle. Release 4.1 and 5.0 have
+  the same limit; the specification states it (review row N8), and the RTL
   was not changed for it.
-- The clean read came after a floorplan trial had been routed for a slack
-  check, not before every full layout (review rows M1 to M7).
+- The resets after scan shift must keep the power-up order, `rst_core_n`
+  released only after `rst_ring_n` has been low for its minimum time, or a
+  random ring request or kept write can write a register (review row N7).
+  The documents say so. The bench's `scan_shift` run resets all four at
+  their minimum lengths, and the RTL has no chains to load a random state,
+  so no run shows the hazard.
+- The write replay's window is judged by the bench only on the side where
+  the synchronizers resolve early. The late side (up to 159 ns after the
+  last byte) rests on a unit bench that was not kept.
+- Shift-mode insertion from scan_clk is 335.1 ps at SS to clk_rx1 and
+  332.2 ps to clk_core, 14.9 ps under the 350 ps target. The cause found in
+  release 5.0 (one buffer drives the scan inputs of all five root muxes
+  wherever placement puts them, review row N2) was not changed.
+- clk_core skew in func is 74.7 ps at SS against the 80 ps limit (63.2 ps in
+  release 5.0), on the same tree scripts.
+- The congestion over the east ROB pair (review row L4) is not gone. Release
+  5.1's global route ends with 1,019 tracks of overflow on 1,007 gcell
+  edges, against 663 for release 5.0's layout built the same way, around
+  x = 190 to 198 um over the ROB. Detailed routing clears it with 0 router
+  markers.
+- The clean reads came after a layout had been built: release 5.0's after a
+  routed floorplan trial (review rows M1 to M7), release 5.1's after a first
+  layout of the change and a sign-off trial (rows N6 and N7).
 - The send rate into one OST bank is asserted at the TX pins, where the
   link's TX queue jitters the sends, as any two sends k apart within 4k + 30
   cycles. It catches a bank that takes one send in eight, but not each gap
@@ -249,11 +279,14 @@ leaves these weaknesses:
   about 16 minutes, outside CI and the release run (run r43's record). The
   OST gives each wrapper one enable for its gate and its memory, so the
   gating-only bad input lies in the wrapper.
-- Sign-off's bench check takes twelve runs, so `bank_load` runs from make and
-  as sign-off's extra bench, which a release run leaves out.
+- Sign-off's bench check takes twelve runs, so `bank_load`, `scan_shift`
+  and `ring_reset_write` run from make. The first two also run as sign-off's
+  extra bench, which a release run leaves out. `ring_reset_write` takes
+  about 30 s in Verilator, more than sign-off's bench time for all runs, so
+  it counts for neither coverage nor mutants.
 - The abstract and pin positions of release 4.0 were not placed in a chip
-  floorplan. The abstract is obstructed over the whole die, so release 5.0's
-  new macro places do not show in it.
+  floorplan. The abstract is obstructed over the whole die, so the macro
+  places of releases 5.0 and 5.1 do not show in it.
 - Checks that need the routed layout run only in `make signoff`, since CI
   builds through placement: the clock check (the tree is built after
   placement), the hold area, hold table and Vt census (hold is repaired on
@@ -271,8 +304,9 @@ These weaknesses stay from release 3.0:
   states in ns (the test plan's Release 4.1 section).
 - The test plan ([doc/test_plan.rst](doc/test_plan.rst)) maps each of the
   requirements' test rules to its run and lists the bench's weaknesses.
-  Request latency is asserted only for uncontended accesses. Mutant 92 (the
-  ROB's tie order between links) survives and is argued equivalent, and the
+  Request latency is asserted only for uncontended accesses. The mutant of
+  the ROB's tie order between links (`prefer_link` stuck at 0, numbered 93
+  in r45 and 92 in the test plan's runs) survives and is argued equivalent, and the
   argument holds only while no receive link presents flits in two cycles in
   a row, which is not proved.
 - The gate proofs start from an equal all-zero state, take outputs with a
@@ -309,8 +343,8 @@ Every result is rebuilt from the committed files and the installed tools.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench with coverage and mutants, the bank-load run with its bad inputs and mutants, the drain bench, the flow through detailed placement from the current RTL with its checks, equivalence of the placed netlist, the early sign-off, the own checks and bad-input cases that run on RTL and placement (the spare inventory and the REVISION ties among them), and the proofs with their bad inputs |
-| `make signoff` | builds the layout from the RTL, rebuilds release 4.0 from its commit for the frozen outline and pins, builds the hand-off views, holds the abstract to release 3.0's pin order, runs the bank-load run and the sign-off command, then the project's own checks on the final layout (the spare inventory and the REVISION ties among them), the slack correlation and the Liberty check |
+| `make ci` | the test command: testbench with coverage and mutants, the bank-load run with its bad inputs and mutants, the ring reset write and scan shift runs with their bad inputs, the drain bench, the flow through detailed placement from the current RTL with its checks, equivalence of the placed netlist, the early sign-off, the own checks and bad-input cases that run on RTL and placement (the spare inventory and the REVISION ties among them), and the proofs with their bad inputs |
+| `make signoff` | builds the layout from the RTL, rebuilds release 4.0 from its commit for the frozen outline and pins, builds the hand-off views, holds the abstract to release 3.0's pin order, runs the bank-load, ring reset write and scan shift runs with their bad inputs and the sign-off command, then the project's own checks on the final layout (the spare inventory and the REVISION ties among them), the slack correlation and the Liberty check |
 | `make base40` | release 4.0 rebuilt into `build/base40/` and held to its DEF digest |
 | `make release-compare`, `unit-census-release` | the comparison of two releases' layouts, sign-off and checks (`RELEASE_OLD` names the earlier build folder); synthesized cells per unit against release 4.1's |
 | `make spares`, `spares-case`, `spares-stages` | the spare inventory on a layout, its bad layouts, and every stage from global placement on |
