@@ -156,31 +156,42 @@ module dmu_successor
   end
 
   // SEND ARBITER
-  // One send is in the read stage or the slot at a time. A candidate is one
-  // cycle behind the pending bits, so the busy cycle after a grant also keeps
-  // the granted tag from being chosen twice.
-  logic       read_valid;
-  logic       send_busy;
-  logic [1:0] rotate;
-  logic       grant_found;
-  logic [1:0] grant_group;
+  // A send is granted while the send slots have room for it and for the send
+  // in the read stage, so a read never waits for a slot. A candidate is one
+  // cycle behind the pending bits, so the group granted in the last cycle sits
+  // out one cycle to keep its tag from being chosen twice.
+  localparam int SLOTS = 3;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
-  assign send_busy = read_valid || slot_valid;
+  logic                read_valid;
+  logic [TAG_BITS-1:0] read_tag;
+  logic [SLOT_BITS:0]  slot_count;
+  logic                slot_room;
+  logic [3:0]          group_ready;
+  logic [1:0]          rotate;
+  logic                grant_found;
+  logic [1:0]          grant_group;
+
+  assign slot_room = slot_count + (SLOT_BITS+1)'(read_valid) < (SLOT_BITS+1)'(SLOTS);
 
   always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      group_ready[group] = candidate_valid[group] && !bank_busy[group]
+                        && !(read_valid && read_tag[1:0] == 2'(group));
+    end
     grant_found = 1'b0;
     grant_group = '0;
     for (int step = 0; step < 4; step++) begin
       logic [1:0] group;
       group = rotate + step[1:0];
-      if (!grant_found && candidate_valid[group] && !bank_busy[group]) begin
+      if (!grant_found && group_ready[group]) begin
         grant_found = 1'b1;
         grant_group = group;
       end
     end
   end
 
-  assign send_valid = !send_busy && grant_found;
+  assign send_valid = slot_room && grant_found;
   assign send_tag = {candidate_index[grant_group], grant_group};
 
   always_ff @(posedge clk) begin
@@ -214,7 +225,6 @@ module dmu_successor
   end
 
   // READ STAGE
-  logic [TAG_BITS-1:0] read_tag;
   logic [GEN_BITS-1:0] read_gen;
   logic [GEN_BITS-1:0] send_gen;
   logic                read_discard;
@@ -254,41 +264,92 @@ module dmu_successor
   assign sent_valid = read_valid && !read_discard;
   assign sent_tag = read_tag;
 
-  // SEND SLOT
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_valid <= 1'b0;
-    end else if (sent_valid) begin
-      slot_valid <= 1'b1;
-    end else if (slot_taken || (answer_valid && answer_tag == slot_desc.tag)) begin
-      slot_valid <= 1'b0;
+  // SEND SLOTS
+  // Three slots in a ring. A slot is used from the read that fills it until
+  // the link takes it, and live until an answer to its tag arrives, so that
+  // an answered access is dropped at the head and never sent again.
+  logic [SLOTS-1:0]     slot_used;
+  logic [SLOTS-1:0]     slot_live;
+  logic [SLOTS-1:0]     slot_answered;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic                 slot_push;
+  logic                 slot_pop;
+  logic [SLOTS-1:0]     slot_entry_link;
+  flit_desc_t           slot_entry [SLOTS];
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return slot == SLOT_BITS'(SLOTS - 1) ? '0 : slot + 1'b1;
+  endfunction
+
+  assign slot_push = sent_valid;
+  assign slot_pop = slot_used[head_slot] && (slot_taken || !slot_live[head_slot]);
+  assign slot_valid = slot_used[head_slot] && slot_live[head_slot];
+  assign slot_link = slot_entry_link[head_slot];
+  assign slot_desc = slot_entry[head_slot];
+
+  always_comb begin
+    slot_count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_answered[slot] = answer_valid && answer_tag == slot_entry[slot].tag;
+      slot_count = slot_count + (SLOT_BITS+1)'(slot_used[slot]);
     end
   end
 
-  // The slot is loaded after every OST read, a discarded one included,
-  // because the discard comes through the done-bit lookup and is too late
-  // for the gate's earlier clock. The slot is read only with slot_valid.
-  logic slot_enable;
-  logic slot_clk;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_used <= '0;
+      slot_live <= '0;
+      write_slot <= '0;
+      head_slot <= '0;
+    end else begin
+      slot_live <= slot_live & ~slot_answered;
+      if (slot_pop) begin
+        slot_used[head_slot] <= 1'b0;
+        head_slot <= next_slot(head_slot);
+      end
+      if (slot_push) begin
+        slot_used[write_slot] <= 1'b1;
+        slot_live[write_slot] <= 1'b1;
+        write_slot <= next_slot(write_slot);
+      end
+    end
+  end
 
-  assign slot_enable = read_valid;
+  // The slot at the write pointer is loaded after every OST read, a
+  // discarded one included, because the discard comes through the done-bit
+  // lookup and is too late for the gate's earlier clock. A slot is read only
+  // while it is used.
+  logic [SLOTS-1:0] slot_enable;
 
-  dmu_clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (slot_enable),
-    .test_enable (test_enable),
-    .gclk        (slot_clk)
-  );
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clk;
 
-  always_ff @(posedge slot_clk) begin
-    slot_link <= word_a.link;
-    slot_desc.write <= word_a.op == OP_WRITE;
-    slot_desc.tag <= read_tag;
-    slot_desc.gen <= read_gen;
-    slot_desc.chip <= word_a.chip;
-    slot_desc.be <= word_a.be;
-    slot_desc.waddr <= word_a.waddr;
-    slot_desc.data <= send_word_b;
+    assign slot_enable[slot] = read_valid && write_slot == SLOT_BITS'(slot);
+
+    dmu_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable[slot]),
+      .test_enable (test_enable),
+      .gclk        (slot_clk)
+    );
+
+    flit_desc_t entry_q;
+    logic       link_q;
+
+    always_ff @(posedge slot_clk) begin
+      link_q <= word_a.link;
+      entry_q.write <= word_a.op == OP_WRITE;
+      entry_q.tag <= read_tag;
+      entry_q.gen <= read_gen;
+      entry_q.chip <= word_a.chip;
+      entry_q.be <= word_a.be;
+      entry_q.waddr <= word_a.waddr;
+      entry_q.data <= send_word_b;
+    end
+
+    assign slot_entry[slot] = entry_q;
+    assign slot_entry_link[slot] = link_q;
   end
 
   // CHECKS
@@ -320,8 +381,10 @@ module dmu_successor
         else $error("dmu_successor: release of tag %0d finds no successor", release_tag);
       assert (!(link_valid && successor_valid[link_pred]))
         else $error("dmu_successor: second successor for tag %0d", link_pred);
-      assert (!(sent_valid && slot_valid))
-        else $error("dmu_successor: send slot overwritten");
+      assert (!(slot_push && slot_used[write_slot]))
+        else $error("dmu_successor: send slot %0d overwritten", write_slot);
+      assert (!(send_valid && send_tag == read_tag && read_valid))
+        else $error("dmu_successor: tag %0d granted twice in a row", send_tag);
 
       // Clock gates against the write conditions
       assert ((successor_written & ~successor_enable) == '0)
@@ -333,10 +396,10 @@ module dmu_successor
         else $error("dmu_successor: read stage written behind a closed gate");
       assert (!read_enable || send_valid)
         else $error("dmu_successor: gate of the read stage open without a write");
-      assert (!sent_valid || slot_enable)
-        else $error("dmu_successor: send slot written behind a closed gate");
-      assert (!slot_enable || read_valid)
-        else $error("dmu_successor: gate of the send slot open without a read");
+      assert (!slot_push || slot_enable[write_slot])
+        else $error("dmu_successor: send slot %0d written behind a closed gate", write_slot);
+      assert (!(|slot_enable) || read_valid)
+        else $error("dmu_successor: gate of a send slot open without a read");
     end
   end
 
