@@ -20,8 +20,12 @@ eq_scoreboard_top = dmu_scoreboard
 eq_scoreboard_files = dmu_scoreboard dmu_sb_bank
 eq_scoreboard_qualify = link_pred:link_valid link_tag:link_valid release_tag:release_valid release_freed:release_valid
 
+# The successor's send path changed in release 5.2, so the unit is compared
+# with a copy written with plain register enables in place of its gates.
 eq_successor_top = dmu_successor
 eq_successor_files = dmu_successor
+eq_successor_gold = reference
+eq_successor_reference = formal/dmu_successor_reference.sv
 eq_successor_qualify = slot_desc:slot_valid slot_link:slot_valid
 
 eq_tx_link_top = dmu_tx_link
@@ -128,15 +132,17 @@ $(FORMAL)/release_1_1/rtl/%.sv: tests/fixtures/release_1_1/rtl/%.sv
 	cp $< $@
 
 # Files of one side of proof $(1) in mode $(2), with the RTL of folder $(3)
-# for the current mode: release 1.1 as it was, the current RTL or a case
-# with its gates as enables, or the committed RTL with every gate held open.
+# for the current mode: release 1.1 as it was, a reference copy without
+# gates, the current RTL or a case with its gates as enables, or the
+# committed RTL with every gate held open.
 # An open side never takes a case, so that a case changes the gated side alone.
 # A file named under formal/ is a model that both sides take as it is.
 formal_release = $(FORMAL)/release_1_1/rtl
 formal_files = $(foreach file,dmu_pkg $($(1)_files),$(if $(filter formal/%,$(file)),$(file).sv,$(if $(filter fake%,$(file)),tb/macros/$(file).sv,$(2)/$(file).sv)))
 formal_side = $(if $(filter release,$(2)),$(call formal_files,$(1),$(formal_release)), \
+	$(if $(filter reference,$(2)),rtl/dmu_pkg.sv $($(1)_reference), \
 	$(if $(filter open,$(2)),$(call formal_files,$(1),rtl) formal/dmu_clock_gate_open.sv, \
-	$(call formal_files,$(1),$(3)) formal/dmu_clock_gate.sv))
+	$(call formal_files,$(1),$(3)) formal/dmu_clock_gate.sv)))
 
 # Builds the miter of proof $(1) in folder $(2), with the gate side from $(3),
 # and runs it in mode $(4) with engine $(5).
@@ -253,7 +259,7 @@ FORMAL_EXPECTED_link_out_slot_first = link_out FAIL rob_bound PASS rob_spaced PA
 # replay after a core reset held off, and the value that a read of 0xFF
 # returns through the tie cells. The bad case moves REVISION to 0xFE.
 REVISION_BASE = 086df26
-REVISION_VALUE = 51
+REVISION_VALUE = 52
 REVISION_CELLS = rtl/dmu_tie.sv formal/TIEHIx1_ASAP7_75t_R.sv formal/TIELOx1_ASAP7_75t_R.sv
 
 # Runs both checks in folder $(1) on the register file of folder $(2).

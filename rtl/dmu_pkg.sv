@@ -78,7 +78,7 @@ package dmu_pkg;
 
   // RELEASE
   localparam logic [3:0] REVISION_MAJOR = 4'd5;
-  localparam logic [3:0] REVISION_MINOR = 4'd1;
+  localparam logic [3:0] REVISION_MINOR = 4'd2;
 
   // FLIT DESCRIPTOR OF ONE ACCESS
   typedef struct packed {

@@ -51,7 +51,7 @@ package dmu_tb_pkg;
 
   // RELEASE READ FROM REVISION
   localparam logic [3:0] REVISION_MAJOR = 4'd5;
-  localparam logic [3:0] REVISION_MINOR = 4'd1;
+  localparam logic [3:0] REVISION_MINOR = 4'd2;
 
   // RING COMMANDS
   localparam logic [1:0] RING_NOP = 2'd0;
