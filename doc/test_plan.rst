@@ -183,6 +183,63 @@ the bank itself shows. ``make check-bank-rate-case`` runs a copy whose bank
 0 takes a send in one cycle of eight, which the other checks pass, and it
 fails on the rate alone.
 
+Chain rate
+----------
+
+``chain_rate`` holds the unit to full rate on chains of adjacent accesses to
+one address, a load that meets all three conditions of the *dmu
+specification*, section *Throughput*. Each chain is k accesses to one 8-byte
+word that no other chain uses, each at a random byte of that word. The chains
+visit the scoreboard banks in turn, so a bank holds few pending addresses and
+every access but the first of its chain is held. One route entry with both
+links covers the range, and TIMEOUT keeps its reset value. From one clk_half
+edge on, ``lp_req_valid`` is high on every edge until 3000 accesses of design
+cycle 0 have been accepted. The cases run in turn, and the unit drains
+between them without a CLOSE:
+
+* chains of 3 READs
+* chains of 3 with half of the accesses WRITEs, picked at random from the seed
+* chains of 4 READs
+* chains of 8 READs
+
+The four cases run with the remote answering 40 ns after the last word of
+the header flit, and then again at 20 ns. The rate that a slow send path
+leaves depends on where the round trip falls against the sends, and one delay
+alone can miss it. For each case and delay the run prints the accesses
+accepted per 1000 clk_half cycles with ``lp_req_valid`` high, and fails below
+1000. ``FIGURE accept_permille_chain_3``, ``accept_permille_chain_3_writes``,
+``accept_permille_chain_4`` and ``accept_permille_chain_8`` give the lower of
+the two delays. The reference model checks the responses as in every run,
+and every access must be sent exactly once. The latency probes come after the
+chains. ``+remote_delay_ns=D`` runs the four cases at D alone.
+
+Sign-off's bench check already holds twelve runs, so ``chain_rate`` runs
+from make at a clk_core period of 0.8889 ns (``make check-chain-rate``, in CI
+and in ``make signoff``, from ``scripts/chain_rate.mk``), and in sign-off as
+an extra run at 1.0 ns, which counts for coverage and mutants. It takes 3.2 s
+in Verilator and 2 s in the four-state simulator.
+
+``make check-chain-rate-case`` runs the same on a copy of the RTL with
+``tests/cases/bench/successor_one_send_in_three.patch``, which puts back the
+rule of one send in flight (a grant only while the OST read stage and every
+send slot are empty). It requires ``BENCH FAIL``, the rate line of chains of
+8 READs at 40 ns, and no ERROR line other than the run's rate lines. The
+copy gives:
+
+===============================  =====  =====
+Case                             40 ns  20 ns
+===============================  =====  =====
+chains of 3 READs                1000   892
+chains of 3, half WRITEs         917    928
+chains of 4 READs                754    748
+chains of 8 READs                678    693
+===============================  =====  =====
+
+Where the rate falls, the held accesses also fill the tag pool and the banks
+(up to 521 accesses in flight and 7 pending addresses in one bank by the
+bench's count, against 102 and 5 for chains of 3 READs at 40 ns). The
+figures move by a few tens of permille with the seed and the tag phase.
+
 Request-queue drain
 -------------------
 

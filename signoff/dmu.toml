@@ -6,7 +6,7 @@ design = "design.json"
 patience = 2
 
 [vars]
-layout = "build/flow"                 # release 5.1's layout
+layout = "build/flow"                 # release 5.2's layout
 base = "build/base40"                 # release 4.0, rebuilt from its commit
 synth = "build/flow/synth/dmu.v"
 
@@ -47,15 +47,16 @@ figure = "power_mw"
 max = 125
 
 # RUNS BEYOND TWELVE
-# The bench check takes at most twelve runs. The bank-load and scan shift
-# runs also run here for coverage and mutants. The ring reset write run takes
-# about 30 s in Verilator, more than the bench's time for all runs together,
-# so make alone runs it. Make runs all three whole, in CI and in make signoff.
+# The bench check takes at most twelve runs. The bank-load, scan shift and
+# chain rate runs also run here for coverage and mutants. The ring reset write
+# run takes about 30 s in Verilator, more than the bench's time for all runs
+# together, so make alone runs it. Make runs all four whole, in CI and in make
+# signoff.
 
 [[extra_bench]]
 top = "dmu_tb"
 files = ["tb/dmu_tb_pkg.sv", "tb/dmu_ref_model.sv", "tb/dmu_remote.sv", "tb/dmu_ring_master.sv", "tb/dmu_tb.sv"]
-plusargs = ["+test=bank_load", "+test=scan_shift"]
+plusargs = ["+test=bank_load", "+test=scan_shift", "+test=chain_rate"]
 
 # The bench runs at 1.0 ns by default. The power workload runs at the
 # signed-off period.

@@ -1782,6 +1782,109 @@ module dmu_tb;
                      permille));
   endtask
 
+  // CHAINS
+  // Each chain is k adjacent accesses to one word that no other chain uses, so a bank holds
+  // few pending addresses and only the sends of the held accesses can slow acceptance. The
+  // chains visit the scoreboard banks in turn, and every access takes a random byte of its word.
+  // The rate that a slow send path leaves depends on where the round trip falls against the
+  // sends, so every case runs at two remote delays and its figure is the lower one.
+  localparam int CHAIN_ACCESSES = 3000;
+
+  task automatic chain_case(input string text, input int length, input int write_permille, input real delay,
+                            output int permille);
+    int first;
+    int chain;
+    int peak_flight;
+    int peak_bank;
+    int held;
+    int offered;
+    logic [39:0] word;
+    logic [39:0] addr;
+
+    remote.delay_min = delay;
+    remote.delay_max = delay;
+    first = model.acc.size();
+    chain = 0;
+    for (int n = 0; n < CHAIN_ACCESSES; n++) begin
+      if (n % length == 0) begin
+        word = fresh_address(8'h00, chain % 8);
+        chain++;
+      end
+      addr = {word[39:3], 3'(random32())};
+      if (chance(write_permille))
+        push_write(addr);
+      else
+        push_read(addr);
+    end
+
+    start_measure();
+    peak_flight = 0;
+    peak_bank = 0;
+    while (requests.size() > 0 || presenting) begin
+      wait_cycles(8);
+      if (model.in_flight() > peak_flight)
+        peak_flight = model.in_flight();
+      if (fullest_bank($realtime) > peak_bank)
+        peak_bank = fullest_bank($realtime);
+    end
+    offered = offered_cycles;
+    permille = stop_measure();
+    wait_quiet();
+
+    // every access sent once, and each but the first of its chain held
+    held = 0;
+    for (int s = first; s < model.acc.size(); s++) begin
+      if (model.acc[s].sends != 1)
+        fail($sformatf("%s: %s tag %0d was sent %0d times, expected once", text, op_name(model.acc[s].op),
+                       model.acc[s].tag, model.acc[s].sends));
+      if (model.acc[s].prev >= 0)
+        held++;
+    end
+    if (model.acc.size() - first != CHAIN_ACCESSES || held != CHAIN_ACCESSES - chain)
+      fail($sformatf("bench: %s made %0d accesses with %0d held, expected %0d with %0d", text,
+                     model.acc.size() - first, held, CHAIN_ACCESSES, CHAIN_ACCESSES - chain));
+
+    $display("%s, remote %.0f ns: %0d accepted in %0d offered clk_half cycles, %0d permille, up to %0d in flight and %0d pending addresses in one bank",
+             text, delay, CHAIN_ACCESSES, offered, permille, peak_flight, peak_bank);
+    if (permille < 1000)
+      fail($sformatf("%s, remote %.0f ns, accepted at %0d per 1000 offered clk_half cycles, goal 1000", text, delay,
+                     permille));
+  endtask
+
+  // The cases share design cycle 0 and drain between them. The latency probes come last, so
+  // that no CLOSE comes before the chains.
+  task automatic test_chain_rate();
+    string names[4] = '{"chain_3", "chain_3_writes", "chain_4", "chain_8"};
+    string texts[4] = '{"chains of 3 READs", "chains of 3 with half WRITEs", "chains of 4 READs", "chains of 8 READs"};
+    int lengths[4] = '{3, 3, 4, 8};
+    int write_permilles[4] = '{0, 500, 0, 0};
+    real delays[$];
+    real delay;
+    int permille;
+    int lowest[4];
+
+    delays = '{40.0, 20.0};
+    if ($value$plusargs("remote_delay_ns=%f", delay))
+      delays = '{delay};
+    power_up(0);
+    program_routes('{0});
+    wait_drain();
+
+    for (int c = 0; c < 4; c++)
+      lowest[c] = 1000;
+    foreach (delays[d])
+      for (int c = 0; c < 4; c++) begin
+        chain_case(texts[c], lengths[c], write_permilles[c], delays[d], permille);
+        if (permille < lowest[c])
+          lowest[c] = permille;
+      end
+    for (int c = 0; c < 4; c++)
+      $display("FIGURE accept_permille_%s %0d", names[c], lowest[c]);
+
+    close_and_wait();
+    latency_probes('{0});
+  endtask
+
   // ORDER
   task automatic hit_sweep();
     logic [39:0] addr;
@@ -3649,6 +3752,10 @@ module dmu_tb;
       "bank_load": test_bank_load();
       "ring_reset_write": test_ring_reset_write();
       "scan_shift": test_scan_shift();
+      "chain_rate": begin
+        time_limit = 100000.0;
+        test_chain_rate();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
