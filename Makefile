@@ -288,7 +288,7 @@ signoff: gds base40
 	status=0; \
 	$(MAKE) --no-print-directory check-abstract-order || status=1; \
 	$(MAKE) --no-print-directory check-bank-load || status=1; \
-	$(MAKE) --no-print-directory check-chain-rate check-chain-rate-case || status=1; \
+	$(MAKE) --no-print-directory check-chain-rate check-chain-rate-case check-successor-slot-cases || status=1; \
 	$(MAKE) --no-print-directory check-ring-reset-write check-ring-reset-write-case check-ring-replay-read-case || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-case || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(RELEASE) -D base=$(BASE40) -D synth=$(SYNTH_DIR)/dmu.v \
@@ -389,7 +389,7 @@ ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
 	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case formal-ost-readback formal-ost-readback-case \
 	check-grade-runs check-grade-runs-case check-bank-load check-bank-load-case check-ost-mutants revision-ties-placed \
-	check-bank-rate-case check-chain-rate check-chain-rate-case check-drain check-drain-case check-ring-reset-write check-ring-reset-write-case \
+	check-bank-rate-case check-chain-rate check-chain-rate-case check-successor-slot-cases check-drain check-drain-case check-ring-reset-write check-ring-reset-write-case \
 	check-ring-replay-read-case check-scan-shift check-scan-shift-case
 
 # The spare inventory and its bad cases on the placed layout.

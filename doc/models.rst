@@ -49,7 +49,7 @@ The model checks the following properties.
 Pipeline model
 --------------
 
-``model/dmu_pipeline.m`` steps the scoreboard and replay paths clock by clock. It contains one bank with 2 entries (``SB_ENTRIES`` reduced), 4 tags, the successor table, the pending-send bits with the send arbiter, the OST read stage and the send slot, the ROB's done and outstanding bits, the replay timer with its scan pointer, and the wire stages of the floorplan. Every cycle the model chooses freely whether an access arrives (any of 3 addresses, or the one failed access of the run), which outstanding tag has its answer written to the ROB, which candidate the send arbiter grants, whether the response port takes the head, whether the timer's count reaches the timeout, and whether the link takes the send slot. A run has 8 accesses, so the tags wrap twice.
+``model/dmu_pipeline.m`` steps the scoreboard and replay paths clock by clock. It contains one bank with 2 entries (``SB_ENTRIES`` reduced), 4 tags, the successor table, the pending-send bits with the send arbiter, the OST read stage and the ring of 3 send slots, the ROB's done and outstanding bits, the replay timer with its scan pointer, and the wire stages of the floorplan. Every cycle the model chooses freely whether an access arrives (any of 3 addresses, or the one failed access of the run), which outstanding tag has its answer written to the ROB, which candidate the send arbiter grants, whether the response port takes the head, whether the timer's count reaches the timeout, and whether the link takes the head slot. A run has 8 accesses, so the tags wrap twice.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
@@ -76,14 +76,20 @@ Pipeline model
      - 1
    * - grant to the OST read stage
      - 1
-   * - OST read stage to the send slot
+   * - OST read stage to a send slot
+     - 1
+   * - answer to the slot's live bit
      - 1
 
 The only stalls are those of the specification, a full tag pool and a bank with no match and no free entry. A stalled access stays in the broadcast register and tries again in the next cycle.
 
-The timer watches the tag under its scan pointer, which steps over done tags one per cycle and stops at the first tag that is not done. It counts while the watched tag is outstanding, not pending and not done. The count itself is left out, so an expiry can fall in any cycle in which the timer counts, the re-send register is empty and no send of the watched tag leaves the read stage. An answer can be written to the ROB in any cycle in which its tag is outstanding. Together these put the answer at any distance before or after the expiry, which includes a remote that answers at or after the timeout, beyond its response bound. The cases of the specification's table (ROB write at E - 1, E, E + 1, from E + 2 to the hand-off, and after it) are all reached, which was checked once with temporary assertions that the model does not keep.
+The timer watches the tag under its scan pointer, which steps over done tags one per cycle and stops at the first tag that is not done. It counts while the watched tag is outstanding, not pending and not done. The count itself is left out, so an expiry can fall in any cycle in which the timer counts, the re-send register is empty, no send of the watched tag leaves the read stage and no live slot holds the watched tag. An answer can be written to the ROB in any cycle in which its tag is outstanding. Together these put the answer at any distance before or after the expiry, which includes a remote that answers at or after the timeout, beyond its response bound. The cases of the specification's table (ROB write at E - 1, E, E + 1, from E + 2 to the hand-off, and after it) are all reached, which was checked once with temporary assertions that the model does not keep.
 
-When they fall in one cycle, a release and the re-send request set the pending-send bit, a grant clears it, and an answer clears it last. The arbiter grants one candidate at a time and only while the read stage and the send slot are empty. The read stage drops a send whose tag is done or is answered in that cycle, and the slot gives a send back when its tag is answered before the link takes it. A retire reads the OST bank of its tag, so no send is granted into that bank in the retire cycle.
+When they fall in one cycle, a release and the re-send request set the pending-send bit, a grant clears it, and an answer clears it last. The arbiter can grant one candidate in every cycle in which the used slots, counted with one more while the read stage holds a send, number fewer than 3. A send that leaves the read stage therefore always finds a free slot, and the read stage never waits. The candidate is one cycle behind the pending-send bit and still shows the tag granted in the last cycle, so the tag in the read stage sits out that cycle to avoid a second grant.
+
+The read stage drops a send whose tag is done or is answered in that cycle. Any other send is written into the next slot of the ring, which becomes used and live. An answer to a slot's tag clears its live bit. The head slot is offered to the link while it is used and live, and is freed when the link takes it. A head that is used but no longer live is freed in one cycle without being offered. A retire reads the OST bank of its tag, so no send is granted into that bank in the retire cycle.
+
+The model keeps the ring turned so that the head is always the first slot and the used slots follow it. This leaves out the write and head pointers, and the order of the slots is that of the ring.
 
 .. list-table:: Rule constants of the pipeline model
    :header-rows: 1
@@ -106,12 +112,20 @@ When they fall in one cycle, a release and the re-send request set the pending-s
    * - ``RETIRE_BLOCKS_SEND``
      - true
      - a retire keeps sends out of its OST bank for that cycle, as the bank priority does
+   * - ``ROOM_COUNTS_READ``
+     - true
+     - the arbiter counts a send in the read stage as a used slot
+   * - ``GRANT_SITS_OUT``
+     - true
+     - the tag in the read stage is not granted in that cycle
 
 The model checks the following properties.
 
 - One access per address is outstanding, and one bank entry per address is valid.
 - No pending-send bit outlives its tag. A tag stays free for at least one cycle after its retire, so a bit that survives the retire is seen before the tag is allocated again.
-- A send that passes the OST read stage belongs to an access in flight that is neither held nor done (assertion "retired tag sent again").
+- A send that passes the OST read stage, or that the link takes from the head slot, belongs to an access in flight that is neither held nor done (assertion "retired tag sent again").
+- A tag stands at most once in the read stage and the live slots together, so one access never has two sends waiting. A slot that is no longer live does not count, because it is never offered.
+- A send is written only into a free slot (assertion "send slot overwritten").
 - Each access is answered once, and each first answer gives one free or release, which finds a held successor.
 - A failed access is not sent, and a tag is not reused before its free or release.
 - Liveness of retirement and deadlock.
@@ -122,9 +136,11 @@ What the models leave out
 - The message model does not follow the scoreboard banks, entry limits, OST port conflicts or cycle timing. The pipeline model covers them for one bank.
 - The message model keeps the remote within its bound through the minimum-timeout rule, so an answer that meets its tag's expiry is covered only by the pipeline model, which has no link.
 - The pipeline model has no link faults or duplicate responses, and a response for a tag that is not outstanding is not offered to it. The drop rules ahead of the ROB are covered by the message model. A second answer after a re-send has left is therefore not offered either.
-- The timer's count is left out, so an expiry can follow a send by one cycle, and an answer can come as soon as the outstanding bit is set, before the send has left. Both only add orders. STAT_RESEND is not modelled.
-- Each tag has its own OST bank, as 4 tags over 4 banks give. The candidate of a bank is therefore its one tag's pending-send bit one cycle late, and no allocate write competes with a send. In the design a bank's candidate is its lowest pending tag, and a send that waits for a busy bank is covered by the arbiter's freedom not to grant.
-- The link's turns between the send slot and new accesses are a free choice.
+- The timer's count is left out, so an expiry can follow a send by one cycle once the link has taken it, and an answer can come as soon as the outstanding bit is set, before the send has left. Both only add orders. STAT_RESEND is not modelled.
+- No expiry falls while a live slot holds the watched tag. The count restarts when the send leaves the read stage, and on each link the slots and new accesses take turns, so the link takes every slot long before TIMEOUT_MIN. Without this bound a re-send could be granted while the first copy still waits, and the tag would stand twice in the slots.
+- Each tag has its own OST bank, as 4 tags over 4 banks give. The candidate of a bank is therefore its one tag's pending-send bit one cycle late, and no allocate write competes with a send. In the design a bank's candidate is its lowest pending tag, and a send that waits for a busy bank is covered by the arbiter's freedom not to grant. The group that sits out after a grant is likewise the one tag in the read stage.
+- The link may take the head slot in any cycle, and the turns between the slots and new accesses are not modelled. The model has one link, so a head that waits for the other link is covered by the freedom not to take it.
+- With 2 entries and 4 tags, at most two sends wait in the read stage and the slots together, so the third slot is never filled and the room rule never holds back a grant. With 3 entries the third slot is filled and the rule binds. A run at that size found no error in its search of about 285,000 states (27 s), but its liveness phase would take about a quarter of an hour at the rate seen, so only the configuration ``pipeline_room_without_read`` uses that size.
 - Other banks are left out. A returning tag whose access went to another bank finds no entry here and would release, so the pipeline model places every access in its one bank.
 - A write's header and data flits are one message. The loss of either loses the write.
 - Design cycles, CLOSE and the advance, the route table, link choice, the elastic buffers and the configuration ring are not modelled.
@@ -150,7 +166,7 @@ Writing the models fixed these rules, which the specification adopts.
 Runs
 ----
 
-``model/run.sh`` on 4 threads, each verifier also compiled in that run (4 min 31 s in all). Most of a passing pipeline run is rumur's liveness phase, which took about 55 s of the 66 s of ``pipeline``.
+``model/run.sh`` on 4 threads, each verifier also compiled in that run (6 min 11 s in all). Most of a passing pipeline run is rumur's liveness phase, which took about 93 s of the 112 s of ``pipeline``.
 
 .. list-table::
    :header-rows: 1
@@ -168,27 +184,27 @@ Runs
    * - message_case1_ownership
      - TIMEOUT_MIN_RULE false
      - ownership fails (expected)
-     - 2,998
-     - 1 s
+     - 2,285
+     - < 1 s
    * - message_case1_data
      - same, ownership check off, no link faults
      - final memory fails (expected)
-     - 60,218
+     - 51,791
      - < 1 s
    * - message_no_drain
      - DRAIN_RULE false, ownership check off
      - response taken by another access (expected)
-     - 4,184
+     - 4,930
      - < 1 s
    * - message_no_generation
      - GENERATIONS 1
      - response taken by another access (expected)
-     - 7,612
-     - < 1 s
+     - 7,576
+     - 1 s
    * - message_no_resend
      - RESENDS 0
      - deadlock (expected)
-     - 5,486
+     - 7,040
      - < 1 s
    * - message_no_resend_liveness
      - RESENDS 0, deadlock check off
@@ -198,38 +214,48 @@ Runs
    * - pipeline
      - as written
      - pass
-     - 114,041
-     - 66 s
+     - 170,504
+     - 112 s
    * - pipeline_r7
      - SUCCESSOR_STAGES 2
      - release without a successor (expected)
-     - 223
+     - 187
      - < 1 s
    * - pipeline_return_first
      - HIT_BEFORE_RETURN false
      - deadlock (expected)
-     - 9,576
+     - 15,712
      - 1 s
    * - pipeline_answered_excluded
      - HIT_BEFORE_RETURN false, ANSWERED_ENTRY_EXCLUDED true
      - pass
-     - 110,579
-     - 63 s
+     - 164,477
+     - 110 s
    * - pipeline_release_1_0
      - EXPIRY_SEES_ANSWER false
      - pending-send bit outlives its tag (expected)
-     - 94
+     - 66
      - < 1 s
    * - pipeline_release_1_0_in_bound
      - EXPIRY_SEES_ANSWER false, LATE_ANSWERS false
      - pass
-     - 147,745
-     - 96 s
+     - 81,872
+     - 71 s
    * - pipeline_send_beside_retire
      - RETIRE_BLOCKS_SEND false
      - retired tag sent again (expected)
-     - 4,531
+     - 3,086
      - < 1 s
+   * - pipeline_no_sit_out
+     - GRANT_SITS_OUT false
+     - one copy of a tag in the read stage and the slots fails (expected)
+     - 1,875
+     - < 1 s
+   * - pipeline_room_without_read
+     - ENTRIES 3, ROOM_COUNTS_READ false
+     - send slot overwritten (expected)
+     - 117,326
+     - 10 s
 
 State counts of a failing run depend on where the first error is found and change with the thread count.
 
@@ -246,3 +272,5 @@ Each counterexample is a case that the testbench must contain, with the design's
 - **Return compared before the hit.** If the bank compared the returning tag with the tail from before the same cycle's hit, and still let the hit match the answered entry, it would free the entry and lose the held access, and the run would deadlock. Excluding the answered entry from the match, as the RTL does, closes the case. The last case of the R7 list covers it.
 - **Answer in the expiry's cycle (release 1.0).** Tag 0 is sent at allocation. In one cycle its answer is written to the ROB and the timer expires on it, so the re-send request is registered. In the next cycle the request sets the pending-send bit while tag 0 retires, and the bit stays on the free tag. Tag 2, held behind tag 0 on the same address, is about to be released. A later grant of the stale bit sends the OST contents of tag 0 again, which are those of the retired access until the tag is allocated anew. The bench holds an answer back until its tag's timeout and delivers it so that its ROB write falls in each cycle from E - 1 to E + 4 around the expiry, with a same-address access held behind it. It checks one answer per access, one STAT_RESEND count per expiry, and that no flit with the tag and generation leaves after the retire.
 - **Send beside the retire.** Without the bank priority, a re-send requested at E + 1 sets the bit, the answer at E + 2 clears it, the candidate still shows it at E + 3, and the arbiter grants it in the cycle in which the tag retires. At E + 4 the done bit is clear and the read stage sends the retired tag. The case in the list above with the answer at E + 2 covers it, when the response port takes the head at once.
+- **Second grant of the tag in the read stage.** A lone re-send request sets the pending-send bit of tag 0 and the arbiter grants it. The candidate still shows the bit in the next cycle, and without the sit-out the tag is granted again, so it stands in the read stage and in a slot at once and the link sends the re-send twice. The bench's ``chain_rate`` run grants held sends back to back, and on a copy of the RTL without the sit-out it fails on the RTL's check "tag N granted twice in a row" and on the bench's own check of a send repeated before its timeout (``make check-successor-slot-cases``).
+- **Grant without room for the read stage.** With 3 entries, released successors and re-sends fill the slots while the link takes none, and a slot that is no longer live still counts until it reaches the head. If the arbiter left the send in the read stage out of its count, it could grant with two slots used and a send in the read stage, and the send after it would be written into a used slot. The bench's ``rates`` and ``bank_load`` runs fill the slots, and on a copy of the RTL with that count both fail on the RTL's check "send slot N overwritten" (``make check-successor-slot-cases`` runs ``rates``).

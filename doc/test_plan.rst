@@ -240,6 +240,13 @@ Where the rate falls, the held accesses also fill the tag pool and the banks
 bench's count, against 102 and 5 for chains of 3 READs at 40 ns). The
 figures move by a few tens of permille with the seed and the tag phase.
 
+``make check-successor-slot-cases`` holds the send arbiter's two rules to
+the RTL's own checks. Without the sit-out of the group granted in the cycle
+before, ``chain_rate`` stops on "tag N granted twice in a row", and with the
+send in the read stage left out of the room count, ``rates`` stops on "send
+slot N overwritten" (``tests/cases/bench/successor_no_sit_out.patch`` and
+``successor_room_without_read.patch``). Both are in CI and ``make signoff``.
+
 Request-queue drain
 -------------------
 

@@ -9,6 +9,7 @@ const
   SUCCESSOR_STAGES: 1;        -- bank hit to the successor table
   RELEASE_STAGES: 1;          -- bank release to the successor table
   MAX_STAGES: 2;
+  SLOTS: 3;                   -- send slots in the ring
 
   -- A returning tag is compared with the tail that this cycle's hit leaves, so a hit
   -- in the same cycle turns the free into a release.
@@ -27,12 +28,21 @@ const
   -- the pending-send bit, so an answered tag can still be granted in its retire cycle.
   RETIRE_BLOCKS_SEND: true;
 
+  -- The arbiter grants only while the used slots and a send in the read stage leave a
+  -- slot free. False leaves the read stage out of the count.
+  ROOM_COUNTS_READ: true;
+
+  -- The candidate lags the pending-send bit, so the tag in the read stage sits out the
+  -- cycle. Each tag is its own candidate group here. False lets it be granted again.
+  GRANT_SITS_OUT: true;
+
 type
   tag_t: 0..TAGS - 1;
   tag_or_none_t: 0..TAGS;     -- TAGS stands for none
   address_t: scalarset(ADDRESSES);
   entry_index_t: scalarset(ENTRIES);
   stage_t: 1..MAX_STAGES;
+  slot_index_t: 0..SLOTS - 1;
   state_t: enum { FREE, ACCEPTED, HELD, LIVE, DONE };
 
   tag_record_t: record
@@ -44,6 +54,12 @@ type
   entry_t: record
     address: address_t;
     tail: tag_t;
+  end;
+
+  send_slot_t: record
+    used: boolean;
+    live: boolean;            -- not yet answered
+    tag: tag_t;               -- undefined while not live
   end;
 
   link_t: record
@@ -62,7 +78,7 @@ type
     send: tag_or_none_t;      -- candidate granted by the send arbiter
     retire: boolean;
     expire: boolean;          -- the timer's count reaches the timeout
-    take: boolean;            -- the link takes the send slot
+    take: boolean;            -- the link takes the head slot
   end;
 
 var
@@ -93,7 +109,9 @@ var
   pending: array[tag_t] of boolean;
   candidate: array[tag_t] of boolean;
   read_stage: tag_or_none_t;
-  slot: tag_or_none_t;
+  -- The ring is kept turned so that slot 0 is the head and the used slots come first,
+  -- which leaves out the pointers without changing any order.
+  slot: array[slot_index_t] of send_slot_t;
 
   -- REPLAY TIMER
   scan_offset: 0..TAGS;       -- scan pointer, counted from the retire pointer
@@ -104,6 +122,13 @@ procedure clear_tag(t: tag_t);
 begin
   undefine tag[t];
   tag[t].state := FREE;
+end;
+
+procedure clear_slot(i: slot_index_t);
+begin
+  undefine slot[i];
+  slot[i].used := false;
+  slot[i].live := false;
 end;
 
 procedure initialise();
@@ -128,7 +153,9 @@ begin
   undefine release_pipe;
   undefine successor;
   read_stage := TAGS;
-  slot := TAGS;
+  for i: slot_index_t do
+    clear_slot(i);
+  end;
   scan_offset := 0;
   resend := TAGS;
 end;
@@ -140,9 +167,38 @@ begin
   end;
 end;
 
+function used_slots(): 0..SLOTS;
+var
+  count: 0..SLOTS;
+begin
+  count := 0;
+  for i: slot_index_t do
+    if slot[i].used then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function copies_waiting(t: tag_t): 0..SLOTS + 1;
+var
+  count: 0..SLOTS + 1;
+begin
+  count := 0;
+  if read_stage = t then
+    count := 1;
+  end;
+  for i: slot_index_t do
+    if slot[i].live & slot[i].tag = t then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function send_path_empty(): boolean;
 begin
-  return read_stage = TAGS & slot = TAGS & resend = TAGS
+  return read_stage = TAGS & used_slots() = 0 & resend = TAGS
     & forall t: tag_t do !pending[t] & !candidate[t] end;
 end;
 
@@ -163,13 +219,16 @@ end;
 
 -- The count itself is left out, so an expiry may come in any cycle in which the
 -- timer counts. A send of the watched tag from the read stage restarts the count.
+-- No expiry falls while that copy waits live in a slot, because the link takes it
+-- long before TIMEOUT_MIN.
 function can_expire(respond: tag_or_none_t): boolean;
 var
   w: tag_t;
 begin
   w := watched();
   return scan_live() & outstanding[w] & !pending[w] & tag[w].state != DONE
-    & resend = TAGS & !(read_stage = w & respond != w);
+    & resend = TAGS & !(read_stage = w & respond != w)
+    & !exists i: slot_index_t do slot[i].live & slot[i].tag = w end;
 end;
 
 -- CLOCK CYCLE
@@ -196,6 +255,8 @@ var
   scan_step: boolean;
   requested: tag_or_none_t;
   sent: tag_or_none_t;
+  next_slot: array[slot_index_t] of send_slot_t;
+  used: 0..SLOTS;
   old_tag_pipe: array[stage_t] of tag_t;
   old_successor_pipe: array[stage_t] of link_t;
   old_release_pipe: array[stage_t] of tag_t;
@@ -314,7 +375,7 @@ begin
   end;
   candidate := pending;
 
-  -- OST READ STAGE AND SEND SLOT
+  -- OST READ STAGE
   -- A send whose tag is done, or answered in this cycle, is dropped at the read.
   sent := TAGS;
   if read_stage < TAGS then
@@ -324,18 +385,41 @@ begin
       sent := read_stage;
     end;
   end;
-  if slot < TAGS then
-    if choice.take then
-      next_answerable[slot] := !LATE_ANSWERS;
-      slot := TAGS;
-    elsif choice.respond = slot then
-      slot := TAGS;
+  read_stage := choice.send;
+
+  -- SEND SLOTS
+  -- An answer leaves its slots in place but no longer live, and a head that is not live
+  -- is removed without being offered. A slot that is not live keeps no tag.
+  used := used_slots();
+  next_slot := slot;
+  for i: slot_index_t do
+    if slot[i].live & choice.respond = slot[i].tag then
+      next_slot[i].live := false;
+      undefine next_slot[i].tag;
     end;
   end;
-  if sent < TAGS then
-    slot := sent;
+  if slot[0].used & (choice.take | !slot[0].live) then
+    if choice.take then
+      assert tag[slot[0].tag].state = LIVE "retired tag sent again";
+      next_answerable[slot[0].tag] := !LATE_ANSWERS;
+    end;
+    for i: slot_index_t do
+      if i < SLOTS - 1 then
+        next_slot[i] := next_slot[i + 1];
+      end;
+    end;
+    undefine next_slot[SLOTS - 1];
+    next_slot[SLOTS - 1].used := false;
+    next_slot[SLOTS - 1].live := false;
+    used := used - 1;
   end;
-  read_stage := choice.send;
+  if sent < TAGS then
+    assert used_slots() < SLOTS "send slot overwritten";
+    next_slot[used].used := true;
+    next_slot[used].live := true;
+    next_slot[used].tag := sent;
+  end;
+  slot := next_slot;
 
   -- ROB WRITE
   if choice.respond < TAGS then
@@ -420,6 +504,14 @@ begin
 end;
 
 -- GUARDS OF THE FREE CHOICES
+function slot_room(): boolean;
+begin
+  if ROOM_COUNTS_READ & read_stage < TAGS then
+    return used_slots() + 1 < SLOTS;
+  end;
+  return used_slots() < SLOTS;
+end;
+
 function can_accept(failed: boolean): boolean;
 begin
   return presented < ACCESSES & in_flight < TAGS & (!failed | !failed_used);
@@ -432,13 +524,14 @@ begin
   return (choice.respond = TAGS
           | (outstanding[choice.respond] & (LATE_ANSWERS | answerable[choice.respond])))
     & (choice.send = TAGS
-       | (candidate[choice.send] & read_stage = TAGS & slot = TAGS
+       | (candidate[choice.send] & slot_room()
+          & !(GRANT_SITS_OUT & read_stage = choice.send)
           & !(RETIRE_BLOCKS_SEND & choice.retire
               & ost_bank(choice.send) = ost_bank(retire_pointer))))
     & (!choice.retire | (in_flight > 0 & tag[retire_pointer].state = DONE))
     & (!choice.expire
        | (can_expire(choice.respond) & (LATE_ANSWERS | choice.respond != watched())))
-    & (!choice.take | slot < TAGS);
+    & (!choice.take | slot[0].live);
 end;
 
 function choose(respond: tag_or_none_t; send: tag_or_none_t; retire: boolean; expire: boolean;
@@ -462,7 +555,7 @@ end;
 -- CYCLES
 -- Every cycle chooses freely whether an access arrives, which outstanding tag is
 -- answered, which candidate the send arbiter grants, whether the response port takes
--- the head, whether the timer expires and whether the link takes the send slot.
+-- the head, whether the timer expires and whether the link takes the head slot.
 ruleset a: address_t; respond: tag_or_none_t; send: tag_or_none_t; retire: boolean;
         expire: boolean; take: boolean do
   rule "cycle with an access"
@@ -518,6 +611,11 @@ invariant "one access per address on the wire"
      & tag[first].state = LIVE & tag[second].state = LIVE)
     -> tag[first].address != tag[second].address
   end end;
+
+invariant "one copy of a tag in the read stage and the slots"
+  forall t: tag_t do
+    copies_waiting(t) <= 1
+  end;
 
 invariant "bank entry per address"
   forall first: entry_index_t do forall second: entry_index_t do

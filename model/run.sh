@@ -26,6 +26,8 @@ configs=(
   "pipeline_release_1_0|dmu_pipeline|invariant \"no pending-send bit outlives its tag\" failed|EXPIRY_SEES_ANSWER=false"
   "pipeline_release_1_0_in_bound|dmu_pipeline|pass|EXPIRY_SEES_ANSWER=false LATE_ANSWERS=false"
   "pipeline_send_beside_retire|dmu_pipeline|retired tag sent again|RETIRE_BLOCKS_SEND=false"
+  "pipeline_no_sit_out|dmu_pipeline|invariant \"one copy of a tag in the read stage and the slots\" failed|GRANT_SITS_OUT=false"
+  "pipeline_room_without_read|dmu_pipeline|send slot overwritten|ENTRIES=3 ROOM_COUNTS_READ=false"
 )
 
 fail() {

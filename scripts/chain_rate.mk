@@ -31,3 +31,29 @@ check-chain-rate-case:
 		$(CHAIN_RATE_CASE)/run.log
 	test "$$(grep -c "ERROR" $(CHAIN_RATE_CASE)/run.log)" = "$$(grep -c "$(CHAIN_RATE_ERROR)" $(CHAIN_RATE_CASE)/run.log)"
 	tail -1 $(CHAIN_RATE_CASE)/run.log | grep -x "BENCH FAIL"
+
+# SEND SLOT CASES
+# Two copies of the successor break the send arbiter's rules, and the RTL's
+# own checks must stop a run that loads the slots: without the sit-out a tag
+# is granted twice in a row (chain_rate), and with the read stage left out
+# of the room count a send is written into a used slot (rates).
+SLOT_CASES = $(CHECKS)/successor_slot_cases
+
+.PHONY: check-successor-slot-cases
+
+check-successor-slot-cases:
+	rm -rf $(SLOT_CASES)
+	for case in no_sit_out room_without_read; do \
+		mkdir -p $(SLOT_CASES)/$$case && cp -r rtl $(SLOT_CASES)/$$case/ && \
+		patch -s -p1 -d $(SLOT_CASES)/$$case < tests/cases/bench/successor_$$case.patch || exit 1; \
+	done
+	$(call bench_list,$(addprefix $(SLOT_CASES)/no_sit_out/,$(RTL_FILES)),$(BENCH_FILES),$(SLOT_CASES)/no_sit_out/files.f)
+	! $(call bench_run,$(SLOT_CASES)/no_sit_out/files.f,$(CHAIN_RATE_ARGS),$(SLOT_CASES)/no_sit_out/run.log)
+	grep -m 2 "ERROR" $(SLOT_CASES)/no_sit_out/run.log
+	grep -q "dmu_successor: tag [0-9]* granted twice in a row" $(SLOT_CASES)/no_sit_out/run.log
+	tail -1 $(SLOT_CASES)/no_sit_out/run.log | grep -x "BENCH FAIL"
+	$(call bench_list,$(addprefix $(SLOT_CASES)/room_without_read/,$(RTL_FILES)),$(BENCH_FILES),$(SLOT_CASES)/room_without_read/files.f)
+	! $(call bench_run,$(SLOT_CASES)/room_without_read/files.f,+test=rates,$(SLOT_CASES)/room_without_read/run.log)
+	grep -m 2 "ERROR" $(SLOT_CASES)/room_without_read/run.log
+	grep -q "dmu_successor: send slot [0-9] overwritten" $(SLOT_CASES)/room_without_read/run.log
+	tail -1 $(SLOT_CASES)/room_without_read/run.log | grep -x "BENCH FAIL"
