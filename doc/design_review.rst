@@ -871,16 +871,16 @@ message model and the pipeline model.
        give the power-up order after shift too.
      - None in the bench, whose RTL has no chains to load a random state.
    * - N8
-     - Chains of three or more adjacent accesses to one address stay below
-       full rate at any round trip (896 to 923 permille for chains of 3 and
-       716 to 760 for chains of 4 in short runs at 1.125 GHz), although no
-       scoreboard bank is over ``SB_ENTRIES``. The successor's send arbiter
-       starts a send at most every third clk_core cycle. Release 4.1 shows
-       the same, a little higher with four OST banks.
+     - Chains of three or more adjacent accesses to one address stayed below
+       full rate at any round trip, although no scoreboard bank was over
+       ``SB_ENTRIES``, because the successor's send arbiter granted only
+       while the OST read stage and the send slot were both empty.
      - moderate
-     - Not changed in release 5.1. The specification's *Throughput* and
-       *Round trip at full rate* state the bound 2k / (3(k - 1)) and its
-       cause.
-     - None in the bench. The figures come from study runs outside the
-       bench, described in run record r44.
+     - Release 5.2 gives the arbiter three send slots and grants while they
+       have room for the new send and the one in the read stage, so up to
+       one send starts per clk_core cycle (the specification's *Send
+       arbiter* and *Chains*).
+     - ``chain_rate`` requires 1000 permille for chains of 3, 4 and 8
+       READs and for chains of 3 with half WRITEs, and fails with the old
+       grant rule put back (``make check-chain-rate-case``).
 

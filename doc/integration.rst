@@ -56,6 +56,15 @@ REVISION reads 0x51. Nothing else changes at the ports. The timing models,
 the constraints and the power and IR figures are release 5.1's own, and
 release 5.0 stays buildable from its own commit.
 
+Release 5.2 is release 5.1 with the successor's send path mended, on a new
+layout with release 5.0's floorplan, inside the same outline with the same
+ports, pin shapes, pin order and abstract. Chains of adjacent accesses to one
+address keep full rate wherever the three conditions of the specification's
+*Throughput* hold, and held sends and re-sends leave sooner, in an order that
+stays free. REVISION reads 0x52. Nothing else changes at the ports. The
+timing models, the constraints and the power and IR figures are release
+5.2's own, and release 5.1 stays buildable from its own commit.
+
 Masks of release 4.1
 --------------------
 

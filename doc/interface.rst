@@ -165,14 +165,15 @@ ROUTE_CTRL         valid, links, chip               as above
 TIMEOUT            the stored 20 bits               new timeout, used from the next clk_core cycle
 CYCLE              current cycle, tags in flight    ignored
 STAT_*             the count, saturating at 65535   clears the count, whatever the data
-REVISION           0x51 in release 5.1              ignored
+REVISION           0x52 in release 5.2              ignored
 unlisted           0                                ignored
 =================  ===============================  =====================================================
 
-REVISION read 0x41 in release 4.1 and 0x50 in release 5.0. Release 5.0
-changes no other behaviour at the ports. Its outstanding-request table has two banks where release 4.1 had
+REVISION read 0x41 in release 4.1, 0x50 in release 5.0 and 0x51 in release
+5.1. Release 5.0 changes no other behaviour at the ports. Its outstanding-request table has two banks where release 4.1 had
 four, which can change the order in which two waiting sends leave, and that
-order is free (see Head of the request queue).
+order is free (see Head of the request queue). Release 5.2 starts held
+sends and re-sends faster, which can change that order again.
 
 A TIMEOUT below TIMEOUT_MIN is stored and read back as written, and the timer
 uses TIMEOUT_MIN. The tags in flight in CYCLE count each tagged access from

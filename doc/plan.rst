@@ -324,18 +324,21 @@ access crossing from clk_half). A bank then sees an allocate in every second
 cycle, and a retire can take the other cycles. A retire that meets an allocate waits one cycle,
 and the next cycle of that bank holds no allocate.
 
-The send arbiter starts at most one send in 3 cycles. Under a burst of sends
-into one bank (released successors or re-sends on even tags), the bank is free
-in two of every four cycles at full rate, and the burst leaves at one send in
-4 cycles. Sends into one bank stop only while the request queue drains, for
-at most 10 cycles. Acceptance never waits for a send, since the allocate wins
-its bank. The request path is unchanged, because the header flit is built from
-the issue register, and the advance path does not pass the OST. The 10-cycle
-and 5-cycle budgets hold with the same 9 and 3 or 4 cycles.
+The send arbiter can start a send in every clk_core cycle. Under a burst of
+sends into one bank (released successors or re-sends on even tags), the bank
+is free in two of every four cycles at full rate, so the burst leaves at up to
+two sends in 4 cycles where the free cycles are apart or the sends fall in
+both of the bank's groups, and at one in 4 otherwise, since the group granted
+in the cycle before sits out (section *Send arbiter*). Sends into one bank
+stop only while the request queue drains, for at most 10 cycles. Acceptance
+never waits for a send, since the allocate wins its bank. The request path is
+unchanged, because the header flit is built from the issue register, and the
+advance path does not pass the OST. The 10-cycle and 5-cycle budgets hold with
+the same 9 and 3 or 4 cycles.
 
 Each memory's 64 read-data pins span 18.2 um of its 42 um pin edge, and its
 64 write-data pins the next 18.1 um. A bank's read data passes one 2-to-1
-select on the registered tag[0] before the send slot or the retire path.
+select on the registered tag[0] before the send slots or the retire path.
 
 Four banks on tag[1:0], with words A and B of a tag in two rows of one
 memory, were not taken. An allocate would hold its bank for two cycles, with
@@ -354,15 +357,20 @@ A pending-send bit per tag marks a released successor or a timed-out access.
 The pending bits form four groups on tag[1:0], and each group keeps a
 registered candidate, its lowest-index pending tag. Groups 0 and 2 read bank 0,
 and groups 1 and 3 read bank 1. The send arbiter takes the candidates round
-robin over the groups whose bank allocate and retire leave free in that cycle. Only one send is in the read stage or the send
-slot at a time, so at most one send starts in 3 clk_core cycles. A send reads
-words A and B together, and is dropped when its tag is done, or answered in the
-same cycle. On a link, the send slot and new accesses take turns when both
-wait. A burst of sends to one bank delays the sends but not acceptance, and no
-send is lost.
+robin over the groups whose bank allocate and retire leave free in that
+cycle. The group granted in the cycle before sits out, because its candidate
+still shows the granted tag. A send reads words A and B together in the
+read stage, is dropped there when its tag is done or answered in the same
+cycle, and otherwise enters the next of three send slots, which the links
+take in order. A grant needs room in the slots for itself and for the send
+in the read stage, so a read never waits for a slot and up to one send
+starts per clk_core cycle. A slot whose tag is answered before its link takes
+it is dropped at the head. On a link, the head slot and new accesses take
+turns when both wait. A burst of sends to one bank delays the sends but not
+acceptance, and no send is lost.
 
 An outstanding bit per tag is set when the access moves from the issue
-register toward its link, or enters the send slot, and is cleared when the
+register toward its link, or enters a send slot, and is cleared when the
 access is done.
 
 Flits and link words
@@ -511,7 +519,7 @@ E + 1               The re-send request sets the pending-send bit in the
                     last. STAT_RESEND counts one.
 E + 2 up to the     A send that the bit starts is dropped in the OST read
 cycle before the    stage (the tag is done or is answered in that cycle) or
-hand-off            taken back from the send slot, and the answer clears the
+hand-off            dropped from its send slot, and the answer clears the
                     bit if no send has. STAT_RESEND counts one.
 the hand-off cycle  The re-send leaves; its answer is dropped as a second
 or later            answer and counted in STAT_DROP. STAT_RESEND counts one.
@@ -546,7 +554,14 @@ margin to TIMEOUT_MIN (2048)               298                486
 A send starts the count when the access enters its link's core-side queue.
 Ahead of it on that link there can be the TX queue (8 flits), the flit being
 handed over and a write's data flit (2), 3 queued accesses (6) and, taking
-turns with the 4 accesses, 4 sends from the send slot (8).
+turns with the 4 accesses, 4 sends from the send slots (8). A held access or a
+re-send starts the count when it enters a send slot. It waits there for at
+most the two slots ahead of it and its own turn, each taken within 8 cycles (a
+data flit, a WRITE's two flits and the turn). The slots ahead may belong to
+either link, since the links take the slots in ring order. It then waits for
+at most 7 flits in the TX queue, about 43 cycles in all to its last header
+word, within the same bound. The timer therefore never expires on a tag whose
+send still waits in a slot, which would grant a second copy of it.
 
 At 1.125 GHz TIMEOUT_MIN lasts 1,820 ns and the margin is 298 clk_core cycles
 (265 ns), so the minimum still holds. It holds for clk_core periods down to
@@ -634,7 +649,7 @@ write. Route entries reset to 0, TIMEOUT to 2048 and the counters to 0. Each
 route word is written through its own clock gate, with ``scan_en`` as the
 test enable.
 
-REVISION reads 0x51 in release 5.1 (major 5, minor 1), and bits 31:8 read 0.
+REVISION reads 0x52 in release 5.2 (major 5, minor 2), and bits 31:8 read 0.
 Writes to it are ignored. It is read with the same timing as every other
 register, since the value enters the read mux ahead of the read-result
 register. Each of bits 7:0 comes from a tie cell of its own behind the wrapper
@@ -809,10 +824,11 @@ The unit accepts one access per clk_half cycle (``FIGURE accept_permille
   half writes).
 * Fewer than 512 accesses are in flight, held and failed ones included.
 
-Chains of three or more adjacent accesses to one address stay below full
-rate even where all three conditions hold, because the sends of their held
-accesses take at least 3 clk_core cycles each (section *Round trip at full
-rate*, *Chains*).
+Accesses to one address count as one pending address of their bank, however
+many of them form a chain. The send path does not limit chains, so chains of
+any length keep full rate while the three conditions hold, and for long
+chains the scoreboard and tag conditions are the first to fail (section
+*Round trip at full rate*, *Chains*).
 
 A CLOSE stops acceptance until the cycle's accesses are done, so the rate
 figure is taken within a design cycle.
@@ -879,16 +895,17 @@ about 16 x ``SB_ENTRIES`` / T of full rate, which is 160 permille at T = 600
 cycles with ``SB_ENTRIES`` = 6. The tag limit binds first only while the
 router holds ``lp_rsp_ready`` low.
 
-*Chains.* Chains of three or more adjacent accesses to one address stay below
-full rate at any round trip. Every held access leaves through the successor
-send arbiter, which starts a send at most every third clk_core cycle, since
-the OST read and the send slot must both be empty, and a chain of k needs
-k - 1 such sends in its 2k clk_core cycles. The rate is therefore at most
-2k / (3(k - 1)) of full rate, with no margin at k = 3, 889 permille at k = 4
-and 667 permille for long chains. Sends that wait for an OST bank taken by an
-allocation or a retire, or for a WRITE's data flit, lower it further. Such
-chains need few scoreboard entries, so the first condition of *Throughput*
-does not catch them, and we list the send path as a known shortfall.
+*Chains.* Every held access leaves through the successor's send arbiter, one
+OST read and one of three send slots in front of the links. The arbiter
+grants a send in any clk_core cycle in which the slots have room for it and
+for the send in the read stage, so it starts up to one send per cycle while
+the links take the slots. A chain of k adjacent accesses brings k - 1 held
+sends in its 2k clk_core cycles, fewer than one per two cycles, which leaves
+room for a cycle lost to an OST bank taken by an allocation or a retire, or
+to a WRITE's data flit. Re-sends after a timeout take the same path. A chain
+holds its scoreboard entry for k round trips and the releases between them,
+so long chains reach the scoreboard and tag limits at shorter round trips
+than singles and pairs (the tag table above).
 
 Latency
 =======
@@ -1044,10 +1061,10 @@ registers of the same domain.
 ==========  ============  ==============  ===========  =====
 Domain      Memory ports  Register banks  Route table  Total
 ==========  ============  ==============  ===========  =====
-clk_core    20            171             80           271
+clk_core    16            173             80           269
 clk_rx0     2             1                            3
 clk_rx1     2             1                            3
-total       24            173             80           277
+total       20            175             80           275
 ==========  ============  ==============  ===========  =====
 
 The layout gives every gate a strong SLVT cell. A memory's gate hangs on the
@@ -1476,7 +1493,7 @@ Unit and bank                    Flops                Gates  Enable
 memory clock pins                16 macros, 24 pins   24     the port's own enable (12 macros, 20
                                                              pins and gates in release 5.0)
 ``dmu_successor`` table          4,608                8      a link to one of 64 entries
-``dmu_successor`` read, slot     151                  2      send, OST read
+``dmu_successor`` read, slots    419                  4      send, OST read into the write slot
 ``dmu_sb_bank`` entries          2,208                96     allocation, same-address hit
 ``dmu_scoreboard`` words         35                   2      access, answer
 ``dmu_rob`` status               1,024                8      a write to one of 64 tags
@@ -1491,15 +1508,17 @@ memory clock pins                16 macros, 24 pins   24     the port's own enab
 Each enable is the bank's write condition of release 1.1, so a gated bank
 holds exactly what it held before, except where a stage that was loaded in
 every cycle is now loaded only when its valid bit can be set (scoreboard
-words, ROB check stage) or after every read of its stage (successor slot,
+words, ROB check stage) or after every read of its stage (successor slots,
 ROB answer stage). Their readers qualify them with the valid bit. The
+successor's read stage and send slots of release 5.2 are held to a copy of
+the unit written with plain enables instead. The
 successor table and the ROB status keep a write select per entry behind a
 gate for 64 entries. A gate per entry doubled the bench's run time in the
 two-state simulator, and a gate per eight entries scattered 128 gated clock
 nets over the core, which left the channels beside the reorder buffer short
 of routing tracks. Both tables are written so rarely that the larger groups
 save nearly as much. The one-bit state per tag, pointers,
-counters and the response port's queue stay ungated. The block has 277 clock
+counters and the response port's queue stay ungated. The block has 275 clock
 gates (section *Clocks*).
 
 Release 2.0's sign-off (run r25) measures 80.1 mW, 49% below release 1.1
