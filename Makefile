@@ -385,7 +385,7 @@ bench:
 # the checks of each stage, the floorplan check and its bad case,
 # equivalence of the placed netlist and the early sign-off of the placement.
 ci: bench place check-sdc check-macros-case check-floorplan-case check-floorplan check-floorplan-placed-case equiv early check-four-state check-four-state-case check-scan check-scan-case check-correlation-case \
-	check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case \
+	check-random-start-case check-latency-kinds-case check-replay-case check-replay-slot-case check-memory-gate-case check-fifo-gate-case \
 	check-successor-gate-case power-table-case check-route-compare check-route-compare-case formal formal-cases \
 	check-abstract-order-case-reference spares-placed check-revision-case formal-revision formal-revision-case formal-ost-readback formal-ost-readback-case \
 	check-grade-runs check-grade-runs-case check-bank-load check-bank-load-case check-ost-mutants revision-ties-placed \

@@ -306,8 +306,17 @@ The phase begins with a read and a write that the remote leaves unanswered.
 Each must be sent again 2048 to 2064 cycles after its send, and STAT_RESEND
 must count one each. Both came 2053 cycles after their send.
 
+These two re-sends also give the hand-off, the cycle in which the link takes
+the send slot. They leave on an idle link, and the link takes the slot into
+its flit register, so word 0 reaches the pins two edges after the hand-off,
+as it does from ``flit_valid`` at edge 6 of the *Request path* table. Both
+re-sends put word 0 on the pins at E+7, so the hand-off is E+5. Traffic can
+only delay a hand-off, so this is its earliest cycle in every step.
+
 The sweep then aims the ROB write at each cycle from E-8 to E+10, once for a
-read and once for a write, 38 steps in all. In each step:
+read and once for a write, 38 steps in all. Four quiet steps follow, with no
+traffic, which aim a read and a write at the hand-off and at the cycle
+before it. In each of the 38 steps:
 
 * the swept access goes out on link 1, with a write and a read of its word
   held behind it in its scoreboard bank,
@@ -321,14 +330,28 @@ read and once for a write, 38 steps in all. In each step:
 * every other answer is captured at least 4 cycles away from the late one,
   so that the ROB write port takes the late answer alone.
 
+A step is quiet when no other access is accepted from 12 cycles before the
+hand-off to the ROB write, no other answer is captured from 36 cycles before
+the hand-off to the ROB write, and the link carries no other word from 4
+cycles before the hand-off until the re-send or 4 cycles after the ROB write.
+Only in a quiet step can the bench be sure that the hand-off was not delayed,
+so only there does it require a re-send for a ROB write at or after the
+hand-off. The four quiet steps are quiet by construction, and the 38 others
+with seed 1 never are.
+
 STAT_RESEND is read after every step. The specification counts an expiry from
 E on and none before, so the step of STAT_RESEND from 0 to 1 locates E to the
 cycle. It must lie within 2 cycles of the estimate from the pins, for reads and
 writes alike, and each kind must then have placed its ROB write at every cycle
-from E-4 to E+4. The run prints the cycles covered::
+from E-4 to E+4. The run prints the hand-off and the cycles covered::
 
-   expiry sweep READ: ROB write at E-8 to E+10, 19 cycles covered, first re-send at E+6, E found 0 from its estimate
-   expiry sweep WRITE: ROB write at E-8 to E+10, 19 cycles covered, first re-send at E+6, E found 0 from its estimate
+   unanswered READ handed to its link 5 clk_core cycles after the estimated E, WRITE 5
+   expiry sweep READ: ROB write at E-8 to E+10, 19 cycles covered, first re-send at E+5, hand-off at E+5, E found 0 from its estimate
+   expiry sweep WRITE: ROB write at E-8 to E+10, 19 cycles covered, first re-send at E+5, hand-off at E+5, E found 0 from its estimate
+
+The first re-send at E+5 comes from the quiet steps. In the 38 swept steps
+the first re-send was at E+6 with seed 1, because traffic delayed the
+hand-off in the steps aimed at E+5.
 
 ==========================  ===================================================================
 Check                       Fails when
@@ -337,6 +360,13 @@ STAT_RESEND                 it is not one step from 0 to 1 over the sweep, rises
                             1 in a step, or steps more than 2 cycles from the estimate
 re-send by cycle            the access is sent again with its ROB write at E or E+1, or more
                             than once
+hand-off                    an unanswered re-send of the calibration is not seen once on an
+                            idle link, or the hand-off falls before E+2
+before the hand-off         the access is sent again with its ROB write from E+2 to the cycle
+                            before the hand-off
+after the hand-off          in a quiet step, the access is not sent again with its ROB write at
+                            or after the hand-off, or no quiet step of a kind reaches the
+                            hand-off
 generation                  a header with the access's tag carries another generation, or no
                             accepted access holds its tag and generation
 late hand-off, idle link    a re-send on a link idle for 3 cycles reaches the pins more than 2
@@ -344,6 +374,9 @@ late hand-off, idle link    a re-send on a link idle for 3 cycles reaches the pi
 late hand-off, queued       a re-send follows on its link a new access accepted 6 or fewer
                             edges before the ROB write, since a new access needs 7 edges to the
                             TX queue
+late hand-off, behind a     a re-send follows on its link a write accepted 7 edges before the
+write                       ROB write, whose data flit takes the flit register one edge after
+                            its header
 memory and responses        the remote's memory differs from the model's at the end of the run,
                             or the held read returns other data than the held write left
 ==========================  ===================================================================
@@ -363,6 +396,9 @@ release 1.0                     four-state      BENCH FAIL. In the write step at
 release 1.1                     Verilator,      BENCH PASS. E found 0 cycles from the
                                 four-state      estimate, first re-send at E+6
                                                 or E+7
+release 5.2                     four-state      BENCH PASS with seeds 1 to 40 at 1.0 and
+                                                0.8889 ns, and from 4 random starts. Hand-off
+                                                at E+5 in every run
 ==============================  ==============  =============================================
 
 In release 1.0 the stale pending-send bit is dropped while the tag is done
@@ -381,7 +417,17 @@ STAT_RESEND never counts                          STAT_RESEND, and the unanswere
 STAT_RESEND counts the send slot's sends          STAT_RESEND (2 in a step)
 expiry 5 cycles early                             STAT_RESEND (step 5 cycles off), E-4 not covered
 expiry 8 cycles early, or 120 late                the unanswered pair (2045 cycles, or none)
+an answer never clears a send slot                late hand-off, behind a write (read at E+5)
+read stage drops a done tag, not one answered in  before the hand-off (read and write at E+4), late
+that cycle                                        hand-off (idle link)
+send slot gives back a send answered in the       after the hand-off (quiet read and write at E+5)
+hand-off cycle
 ================================================  =================================================
+
+The first of these is kept as ``tests/cases/bench/successor_slot_keeps_answered.patch``,
+and ``make check-replay-slot-case`` requires ``BENCH FAIL`` and the error of the
+write check on it. With that copy the bench failed with seed 1 at 1.0 and
+0.8889 ns, and in 37 of 40 runs with seeds 1 to 20 at both periods.
 
 Rules and the runs that cover them
 ==================================
@@ -685,9 +731,14 @@ Known weaknesses
   2 cycles of the estimate from the pins. A timer that counted its expiry one
   or two cycles late would pass, with the sweep read as shifted.
 * A re-send that leaves the send slot after its answer is caught only on an
-  idle link, or behind a new access accepted after the answer. A copy of the
-  RTL whose send slot ignores the answer passed the sweep, because its link
-  was busy in those steps.
+  idle link, or behind a new access whose flits cannot have reached the flit
+  register before the answer. The bench cannot see when a busy link takes the
+  slot, so a late hand-off behind older flits passes. The copy whose send slot
+  ignores the answer is caught behind a write in most seeds, and passed with
+  3 of 40.
+* A re-send is required for a ROB write at or after the hand-off only in the
+  four quiet steps, since traffic can delay the hand-off by an amount the
+  bench does not see.
 * The sweep places the ROB write with the synchronizer resolving in 2 edges.
   The late case of the *Receive path* table is not swept.
 * Mutant 92 is argued equivalent, not proven, and the argument holds only

@@ -27,7 +27,7 @@ endef
 .PHONY: own-checks clock-paths own-check-cases check-four-state check-four-state-case check-scan check-scan-case \
 	check-clocks check-clocks-case check-hold-area check-hold-area-case check-slvt check-slvt-case \
 	hold-table hold-table-case scan-netlist census check-correlation check-correlation-case \
-	check-random-start check-random-start-case check-latency-kinds-case check-replay-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case power-table-case path-classes check-route-compare check-route-compare-case
+	check-random-start check-random-start-case check-latency-kinds-case check-replay-case check-replay-slot-case check-memory-gate-case check-fifo-gate-case check-successor-gate-case power-table-case path-classes check-route-compare check-route-compare-case
 
 own-checks:
 	@failed=""; \
@@ -144,6 +144,22 @@ check-replay-case:
 	! $(call bench_run,$(CHECKS)/replay_case/files.f,+test=replay,$(CHECKS)/replay_case/run.log)
 	grep "ERROR" $(CHECKS)/replay_case/run.log | head -4
 	grep -q "sent again after tag" $(CHECKS)/replay_case/run.log
+
+# An answer never clears the live bit of a send slot, so a re-send that waits in
+# its slot behind a burst of writes still leaves after its answer.
+REPLAY_SLOT_CASE = $(CHECKS)/replay_slot_case
+
+check-replay-slot-case:
+	rm -rf $(REPLAY_SLOT_CASE)
+	mkdir -p $(REPLAY_SLOT_CASE)
+	cp -r rtl $(REPLAY_SLOT_CASE)/
+	patch -s -p1 -d $(REPLAY_SLOT_CASE) < tests/cases/bench/successor_slot_keeps_answered.patch
+	$(call bench_list,$(addprefix $(REPLAY_SLOT_CASE)/,$(RTL_FILES)),$(BENCH_FILES),$(REPLAY_SLOT_CASE)/files.f)
+	! $(call bench_run,$(REPLAY_SLOT_CASE)/files.f,+test=replay,$(REPLAY_SLOT_CASE)/run.log)
+	grep -m 4 "ERROR" $(REPLAY_SLOT_CASE)/run.log
+	grep -q "ERROR: tag [0-9]* sent again after the data flit of WRITE tag [0-9]*, accepted 7 clk_core cycles before its ROB write, so it left its send slot after its answer" \
+		$(REPLAY_SLOT_CASE)/run.log
+	test "$$(tail -1 $(REPLAY_SLOT_CASE)/run.log)" = "BENCH FAIL"
 
 # MEMORY CLOCK GATE
 # The gates of the outstanding table's memories take their enable a cycle

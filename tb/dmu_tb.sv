@@ -284,6 +284,7 @@ module dmu_tb;
 
   int expiry_watch = -1;
   header_log_t expiry_headers[$];
+  realtime expiry_words [2][$];            // clk_core edges that put a word on each link's pins
 
   bit rx_open [2];
   realtime rx_done [2][$];                 // recent captures of a flit's last word
@@ -375,6 +376,8 @@ module dmu_tb;
       return;
     end
     tx_last_word = $realtime;
+    if (expiry_watch >= 0)
+      expiry_words[link].push_back($realtime - period);
     idle = tx_link_word[link] < $realtime - 3.5 * period;
     tx_link_word[link] = $realtime;
     if (sof === 1'b1) begin
@@ -2266,7 +2269,16 @@ module dmu_tb;
   // header at the pins: the count starts when the access enters its link's queue, 4 edges
   // before the last header word is sampled, and E follows by the timeout. STAT_RESEND over
   // the sweep then locates E to the cycle, since it counts from E on and not before.
+  // The hand-off, the cycle in which the link takes the send slot, is found from the
+  // unanswered re-sends of the calibration, which leave on an idle link. The link takes the
+  // slot into its flit register, which puts word 0 on the pins two edges later (Request path,
+  // edges 6 to 8). Traffic can only delay a hand-off, so a step is held to the found one in
+  // both directions only where nothing else was accepted, answered or on its link nearby.
   localparam int COUNT_START_EDGES = 4;
+  localparam int HANDOFF_TO_PINS_EDGES = 2;
+  localparam int QUIET_ACCEPT_EDGES = 12;
+  localparam int QUIET_CAPTURE_EDGES = 36;
+  localparam int QUIET_WORD_EDGES = 4;
   localparam int EXPIRY_FIRST = -8;
   localparam int EXPIRY_LAST = 10;
 
@@ -2275,10 +2287,13 @@ module dmu_tb;
     int offset;                            // ROB write less the estimated E
     int count;                             // STAT_RESEND over the step
     int resends;
+    int pins;                              // word 0 of the first re-send, from the estimated E
+    bit quiet;                             // nothing else near the hand-off
     bit alone;                             // no other answer captured near it
   } expiry_step_t;
 
   expiry_step_t expiry_steps[$];
+  int expiry_handoff [2];                  // from the estimated E, by kind
   logic [31:0] resend_register = 32'd0;
 
   // Edge n of clk_core falls at n + 0.5 periods.
@@ -2315,9 +2330,10 @@ module dmu_tb;
   endtask
 
   // An access left unanswered is sent again one timeout after its send.
-  task automatic expiry_calibrate(input bit write, output int interval);
+  task automatic expiry_calibrate(input bit write, output int interval, output int handoff);
     int x;
     realtime first;
+    realtime expiry;
     x = model.acc.size();
     remote.timed_seq = x;
     if (write)
@@ -2328,19 +2344,51 @@ module dmu_tb;
       @(posedge clk_core);
     first = model.acc[x].last_send;
     model.acc[x].faults++;                 // a late answer allows one re-send
+    expiry_watch = x;
+    expiry_headers.delete();
     while (model.acc[x].sends < 2 && $realtime < first + (model.timeout_cycles() + 100) * period)
       @(posedge clk_core);
+    expiry_watch = -1;
     interval = $rtoi((model.acc[x].last_send - first) / period + 0.5);
+    handoff = 1000;
     if (model.acc[x].sends < 2)
       fail($sformatf("unanswered tag %0d not sent again within %0d clk_core cycles", model.acc[x].tag,
                      model.timeout_cycles() + 100));
+    else if (expiry_headers.size() != 1 || !expiry_headers[0].idle)
+      fail($sformatf("unanswered tag %0d: %0d headers of its re-send seen, idle link %0b, so no hand-off found",
+                     model.acc[x].tag, expiry_headers.size(), expiry_headers.size() > 0 && expiry_headers[0].idle));
+    else begin
+      expiry = first + (model.timeout_cycles() - COUNT_START_EDGES) * period;
+      handoff = $rtoi((expiry_headers[0].word0 - HANDOFF_TO_PINS_EDGES * period - expiry) / period + 1000.5) - 1000;
+    end
     remote.send_timed($realtime);
     wait_quiet();
   endtask
 
+  // No other access accepted or answered, and no other word on the link, in the cycles that
+  // could delay the hand-off of a re-send of access x up to its ROB write.
+  function automatic bit quiet_handoff(input int x, input realtime handoff, input realtime rob);
+    realtime limit;
+    limit = rob + QUIET_WORD_EDGES * period;
+    if (expiry_headers.size() > 0 && expiry_headers[0].word0 - 0.5 * period < limit)
+      limit = expiry_headers[0].word0 - 0.5 * period;
+    for (int p = x + 1; p < model.acc.size(); p++)
+      if (model.acc[p].accept_time > handoff - QUIET_ACCEPT_EDGES * period && model.acc[p].accept_time < rob + period)
+        return 0;
+    for (int p = x - 600; p < model.acc.size(); p++)
+      if (p >= 0 && p != x && model.acc[p].answered > handoff - QUIET_CAPTURE_EDGES * period
+          && model.acc[p].answered < rob)
+        return 0;
+    foreach (expiry_words[model.acc[x].link][i])
+      if (expiry_words[model.acc[x].link][i] > handoff - QUIET_WORD_EDGES * period
+          && expiry_words[model.acc[x].link][i] < limit)
+        return 0;
+    return 1;
+  endfunction
+
   // One access, with a write and a read of its word held behind it. A stalled response port
   // keeps a read from retiring after its answer, when stall is set.
-  task automatic expiry_step(input bit write, input int nominal, input bit stall);
+  task automatic expiry_step(input bit write, input int nominal, input bit stall, input bit traffic = 1);
     int x;
     int first;
     logic [2:0] bank;
@@ -2381,10 +2429,13 @@ module dmu_tb;
     model.acc[x].faults++;                 // a late answer allows one re-send
     expiry_watch = x;
     expiry_headers.delete();
+    expiry_words[0].delete();
+    expiry_words[1].delete();
     expiry = model.acc[x].last_send + (model.timeout_cycles() - COUNT_START_EDGES) * period;
-    fork
-      expiry_traffic(bank, expiry, nominal % 2 != 0);
-    join_none
+    if (traffic)
+      fork
+        expiry_traffic(bank, expiry, nominal % 2 != 0);
+      join_none
 
     // late answer
     // The buffer write follows the capture on the next clk_rx1 edge, and the ROB write is the
@@ -2414,6 +2465,9 @@ module dmu_tb;
     remote.quiet_to[1] = -1.0e9;
     expiry_watch = -1;
     step.resends = model.acc[x].sends - 1;
+    step.pins = 1000;
+    if (expiry_headers.size() > 0)
+      step.pins = $rtoi((expiry_headers[0].word0 - expiry) / period + 1000.5) - 1000;
     foreach (expiry_headers[i]) begin
       if (expiry_headers[i].gen != model.acc[x].gen)
         fail($sformatf("tag %0d sent with gen %0d on link %0d, %0d clk_core cycles after its ROB write, the access had gen %0d",
@@ -2427,18 +2481,27 @@ module dmu_tb;
 
       // A new access reaches the TX queue 7 edges after its acceptance at the earliest, so a
       // re-send behind one accepted 6 or fewer edges before the ROB write was handed on later.
+      // A write's data flit takes the flit register one edge after its header, so a re-send
+      // behind a write accepted 7 edges before the ROB write was also handed on later.
       for (int p = x + 1; p < model.acc.size(); p++)
         if (model.acc[p].sends == 1 && model.acc[p].link == expiry_headers[i].link && model.acc[p].prev < 0
-            && model.acc[p].last_send < expiry_headers[i].word0 + 0.5 * period
-            && model.acc[p].accept_time >= rob - 6.0 * period)
-          fail($sformatf("tag %0d sent again after tag %0d, which was accepted %0d clk_core cycles before its ROB write",
-                         model.acc[x].tag, model.acc[p].tag, $rtoi((rob - model.acc[p].accept_time) / period)));
+            && model.acc[p].last_send < expiry_headers[i].word0 + 0.5 * period) begin
+          if (model.acc[p].accept_time >= rob - 6.0 * period)
+            fail($sformatf("tag %0d sent again after tag %0d, which was accepted %0d clk_core cycles before its ROB write",
+                           model.acc[x].tag, model.acc[p].tag, $rtoi((rob - model.acc[p].accept_time) / period)));
+          else if (model.acc[p].op == OP_WRITE && model.acc[p].accept_time > rob - 7.5 * period)
+            fail($sformatf("tag %0d sent again after the data flit of WRITE tag %0d, accepted 7 clk_core cycles before its ROB write, so it left its send slot after its answer",
+                           model.acc[x].tag, model.acc[p].tag));
+        end
     end
+
+    step.quiet = quiet_handoff(x, expiry + expiry_handoff[write] * period, rob);
 
     read_resend_count(step.count);
     if (verbose)
-      $display("%.1f ns expiry step %s aimed %0d: ROB write %0d from the estimate, STAT_RESEND +%0d, %0d re-sends, alone %0d, stall %0d",
-               $realtime, write ? "WRITE" : "READ", nominal, step.offset, step.count, step.resends, step.alone, stall);
+      $display("%.1f ns expiry step %s aimed %0d: ROB write %0d from the estimate, STAT_RESEND +%0d, %0d re-sends, word 0 at %s, alone %0d, quiet %0d, stall %0d",
+               $realtime, write ? "WRITE" : "READ", nominal, step.offset, step.count, step.resends,
+               step.pins == 1000 ? "none" : $sformatf("%0d", step.pins), step.alone, step.quiet, stall);
     expiry_steps.push_back(step);
   endtask
 
@@ -2449,7 +2512,8 @@ module dmu_tb;
   endfunction
 
   // Outcomes by ROB write cycle, from the Replay section of the specification: none counts
-  // before E, one counts from E on, and no re-send leaves for E and E + 1.
+  // before E, one counts from E on, no re-send leaves for a ROB write before the hand-off,
+  // and one leaves for a ROB write in the hand-off cycle or later.
   function automatic void expiry_verdict();
     string name;
     int first_counted;
@@ -2459,6 +2523,7 @@ module dmu_tb;
     int high;
     int first_resend;
     int relative;
+    int judged;
     bit covered [int];
     // expiry located by the step of STAT_RESEND
     for (int kind = 0; kind < 2; kind++) begin
@@ -2486,6 +2551,16 @@ module dmu_tb;
     // outcomes and cycles covered
     for (int kind = 0; kind < 2; kind++) begin
       name = kind ? "WRITE" : "READ";
+      judged = 0;
+      foreach (expiry_steps[i])
+        if (expiry_steps[i].write == kind && expiry_steps[i].alone && expiry_steps[i].quiet
+            && expiry_steps[i].offset >= expiry_handoff[kind])
+          judged++;
+      if (judged == 0)
+        fail($sformatf("expiry sweep %s had no quiet step at or after the hand-off", name));
+      if (expiry_handoff[kind] - shift[0] < 2)
+        fail($sformatf("%s re-send handed to its link at %s, where the specification has no hand-off before E+2", name,
+                       cycle_name(expiry_handoff[kind] - shift[0])));
       covered.delete();
       low = 1000;
       high = -1000;
@@ -2496,6 +2571,13 @@ module dmu_tb;
         relative = expiry_steps[i].offset - shift[0];
         if (expiry_steps[i].resends > 0 && relative <= 1)
           fail($sformatf("%s answered at %s was sent again", name, cycle_name(relative)));
+        else if (expiry_steps[i].resends > 0 && expiry_steps[i].offset < expiry_handoff[kind])
+          fail($sformatf("%s answered at %s, before the hand-off at %s, was sent again", name, cycle_name(relative),
+                         cycle_name(expiry_handoff[kind] - shift[0])));
+        if (expiry_steps[i].resends == 0 && expiry_steps[i].alone && expiry_steps[i].quiet
+            && expiry_steps[i].offset >= expiry_handoff[kind])
+          fail($sformatf("%s answered at %s, at or after the hand-off at %s, was not sent again", name,
+                         cycle_name(relative), cycle_name(expiry_handoff[kind] - shift[0])));
         if (expiry_steps[i].resends > 0 && relative < first_resend)
           first_resend = relative;
         model.count_resend += int'(relative >= 0) - expiry_steps[i].resends;
@@ -2507,9 +2589,9 @@ module dmu_tb;
         if (relative > high)
           high = relative;
       end
-      $display("expiry sweep %s: ROB write at %s to %s, %0d cycles covered, first re-send at %s, E found %0d from its estimate",
+      $display("expiry sweep %s: ROB write at %s to %s, %0d cycles covered, first re-send at %s, hand-off at %s, E found %0d from its estimate",
                name, cycle_name(low), cycle_name(high), covered.num(), first_resend == 1000 ? "none" : cycle_name(first_resend),
-               shift[0]);
+               cycle_name(expiry_handoff[kind] - shift[0]), shift[0]);
       for (int offset = -4; offset <= 4; offset++)
         if (!covered.exists(offset))
           fail($sformatf("expiry sweep %s never placed the ROB write at %s", name, cycle_name(offset)));
@@ -2523,11 +2605,13 @@ module dmu_tb;
 
     // calibration
     read_resend_count(count);
-    expiry_calibrate(0, interval[0]);
-    expiry_calibrate(1, interval[1]);
+    expiry_calibrate(0, interval[0], expiry_handoff[0]);
+    expiry_calibrate(1, interval[1], expiry_handoff[1]);
     read_resend_count(count);
     $display("unanswered READ sent again after %0d clk_core cycles, WRITE after %0d, timeout %0d", interval[0],
              interval[1], model.timeout_cycles());
+    $display("unanswered READ handed to its link %0d clk_core cycles after the estimated E, WRITE %0d",
+             expiry_handoff[0], expiry_handoff[1]);
     if (count != 2)
       fail($sformatf("STAT_RESEND rose by %0d for two unanswered accesses", count));
     for (int kind = 0; kind < 2; kind++)
@@ -2540,6 +2624,12 @@ module dmu_tb;
       expiry_step(0, nominal, nominal % 2 == 0);
       expiry_step(1, nominal, 0);
     end
+
+    // without traffic, at the hand-off and the cycle before
+    for (int kind = 0; kind < 2; kind++)
+      if (expiry_handoff[kind] < 1000)
+        for (int nominal = expiry_handoff[kind] - 1; nominal <= expiry_handoff[kind]; nominal++)
+          expiry_step(kind, nominal, 0, 0);
     expiry_verdict();
     close_and_wait();
   endtask
