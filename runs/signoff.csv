@@ -10,16 +10,16 @@ dmu,bench_latency_advance_pins_cycles,13
 dmu,bench_latency_close_advance_cycles,8
 dmu,bench_latency_request_cycles,9
 dmu,bench_latency_request_first_word_cycles,8
-dmu,cell_area_um2,12973.7
+dmu,cell_area_um2,13170.8
 dmu,core_area_um2,28022.8
 dmu,die_area_um2,29849.3
 dmu,excepted_endpoints,256
 dmu,exceptions,16
-dmu,hold_slack_ns,0.016116
+dmu,hold_slack_ns,0.015226
 dmu,max_delays_ns,2.7777
 dmu,period_ns,0.8889
-dmu,power_mw,65.6484
-dmu,setup_slack_ns,0.078943
-dmu,synth_cells,66914
-dmu,timed_endpoints,77538
-dmu,wire_length_um,693689
+dmu,power_mw,65.7383
+dmu,setup_slack_ns,0.044771
+dmu,synth_cells,67540
+dmu,timed_endpoints,78650
+dmu,wire_length_um,692217
