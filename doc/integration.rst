@@ -554,27 +554,27 @@ its percentages against that supply. The specification's limit of 3% per
 rail is taken at 0.63 V, which is 18.9 mV, so the table also gives the drop
 in mV and in percent of 0.63 V.
 
-===============================  ============  ============  ============  ============  ============  ============
-Figure                           Release 1.1   Release 2.0   Release 3.0   Release 4.0   Release 5.0   Release 5.1
-===============================  ============  ============  ============  ============  ============  ============
-clock                            1.0 GHz       1.0 GHz       1.125 GHz     1.125 GHz     1.125 GHz     1.125 GHz
-total power                      156.9 mW      80.1 mW       82.5 mW       82.3 mW       65.4 mW       65.6 mW
-memories, with the adders        122.8 mW      66.9 mW       67.9 mW       68.0 mW       51.5 mW       51.5 mW
-standard cells                   34.1 mW       13.2 mW       14.6 mW       14.3 mW       13.9 mW       14.1 mW
-leakage, included above          2.2 mW        2.2 mW        2.2 mW        2.2 mW        1.7 mW        1.7 mW
-VDD drop                         16.8 mV       8.9 mV        9.0 mV        10.5 mV       8.7 mV        8.7 mV
-VDD drop, % of 0.63 V            2.66 %        1.41 %        1.42 %        1.67 %        1.38 %        1.38 %
-VDD drop, % of 0.70 V            2.39 %        1.27 %        1.28 %        1.50 %        1.24 %        1.25 %
-VSS drop                         15.4 mV       8.8 mV        8.9 mV        8.2 mV        8.4 mV        8.4 mV
-VSS drop, % of 0.63 V            2.44 %        1.40 %        1.41 %        1.31 %        1.33 %        1.34 %
-VSS drop, % of 0.70 V            2.20 %        1.26 %        1.27 %        1.18 %        1.20 %        1.20 %
-===============================  ============  ============  ============  ============  ============  ============
+===============================  ============  ============  ============  ============  ============  ============  ============
+Figure                           Release 1.1   Release 2.0   Release 3.0   Release 4.0   Release 5.0   Release 5.1   Release 5.2
+===============================  ============  ============  ============  ============  ============  ============  ============
+clock                            1.0 GHz       1.0 GHz       1.125 GHz     1.125 GHz     1.125 GHz     1.125 GHz     1.125 GHz
+total power                      156.9 mW      80.1 mW       82.5 mW       82.3 mW       65.4 mW       65.6 mW       65.7 mW
+memories, with the adders        122.8 mW      66.9 mW       67.9 mW       68.0 mW       51.5 mW       51.5 mW       51.5 mW
+standard cells                   34.1 mW       13.2 mW       14.6 mW       14.3 mW       13.9 mW       14.1 mW       14.2 mW
+leakage, included above          2.2 mW        2.2 mW        2.2 mW        2.2 mW        1.7 mW        1.7 mW        1.7 mW
+VDD drop                         16.8 mV       8.9 mV        9.0 mV        10.5 mV       8.7 mV        8.7 mV        8.8 mV
+VDD drop, % of 0.63 V            2.66 %        1.41 %        1.42 %        1.67 %        1.38 %        1.38 %        1.39 %
+VDD drop, % of 0.70 V            2.39 %        1.27 %        1.28 %        1.50 %        1.24 %        1.25 %        1.25 %
+VSS drop                         15.4 mV       8.8 mV        8.9 mV        8.2 mV        8.4 mV        8.4 mV        8.5 mV
+VSS drop, % of 0.63 V            2.44 %        1.40 %        1.41 %        1.31 %        1.33 %        1.34 %        1.34 %
+VSS drop, % of 0.70 V            2.20 %        1.26 %        1.27 %        1.18 %        1.20 %        1.20 %        1.21 %
+===============================  ============  ============  ============  ============  ============  ============  ============
 
 The adders are the specification's 4 mW per single-port and 3 mW per 1R1W
 macro: 56 mW for the 16 memories up to release 4.1, 40 mW for release 5.0's
-12 in releases 5.0 and 5.1. Their figures are sign-off's, from the release
-runs r43 and r46. The worst drop of both lies at link 0's first elastic
-buffer on both rails.
+12 in releases 5.0 to 5.2. Their figures are sign-off's, from the release
+runs r43 and r46 and from r47. The worst drop of both lies at link 0's first
+elastic buffer on both rails.
 
 Both rails carry about 118 mA at 0.70 V in releases 3.0 and 4.0. Release
 3.0's worst drop is 9.0 mV on VDD and 8.9 mV on VSS, both at an OST macro.
@@ -584,7 +584,8 @@ smaller.
 
 Release 1.1's figures are those of run r22 on the release 1.0 layout, release
 2.0's of run r25, release 3.0's of run r30, release 4.0's of run r33,
-release 5.0's of run r43 and release 5.1's of run r46.
+release 5.0's of run r43, release 5.1's of run r46 and release 5.2's of run
+r47.
 
 The drops of the levels add. The block takes its share of the 3% per rail at
 its own pins, and the chip's grid drop up to those pins must stay within what

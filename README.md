@@ -20,77 +20,77 @@ behaviour [doc/interface.rst](doc/interface.rst), the plan review
 
 ## Status
 
-**Release 5.1 is signed off: the release run r46, `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone of commit `806ff73` with an empty
-build folder, printed `SIGNOFF PASS`** (31 passed; not applicable: antenna, levels, faults; record 26 of 26; 96 min), with `signoff/pending`
-empty, and the own checks, the bank-load, ring reset write and scan shift
-runs with their bad inputs, the slack correlation, the abstract order and the
-Liberty check at SS, TT and FF passed after it, and make ended without error.
-It wrote the same DEF as run r45 (sha256 `f1b7e07b...`), the layout of
-commit `1943d1f`. Release 5.1 replaces release 5.0 as the signed-off
-release.
+**Release 5.2 is the release candidate: the whole sign-off r47 (`make signoff
+SIGNOFF_ARGS=--record` on the layout of commit `9cd5a3c`) printed `SIGNOFF
+PASS`** (30 passed; not applicable: antenna, levels, faults, record; 88 min),
+with `signoff/pending` empty, and the own checks, the bank-load, chain rate,
+ring reset write and scan shift runs with their bad inputs, the slack
+correlation, the abstract order and the Liberty check at SS, TT and FF passed
+after it. The release run from a fresh clone has not been run on this
+commit.
 
-**Release 5.1 mends two faults of release 5.0's RTL on a new layout**, with
-release 5.0's floorplan and scripts and release 4.0's outline, ports, pins
-and pin order. A ring WRITE whose handshake with clk_core is still open when
-a core reset starts is run again after the reset. Release 5.0 lost it
-although the frame had returned with TAKEN set (the specification's Core
-reset section gives the window). The units' own simulation checks are off in
-scan shift until the reset of their domain that follows it. Release 5.0's
-stopped the simulation in the first scan_clk cycles. REVISION reads
-0x51. Nothing else changes at the ports. A clean-start read of the change
-found that its first form could replay a held READ as a write after two core
-resets, which was mended before the release layout (review rows N4 to N7).
+**Release 5.2 mends the successor's send path on a new layout**, with release
+5.0's floorplan and scripts and release 4.0's outline, ports, pins and pin
+order. The send arbiter granted only while the OST read stage and its one
+send slot were empty, so a held access or a re-send started at most every
+third clk_core cycle, and chains of three or more adjacent accesses to one
+address fell below full rate. It now feeds a ring of three send slots and
+grants while they have room for the new send and the one in the read stage,
+so up to one send starts per cycle (the specification's Send arbiter and
+Chains sections). The bench's `chain_rate` run accepts 1000 permille on
+chains of 3, 4 and 8 READs and on chains of 3 with half WRITEs. REVISION
+reads 0x52. Nothing else changes at the ports.
 
-Release 5.0 moved the outstanding-request table from eight 128-word memories
-to four `fakeram_256x64`, so the block holds 12 memories. The OST has two
-banks on tag[0], each two 256-word memories (words A and B) read together,
-chosen from the specification's bank budget (the specification's
-Outstanding-request table section). Each REVISION bit comes from its own tie
-cell, so that a later metal release can change it. The floorplan, chosen
-from eleven judged at placement and global route, stands each bank's pair
-at one end of the PHY edge ([runs/r38_floorplan_5_0.rst](runs/r38_floorplan_5_0.rst)).
+Release 5.1 ran a ring WRITE again when a core reset met its open handshake,
+and turned the units' simulation checks off in scan shift (run record
+[runs/r44_release_5_1.rst](runs/r44_release_5_1.rst)). Release 5.0 moved the
+outstanding-request table to four `fakeram_256x64` in two banks on tag[0], so
+the block holds 12 memories, and gave each REVISION bit its own tie cell. Its
+floorplan, chosen from eleven judged at placement and global route, stands
+each bank's pair at one end of the PHY edge
+([runs/r38_floorplan_5_0.rst](runs/r38_floorplan_5_0.rst)).
 
-The figures below come from r46 (commit `806ff73`), whose layout is
-r45's; the later commits change only the documents and the records. The run
-record is [runs/r44_release_5_1.rst](runs/r44_release_5_1.rst), with release
-5.0's figures beside release 5.1's. Release 5.0's record is
-[runs/r39_release_5_0.rst](runs/r39_release_5_0.rst) and
-[runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst).
+The figures below come from r47 on the layout of commit `9cd5a3c` (DEF
+sha256 `4c00a7ad...`). The run record is
+[runs/r47_release_5_2.rst](runs/r47_release_5_2.rst), with release 5.1's
+figures beside release 5.2's.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| outline, ports, pins, pin order | release 4.0's | 0 changes each | sign-off frozen, r46 |
-| abstract | release 4.0's pins, order and outline | same file as release 4.0's; pin order passes | own abstract order check, r46 |
-| memories | OST in four `fakeram_256x64` | 12 memories, 4,869 um2 | layout, r46 |
-| netlist against the RTL | equal | equiv 6 of 6, rtl 7 of 7 | sign-off equiv and rtl, r46 |
-| die area | at most 30,000 um2 (goal), 36,553 (locked) | 29,849.3 um2 (339.120 x 88.020 um) | sign-off goals, r46 |
-| clk_core period | at most 0.8889 ns (goal) | 0.8889 ns, 1.125 GHz | sign-off goals, r46 |
-| power at TT (workload activity at 0.8889 ns) | at most 125 mW | 65.65 mW, of which 51.54 mW memories | sign-off power and goals, r46 |
-| setup, func, SS / TT / FF | >= 0 | +78.9 / +186.8 / +233.6 ps | sign-off slack, r46 |
-| hold, func, SS / TT / FF | >= 0 | +37.0 / +24.4 / +16.1 ps | sign-off slack, r46 |
-| setup, shift, SS / TT / FF | >= 0 | +547.0 / +594.0 / +622.1 ps | sign-off slack, r46 |
-| hold, shift, SS / TT / FF | >= 0 | +33.8 / +24.4 / +16.1 ps | sign-off slack, r46 |
-| skew within each domain, func, worst corner | 80 ps | clk_core 74.7, clk_half 15.1, rx0 51.5, rx1 67.6, ring 9.3 | own clock check, r46 |
-| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 267.8, clk_half 267.0, rx0 173.9, rx1 180.2, ring 144.8 | own clock check, r46 |
-| skew within each tree, shift, worst corner | 80 ps | 74.8 (clk_core) | own clock check, r46 |
-| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 335.1 (clk_rx1), 332.2 (clk_core), 332.3 (clk_half) | own clock check, r46 |
-| electrical (slew, capacitance) | Liberty and SDC | pass at SS, TT and FF in both modes | sign-off electrical, r46 |
-| hold buffers and delay cells | under 10% of cell area | 3.03% | own hold table, r46 |
-| SLVT cells | at most 32% | 9.20% | own cell census, r46 |
-| static IR drop | 3% per rail | 8.72 mV VDD, 8.43 mV VSS: 1.25% and 1.20% of sign-off's 0.70 V | sign-off ir, r46 |
-| spare cells | 51 clusters, all free, every cell within about 25 um | 816 free, 0 used; every standard cell within 24.48 um of a cluster | own spare inventory, r46 |
-| accesses accepted per 1000 clk_half cycles | 1000 | 1000, and 1000 in the bank-load run | bench `test=workload`, r46; `make check-bank-load` |
-| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r46 |
-| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (14 from the rx pins, bound 17) | bench latency monitors, r46 |
-| coverage, lines / branches | 90% / 90% | 95.2% / 94.4% by the twelve runs (98.3% / 97.7% with the extra runs in r45) | sign-off coverage, r46 |
-| mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r46 |
-| routing, DRC, LVS | no marker, M1 to M7 | 0 router markers, DRC and LVS pass | sign-off, r46 |
-| Liberty models against the layout | 5 ps | pass at every port and corner | own Liberty check, r46 |
+| outline, ports, pins, pin order | release 4.0's | 0 changes each | sign-off frozen, r47 |
+| abstract | release 4.0's pins, order and outline | same file as release 4.0's; pin order passes | own abstract order check, r47 |
+| memories | OST in four `fakeram_256x64` | 12 memories, 4,869 um2 | layout, r47 |
+| netlist against the RTL | equal | equiv 6 of 6, rtl 7 of 7 | sign-off equiv and rtl, r47 |
+| die area | at most 30,000 um2 (goal), 36,553 (locked) | 29,849.3 um2 (339.120 x 88.020 um) | sign-off goals, r47 |
+| clk_core period | at most 0.8889 ns (goal) | 0.8889 ns, 1.125 GHz | sign-off goals, r47 |
+| power at TT (workload activity at 0.8889 ns) | at most 125 mW | 65.74 mW, of which 51.51 mW memories | sign-off power and goals, r47 |
+| setup, func, SS / TT / FF | >= 0 | +44.8 / +188.6 / +252.0 ps | sign-off slack, r47 |
+| hold, func, SS / TT / FF | >= 0 | +36.0 / +22.3 / +15.2 ps | sign-off slack, r47 |
+| setup, shift, SS / TT / FF | >= 0 | +756.4 / +826.6 / +864.1 ps | sign-off slack, r47 |
+| hold, shift, SS / TT / FF | >= 0 | +36.0 / +22.3 / +15.2 ps | sign-off slack, r47 |
+| skew within each domain, func, worst corner | 80 ps | clk_core 59.5, clk_half 11.7, rx0 44.4, rx1 41.9, ring 9.3 | own clock check, r47 |
+| insertion, func, SS | 350 ps, 420 for clk_half | clk_core 285.6, clk_half 250.2, rx0 167.3, rx1 147.2, ring 134.3 | own clock check, r47 |
+| skew within each tree, shift, worst corner | 80 ps | 59.5 (clk_core) | own clock check, r47 |
+| insertion from scan_clk, shift, SS | 350 ps, 420 to clk_half | 343.3 (clk_core), 340.6 (clk_half), 315.9 (clk_rx0) | own clock check, r47 |
+| electrical (slew, capacitance) | Liberty and SDC | pass at SS, TT and FF in both modes | sign-off electrical, r47 |
+| hold buffers and delay cells | under 10% of cell area | 3.01% | own hold table, r47 |
+| SLVT cells | at most 32% | 6.89% | own cell census, r47 |
+| static IR drop | 3% per rail | 8.75 mV VDD, 8.45 mV VSS: 1.25% and 1.21% of sign-off's 0.70 V | sign-off ir, r47 |
+| spare cells | 51 clusters, all free, every cell within about 25 um | 816 free, 0 used; every standard cell within 23.91 um of a cluster | own spare inventory, r47 |
+| accesses accepted per 1000 clk_half cycles | 1000 | 1000, and 1000 in the bank-load run and in each chain rate case | bench `test=workload`, r47; `make check-bank-load`, `make check-chain-rate` |
+| request accepted to each header word at the TX pins | 10 clk_core cycles | 8 (first word), 9 (last word), worst over all runs | bench latency monitors, r47 |
+| last ROB write of a design cycle to `lp_adv_valid` | 5 clk_core cycles | 4, worst over all runs (13 from the rx pins, bound 17) | bench latency monitors, r47 |
+| coverage, lines / branches | 90% / 90% | 95.3% / 94.4% by the twelve runs (98.3% / 97.7% with the extra runs) | sign-off coverage, r47 |
+| mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20 | sign-off mutants, r47 |
+| routing, DRC, LVS | no marker, M1 to M7 | 0 router markers, DRC and LVS pass | sign-off, r47 |
+| Liberty models against the layout | 5 ps | pass at every port and corner | own Liberty check, r47 |
 
-Release 5.0 is built by `make signoff` in a checkout of its commit `0e9b338`
-([runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst)), release 4.1 in a checkout of its commit `086df26`
-([runs/r35_release_4_1.rst](runs/r35_release_4_1.rst)), release 4.0 by
+Release 5.1 is built by `make signoff` in a checkout of its commit `806ff73`
+([runs/r44_release_5_1.rst](runs/r44_release_5_1.rst)), release 5.0 in a
+checkout of `0e9b338` ([runs/r41_signoff_5_0.rst](runs/r41_signoff_5_0.rst)),
+release 4.1 in a checkout of `086df26`
+([runs/r35_release_4_1.rst](runs/r35_release_4_1.rst)), whose metal-change
+scripts are kept in `eco/` outside the build and CI, release 4.0 by
 `make base40` (its own commit's `make gds` at 7 threads, into
 `build/base40/`) or by `make signoff` in a checkout of `223d180`
 ([runs/r33_release_4_0.rst](runs/r33_release_4_0.rst)), release 3.0 by `make
@@ -108,31 +108,31 @@ per unit with release 4.1's.
 
 ### Hold fixes by class
 
-Own hold table on r46 with sign-off's extracted FF parasitics, worst FF hold
+Own hold table on r47 with sign-off's extracted FF parasitics, worst FF hold
 slack in the mode that times each class (func for the first two, shift for
-the scan stitches), against release 5.0 (r43):
+the scan stitches), against release 5.1 (r46):
 
-| class | hold cells | hold-fix area | share of cell area | worst FF hold slack | release 5.0 |
+| class | hold cells | hold-fix area | share of cell area | worst FF hold slack | release 5.1 |
 |---|---|---|---|---|---|
-| core to half | 110 | 8.8 um2 | 0.07% | +31.9 ps | 234, 20.1 um2, +28.4 ps |
-| macro pins | 1,349 | 116.3 um2 | 0.90% | +21.5 ps | 1,159, 101.7 um2, +20.1 ps |
-| scan stitches | 2,178 | 160.4 um2 | 1.24% | +16.1 ps | 1,852, 136.6 um2, +17.6 ps |
+| core to half | 140 | 11.6 um2 | 0.09% | +28.6 ps | 110, 8.8 um2, +31.9 ps |
+| macro pins | 908 | 77.9 um2 | 0.59% | +16.6 ps | 1,349, 116.3 um2, +21.5 ps |
+| scan stitches | 2,161 | 159.0 um2 | 1.21% | +15.2 ps | 2,178, 160.4 um2, +16.1 ps |
 
-All hold buffers together take 392.5 um2, 3.03% of the standard-cell area
-(342.8 um2 and 2.64% in release 5.0).
+All hold buffers together take 396.4 um2, 3.01% of the standard-cell area
+(392.5 um2 and 3.03% in release 5.1).
 
 ### Closed
 
 - Specification, interface description, review table and integration notes
   in `doc/`, with the protocol models (`make model`).
-- RTL of the whole unit at full size, `SB_ENTRIES` = 6, with 273 clock gates.
+- RTL of the whole unit at full size, `SB_ENTRIES` = 6, with 275 clock gates.
   Release 5.0's OST in two banks of two 256x64 memories, its REVISION tie
   cells and its bank budget were read against the specification from a clean
   start (review rows M1 to M7), after one floorplan trial had been routed and
   before the release layout. `make formal-ost-readback` proves by k-induction
   that every tag's words A and B read back as written, and fails with the bank
   on tag[1] and with the row from tag[7:0]. `make formal-revision` proves that
-  0xFF reads 0x51 and, with release 5.1's write replay held off, every other
+  0xFF reads 0x52 and, with release 5.1's write replay held off, every other
   access equals release 4.1's. The ring run's
   REVISION check fails on release 4.0's RTL (`make check-revision-case`), and
   `make check-revision-ties` finds each bit's own tie cell in the layout and
@@ -140,6 +140,21 @@ All hold buffers together take 392.5 um2, 3.03% of the standard-cell area
   the placed layout (`make revision-ties-placed`). Release 3.0's route table
   compare is proved equal to release 2.0's (`make check-route-compare`, in
   CI).
+- Release 5.2's send path has a bench run of its own, written from the
+  specification's Throughput conditions. `chain_rate` offers 3000 accesses
+  at full rate in chains of 3, 4 and 8 adjacent accesses to one word, the
+  words visiting the scoreboard banks in turn, READs and half WRITEs, with
+  the remote at 40 and 20 ns, and requires 1000 permille in every case. It
+  fails with the old grant rule put back (`check-chain-rate-case`: 678 to
+  1000 permille, release 5.1's figures), and the RTL's own checks stop it,
+  or the `rates` run, on copies without the sit-out or with the read stage
+  left out of the room count (`check-successor-slot-cases`). In CI and in
+  `make signoff`, and as sign-off's extra bench. The replay run's expiry
+  sweep now finds the hand-off to the link and fails a re-send that left
+  its slot after the answer (`check-replay-slot-case`, in CI). The pipeline
+  model has the three slots and fails without either rule (`make model`).
+  The successor's gates are proved against a copy of the unit written with
+  plain enables (`make formal`).
 - Release 5.1's two mends have bench runs of their own, in CI and in `make
   signoff`. `ring_reset_write` starts a minimum core reset at 5 ns steps
   over a WRITE's handshake at 1.125 GHz, on TIMEOUT and on a route word,
@@ -180,8 +195,9 @@ All hold buffers together take 392.5 um2, 3.03% of the standard-cell area
   one, and fails on its five bad layouts (`make spares-case`, in CI on the
   placed layout).
 - The gates: each gated unit and memory wrapper is proved sequentially equal
-  to its release 1.1 unit with the gates taken as enables (the 256x64 wrapper
-  to itself with its gate as an enable), the OST with its four wrappers and
+  to its release 1.1 unit with the gates taken as enables (the successor,
+  whose send path changed in release 5.2, to a copy written with plain
+  enables, and the 256x64 wrapper to itself with its gate as an enable), the OST with its four wrappers and
   their gates to itself with every gate held open, and each of 21 bad inputs
   (a register behind a wrong gate, a wrong or late enable, a memory gate that
   opens on reads alone) fails its proof (`make formal` and `make
@@ -191,7 +207,7 @@ All hold buffers together take 392.5 um2, 3.03% of the standard-cell area
   idle cycle) is proved to keep the specification's turn-taking. Each gated
   group also asserts its release 1.1 write condition in simulation, and the
   random-start runs pass for all 12 seeds (`make check-random-start`).
-- Flow from RTL to a routed, filled GDS with one command (`make gds`, about 5
+- Flow from RTL to a routed, filled GDS with one command (`make gds`, about 8
   minutes on 7 threads), with a scripted ECO stage that repairs hold in both
   modes at SS, TT and FF on extracted wires and routes the changes.
 - Clocks: each memory's gate sits at its pin edge and is fed from the tree
@@ -228,7 +244,7 @@ All hold buffers together take 392.5 um2, 3.03% of the standard-cell area
 ![spare cells](doc/spares.png)
 
 The pictures are written by `flow/picture.tcl` in `make gds` on the layout
-of commit `1943d1f` (r45, the layout of r46): the
+of commit `9cd5a3c` (r47): the
 layout with its macros, cells and supply straps (top), the clk_core tree
 (trunk nets yellow, leaf nets green, buffers red) over the macros, and the
 spare clusters, numbered, all free (above). The clock gates are marked in the
@@ -236,16 +252,32 @@ first two.
 
 ### Open and known weaknesses
 
-Nothing is open in sign-off, and `signoff/pending` is empty. Release 5.1
+Nothing is open in sign-off, and `signoff/pending` is empty. Release 5.2
 leaves these weaknesses:
 
-- Chains of three or more adjacent accesses to one address stay below full
-  rate at any round trip, although no scoreboard bank is over `SB_ENTRIES`:
-  896 to 923 permille for chains of 3 and 716 to 760 for chains of 4 in
-  study runs at 1.125 GHz (run record r44). The successor's send arbiter
-  starts a send at most every third clk_core cycle. Release 4.1 and 5.0 have
-  the same limit; the specification states it (review row N8), and the RTL
-  was not changed for it.
+- Setup at SS in func is +44.8 ps, against +78.9 ps in release 5.1, on the
+  same kind of path (link 1's TX CRC, from `read_pointer` to `second_word`).
+  The change's own paths keep more: the head slot's select into the links'
+  flit registers +129.8 ps, the read stage's sit-out into the grant +72.7 ps
+  (r47's layout, SS). No closure work was done on the new layout.
+- The send rate into one OST bank is held by the bench to one send in 4
+  cycles at the TX pins, the rate of release 5.1. The faster rate of
+  release 5.2 (up to two in 4 cycles) is measured (16 sends in 46 to 54
+  cycles in `bank_load`) but not asserted, and the rate of one in 4 where
+  the sit-out binds is argued from the RTL, not run.
+- The replay sweep requires a re-send at or after the hand-off only in its
+  quiet steps, and sees a late hand-off only behind a WRITE accepted 7
+  edges before the answer, so the copy whose slots ignore the answer passed
+  3 of 40 seeds. The pipeline model fills the third send slot only at 3
+  entries, where only the counterexample configuration runs (the passing
+  run would take about 15 minutes), and it takes as given that the timer
+  never expires while a live slot holds the watched tag, which the
+  specification's bound of about 43 cycles against TIMEOUT_MIN gives.
+- `chain_rate` judges the rate only where the three conditions of
+  Throughput hold. Chains of WRITEs alone and chains at the scoreboard's
+  limit were run once in the clean-start review (961 permille for chains of
+  8 WRITEs at 20 ns with the tag pool full, 997 for chains of 3 WRITEs at
+  40 ns with 7 addresses pending in a bank) and are not in the bench.
 - The resets after scan shift must keep the power-up order, `rst_core_n`
   released only after `rst_ring_n` has been low for its minimum time, or a
   random ring request or kept write can write a register (review row N7).
@@ -255,20 +287,18 @@ leaves these weaknesses:
 - The write replay's window is judged by the bench only on the side where
   the synchronizers resolve early. The late side (up to 159 ns after the
   last byte) rests on a unit bench that was not kept.
-- Shift-mode insertion from scan_clk is 335.1 ps at SS to clk_rx1 and
-  332.2 ps to clk_core, 14.9 ps under the 350 ps target. The cause found in
+- Shift-mode insertion from scan_clk is 343.3 ps at SS to clk_core, 6.7 ps
+  under the 350 ps target (335.1 ps in release 5.1). The cause found in
   release 5.0 (one buffer drives the scan inputs of all five root muxes
   wherever placement puts them, review row N2) was not changed.
-- clk_core skew in func is 74.7 ps at SS against the 80 ps limit (63.2 ps in
-  release 5.0), on the same tree scripts.
-- The congestion over the east ROB pair (review row L4) is not gone. Release
-  5.1's global route ends with 1,019 tracks of overflow on 1,007 gcell
-  edges, against 663 for release 5.0's layout built the same way, around
-  x = 190 to 198 um over the ROB. Detailed routing clears it with 0 router
-  markers.
+- The congestion over the east ROB pair (review row L4) is not gone.
+  Release 5.2's global route ends with 792 tracks of overflow on 779 gcell
+  edges, around x = 190 to 198 um over the ROB. Detailed routing clears it
+  with 0 router markers.
 - The clean reads came after a layout had been built: release 5.0's after a
   routed floorplan trial (review rows M1 to M7), release 5.1's after a first
-  layout of the change and a sign-off trial (rows N6 and N7).
+  layout of the change and a sign-off trial (rows N6 and N7), and release
+  5.2's after the layout of the change and its slack check.
 - The send rate into one OST bank is asserted at the TX pins, where the
   link's TX queue jitters the sends, as any two sends k apart within 4k + 30
   cycles. It catches a bank that takes one send in eight, but not each gap
@@ -279,14 +309,16 @@ leaves these weaknesses:
   about 16 minutes, outside CI and the release run (run r43's record). The
   OST gives each wrapper one enable for its gate and its memory, so the
   gating-only bad input lies in the wrapper.
-- Sign-off's bench check takes twelve runs, so `bank_load`, `scan_shift`
-  and `ring_reset_write` run from make. The first two also run as sign-off's
-  extra bench, which a release run leaves out. `ring_reset_write` takes
-  about 30 s in Verilator, more than sign-off's bench time for all runs, so
-  it counts for neither coverage nor mutants.
+- Sign-off's bench check takes twelve runs, so `bank_load`, `scan_shift`,
+  `chain_rate` and `ring_reset_write` run from make. The first three also
+  run as sign-off's extra bench, which a release run leaves out.
+  `ring_reset_write` takes about 30 s in Verilator, more than sign-off's
+  bench time for all runs, so it counts for neither coverage nor mutants.
+  In r47 sign-off noted that the twelve runs took 42 s, over the 40 s that
+  keep gatesim and mutants quick, with other jobs on the machine.
 - The abstract and pin positions of release 4.0 were not placed in a chip
   floorplan. The abstract is obstructed over the whole die, so the macro
-  places of releases 5.0 and 5.1 do not show in it.
+  places of releases 5.0 to 5.2 do not show in it.
 - Checks that need the routed layout run only in `make signoff`, since CI
   builds through placement: the clock check (the tree is built after
   placement), the hold area, hold table and Vt census (hold is repaired on
@@ -305,8 +337,8 @@ These weaknesses stay from release 3.0:
 - The test plan ([doc/test_plan.rst](doc/test_plan.rst)) maps each of the
   requirements' test rules to its run and lists the bench's weaknesses.
   Request latency is asserted only for uncontended accesses. The mutant of
-  the ROB's tie order between links (`prefer_link` stuck at 0, numbered 93
-  in r45 and 92 in the test plan's runs) survives and is argued equivalent, and the
+  the ROB's tie order between links (`prefer_link` stuck at 0, numbered 94
+  in r47 and 92 in the test plan's runs) survives and is argued equivalent, and the
   argument holds only while no receive link presents flits in two cycles in
   a row, which is not proved.
 - The gate proofs start from an equal all-zero state, take outputs with a
