@@ -35,6 +35,10 @@ sources="rtl/dmu_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/dmu_pkg.sv$' | sort)"
 gatesyn ref --top dmu $lib_args --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1
 
+# The successor's three send slots have two-bit pointers, and a pointer at
+# 3, which neither the reset nor the ring ever sets, reads an x in
+# the RTL. Synthesis fills such an x as it likes, so the golden's x may take
+# any value.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -43,7 +47,7 @@ verilog_design1_top: 'dmu'
 verilog_design2_top: 'dmu'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core', 'clk_rx0', 'clk_rx1', 'clk_ring', 'scan_clk']
 constants: {scan_en: 0, scan_mode: 0}
