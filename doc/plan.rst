@@ -1340,7 +1340,7 @@ PHY-edge tier.
 Macros              Count  Place                           Path or net served
 ==================  =====  ==============================  =====================================
 OST words A and B   4      south edge, one mirrored pair   allocate write from the issue stage;
-                           per bank at each end of the     send reads to the send slot and the
+                           per bank at each end of the     send reads to the send slots and the
                            strip, beside the outer         links' flit buses, retire reads to
                            elastic buffers                 the ROB's answer path
 ROB                 4      as in release 4.0               as in release 4.0

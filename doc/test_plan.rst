@@ -54,7 +54,7 @@ Checks that run all the time
 * Advance latency. See below.
 * Link turns. Three groups of one kind in a row on a link, while the other
   kind has waited since 40 cycles before the first of them, fail. The
-  *Outstanding-request table* section has the send slot and new accesses take
+  *Outstanding-request table* section has the head send slot and new accesses take
   turns when both wait.
 
 Advance latency at the pins

@@ -273,6 +273,10 @@ leaves these weaknesses:
   run would take about 15 minutes), and it takes as given that the timer
   never expires while a live slot holds the watched tag, which the
   specification's bound of about 43 cycles against TIMEOUT_MIN gives.
+- The send slots' two-bit pointers read an x in the RTL at the value 3,
+  which they never hold after reset, so the placed-netlist equivalence
+  check in CI lets the reference's x take any value (`tools/README.rst`).
+  It was seen to fail on a netlist with one gate of the read stage changed.
 - `chain_rate` judges the rate only where the three conditions of
   Throughput hold. Chains of WRITEs alone and chains at the scoreboard's
   limit were run once in the clean-start review (961 permille for chains of
