@@ -207,11 +207,15 @@ check-successor-gate-case:
 # comes from the register and not from the bench.
 RELEASE_4_0_COMMIT = 223d180c58d3bb4ffc4827d35f24acf119550d3c
 REVISION_CASE = $(CHECKS)/revision_case
+# The value that the bench expects, from its own package
+REVISION_EXPECTED = $(shell awk -F"4'd" '/REVISION_MAJOR =/ { split($$2, v, ";"); major = v[1] } \
+	/REVISION_MINOR =/ { split($$2, v, ";"); minor = v[1] } END { if (major != "" && minor != "") printf "000000%x%x", major, minor }' tb/dmu_tb_pkg.sv)
 
 .PHONY: check-revision-case
 
 check-revision-case:
 	@git cat-file -e $(RELEASE_4_0_COMMIT)^{commit} 2>/dev/null || { echo "check-revision-case: release 4.0's commit $(RELEASE_4_0_COMMIT) is not in this clone"; exit 1; }
+	@echo "$(REVISION_EXPECTED)" | grep -qx "000000[0-9a-f][0-9a-f]" || { echo "check-revision-case: no REVISION value in tb/dmu_tb_pkg.sv"; exit 1; }
 	rm -rf $(REVISION_CASE)
 	mkdir -p $(REVISION_CASE)/release_4_0 $(REVISION_CASE)/current
 	git archive $(RELEASE_4_0_COMMIT) rtl design.json tb/macros | tar -x -C $(REVISION_CASE)/release_4_0
@@ -222,7 +226,7 @@ check-revision-case:
 		$(REVISION_CASE)/release_4_0/tb/macros/*.sv $(BENCH_FILES) > $(REVISION_CASE)/release_4_0/files.f
 	! $(call bench_run,$(REVISION_CASE)/release_4_0/files.f,+test=ring,$(REVISION_CASE)/release_4_0/run.log)
 	grep -m 4 "ERROR" $(REVISION_CASE)/release_4_0/run.log
-	grep -q "ERROR: REVISION reads 00000000 after power-up, expected 00000051" $(REVISION_CASE)/release_4_0/run.log
+	grep -q "ERROR: REVISION reads 00000000 after power-up, expected $(REVISION_EXPECTED)" $(REVISION_CASE)/release_4_0/run.log
 	$(call bench_list,$(RTL_FILES),$(BENCH_FILES),$(REVISION_CASE)/current/files.f)
 	$(call bench_run,$(REVISION_CASE)/current/files.f,+test=ring,$(REVISION_CASE)/current/run.log)
 	tail -1 $(REVISION_CASE)/current/run.log
