@@ -1,5 +1,5 @@
-r47: release 5.2, the successor's send path
-===========================================
+r47 and r48: release 5.2, the successor's send path
+===================================================
 
 Release 5.2 mends the successor's send path on a new layout inside release
 4.0's outline, with release 5.0's floorplan and scripts and release 4.0's
@@ -132,6 +132,29 @@ touch it; placement moved it. The control survivor is mutant 94, the ROB's
 tie order between links (``prefer_link`` stuck at 0), the case argued
 equivalent in the test plan. The record took the new figures into
 ``runs/signoff.csv``.
+
+r48 is the release run, ``make signoff SIGNOFF_ARGS=--release`` in a fresh
+clone of commit ``a1f8d12`` with an empty build folder, an empty HOME and
+the locked limits beside it (103 minutes, beside a CI run). It built the
+same DEF as r47 (sha256 ``4c00a7ad...``) and printed::
+
+    SIGNOFF PASS dmu: 31 passed; not applicable: antenna, levels, faults; record 26 of 26
+
+The own checks, the bank-load, chain rate, ring reset write and scan shift
+runs with their bad inputs, the abstract order, the slack correlation and
+the Liberty check at SS, TT and FF passed after it, and make ended without
+error. Its figures are r47's.
+
+CI on a clean clone of ``a1f8d12`` stopped at the placed-netlist
+equivalence (INCONCLUSIVE, exit 2): the send slots' pointers read an x at
+the value 3, which they never hold after reset, and the job took the
+reference's x as free. Release 5.1's netlist still passed the same job on
+this machine. The job now takes the x as a don't-care (commit ``891f542``),
+passes in about 3 minutes, and ends NOT-EQUIVALENT on the netlist with one
+gate of the read stage changed. The same CI run would next have stopped at
+``check-revision-case``, which still expected REVISION 0x51 from the bench;
+it now takes the value from the bench's package (commit ``61a58be``).
+Neither check is part of the release run.
 
 Not run
 -------

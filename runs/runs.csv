@@ -58,3 +58,4 @@ r44_release_5_1_trial,"whole sign-off of the first release 5.1 layout (commit 7f
 r45_release_5_1_record,"whole sign-off of release 5.1 with --record, layout of commit 1943d1f (SIGNOFF PASS, 30 passed); own checks, ring reset write, scan shift, bank load, correlation, Liberty at SS/TT/FF passed",+78.9 (sign-off),0 (sign-off),+16.1 (sign-off func and shift FF),,0,12973.7,r44_release_5_1.rst
 r46_release_5_1,"release sign-off of release 5.1 from a clean clone of 806ff73 (SIGNOFF PASS, 31 passed; not applicable: antenna, levels, faults; record 26 of 26; same DEF as r45); own checks, ring reset write, scan shift, bank load, correlation, Liberty at SS/TT/FF passed",+78.9 (sign-off),0 (sign-off),+16.1 (sign-off func and shift FF),,0,12973.7,r44_release_5_1.rst
 r47_release_5_2_record,"whole sign-off of release 5.2 with --record, layout of commit 9cd5a3c (SIGNOFF PASS, 30 passed); own checks, chain rate, ring reset write, scan shift, bank load, correlation, Liberty at SS/TT/FF passed",+44.8 (sign-off),0 (sign-off),+15.2 (sign-off func and shift FF),792 tracks (global route),0,13170.8,r47_release_5_2.rst
+r48_release_5_2,"release sign-off of release 5.2 from a clean clone of a1f8d12 (SIGNOFF PASS, 31 passed; not applicable: antenna, levels, faults; record 26 of 26; same DEF as r47); own checks, chain rate, ring reset write, scan shift, bank load, correlation, Liberty at SS/TT/FF passed",+44.8 (sign-off),0 (sign-off),+15.2 (sign-off func and shift FF),,0,13170.8,r47_release_5_2.rst

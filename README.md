@@ -20,14 +20,17 @@ behaviour [doc/interface.rst](doc/interface.rst), the plan review
 
 ## Status
 
-**Release 5.2 is the release candidate: the whole sign-off r47 (`make signoff
-SIGNOFF_ARGS=--record` on the layout of commit `9cd5a3c`) printed `SIGNOFF
-PASS`** (30 passed; not applicable: antenna, levels, faults, record; 88 min),
-with `signoff/pending` empty, and the own checks, the bank-load, chain rate,
-ring reset write and scan shift runs with their bad inputs, the slack
-correlation, the abstract order and the Liberty check at SS, TT and FF passed
-after it. The release run from a fresh clone has not been run on this
-commit.
+**Release 5.2 is signed off: the release run r48, `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of commit `a1f8d12` with an empty
+build folder, printed `SIGNOFF PASS`** (31 passed; not applicable: antenna,
+levels, faults; record 26 of 26; 103 min), with `signoff/pending` empty, and
+the own checks, the bank-load, chain rate, ring reset write and scan shift
+runs with their bad inputs, the slack correlation, the abstract order and
+the Liberty check at SS, TT and FF passed after it, and make ended without
+error. It wrote the same DEF as r47 (sha256 `4c00a7ad...`), the layout of
+commit `9cd5a3c`. The later commits change two CI checks (the
+placed-netlist equivalence job and the REVISION case) and documents only.
+Release 5.2 replaces release 5.1 as the signed-off release.
 
 **Release 5.2 mends the successor's send path on a new layout**, with release
 5.0's floorplan and scripts and release 4.0's outline, ports, pins and pin
@@ -51,7 +54,7 @@ each bank's pair at one end of the PHY edge
 ([runs/r38_floorplan_5_0.rst](runs/r38_floorplan_5_0.rst)).
 
 The figures below come from r47 on the layout of commit `9cd5a3c` (DEF
-sha256 `4c00a7ad...`). The run record is
+sha256 `4c00a7ad...`), which r48 built again. The run record is
 [runs/r47_release_5_2.rst](runs/r47_release_5_2.rst), with release 5.1's
 figures beside release 5.2's.
 
